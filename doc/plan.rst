@@ -1,0 +1,621 @@
+Meuse-PSFP implementation plan
+==============================
+
+Meuse-PSFP is the per-stream filtering, policing and duplicate-elimination
+block of an 18-port TSN switch. The ingress arbiter hands it the first 64
+bytes of every frame, and it returns a 64-bit result descriptor before the
+queue manager commits the frame. It is one flat level, ``meuse_psfp``, in IHP
+SG13G2, closed at 115 MHz (8.695 ns) at the slow corner (1.08 V, 125 C), with
+about 30,000 standard cells and nine single-port SRAM macros.
+
+The block accepts one header every two core cycles. We call these two cycles a
+slot. Every frame gets a verdict, in arrival order, at most 18 cycles after its
+first header beat when the queue manager does not hold ``res_ready`` low.
+
+Ports, registers and the exact outcome of every request are in the interface
+specification (doc/interface.rst). This note gives the function, the pipeline
+and the physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 8.695 ns
+     - 40 ns
+     - parser, lookup, filter, meter, recovery, tables, staging registers
+   * - ``apb_clk``
+     - 20 ns
+     - 40 ns
+     - APB slave and its half of the request handshake
+
+The clocks are asynchronous. Only three signals cross: the APB request (with
+its held fields) into ``clk``, the acknowledge (with its held response) back to
+``apb_clk``, and the core-ready flag to ``apb_clk``. Each crosses through a
+two-flop ``psfp_sync``. The held fields are sampled only after the
+synchronized request or acknowledge is seen, so they are stable when read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Behaviour
+     - Minimum length
+   * - ``rst_n``
+     - core
+     - asserts asynchronously, releases through ``psfp_reset_sync``
+     - 4 ``clk`` cycles
+   * - ``apb_rst_n``
+     - APB
+     - asserts asynchronously, releases through ``psfp_reset_sync``
+     - 4 ``apb_clk`` cycles
+
+In ``scan_mode`` both synchronizers are bypassed so that the reset pins
+control every register. Uncertainty is 0.25 ns for setup and 0.05 ns for hold,
+and derates are 5% early and late, in both modes.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz,
+``scan_mode`` and ``scan_en`` are 1 and every port has 10 ns of input and
+output delay.
+
+Header parser
+-------------
+
+A header is two beats on the 256-bit bus. Byte ``k`` of beat ``b`` is
+``hdr_data[8k+7:8k]`` and is frame byte ``32b+k``. Multi-byte fields are in
+network order: the byte at the lower offset is the more significant. The
+sideband (``hdr_port``, ``hdr_length``, ``hdr_timestamp``) is sampled with the
+first beat.
+
+The parser reads the destination MAC address from bytes 0 to 5 and then walks
+tags from byte 12. At each tag position ``o`` it reads the 16-bit type at bytes
+``o`` and ``o+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Tag
+     - Length
+     - Fields taken
+   * - 0x88A8
+     - S-tag
+     - 4
+     - PCP, DEI, VID from bytes ``o+2``, ``o+3``
+   * - 0x8100
+     - C-tag
+     - 4
+     - as the S-tag
+   * - 0xF1C1
+     - 802.1CB R-tag
+     - 6
+     - sequence number from bytes ``o+4``, ``o+5``
+   * - 0x892F
+     - HSR tag
+     - 6
+     - sequence number from bytes ``o+4``, ``o+5``
+   * - ``TAG0.TPID``
+     - programmable tag 0, when ``TAG0.EN`` is 1
+     - ``2 * (TAG0.LEN + 1)``
+     - none
+   * - ``TAG1.TPID``
+     - programmable tag 1, when ``TAG1.EN`` is 1
+     - ``2 * (TAG1.LEN + 1)``
+     - none
+
+The fixed types are matched before the programmable ones. The first VLAN tag
+(S-tag or C-tag) is the outer tag and the second the inner tag; later VLAN
+tags are skipped. The first R-tag or HSR tag gives the sequence number. Any
+other type is the EtherType and ends the walk, and the walk also ends after
+six tags, at the EtherType position that follows them.
+
+The parse window is ``PARSE_BYTES`` bytes (a parameter of ``meuse_psfp``,
+48 to 64). A header whose tags or EtherType reach past the window is
+truncated: it gets the drop reason ``TRUNCATED`` and updates no state.
+
+The stream key is ``{VID, DA}`` (60 bits, VID in bits 59:48). VID is the outer
+tag's VID, or the inner tag's where ``CTRL.KEY_INNER`` is 1 and the header has
+an inner tag, or 0 for an untagged header.
+
+Stream identification
+---------------------
+
+Four hash functions index four 256-entry way tables. Way ``w`` uses CRC-8
+with the polynomial below over the 60 key bits, bit 59 first, with an initial
+value of 0, no reflection and no final XOR. The CRC is the index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - Polynomial
+   * - 0
+     - 0x07 (x^8 + x^2 + x + 1)
+   * - 1
+     - 0x1D
+   * - 2
+     - 0x2F
+   * - 3
+     - 0x9B
+
+A way entry matches when its ``VALID`` bit is set and its ``{VID, DA}`` equals
+the key. The lowest-numbered matching way wins, so two ways that hold one key
+give the stream of the lower way. The stream ID is ``{way, index}``, 10 bits.
+Software places each key in one of its four candidate entries.
+
+A header that matches no way has no stream. With ``CTRL.UNKNOWN_DROP`` at 0 it
+passes with ``HIT`` clear and no filter, meter or recovery; with it at 1 it
+is dropped with the reason ``NO_STREAM``.
+
+Table entries
+-------------
+
+Every table entry is 64 bits, written and read whole. Reserved bits are
+written as given and ignored.
+
+Stream way (four tables of 256, index = stream ID bits 7:0, way = bits 9:8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:0
+     - ``DA``, destination MAC address
+   * - 59:48
+     - ``VID``
+   * - 62:60
+     - reserved
+   * - 63
+     - ``VALID``
+
+Filter (1,024 entries by stream ID, in two banks of 512 split on stream ID bit
+0, bank address = stream ID bits 9:1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 13:0
+     - ``MAX_SDU``
+     - dropped as ``OVERSIZE`` when ``hdr_length`` exceeds it; 0 disables the check
+   * - 31:14
+     - ``PORT_MASK``
+     - bit ``p`` admits ``hdr_port`` = ``p``; ports 18 to 31 are never admitted
+   * - 37:32
+     - ``GATE``
+     - bit of ``gate_state`` that opens the stream gate
+   * - 38
+     - ``GATE_EN``
+     - 1: dropped as ``GATE`` while ``gate_state[GATE]`` is 0
+   * - 47:39
+     - ``METER``
+     - flow meter handle
+   * - 48
+     - ``METER_EN``
+     -
+   * - 57:49
+     - ``RECOVERY``
+     - recovery function handle
+   * - 58
+     - ``RECOVERY_EN``
+     -
+   * - 61:59
+     - ``IPV``
+     - internal priority
+   * - 62
+     - ``IPV_EN``
+     - 1: ``IPV`` replaces the outer PCP as internal priority
+   * - 63
+     - reserved
+     -
+
+Meter configuration (512 entries by meter handle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Unit
+   * - 20:0
+     - ``CIR``
+     - bytes per ns, unsigned with 20 fraction bits (1 LSB is about 7.63 kb/s)
+   * - 41:21
+     - ``EIR``
+     - as ``CIR``
+   * - 50:42
+     - ``CBS``
+     - 64 bytes
+   * - 59:51
+     - ``EBS``
+     - 64 bytes
+   * - 60
+     - ``CF``
+     - coupling flag: committed overflow refills the excess bucket
+   * - 61
+     - ``DROP_YELLOW``
+     - 1: yellow frames are dropped
+   * - 63:62
+     - reserved
+     -
+
+Software must keep ``CBS * 64 / CIR`` and ``EBS * 64 / EIR`` at or below
+2^30 ns. A rate of 0 gives no refill, so such a bucket only holds what a full
+start gives it.
+
+Meter state (512 entries by meter handle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``LAST``, timestamp of the last update in ns
+   * - 46:32
+     - ``C``, committed bucket in bytes
+   * - 61:47
+     - ``E``, excess bucket in bytes
+   * - 62
+     - ``FULL``: the next frame starts with both buckets full
+   * - 63
+     - reserved
+
+Recovery state (512 entries by recovery handle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``SEQ``, the highest sequence number accepted
+   * - 47:16
+     - ``HISTORY``: bit ``i`` is set when ``SEQ - i`` has been accepted
+   * - 48
+     - ``TAKE_ANY``: the next frame with a sequence number is accepted
+   * - 62:49
+     - ``ACCEPT_TIME``, bits 29:16 of the local time at the last acceptance
+   * - 63
+     - reserved
+
+After ``rst_n`` releases, every entry of every table is cleared to 0, except
+that the meter state gets ``FULL`` = 1 and the recovery state ``TAKE_ANY`` = 1.
+
+Verdict order
+-------------
+
+Each header gets exactly one of these reasons, the first that applies, and
+frames with a reason other than ``NONE`` are dropped. A frame stops at the
+step that drops it, so it changes no meter or recovery state after that
+point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Reason
+     - Condition
+   * - 0
+     - ``NONE``
+     - passed
+   * - 1
+     - ``MALFORMED``
+     - the second beat came without ``hdr_last``
+   * - 2
+     - ``TRUNCATED``
+     - a tag or the EtherType reaches past the parse window
+   * - 3
+     - ``NO_STREAM``
+     - no way matched and ``CTRL.UNKNOWN_DROP`` is 1
+   * - 4
+     - ``OVERSIZE``
+     - ``MAX_SDU`` is not 0 and ``hdr_length`` > ``MAX_SDU``
+   * - 5
+     - ``PORT``
+     - ``hdr_port`` is not admitted by ``PORT_MASK``
+   * - 6
+     - ``GATE``
+     - ``GATE_EN`` and ``gate_state[GATE]`` is 0 when the frame is checked
+   * - 7
+     - ``METER_RED``
+     - ``METER_EN`` and the meter colours the frame red
+   * - 8
+     - ``METER_YELLOW``
+     - the frame is yellow and ``DROP_YELLOW`` is 1
+   * - 9
+     - ``DUPLICATE``
+     - ``RECOVERY_EN`` and the sequence number was already accepted
+   * - 10
+     - ``ROGUE``
+     - ``RECOVERY_EN`` and the sequence number lies outside the history window
+
+``MALFORMED`` and ``TRUNCATED`` headers report stream ID 0, ``HIT`` 0,
+priority 0, no sequence number and no colour. The gate vector is sampled in
+the check stage, 8 or 9 cycles after the first beat, so a gate edge within a
+cycle of that point may fall either way.
+
+Flow meter
+----------
+
+Each meter is a two-rate, three-colour token bucket in colour-blind mode. A
+frame of length ``L`` = ``hdr_length`` and timestamp ``t`` on meter ``m`` sees
+the state ``S`` that the previous frame or table access on ``m`` left, in slot
+order, whether or not that has reached the SRAM yet.
+
+1. When ``S.FULL`` is 1 the buckets start full (``C = 64 * CBS``,
+   ``E = 64 * EBS``) and the new ``LAST`` is ``t``.
+2. Otherwise ``d = t - S.LAST`` is taken as a signed 32-bit number.
+
+   * ``d <= 0``: no refill, and ``LAST`` stays ``S.LAST``. This covers headers
+     from different ports that arrive out of timestamp order.
+   * ``d >= 2^30``: both buckets become full and ``LAST`` becomes ``t``.
+   * otherwise the committed refill is
+     ``floor((f + CIR * d) / 2^20)`` with ``f = (CIR * S.LAST) mod 2^20``, and
+     the excess refill is the same with ``EIR``. ``LAST`` becomes ``t``.
+
+   The refill is the difference of ``floor(CIR * time / 2^20)`` between the
+   two timestamps, so successive refills add up exactly and no fraction is
+   stored. A slow meter under closely spaced frames still refills.
+3. ``C`` gains the committed refill and is clamped to ``64 * CBS``. With ``CF``
+   set, what the clamp removed is added to ``E`` with the excess refill, and
+   ``E`` is clamped to ``64 * EBS``.
+4. The frame is green if ``C >= L`` (``C`` loses ``L``), else yellow if
+   ``E >= L`` (``E`` loses ``L``), else red (no bucket changes).
+5. ``FULL`` is cleared and the state is stored.
+
+A background sweep visits one meter in each idle slot, in turn. It sets
+``FULL`` on a meter whose ``LAST`` lies between 2^30 and 2^31 ns before the
+local time, and changes nothing else. The specification's limit on
+``CBS / CIR`` and ``EBS / EIR`` means such a meter would be full anyway. The
+sweep reaches every meter within 1,024 idle slots.
+
+The local time is a 32-bit ns count with 8 fraction bits. It advances by
+``CYCLE_NS`` every ``clk`` cycle, and a header whose timestamp is later (as a
+signed difference) than the local time loads it when the header is launched.
+With no headers at all for seconds, the local time still moves, so meters
+that fell idle are swept to full before their ``LAST`` is 2^31 ns old. The
+rounding of ``CYCLE_NS`` (1/256 ns a cycle, or 0.003%) is far inside the
+margin between 2^30 and 2^31.
+
+Sequence recovery
+-----------------
+
+Vector recovery runs for frames that passed the meter (or have no meter) and
+carry a sequence number ``s``. Frames without a sequence number pass
+recovery unchanged. With ``S`` the state that the previous frame or access on
+the function left:
+
+* ``S.TAKE_ANY`` = 1: accepted. ``SEQ = s``, ``HISTORY = 1``,
+  ``TAKE_ANY = 0``.
+* otherwise ``d = s - S.SEQ`` as a signed 16-bit number:
+
+  * ``0 < d < 32``: accepted. ``HISTORY`` shifts left by ``d`` and bit 0 is
+    set, ``SEQ = s``.
+  * ``-32 < d <= 0``: accepted if ``HISTORY[-d]`` is 0, which is then set,
+    else dropped as ``DUPLICATE``.
+  * otherwise: dropped as ``ROGUE``, with no change.
+
+Every acceptance stores ``ACCEPT_TIME`` from the local time. The sweep that
+visits meter ``m`` also visits recovery function ``m``: when ``TAKE_ANY`` is 0,
+``REC_TIMEOUT`` is not 0 and ``(local time bits 29:16 - ACCEPT_TIME) mod 2^14``
+is at least ``REC_TIMEOUT``, it sets ``TAKE_ANY``. A stream whose paths both
+lost more than 32 frames, or whose talker restarted, is therefore accepted
+again after the timeout instead of waiting for its sequence number to wrap.
+
+Output and priority
+-------------------
+
+The internal priority is ``IPV`` where the filter's ``IPV_EN`` is set, and
+otherwise the outer tag's PCP (0 when untagged). The descriptor also carries
+the ingress port, the length, the sequence number and whether a passing frame
+was yellow. Its layout is in the interface specification.
+
+Pipeline
+--------
+
+The input stage holds up to two headers. A complete header is launched at the
+next even cycle of a free-running slot phase, so every frame owns a fixed
+two-cycle slot, and the pipeline never stalls. A header is launched only when
+the 10-entry output FIFO has room for it and for every frame already in
+flight, so ``res_ready`` backpressure reaches ``hdr_ready`` and never a
+pipeline stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0, 1
+     - IN
+     - beats registered, tag walk starts on beat 0
+   * - L = 2 or 3
+     - P1
+     - launch at an even cycle, tag walk through beat 1
+   * - L+1
+     - P2
+     - field extraction
+   * - L+2
+     - HASH
+     - four CRCs drive the way SRAM addresses
+   * - L+3
+     - SRD
+     - way SRAM read, data registered at the macro pins
+   * - L+4
+     - CMP
+     - full-key compare in each way
+   * - L+5
+     - SEL
+     - way select, stream ID, filter bank address
+   * - L+6
+     - FRD
+     - filter SRAM read
+   * - L+7
+     - CHK
+     - SDU, port and gate checks, meter and recovery addresses
+   * - L+8
+     - MRD
+     - meter configuration, meter state and recovery reads
+   * - L+9
+     - UPD1
+     - reference time, refill products, recovery offset inputs
+   * - L+10, L+11
+     - UPD2, UPD3
+     - the two-cycle meter and recovery loops
+   * - L+12
+     - VER
+     - verdict, descriptor into the output FIFO
+   * - L+13
+     - OUT
+     - ``res_valid`` from the FIFO head
+
+The descriptor is transferred 15 or 16 cycles after the first beat, against
+the limit of 18. Table accesses never take a slot from a frame.
+
+SRAM data is registered at the macro pins with no logic in front, because the
+512x64 macro's clock-to-output is 6.4 to 6.6 ns at the slow corner.
+
+Read-modify-write and forwarding
+--------------------------------
+
+The meter state and recovery state are read by a frame at the MRD edge of its
+slot (an even cycle) and written back at the following odd edge after VER,
+so reads and writes never meet on a port. Two younger frames read an entry
+before an older frame's write-back reaches it, so every pending write-back is
+forwarded, two slots deep, to younger frames with the same handle:
+
+* The reference time at UPD1 comes from the youngest older frame on the same
+  meter still in UPD2 or later, else from the SRAM.
+* The bucket levels and the recovery entry at UPD2 come from the youngest
+  older frame on the same handle that has left UPD3, else from the SRAM.
+
+The meter's colour is known at the end of UPD3, and the recovery loop's new
+entry is kept only if the meter passed the frame. The next frame on the same
+recovery function takes that decision from a register at the start of its
+UPD2. Filter and gate therefore decide first, then the meter, then recovery.
+
+Table access and clearing
+-------------------------
+
+APB accesses reach the tables through 64-bit staging registers in the core.
+The way tables, filter banks and meter configuration are read by frames in
+one phase of the slot, so an access uses the other phase and never waits. The
+meter state and recovery tables are accessed only in an idle slot, by a token
+that travels the pipeline like a frame and joins the forwarding path. Frames
+and accesses are therefore ordered by slot. While headers fill every slot, an
+access to these two tables waits with ``apb_pready`` low. The sweep takes idle
+slots that no access needs.
+
+After ``rst_n`` releases, the core clears all nine tables in 512 slots, with
+``hdr_ready`` low. A core-ready flag (out of reset and cleared) crosses to
+``apb_clk``. While it is low, the APB side completes every transfer at once
+with ``apb_pslverr`` and no effect.
+
+The APB request crosses by a four-phase handshake: request up, acknowledge up
+with the response held, request down, acknowledge down. The request fields
+are held while the request is up and have no reset. The core raises the
+acknowledge only while the request is still up, so it never answers a
+request that fell while it was busy. An access that has not reached its table
+when the request falls is abandoned; one that has is finished. A table write
+is therefore done entirely or not at all.
+
+Resets
+------
+
+A core reset alone (``rst_n``) empties the pipeline, the input stage and the
+output FIFO, clears the write staging register's valid bit, and starts
+clearing. Headers accepted before the reset get no descriptor, and the queue
+manager must drop those frames. The arbiter may still hold the second beat of
+a cut header when ``hdr_ready`` rises. A beat with ``hdr_last`` set at the
+position of a first beat is discarded without a descriptor, and counted in
+``HDR_DISCARDS``. The APB side sees the core-ready flag fall, drops a request
+that is up, and answers it with ``apb_pslverr``.
+
+An APB reset alone (``apb_rst_n``) drops the request. The core then abandons
+or finishes the access as above and leaves its acknowledge down. Frames are
+not affected.
+
+The minimum lengths cover the handshake. After ``apb_rst_n`` falls the core
+sees the request fall within three ``clk`` cycles and drops an acknowledge
+that is up in the next, well inside four ``apb_clk`` cycles, so the APB side's
+synchronizer leaves reset with the acknowledge already down. A core reset
+holds the core-ready flag low for at least the 1,024 cycles of clearing, which
+the APB side always sees.
+
+Malformed headers
+-----------------
+
+The input stage expects a first beat, then a second. A first-beat position
+with ``hdr_last`` set is discarded as above. A second beat without
+``hdr_last`` completes the header with the reason ``MALFORMED``, and the input
+stage then discards beats up to and including the next one with ``hdr_last``.
+
+Floorplan
+---------
+
+The outline is 1.3 times taller than wide, fixed at RTL freeze so that the
+scan-swapped cells and the macros fill 53% of the core. The nine SRAM strips
+(784.48 um wide; 118.78 um tall for 256x64, 191.34 um for 512x64, 1.123 mm2
+together) form one column against the east edge of the core, in pipeline order
+from north to south. Each pair faces its pin edges across a shared channel,
+and back edges abut with a 10 um gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From north
+     - Strips
+     - Channel
+     - Logic in the channel
+   * - 1
+     - way 0, way 1
+     - S01, about 70 um
+     - capture and compare of ways 0 and 1
+   * - 2
+     - way 2, way 3
+     - S23, about 70 um
+     - capture and compare of ways 2 and 3
+   * - 3
+     - filter 0, filter 1
+     - F, about 70 um
+     - capture, bank select
+   * - 4
+     - meter configuration, meter state
+     - M, about 160 um
+     - capture, meter loop and forwarding
+   * - 5
+     - recovery
+     - R, about 190 um, above the south edge
+     - capture, recovery loop, output FIFO
+
+The west region holds the input stage, parser, hash, control and APB bridge,
+so the header bus reaches the parser without crossing a strip. Pins are on
+Metal3 on the west and east edges and on Metal4 on the north and south.
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps
+as the block's supply pins, and Metal5 straps over the strips to their Metal4
+supply pins. TopMetal2 is left to the chip.
+
+Clock and test
+--------------
+
+One tree per clock, rooted at the ``clk`` pin at mid-height on the west edge,
+reaches every flop and SRAM clock pin within 2.7 ns at every corner with at
+most 0.6 ns of skew. Pipeline registers sit behind ``psfp_clock_gate``
+(``sg13g2_slgcp_1``), enabled by slot valid, with ``scan_en`` on the test
+enable.
+
+Full scan uses eight chains on ``clk`` and one on ``apb_clk``. ``scan_out`` is
+low while ``scan_en`` is 0. Flops are swapped to scan flops after the
+floorplan, and chains are stitched by location after global placement. No
+chain ends on a synchronizer's first stage.
