@@ -158,9 +158,10 @@ sideband is ignored on second beats.
   one with ``hdr_last`` at 1. These are not counted.
 
 ``hdr_ready`` is 0 while ``rst_n`` is asserted and until clearing has ended,
-512 slots after the release. After that it is 1 whenever the input stage has
-room for the beat, which it has unless two whole headers are waiting for
-launch or the output FIFO lacks credit.
+512 slots after the release. After that it is 1 while the output FIFO has
+credit for one more header. The input stage holds one whole header and the
+first beat of the next, and the whole header is always launched before that
+next header's second beat arrives.
 
 Result descriptor
 -----------------

@@ -117,8 +117,13 @@ other type is the EtherType and ends the walk, and the walk also ends after
 six tags, at the EtherType position that follows them.
 
 The parse window is ``PARSE_BYTES`` bytes (a parameter of ``meuse_psfp``,
-48 to 64). A header whose tags or EtherType reach past the window is
-truncated: it gets the drop reason ``TRUNCATED`` and updates no state.
+48 to 64). The walk needs both type bytes of every position it reaches inside
+the window. A header whose walk reaches a position with a type byte at or
+past the window is truncated: it gets the drop reason ``TRUNCATED`` and
+updates no state. A tag that ends past the window always leads to such a
+position, and so does a tag that ends exactly at the window's edge, because
+the EtherType then lies outside. When two programmable tags share a TPID,
+``TAG0`` is taken.
 
 The stream key is ``{VID, DA}`` (60 bits, VID in bits 59:48). VID is the outer
 tag's VID, or the inner tag's where ``CTRL.KEY_INNER`` is 1 and the header has
@@ -341,7 +346,10 @@ point.
      - ``RECOVERY_EN`` and the sequence number lies outside the history window
 
 ``MALFORMED`` and ``TRUNCATED`` headers report stream ID 0, ``HIT`` 0,
-priority 0, no sequence number and no colour. The gate vector is sampled in
+priority 0, no sequence number and no colour. Frames dropped for any other
+reason report their stream, priority and sequence number as a passing frame
+would. ``OVERSIZE`` applies when the length is strictly greater than
+``MAX_SDU``. The gate vector is sampled in
 the check stage, 8 or 9 cycles after the first beat, so a gate edge within a
 cycle of that point may fall either way.
 
@@ -424,9 +432,10 @@ was yellow. Its layout is in the interface specification.
 Pipeline
 --------
 
-The input stage holds up to two headers. A complete header is launched at the
-next even cycle of a free-running slot phase, so every frame owns a fixed
-two-cycle slot, and the pipeline never stalls. A header is launched only when
+The input stage holds one whole header and the first beat of the next. A
+complete header is launched at the next even cycle of a free-running slot
+phase, so every frame owns a fixed two-cycle slot, and the pipeline never
+stalls. A header is launched only when
 the 10-entry output FIFO has room for it and for every frame already in
 flight, so ``res_ready`` backpressure reaches ``hdr_ready`` and never a
 pipeline stage.

@@ -1,0 +1,251 @@
+// Filter banks and the SDU, port and gate checks.
+module psfp_filter
+  import psfp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // TABLE ACCESS AND CLEARING
+  input  access_t     access,                         // filter entries in slot_phase 0 cycles
+  input  logic        clear_valid,
+  input  logic [8:0]  clear_index,
+  output logic [63:0] filter_access_rdata,
+
+  // REGISTERS AND GATES
+  input  logic        ctrl_unknown_drop,
+  input  logic [63:0] gate_state,
+
+  // SEL STAGE
+  input  logic        sel_valid,
+  input  work_t       sel_frame,
+
+  // CHK STAGE
+  output work_t       chk                             // valid in L+7
+);
+
+  // FILTER BANKS
+  // A frame reads the bank of its stream ID bit 0 in SEL. Accesses come in
+  // the other phase.
+  logic        frame_read;
+  logic        access_filter;
+  logic [1:0]  access_read_done;
+  logic        access_bank_held;
+  logic        frd_valid;
+  logic        frd_hit;
+  logic        frd_bank;
+  logic [63:0] bank_data [2];
+
+  assign frame_read    = sel_valid & sel_frame.hit;
+  assign access_filter = access.valid & (access.table_id == TABLE_FILTER);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic        frame_selected;
+    logic        access_selected;
+    logic        enable;
+    logic        write;
+    logic [8:0]  address;
+    logic [63:0] wdata;
+    logic [63:0] rdata;
+    logic        capture_clk;
+    logic [63:0] captured;
+
+    assign frame_selected  = frame_read & (sel_frame.stream_id[0] == b);
+    assign access_selected = access_filter & (access.index[0] == b);
+    assign enable          = frame_selected | access_selected | clear_valid;
+    assign write           = clear_valid | (access_selected & access.write);
+    assign wdata           = clear_valid ? 64'd0 : access.wdata;
+
+    always_comb begin
+      if (clear_valid) begin
+        address = clear_index;
+      end else if (access_selected) begin
+        address = access.index[9:1];
+      end else begin
+        address = sel_frame.stream_id[9:1];
+      end
+    end
+
+    psfp_sram_512x64 u_sram (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (enable),
+      .write   (write),
+      .addr    (address),
+      .wdata   (wdata),
+      .rdata   (rdata)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_read_done[b] <= 1'b0;
+      end else begin
+        access_read_done[b] <= access_selected & ~access.write;
+      end
+    end
+
+    // Capture at the macro pins with nothing in front of the data.
+    psfp_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      ((frd_valid & frd_hit & (frd_bank == b)) | access_read_done[b]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      captured <= rdata;
+    end
+
+    assign bank_data[b] = captured;
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_filter) begin
+      access_bank_held <= access.index[0];
+    end
+  end
+
+  assign filter_access_rdata = bank_data[access_bank_held];
+
+  // CHK REGISTER
+  // Taken at the end of SEL and held through CHK.
+  logic        chk_valid;
+  logic        chk_clk;
+  logic [9:0]  chk_stream_id;
+  reason_e     chk_reason;
+  logic [2:0]  chk_priority;
+  logic [4:0]  chk_port;
+  logic [13:0] chk_length;
+  logic [31:0] chk_timestamp;
+  logic        chk_seq_valid;
+  logic [15:0] chk_seq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frd_valid <= 1'b0;
+      chk_valid <= 1'b0;
+    end else begin
+      frd_valid <= sel_valid;
+      chk_valid <= frd_valid;
+    end
+  end
+
+  psfp_clock_gate u_chk_gate (
+    .clk         (clk),
+    .enable      (sel_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chk_clk)
+  );
+
+  always_ff @(posedge chk_clk) begin
+    frd_hit       <= sel_frame.hit;
+    chk_stream_id <= sel_frame.stream_id;
+    chk_reason    <= sel_frame.reason;
+    chk_priority  <= sel_frame.priority_level;
+    chk_port      <= sel_frame.port;
+    chk_length    <= sel_frame.length;
+    chk_timestamp <= sel_frame.timestamp;
+    chk_seq_valid <= sel_frame.seq_valid;
+    chk_seq       <= sel_frame.seq;
+  end
+
+  assign frd_bank = chk_stream_id[0];
+
+  // GATE SAMPLE
+  // Taken at the end of FRD, so the gate vector is registered before its use.
+  logic        gate_clk;
+  logic [63:0] gate_held;
+
+  psfp_clock_gate u_gate_gate (
+    .clk         (clk),
+    .enable      (frd_valid & frd_hit),
+    .test_enable (scan_en),
+    .gated_clk   (gate_clk)
+  );
+
+  always_ff @(posedge gate_clk) begin
+    gate_held <= gate_state;
+  end
+
+  // CHK: FILTER CHECKS
+  logic [63:0] entry;
+  logic [13:0] max_sdu;
+  logic [31:0] port_mask;                   // ports 18 to 31 read as 0
+  logic [5:0]  gate;
+  logic        gate_en;
+  logic        meter_en;
+  logic        recovery_en;
+  logic [2:0]  ipv;
+  logic        ipv_en;
+  logic        oversize;
+  logic        port_admitted;
+  logic        gate_closed;
+  reason_e     reason;
+
+  assign entry       = frd_bank ? bank_data[1] : bank_data[0];
+  assign max_sdu     = entry[13:0];
+  assign port_mask   = {14'd0, entry[31:14]};
+  assign gate        = entry[37:32];
+  assign gate_en     = entry[38];
+  assign meter_en    = entry[48];
+  assign recovery_en = entry[58];
+  assign ipv         = entry[61:59];
+  assign ipv_en      = entry[62];
+
+  assign oversize      = (max_sdu != 14'd0) & (chk_length > max_sdu);
+  assign port_admitted = port_mask[chk_port];
+  assign gate_closed   = gate_en & ~gate_held[gate];
+
+  always_comb begin
+    if (chk_reason != REASON_NONE) begin
+      reason = chk_reason;
+    end else if (!frd_hit) begin
+      reason = ctrl_unknown_drop ? REASON_NO_STREAM : REASON_NONE;
+    end else if (oversize) begin
+      reason = REASON_OVERSIZE;
+    end else if (!port_admitted) begin
+      reason = REASON_PORT;
+    end else if (gate_closed) begin
+      reason = REASON_GATE;
+    end else begin
+      reason = REASON_NONE;
+    end
+  end
+
+  // CHK: WORK RECORD
+  // Meter and recovery handles leave straight from the capture registers
+  // because they address their tables in this cycle. An idle slot carries no
+  // hit and no enables, so a token merged into it starts clean.
+  logic hit;
+
+  assign hit = chk_valid & frd_hit;
+
+  always_comb begin
+    chk                = '0;
+    chk.work           = chk_valid ? WORK_FRAME : WORK_IDLE;
+    chk.reason         = reason;
+    chk.stream_id      = chk_stream_id;
+    chk.hit            = hit;
+    chk.priority_level = (hit & ipv_en) ? ipv : chk_priority;
+    chk.port           = chk_port;
+    chk.length         = chk_length;
+    chk.timestamp      = chk_timestamp;
+    chk.seq_valid      = chk_seq_valid;
+    chk.seq            = chk_seq;
+    chk.meter_en       = hit & meter_en & (reason == REASON_NONE);
+    chk.meter          = entry[47:39];
+    chk.recovery_en    = hit & recovery_en & (reason == REASON_NONE);
+    chk.recovery       = entry[57:49];
+  end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(sel_valid && (access_filter || clear_valid)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(frd_valid && frd_hit && access_read_done[frd_bank]));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    sel_valid |=> !sel_valid);
+
+endmodule
