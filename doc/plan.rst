@@ -414,7 +414,12 @@ the function left:
     else dropped as ``DUPLICATE``.
   * otherwise: dropped as ``ROGUE``, with no change.
 
-Every acceptance stores ``ACCEPT_TIME`` from the local time. The sweep that
+Every acceptance stores ``ACCEPT_TIME`` from the local time. ``REC_TIMEOUT``
+must exceed the largest skew between the two paths plus one coarse unit and
+the sweep period. A shorter timeout can set ``TAKE_ANY`` while the second copy
+of the last accepted frame is still on its way, and that copy is then accepted
+again. With ``REC_TIMEOUT`` at 0 a talker that restarts stays blocked until its
+sequence number comes back into the window. The sweep that
 visits meter ``m`` also visits recovery function ``m``: when ``TAKE_ANY`` is 0,
 ``REC_TIMEOUT`` is not 0 and ``(local time bits 29:16 - ACCEPT_TIME) mod 2^14``
 is at least ``REC_TIMEOUT``, it sets ``TAKE_ANY``. A stream whose paths both
@@ -513,6 +518,86 @@ The meter's colour is known at the end of UPD3, and the recovery loop's new
 entry is kept only if the meter passed the frame. The next frame on the same
 recovery function takes that decision from a register at the start of its
 UPD2. Filter and gate therefore decide first, then the meter, then recovery.
+
+Each operation's result is held in the VER register and one slot register
+after it, so both younger frames find it. ``FULL`` is forwarded together with
+``LAST``. Read, write and sweep tokens are ordinary operations on the
+forwarding path: a read returns the entry as forwarded to it and writes
+nothing back, and a write commits at VER like a frame. Recovery keeps both its
+old and its new entry through VER, and ``meter_pass``, registered at the end of
+UPD3 and held for VER and the cycle after, selects which one is stored and
+forwarded. A frame without a sequence number leaves the recovery table alone.
+The clamp to ``64 * CBS`` and the coupling spill apply even when ``d <= 0``,
+which matters after ``CBS`` was lowered.
+
+Protocol models
+---------------
+
+Two Murphi models check these rules before the RTL. ``make model`` runs both.
+
+* The recovery model plays frames with sequence numbers on two paths against
+  one recovery function, with take-any, the 32-frame window, the 16-bit wrap,
+  the coarse clock and the timeout sweep. Any message that a state does not
+  expect is an error. It checks that no sequence number is accepted twice
+  while the timeout exceeds the path skew, and that a stream always resumes.
+  It found the two timeout rules above.
+* The pipeline model steps the meter-state and recovery tables cycle by cycle
+  with slots, reads at MRD, write-back after VER, two-slot forwarding, the
+  reference-time stage, the meter-to-recovery order and idle-slot tokens, at
+  two handles and three operations in flight. It compares each operation with
+  a sequential reference and checks that every token completes.
+
+The pipeline model leaves out resets, clearing, configuration writes that race
+frames and more than one access at a time. It sees four operations after
+clearing, so states that only long runs reach are not covered, and its data
+are abstract (bucket and history versions modulo 3, three values of ``LAST``,
+stand-in sweep conditions). The full model ran past ten minutes and was cut
+down to this size.
+
+The pipeline model rejected each of these alternatives. Every one is a bench
+case, with the operations in consecutive slots on one handle unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence
+     - Wrong outcome of the rejected design
+   * - M1
+     - frame on meter h at t = 1, a frame with no meter or recovery, frame on
+       h at t = 1
+     - the third frame reads ``FULL`` from the cleared table
+   * - M2
+     - as M1
+     - stale buckets when forwarding comes only from VER
+   * - M3
+     - frame red at its meter on recovery r with sequence s, then a frame
+       with no meter on r with s
+     - ``DUPLICATE`` where the second must be accepted
+   * - M4
+     - red frame on r, another frame, then a frame on r
+     - ``DUPLICATE`` where the third must be accepted
+   * - M6
+     - frame on h, then a read of h
+     - the read returns the entry from before the frame
+   * - M9
+     - frames on h at t = 2, 1, 1
+     - the third frame's reference time is 1 where ``LAST`` stays 2
+   * - M10
+     - write of h with an old ``LAST`` and ``FULL`` = 0, sweep of h, frame on h
+     - the frame does not start full
+   * - M12
+     - frame with recovery only, then a red frame on the same function
+     - the wrong entry is kept
+   * - M13
+     - write of h with ``LAST`` = 3000 and ``FULL`` = 1, frame on h
+     - wrong ``LAST`` and ``FULL``
+   * - M14
+     - frame on h, then a write of h
+     - the older frame's write-back overwrites the written entry
+
+The recovery model's own cases are a late second copy after a timeout that
+is too short (R-a) and a restart with the timeout off (R-b).
 
 Table access and clearing
 -------------------------
