@@ -193,7 +193,8 @@ arrival order. ``res_data`` holds still while ``res_valid`` is 1 and
      - internal priority
    * - 19
      - ``YELLOW``
-     - passed the meter as yellow
+     - the meter coloured the frame yellow and ``DROP_YELLOW`` is 0, whatever
+       recovery then decided
    * - 24:20
      - ``PORT``
      - ``hdr_port``
@@ -306,7 +307,7 @@ Table entries
 
 Address bit 2 selects the word: 0 for bits 31:0 of the entry, 1 for bits
 63:32. The core keeps a write staging register and a separate read staging
-register, each 64 bits.
+register. Reads ignore ``apb_pstrb``.
 
 * Write, lower word: the data goes into the write staging register, which is
   then valid. No table changes.

@@ -390,7 +390,10 @@ sweep reaches every meter within 1,024 idle slots.
 
 The local time is a 32-bit ns count with 8 fraction bits. It advances by
 ``CYCLE_NS`` every ``clk`` cycle, and a header whose timestamp is later (as a
-signed difference) than the local time loads it when the header is launched.
+signed difference) than the local time loads it, with a zero fraction, when
+the header is launched. The first header launched after a core reset always
+loads it, because the reset value can lie half a wrap behind the arrival
+times and would then never be overtaken.
 With no headers at all for seconds, the local time still moves, so meters
 that fell idle are swept to full before their ``LAST`` is 2^31 ns old. The
 rounding of ``CYCLE_NS`` (1/256 ns a cycle, or 0.003%) is far inside the

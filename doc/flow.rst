@@ -1,0 +1,221 @@
+Meuse-PSFP layout flow
+======================
+
+The layout of ``meuse_psfp`` is built by make, from the RTL to a placed design with scan chains. The flow
+library in ``flow/lib`` holds what every block needs and no value of this block. The block's own settings,
+floorplan, pins, regions and power grid are in ``flow/meuse_psfp``. The tools that run each step are named
+in ``tools/README.rst``.
+
+Stages
+------
+
+Each stage reads the database of the stage before it and writes its own, with a DEF beside it, in
+``build/meuse_psfp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes
+     - Work
+   * - ``synth``
+     - ``1_synth.v``
+     - synthesis against the functional constraints, registers kept under their RTL names
+   * - ``floorplan``
+     - ``2_floorplan.odb``
+     - core size, SRAM column, pins, scan flops, channel regions, power grid
+   * - ``place``
+     - ``3_place.odb``
+     - global placement, scan stitching, port buffers, repair, detailed placement
+   * - ``report``
+     - ``reports/``, ``doc/meuse_psfp_place.png``
+     - utilization at the start and end of placement, timing after it, the picture, the rules check
+   * - ``check``
+     - ``reports/*_check.log``
+     - floorplan and scan rules on the floorplan and the placed design
+   * - ``check-cases``
+     - ``reports/<case>.log``
+     - each damaged design in ``tests/cases`` must fail the rules check
+   * - ``early``
+     - ``early/``
+     - early sign-off of the constraints on the placed design
+   * - ``setup``
+     - ``flow/lib/*.txt``
+     - cell and layer lists from the installed kit
+
+A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a sum of its
+scripts, settings, constraints, cell lists, the tools' versions and the previous stage's result in
+``build/meuse_psfp/sums``, and the sum file is rewritten only when it differs. A synthesis that gives the same
+netlist therefore leaves the floorplan alone. Every run uses 4 threads unless make is given ``THREADS``.
+
+The layout stages read the functional constraints with ``scan_controls_free`` set, so that ``scan_en`` and
+``scan_mode`` are not held by case analysis. The shift paths between flops are then timed at the functional
+period and get hold repair in the same run.
+
+Kit and cell lists
+------------------
+
+``flow/lib/setup.tcl`` reads the installed kit and only removes from it. The lists that it writes are
+committed beside it:
+
+* ``layers_routing.txt``: the kit's routing layers without TopMetal2, which belongs to the chip.
+* ``cells_dont_use.txt``: the three delay cells, and the weakest drive of each function that has a stronger
+  one (23 cells). ``xor2_1``, ``xnor2_1``, the tie cells and the antenna cell have no stronger drive and stay.
+* ``cells_clock.txt``: the buffers, inverters and clock gates, the only cells that a clock tree may use.
+* ``cells_scan.txt``: each flop with its scan twin (``dfrbp_2`` to ``sdfrbp_2``, ``dfrbpq_2`` to
+  ``sdfrbpq_2``), found as the scan cell whose other pins match the flop's.
+
+``flow/lib/rc.tcl`` starts from the per-layer resistance and capacitance that the kit's platform gives. A fit
+of the 500 longest nets against extraction on this block will replace them once it is routed.
+
+Core size
+---------
+
+The core is 1.3 times taller than wide, and the scan-swapped cells and the macros fill 53% of it:
+
+.. code-block:: text
+
+   core area   = (cell area + scan growth + macro area) / 0.53
+   core width  = sqrt(core area / 1.3), rounded up to the 0.48 um site
+   core height = 1.3 * core width, rounded up to the 3.78 um row
+
+The scan growth is the area that each flop gains as its scan twin, taken from the netlist before the swap.
+Until RTL freeze the size follows the netlist at every run. At freeze the width and height go into
+``core_size`` in the block's settings and stay. The die adds 10.08 um in x and 11.34 um in y around the core,
+which keeps both on the site and track grids.
+
+With the netlist of the current RTL (28,186 cells) the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Cells as synthesized
+     - 500,208
+   * - Scan growth (4,546 flops)
+     - 65,986
+   * - Nine SRAM strips
+     - 1,123,234
+   * - Core, at 53%
+     - 3,191,089
+
+The core is therefore 1,566.24 by 2,037.42 um and the die 1,586.40 by 2,060.10 um.
+
+SRAM column
+-----------
+
+The nine strips stand in one column against the east edge of the core, in pipeline order from north to
+south. The column needs 1,471.82 um for strips and back-edge gaps:
+
+.. code-block:: text
+
+   strips  4 x 118.78 + 5 x 191.34 = 1,431.82 um
+   gaps    4 x 10                  =    40.00 um
+
+The planned channels (S01, S23 and F at 70 um, M at 160 um, R at 190 um) add 560 um, so the column is
+2,031.82 um tall. The floorplan stretches the channels in proportion to their planned heights until the column
+fills the core from edge to edge, and stops if a channel would get less than 85% of its plan. At the current
+core height each channel gets 1.010 times its plan (S01, S23 and F 70.7 um, M 161.6 um, R 191.9 um).
+
+The upper strip of each pair stands R0 with its pins facing down into the channel, the lower one MX with its
+pins facing up. The recovery strip stands R0 over channel R, which lies on the south edge. Rows are cut around
+every strip with a 2 um halo, and a hard blockage fills each 10 um gap between back edges, so that no cell is
+stranded there.
+
+Each channel has an inclusive region for its logic: the capture registers at the macro pins, the way compares,
+the meter and recovery loops with their write-back, and the output FIFO. The registers are chosen by name in
+the settings, and the logic between them follows them into the channel. The refill product and the
+configuration decode stay in the west region at the channel mouths. The legalizer keeps all other cells out
+of a region's rows, so the tie cells and buffers that repair puts inside a channel, or over the strips beside
+it, join that channel's region before detailed placement.
+
+Pins and power grid
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - West
+     - Metal3
+     - ``clk`` at mid-height, ``rst_n``, header bus
+   * - East
+     - Metal3
+     - result, at the mouth of channel R
+   * - North
+     - Metal4
+     - ``gate_state``, over the west region
+   * - South
+     - Metal4
+     - APB, ``apb_clk``, ``apb_rst_n``, test ports
+
+The pins are placed once at the floorplan and again after a first global placement, so that each sits near
+its logic within its stretch of edge.
+
+The grid has Metal1 rails and TopMetal1 straps across the core (3 um wide, 50.4 um apart), which are the
+block's supply pins. Over each strip, Metal5 straps (2 um wide, 20 um apart) cross the SRAM's Metal4 supply
+pins and join the TopMetal1 straps. ``VDD!`` and ``VDDARRAY!`` go to ``VDD`` and ``VSS!`` to ``VSS``.
+Signals route on Metal1 to Metal5, and nothing is drawn on TopMetal2.
+
+Scan
+----
+
+After the floorplan every flop is rebuilt as its scan twin under its own name, with its scan enable on
+``scan_en``. After a first timed global placement the flops of each clock are ordered along a Hilbert curve
+over the die and cut into runs of equal length: eight chains on ``clk`` (``scan_in[7:0]``) and one on
+``apb_clk`` (``scan_in[8]``). A chain whose last flop would be the first stage of a synchronizer ends on the
+nearest ordinary flop instead. Each ``scan_out[i]`` is the AND of its chain end and ``scan_en``, so it is
+low in functional operation. Repair then builds the buffer tree of ``scan_en`` within the fanout limit of 8.
+
+Stage margins
+-------------
+
+Each stage repairs setup to a margin above zero, so that what the later stages cost does not turn a met path
+into a failing one after extraction. The margins are in ``flow/lib/margins.tcl``. The starting values are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - What it covers
+   * - Synthesis
+     - 0.60
+     - scan mux in every flop (about 0.18), clock skew beyond the uncertainty (about 0.2), wires across a
+       2 mm die that the estimate misses (about 0.2)
+   * - Placement
+     - 0.35
+     - clock skew (about 0.2), detours of global routing (about 0.1), coupling (about 0.05)
+   * - Clock tree
+     - 0.20
+     - detours and layer choice of global routing (about 0.15), extraction (about 0.05)
+   * - Route
+     - 0.05
+     - extraction against the global-route estimate, within 10% of about 0.5 ns of wire delay
+
+Synthesis takes its margin as extra setup uncertainty. The layout stages pass theirs to ``repair_timing
+-setup_margin``. Once the block is routed, each margin is set to the largest loss of slack that any of the
+200 worst endpoints shows between that stage and extraction, so that none of them passes an earlier stage with
+its margin and then fails.
+
+Rules check
+-----------
+
+``scripts/check_floorplan.tcl`` holds the settings, the floorplan and the placed design to the targets in
+``scripts/floorplan_rules.tcl``, and exits with 1 on any miss:
+
+* utilization at the start of placement within 1% of 53%, and the core's height over width within 0.01 of 1.3
+* strips in order from north to south, against the east edge, R0 and MX as planned, channels within 20% of
+  their plan, channel R on the south edge
+* 10 um back-edge gaps under a hard blockage, no row and no cell over a strip
+* every port on its edge and layer, ``clk`` at mid-height, supply pins on TopMetal1 alone
+* signals up to Metal5, nothing on TopMetal2
+* every flop swapped, nine chains on the planned clocks, no chain mixing clocks or ending on a synchronizer's
+  first stage, each ``scan_out`` the AND of its chain end and ``scan_en``, lengths within 2 flops, and the
+  ``scan_en`` tree within a fanout of 8
+
+``make check-cases`` runs the check on each damaged design in ``tests/cases`` and fails unless the check
+names a failed rule for it.
