@@ -84,7 +84,7 @@ Until RTL freeze the size follows the netlist at every run. At freeze the width 
 ``core_size`` in the block's settings and stay. The die adds 10.08 um in x and 11.34 um in y around the core,
 which keeps both on the site and track grids.
 
-With the netlist of the current RTL (28,186 cells) the figures are:
+With the netlist of the current RTL (28,265 cells, 4,547 of them flops) the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +92,9 @@ With the netlist of the current RTL (28,186 cells) the figures are:
    * - Item
      - Area (um2)
    * - Cells as synthesized
-     - 500,208
-   * - Scan growth (4,546 flops)
-     - 65,986
+     - 500,109
+   * - Scan growth (4,547 flops)
+     - 66,001
    * - Nine SRAM strips
      - 1,123,234
    * - Core, at 53%
@@ -129,6 +129,10 @@ the settings, and the logic between them follows them into the channel. The refi
 configuration decode stay in the west region at the channel mouths. The legalizer keeps all other cells out
 of a region's rows, so the tie cells and buffers that repair puts inside a channel, or over the strips beside
 it, join that channel's region before detailed placement.
+
+The SRAM's clock-to-output takes 6.6 ns of the period, so each read data net weighs 8 times a plain net in
+global placement. That holds every capture register within about 20 um of its data pin, where without the
+weight the recovery table's registers stood up to 640 um away behind two buffers.
 
 Pins and power grid
 -------------------

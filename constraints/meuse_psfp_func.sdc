@@ -1,0 +1,54 @@
+set clk_period 8.695
+set apb_clk_period 20.0
+source constraints/meuse_psfp_clocks.sdc
+
+# TEST CONTROLS
+# The layout flow sets scan_controls_free so that scan_en and scan_mode stay open and the shift paths between flops
+# get hold repair in the same run.
+if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
+  # Functional operation keeps scan_mode low, so the reset synchronizers drive the registers.
+  set_case_analysis 0 [get_ports scan_mode]
+  # Functional operation keeps scan_en low, so the scan muxes pass functional data and scan_out stays 0.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/meuse_psfp_boundary.sdc
+source /opt/signoff/sdc.tcl
+
+# CLK: HEADER BUS
+set outside [at_mean_arrival clk]
+set header_inputs [get_ports {hdr_valid hdr_last hdr_data[*] hdr_port[*] hdr_length[*] hdr_timestamp[*]}]
+set_input_delay {*}$outside -max 3.8 $header_inputs
+set_input_delay {*}$outside -min 0 $header_inputs
+set_output_delay {*}$outside -max 3.8 [get_ports hdr_ready]
+set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
+
+# CLK: RESULT DESCRIPTOR
+set_input_delay {*}$outside -max 3.3 [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max 3.3 $result_outputs
+set_output_delay {*}$outside -min 0 $result_outputs
+
+# CLK: GATE VECTOR
+set_input_delay {*}$outside -max 4.6 [get_ports {gate_state[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {gate_state[*]}]
+
+# APB_CLK: APB
+set outside [at_mean_arrival apb_clk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set_input_delay {*}$outside -max 8.0 $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_pready apb_pslverr apb_prdata[*]}]
+set_output_delay {*}$outside -max 8.0 $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs
+
+# TEST: CHAIN INPUTS
+set chain_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock clk 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock apb_clk 0 [get_ports {scan_in[8]}]
+# Functional operation keeps scan_en low, so scan_in reaches no register and only the hold check of the first
+# scan inputs, which has no meaning here, would remain.
+set_false_path -from $chain_inputs
+
+source constraints/meuse_psfp_crossings.sdc

@@ -1,0 +1,44 @@
+set flow_lib [file dirname [file normalize [info script]]]
+set block_dir $::env(BLOCK_DIR)
+set build_dir $::env(BUILD_DIR)
+source $flow_lib/kit.tcl
+source $block_dir/config.tcl
+source $flow_lib/margins.tcl
+source $flow_lib/views.tcl
+
+read_db $build_dir/2_floorplan.odb
+set ::scan_controls_free 1
+read_sdc $sdc_func
+source $flow_lib/rc.tcl
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
+# GLOBAL PLACEMENT
+# A first pass without timing places the pins next to their cells.
+global_placement -skip_io -density $place_density
+source $block_dir/pins.tcl
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source $flow_lib/scan_stitch.tcl
+
+# REPAIR
+# Each tie cell serves one pin, placed beside it.
+foreach tie [get_lib_cells -quiet [list *tiehi *tielo]] {
+  foreach port [get_lib_pins -of_objects $tie] { repair_tie_fanout [get_name $tie]/[get_name $port] }
+}
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $margin(place)
+
+# REGIONS
+# Tie cells and buffers that the repairs put inside a region join it, since the legalizer keeps every other
+# cell out of a region's rows.
+source $flow_lib/region_join.tcl
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

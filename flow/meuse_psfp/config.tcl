@@ -1,0 +1,84 @@
+# DESIGN
+set design meuse_psfp
+set sdc_func constraints/meuse_psfp_func.sdc
+set sdc_shift constraints/meuse_psfp_shift.sdc
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# SYNTHESIS
+set clock_gate_cell sg13g2_slgcp_1
+
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 1.3                     ;# height over width
+set core_size {}                        ;# width and height in um, fixed at RTL freeze
+set core_margin {10.08 11.34}           ;# die edge to core edge in x and y, on the site grid
+
+# SRAM COLUMN
+# Strips from north to south with the name pattern of each macro instance. Pairs face their pin edges across a
+# channel with the upper strip R0 and the lower strip MX, and the recovery strip faces channel R alone.
+set strips {
+  way0      u_stream_lookup/g_way?0?.u_sram/*
+  way1      u_stream_lookup/g_way?1?.u_sram/*
+  way2      u_stream_lookup/g_way?2?.u_sram/*
+  way3      u_stream_lookup/g_way?3?.u_sram/*
+  filter0   u_filter/g_bank?0?.u_sram/*
+  filter1   u_filter/g_bank?1?.u_sram/*
+  meter_cfg u_meter/u_config_sram/*
+  meter_st  u_meter/u_state_sram/*
+  recovery  u_recovery/u_table_sram/*
+}
+set channels {
+  S01 {way0 way1}          70
+  S23 {way2 way3}          70
+  F   {filter0 filter1}    70
+  M   {meter_cfg meter_st} 160
+  R   {recovery}           190
+}
+set strip_gap 10.0                      ;# between back edges
+set macro_halo 2.0                      ;# keep-out around each strip
+
+# CHANNEL LOGIC
+# Registers that each channel region holds, by name pattern: the capture registers at the macro pins, the way
+# compares, the meter and recovery loops with their write-back, and the output FIFO. The logic between them
+# follows them into the channel. The refill product and the configuration decode stay at the channel mouths.
+set channel_cells {
+  S01 {u_stream_lookup/g_way?0?.captured* u_stream_lookup/g_way?1?.captured*
+       u_stream_lookup/sel_match?0?* u_stream_lookup/sel_match?1?*}
+  S23 {u_stream_lookup/g_way?2?.captured* u_stream_lookup/g_way?3?.captured*
+       u_stream_lookup/sel_match?2?* u_stream_lookup/sel_match?3?*}
+  F   {u_filter/g_bank?0?.captured* u_filter/g_bank?1?.captured*}
+  M   {u_meter/config_held* u_meter/state_held* u_meter/mid_* u_meter/far_* u_meter/ver_entry* u_meter/write_data*}
+  R   {u_recovery/table_held* u_recovery/mid_* u_recovery/far_* u_recovery/ver_new* u_recovery/ver_old*
+       u_recovery/write_data* u_verdict/g_entry*.held* u_verdict/read_pointer* u_verdict/write_pointer*
+       u_verdict/count*}
+}
+set read_data_weight 8                  ;# global placement weight of the SRAM read data nets
+
+# PINS
+# Ports by edge, with the layer of their pins. The result sits at the mouth of channel R and the gate vector
+# over the west region.
+set pin_sides {
+  left   Metal3 {clk rst_n hdr_valid hdr_ready hdr_last hdr_data[*] hdr_port[*] hdr_length[*] hdr_timestamp[*]}
+  right  Metal3 {res_valid res_ready res_data[*]}
+  top    Metal4 {gate_state[*]}
+  bottom Metal4 {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]
+                 apb_pready apb_pslverr apb_prdata[*] scan_en scan_mode scan_in[*] scan_out[*]}
+}
+set clock_root clk                      ;# at mid-height on its edge
+
+# LAYERS
+set signal_layers {Metal1 Metal5}
+set supply_layer TopMetal1
+set strip_supply_layer Metal5
+
+# SCAN
+set scan_chains {clk 8 apb_clk 1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_gate sg13g2_and2_2
+set synchronizer_first_stages {*/stage1*}   ;# first flop of psfp_sync and psfp_reset_sync
+
+# PLACEMENT
+set place_density 0.62
+set region_reach 200.0                  ;# um over a strip from which repair cells join a channel

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+import argparse
+import re
+from collections import defaultdict
+
+SCAN_CELLS = "flow/lib/cells_scan.txt"
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+SCAN_IN = "scan_in"
+SCAN_OUT = "scan_out"
+CHAINS = 9
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*(?:#\s*\(.*?\)\s*)?\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", re.S)
+ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)\s*$", re.S)
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return re.sub(r"\s+", "", text)
+
+
+def read_scan_cells(path):
+    cells = {}
+    with open(path) as file:
+        for line in file:
+            if line.startswith("#") or not line.strip():
+                continue
+            plain, scan, scan_input, scan_enable, scan_output, clock = line.split()
+            cells[scan] = (scan_input, scan_output)
+    return cells
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, path):
+        with open(path) as file:
+            self.text = file.read()
+        self.instances = {}            # name -> (cell, {pin: net})
+        self.spans = {}                # name -> (start, end) of its statement in the text
+        self.sinks = defaultdict(list) # net -> [(instance, pin)]
+        self.assigned = defaultdict(list)  # net -> nets assigned from it
+        self.parse()
+
+    def parse(self):
+        body = re.sub(r"//[^\n]*", lambda m: " " * len(m.group(0)), self.text)
+        body = re.sub(r"/\*.*?\*/", lambda m: " " * len(m.group(0)), body, flags=re.S)
+        start = 0
+        for match in re.finditer(r";", body):
+            statement = body[start:match.start()]
+            span = (start, match.start())
+            start = match.end()
+            head = statement.split(None, 1)
+            if not head or head[0] in ("module", "input", "output", "inout", "wire", "reg", "endmodule"):
+                continue
+            if head[0] == "assign":
+                assign = ASSIGN.match(statement)
+                if assign:
+                    self.assigned[net_name(assign.group(2))].append(net_name(assign.group(1)))
+                continue
+            instance = INSTANCE.match(statement.replace("endmodule", ""))
+            if not instance:
+                continue
+            cell, name, connections = instance.groups()
+            name = net_name(name)
+            pins = {pin: net_name(net) for pin, net in CONNECTION.findall(connections) if net.strip()}
+            self.instances[name] = (cell, pins)
+            self.spans[name] = span
+            for pin, net in pins.items():
+                if pin not in OUTPUT_PINS:
+                    self.sinks[net].append((name, pin))
+
+
+def inversion(cell):
+    """False for a buffer, True for an inverter, None for any other cell."""
+    if re.match(r"sg13g2_(buf|dlygate)", cell):
+        return False
+    if re.match(r"sg13g2_inv_", cell):
+        return True
+    return None
+
+
+def follow(netlist, net):
+    """Nets reached from net through assignments, buffers and inverters, with their inversion."""
+    reached = [(net, False)]
+    queue = [(net, False)]
+    seen = {net}
+    while queue:
+        current, inverted = queue.pop()
+        outputs = [(target, inverted) for target in netlist.assigned.get(current, [])]
+        for instance, pin in netlist.sinks.get(current, []):
+            cell, pins = netlist.instances[instance]
+            flips = inversion(cell)
+            if flips is not None and pin == "A":
+                outputs.append((pins.get("X", pins.get("Y")), inverted ^ flips))
+        for output, polarity in outputs:
+            if output and output not in seen:
+                seen.add(output)
+                reached.append((output, polarity))
+                queue.append((output, polarity))
+    return reached
+
+
+# CHAINS
+def trace(netlist, scan_cells):
+    chains = []
+    for chain in range(CHAINS):
+        port_in = f"{SCAN_IN}[{chain}]"
+        port_out = f"{SCAN_OUT}[{chain}]"
+        members = []
+        seen = set()
+        inverted = False
+        net = port_in
+        while True:
+            reached = follow(netlist, net)
+            steps = []
+            for current, flip in reached:
+                for instance, pin in netlist.sinks.get(current, []):
+                    cell, pins = netlist.instances[instance]
+                    if cell in scan_cells and pin == scan_cells[cell][0]:
+                        steps.append((instance, flip))
+            if len(steps) > 1:
+                raise SystemExit(f"chain {chain}: {net} feeds {len(steps)} scan inputs")
+            if not steps:
+                break
+            instance, flip = steps[0]
+            if instance in seen:
+                raise SystemExit(f"chain {chain}: loops back at {instance}")
+            members.append(instance)
+            seen.add(instance)
+            inverted ^= flip
+            cell, pins = netlist.instances[instance]
+            net = pins.get(scan_cells[cell][1])
+            if net is None:
+                raise SystemExit(f"chain {chain}: {instance} has no scan output")
+
+        # The chain end reaches its port through a gate that scan_en opens.
+        ends = set()
+        for current, flip in follow(netlist, net):
+            for instance, pin in netlist.sinks.get(current, []):
+                cell, pins = netlist.instances[instance]
+                output = pins.get("X", pins.get("Y"))
+                if output and any(reached == port_out for reached, _ in follow(netlist, output)):
+                    ends.add(instance)
+        if not members or not ends:
+            raise SystemExit(f"chain {chain}: {len(members)} flops and no path from {net} to {port_out}")
+        chains.append({"members": members, "inverted": inverted})
+    return chains
+
+
+def flops(netlist):
+    return {name for name, (cell, pins) in netlist.instances.items() if re.match(r"sg13g2_s?df", cell)}
+
+
+# DAMAGE
+# A case file holds one line 'bypass CHAIN POSITION': the flop at that position (from 0 at scan_in) is taken
+# out of its chain by giving the next flop its scan input.
+def damage(netlist, chains, scan_cells, case):
+    words = [line.split() for line in open(case) if line.strip() and not line.startswith("#")]
+    text = netlist.text
+    edits = []
+    for word in words:
+        if word[0] != "bypass":
+            raise SystemExit(f"{case}: unknown damage {word[0]}")
+        chain, position = int(word[1]), int(word[2])
+        members = chains[chain]["members"]
+        if not 0 < position < len(members) - 1:
+            raise SystemExit(f"{case}: chain {chain} has {len(members)} flops")
+        bypassed = members[position]
+        following = members[position + 1]
+        cell, pins = netlist.instances[bypassed]
+        source = pins[scan_cells[cell][0]]
+        cell, pins = netlist.instances[following]
+        pin = scan_cells[cell][0]
+        start, end = netlist.spans[following]
+        statement = text[start:end]
+        pattern = re.compile(r"(\." + pin + r"\s*\()\s*(?:\\\S+\s|[^()]*?)\s*(\))")
+        replacement = "\\" + source + " " if not re.fullmatch(r"[\w\[\]]+", source) else source
+        statement, count = pattern.subn(lambda m: m.group(1) + replacement + m.group(2), statement)
+        if count != 1:
+            raise SystemExit(f"{case}: no {pin} pin on {following}")
+        edits.append((start, end, statement))
+        print(f"bypass chain {chain} position {position}: {bypassed}")
+    for start, end, statement in sorted(edits, reverse=True):
+        text = text[:start] + statement + text[end:]
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist, or damage a copy of it.")
+    parser.add_argument("netlist")
+    parser.add_argument("--scan-cells", default=SCAN_CELLS)
+    parser.add_argument("--plusargs", help="write chain lengths and polarities as plusargs here")
+    parser.add_argument("--case", help="damage to apply")
+    parser.add_argument("--output", help="damaged netlist")
+    arguments = parser.parse_args()
+
+    scan_cells = read_scan_cells(arguments.scan_cells)
+    netlist = Netlist(arguments.netlist)
+    chains = trace(netlist, scan_cells)
+
+    if arguments.case:
+        with open(arguments.output, "w") as file:
+            file.write(damage(netlist, chains, scan_cells, arguments.case))
+        return
+
+    chained = {member for chain in chains for member in chain["members"]}
+    unchained = sorted(flops(netlist) - chained)
+    for index, chain in enumerate(chains):
+        members = chain["members"]
+        print(f"chain {index}: {len(members)} flops, {members[0]} to {members[-1]}"
+              f"{', inverting' if chain['inverted'] else ''}")
+    print(f"{len(chained)} flops on {len(chains)} chains, {len(unchained)} flops on none")
+    for name in unchained[:10]:
+        print(f"not on a chain: {name}")
+
+    if arguments.plusargs:
+        with open(arguments.plusargs, "w") as file:
+            for index, chain in enumerate(chains):
+                file.write(f"+length{index}={len(chain['members'])}\n")
+                file.write(f"+invert{index}={int(chain['inverted'])}\n")
+            file.write(f"+unchained={len(unchained)}\n")
+
+
+if __name__ == "__main__":
+    main()
