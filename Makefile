@@ -206,3 +206,41 @@ SCAN_BAD_LOG := $(CHECK_DIR)/scan_bad.log
 check-scan-bad: $(CHECK_DIR)/scan_bad.f $(SCAN_CHAINS) $(CHECK_DIR)/$(SCAN_STAGE)_bad.v $(CHECK_DIR)/cells.v
 	@$(call simulate,scan_shift_tb,$(CHECK_DIR)/scan_bad.f $(SCAN_CHAINS),+view=$(SCAN_STAGE)_bad,$(SCAN_BAD_LOG))
 	@python3 scripts/check_summary.py scan_shift --expect-fail $(SCAN_CASE) $(SCAN_BAD_LOG)
+
+# PLACEMENT GATE
+# The placed design must have no unconstrained endpoint, no constraint that matches nothing, no illegal macro and
+# no unconnected supply pin, in either mode. Each case in tests/cases/gate damages the design or its constraints
+# in one of these ways, and the gate must name it.
+GATE_CASES := $(wildcard tests/cases/gate/*.tcl)
+
+gate: $(BUILD_DIR)/3_place.odb scripts/ci_gate.tcl $(CONSTRAINTS)
+	@mkdir -p $(REPORTS)
+	@for mode in func shift; do \
+	  STAGE=3_place MODE=$$mode $(RUN_LAYOUT) scripts/ci_gate.tcl > $(REPORTS)/gate_$$mode.log 2>&1; status=$$?; \
+	  grep "^FAIL\|rules failed" $(REPORTS)/gate_$$mode.log; \
+	  grep -q "rules failed" $(REPORTS)/gate_$$mode.log || { tail -5 $(REPORTS)/gate_$$mode.log; exit 1; }; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+gate-cases: $(BUILD_DIR)/3_place.odb scripts/ci_gate.tcl
+	@mkdir -p $(REPORTS)
+	@for case in $(GATE_CASES); do \
+	  log=$(REPORTS)/gate_$$(basename $$case .tcl).log; \
+	  if STAGE=3_place MODE=func DAMAGE=$$case $(RUN_LAYOUT) scripts/ci_gate.tcl > $$log 2>&1; then \
+	    echo "$$case: the gate passed a damaged design"; exit 1; \
+	  elif ! grep -q "^FAIL" $$log || ! grep -q "rules failed" $$log; then \
+	    echo "$$case: the gate stopped before its verdict"; tail -5 $$log; exit 1; \
+	  else \
+	    echo "$$case: caught"; \
+	  fi; \
+	done
+
+# CONTINUOUS INTEGRATION
+# The function checks of the sign-off command, then the flow through placement with its gate, equivalence and
+# early sign-off, and the project's own checks with their damaged cases.
+.PHONY: ci ci-function gate gate-cases
+ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-scan check-scan-bad
+
+ci-function:
+	rm -rf build/ci/function
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/ci/function

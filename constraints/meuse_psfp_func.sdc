@@ -44,11 +44,15 @@ set_output_delay {*}$outside -max 8.0 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # TEST: CHAIN INPUTS
-set chain_inputs [get_ports {scan_in[*]}]
-set_input_delay -clock clk 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock apb_clk 0 [get_ports {scan_in[8]}]
-# Functional operation keeps scan_en low, so scan_in reaches no register and only the hold check of the first
-# scan inputs, which has no meaning here, would remain.
-set_false_path -from $chain_inputs
+# scan_in reaches only the scan inputs of the first flop of each chain, which
+# functional operation never selects. They still get a budget like the other
+# inputs, so that those scan-input checks stay constrained endpoints.
+set outside [at_mean_arrival clk]
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$outside -max 4.0 $core_chain_inputs
+set_input_delay {*}$outside -min 0 $core_chain_inputs
+set outside [at_mean_arrival apb_clk]
+set_input_delay {*}$outside -max 8.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[8]}]
 
 source constraints/meuse_psfp_crossings.sdc

@@ -36,6 +36,10 @@ repair_timing -setup -setup_margin $margin(place)
 # cell out of a region's rows.
 source $flow_lib/region_join.tcl
 
+# SUPPLIES
+# The chain-end gates, buffers and tie cells added above need their supply pins joined.
+global_connect
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
