@@ -2,12 +2,9 @@ First synthesis and placement
 =============================
 
 The first synthesis of the complete RTL gave 32,115 cells, 4,525 of them registers, in 539,911 um2 of cells
-besides the 1,123,234 um2 of the nine SRAMs:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 32115 cells, 4525 of them registers, area 1663144.9; the clock of 8.69 ns is met
-   with 0.13 ns to spare, by an estimate of the layout
+besides the 1,123,234 um2 of the nine SRAMs. Synthesis estimated that the clock was met with 0.13 ns to
+spare, with wires, clock tree and port buffers estimated from the layout. The log excerpt is kept with the
+tools' notes.
 
 Synthesis times against the period less its 0.6 ns margin, so it left about 0.7 ns in hand. The meter was
 rewritten before the first layout (28,186 cells) and the control unit changed after it (28,265 cells, 4,547
