@@ -37,7 +37,7 @@ read_sdc -read_dir constraints -read_dir /opt/signoff $sdc_func
 set_clock_uncertainty -setup [expr {0.25 + $margin(synthesis)}] [all_clocks]
 
 # SYNTHESIS
-synthesize
+synthesize -stages $build_dir/1_synth_stages
 write_netlist -flat -paths $build_dir/1_synth.v
 
 # REPORTS

@@ -22,3 +22,4 @@ TOOL_VERSIONS = $(shell $(SYNTHESIS_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOO
 export LAYOUT_HOOK := tools/hooks/layout.tcl
 
 include tools/checks.mk
+include tools/eqcheck.mk
