@@ -28,11 +28,13 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "meuse_psfp_tb",
-    "files": ["model/psfp_ref_pkg.sv", "tb/meuse_psfp_tb.sv"],
+    "files": ["model/psfp_ref_pkg.sv", "tb/psfp_tb_pkg.sv", "tb/meuse_psfp_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 5,
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=apb_load", "+test=apb", "+test=resets",
+                 "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=parser", "+test=meter",
+                 "+test=recovery", "+test=sweep", "+test=murphi"]
   },
   "spec": "doc/plan.rst",
   "model": "model/psfp_ref_pkg.sv",

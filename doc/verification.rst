@@ -1,0 +1,284 @@
+Meuse-PSFP verification
+=======================
+
+The testbench ``meuse_psfp_tb`` drives ``meuse_psfp`` through its ports alone
+and compares every result descriptor and every APB response with a reference
+model. We wrote the model from the implementation plan and the interface
+specification, not from the RTL, so the two are independent readings of the
+same documents. The design is instantiated once as ``dut`` with its default
+``PARSE_BYTES`` of 64, and the bench never looks inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/psfp_ref_pkg.sv``
+     - reference model: parser, CRC-8 hashes, lookup, filter, meter,
+       recovery, sweep, verdict order, descriptor, registers and staging
+   * - ``tb/psfp_tb_pkg.sv``
+     - stimulus: random numbers, header bytes, streams and the traffic mix
+   * - ``tb/meuse_psfp_tb.sv``
+     - top level: clocks, drivers, monitors, scoreboard and the runs
+
+Running
+-------
+
+Each run is chosen with ``+test=NAME`` and may take ``+seed=N``. The clock
+period comes from ``+period_ns`` (8.695 by default) and ``apb_clk`` runs at
+20 ns with an unrelated phase. A run ends with ``BENCH PASS``, or prints
+``BENCH FAIL`` with the reason and calls ``$error``. Every run prints
+``FIGURE latency_cycles``, and the throughput runs print
+``FIGURE cycles_per_header``. ``+trace_apb`` lists every APB transfer.
+
+The bench builds with ``verilator --binary --timing`` and runs in the
+four-state simulator as well. The kit clock gate needs a model in Verilator.
+A behavioural latch that is transparent while ``CLK`` is low and an AND gate
+serves for local runs, and the sign-off supplies its own.
+
+A two-state simulator starts every flop and net at a value, so the
+synchronized reset nets have no X-to-0 edge at time 0, and flops with an
+asynchronous reset whose clock is gated off during reset would keep their
+start value. In a two-state simulator the bench therefore releases both
+resets for four APB cycles at power-on before asserting them. A four-state
+simulator, which the bench recognises by a variable that is never assigned,
+and the ``reset_min`` run start in reset.
+
+Reference model
+---------------
+
+The model is frame level. Given a header (its 64 bytes, port, length and
+timestamp), the gate bit sampled for it and the tables, it returns the
+descriptor and updates the meter and recovery state in arrival order. The
+meter follows the plan exactly: ``refill = floor((f + CIR * d) / 2^20)`` with
+``f = (CIR * LAST) mod 2^20``, ``d`` taken as signed, no refill for
+``d <= 0``, full buckets for ``d >= 2^30`` or ``FULL``, and coupling through
+the clamp. Recovery implements take-any, the 32-frame window, duplicates and
+rogues. The APB view covers the register map, the write and read staging
+registers and every ``apb_pslverr`` case.
+
+Two things are not frame level, and the bench bounds them instead.
+
+* The local time is estimated in the bench. It advances by ``CYCLE_NS``
+  every cycle and loads a header's timestamp at its second beat, one or two
+  cycles before the real launch. ``ACCEPT_TIME`` is therefore compared
+  within one unit of 65.536 us.
+* The sweep visits one entry per idle slot, and the bench cannot see which.
+  A run that relies on it stops all traffic and accesses for 2,300 cycles
+  (more than 1,100 idle slots) and then applies the sweep to every entry in
+  the model. Each entry must stay on one side of its sweep condition for the
+  whole wait, with one unit of margin on ``ACCEPT_TIME``, or the run fails
+  as a stimulus fault. Between such waits the bench scans the tables, and a
+  frame or read that meets an entry the sweep could have changed also fails
+  as a stimulus fault.
+
+Scoreboard
+----------
+
+Headers are recorded as the input monitor sees their beats, with the same
+first-beat, second-beat and discard states as the input stage, so discarded
+beats are counted in the model's ``HDR_DISCARDS``. Each descriptor is
+matched with the oldest header outstanding and only then applied to the
+model, which keeps the order of arrival.
+
+* The gate bit is accumulated over a window. For a header whose beats came
+  back to back with ``res_ready`` high for 32 cycles before it, the window is
+  7 to 11 cycles after the first beat, otherwise from then until the
+  descriptor. If the bit changed inside the window, the descriptor decides
+  which value was sampled, and any other field must still match.
+* Way, filter and meter configuration writes, and writes of ``CTRL``,
+  ``TAG0`` and ``TAG1``, take effect in the model at their response. The
+  stimulus must not have a header on the written entry in flight or leaving
+  during the transfer. The bench checks this and fails as a stimulus fault
+  otherwise.
+* A meter state or recovery read may land between any of the headers in
+  flight during its transfer. The bench waits until all headers accepted
+  before the response have left and accepts any state the entry held between
+  them. The upper-word read must then match one of the candidates that agree
+  with the lower word.
+* A state access pinned to the only idle slot in a back-to-back stream must
+  land exactly there. The frame after the slot sees what a write wrote, and
+  a read returns the state after the frame before the slot.
+* A transfer cut by ``apb_rst_n`` leaves its target old or new. The next
+  read of that target decides, and the model follows.
+* The two words of a table entry are queued together, and half of the time
+  the second follows on the bus without an idle cycle, with ``apb_psel``
+  held high.
+* A transfer that meets a core reset must end in ``apb_pslverr``, except one
+  answered within 120 ns of the reset. A transfer that starts while the core
+  is not ready must end in ``apb_pslverr`` within 8 APB cycles, except one
+  that starts within 100 ns of the core becoming ready.
+
+The following rules are checked in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - descriptors in arrival order, one per header not discarded
+     - scoreboard, and no descriptor without a header outstanding
+   * - ``res_data`` holds while stalled
+     - ``res_valid`` stays 1 and ``res_data`` unchanged after a cycle with
+       ``res_ready`` low
+   * - latency at most 18 cycles
+     - first-beat transfer to descriptor transfer, for headers sent back to
+       back with ``res_ready`` high from 32 cycles before
+   * - ``hdr_ready`` and ``res_valid`` 0 in core reset
+     - at every edge and 10 ps after ``rst_n`` falls
+   * - clearing takes 512 slots
+     - ``hdr_ready`` stays 0 for 1,024 cycles after release and rises by
+       1,088
+   * - room in the input stage
+     - ``hdr_ready`` may not stay 0 for three cycles with a beat offered and
+       six or fewer headers outstanding
+   * - ``apb_pready`` 0 in APB reset
+     - at every APB edge and 10 ps after ``apb_rst_n`` falls
+   * - at least one wait state
+     - ``apb_pready`` is 0 at the first access edge of every transfer
+   * - no unknown response bits
+     - ``apb_pslverr`` always, ``apb_prdata`` on reads without error
+   * - scan outputs idle
+     - ``scan_out`` is 0 while ``scan_en`` is 0
+   * - watchdog
+     - 20 ms of simulated time per run, 6,000 APB cycles per transfer,
+       20,000 cycles for a state read to resolve
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks besides the scoreboard
+   * - ``workload``
+     - 88 streams over 48 meters and 64 recovery functions, with 24 talkers
+       sending both copies on two paths, same-stream bursts, late copies,
+       losses, restarts, unknown keys and programmable tags. 4,000 headers
+       back to back while ways, filters and meter configuration are read and
+       loaded, then 1,500 headers with gaps, malformed headers and state
+       table reads and writes
+     - ``cycles_per_header`` at most 2.0 over the back-to-back part, final
+       read-back of every meter state and recovery entry in use
+   * - ``backpressure``
+     - the same mix on fewer streams with ``res_ready`` held low for 200 to
+       3,000 cycles, toggled every cycle, or low for up to 8 cycles, with
+       gate bits toggling and junk on the idle header bus
+     - 10 to 12 headers and one first beat taken while ``res_ready`` is low,
+       state reads resolved across long stalls
+   * - ``apb_load``
+     - 1,500 headers back to back with way, filter and meter configuration
+       loads, then a meter state read during 300 back-to-back headers, then
+       2,000 headers with an idle slot every 16, with state reads and writes
+       and loads of new streams used at once
+     - ``cycles_per_header`` at most 2.0, the state read not answered while
+       every slot is full, every state access within 200 APB cycles
+   * - ``apb``
+     - every register, every entry of the nine tables after reset,
+       unmapped addresses, bad strobes, address bits 1:0, first and last
+       entries of every table, shared staged words, a lower read between the
+       two staging writes, 65,540 lone last beats, ``CYCLE_NS`` at its
+       maximum
+     - reset values, cleared tables, masks, ``apb_pslverr`` cases, staging
+       rules, ``HDR_DISCARDS`` counting and saturating, local time speed
+       through ``ACCEPT_TIME``
+   * - ``resets``
+     - each reset alone in traffic with a transfer in the first APB cycle
+       after it, a core reset between the two beats of a header and between
+       the two staging writes, core resets during transfers, both resets with
+       either released first
+     - ``apb_pslverr`` while the core is not ready, the cut header's second
+       beat counted in ``HDR_DISCARDS``, the upper staging write refused,
+       no hang with ``apb_rst_n`` released first
+   * - ``reset_min``
+     - both resets at minimum length from a random start (the run adds
+       ``+verilator+rand+reset+2``), each alone at minimum length in traffic,
+       ``apb_rst_n`` at every cycle offset 0 to 15 of five kinds of transfer
+     - every seventh entry of each table cleared after the random start, the
+       first transfer after each cut served normally, cut writes done whole
+       or not at all
+   * - ``parser``
+     - directed headers for every tag type and order, programmable tags,
+       six and seven tags, the parse window, malformed headers with gaps,
+       two ways holding one key, ``KEY_INNER``, ``UNKNOWN_DROP``, gate,
+       port mask and ports 18 to 31, ``MAX_SDU``, sequence wrap, every tag
+       type at every even offset from 12 to 62 with a VLAN tag behind it,
+       three and four VLAN tags shifted across the beat boundary, and 7,200
+       random tag chains under random ``TAG0``, ``TAG1`` and ``KEY_INNER``
+     - that the model reaches each intended verdict
+   * - ``meter``
+     - back-to-back frames at the CIR boundary and one LSB either side, a
+       10 Mb/s meter with frames 40 ns apart, coupling and ``DROP_YELLOW``,
+       copies in consecutive slots, a red copy before a green one on the same
+       recovery function, ``d`` just under and at 2^30, three sets of eight
+       random meters (rates of 0, 1 and the maximum, sizes of 0, 1 and 511)
+       under steps of 0 and 1 ns, reordered frames and long gaps that
+       saturate the refill, a shared meter with reordered timestamps across
+       the 2^32 wrap, a core reset with timestamps near 0x90000000 and idle
+       gaps after it
+     - colour sequences as planned, refill of the slow meter, policing after
+       the reset
+   * - ``recovery``
+     - window edges at 31 and 32, frames without a sequence number, both
+       paths losing 40 frames, a talker restart at 0, ``REC_TIMEOUT`` of 3
+       with the local time moved by headers of another stream, ``REC_TIMEOUT``
+       of 0, a copy dropped by its port
+     - rogue before the timeout, accepted after it, recovery entries read
+       back
+   * - ``sweep``
+     - three drained meters, the local time moved 1.25 x 2^30 ns and then
+       past 2^31 ns after their ``LAST`` in steps under 2^31, with idle waits
+     - ``FULL`` set only where ``LAST`` is 2^30 to 2^31 ns old, idle meters
+       full at their next frame
+   * - ``murphi``
+     - the cases of the protocol models: a late copy after its entry timed
+       out, frames on two handles one to four slots apart, meter state and
+       recovery reads and writes pinned to one idle slot between frames
+     - late copy accepted again as the recovery rules say, forwarding
+       results, the pinned access ordered by slot
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice, we took the reading below and kept the
+check.
+
+* ``YELLOW`` is set for a frame that passed its meter as yellow, also when
+  recovery drops it afterwards. A frame dropped as ``METER_YELLOW`` has it
+  clear.
+* A yellow frame dropped as ``METER_YELLOW`` has already taken its length
+  from the excess bucket, as step 4 of the meter says.
+* ``PORT`` and ``LENGTH`` come from the sideband for every header, malformed
+  and truncated ones included. ``STREAM_ID`` is 0 without a hit.
+* The first header launched after a core reset loads the local time whatever
+  its timestamp. Without this, timestamps near 0x90000000 after a reset lie
+  more than 2^31 ns ahead of a local time starting at 0, and the sweep would
+  set ``FULL`` on meters in use.
+* The registers are in the core and are reset by ``rst_n`` only.
+* The latency limit of 18 cycles applies to headers whose two beats come back
+  to back. A gap between the beats adds to it.
+* The clamp of step 3 is applied even without refill. The runs avoid states
+  where this matters, a bucket above its size, because the plan can be read
+  either way there.
+
+Not covered
+-----------
+
+* ``PARSE_BYTES`` other than 64, because the bench may not override
+  parameters.
+* ``scan_mode`` and ``scan_en`` at 1, and the scan chains.
+* The local time running for seconds without headers. The runs last well
+  under a millisecond of simulated time, so the sweep is reached only through
+  header timestamps.
+* The exact slot the sweep takes and the exact ``ACCEPT_TIME``, which are
+  bounded as described above.
+* The order of a frame and a write to its own way, filter or meter
+  configuration entry during the transfer, where the specification leaves
+  the order free. The runs keep such frames away from the transfer.
+* Meter state and recovery writes to an entry with frames in flight, except
+  the pinned single-slot cases.
+* Changes of ``CTRL``, ``TAG0`` and ``TAG1`` with headers in flight, which the
+  specification does not order.
+* Counting in ``HDR_DISCARDS`` while it is read.
