@@ -27,7 +27,7 @@ First review
      - serious
      - Elapsed time against the older in-flight frames of the same meter,
        recovery offset inside the loop, forwarding two slots deep.
-     - ``meter``, ``recovery``, the pipeline model
+     - ``meter``, ``murphi``, the pipeline model
    * - R2
      - Meter and recovery decided in parallel. A red first copy had already
        marked its sequence number as seen, so the green copy on another meter
@@ -69,14 +69,14 @@ First review
      - The core never acknowledges a request that fell while it was busy.
        Request fields carry no reset. The minimum APB reset length covers an
        acknowledge already up.
-     - ``apb_reset``
+     - ``reset_min`` (``apb_rst_n`` at every cycle of five kinds of transfer)
    * - R7
      - Both resets asserted, ``apb_rst_n`` released first, a read in the first
        APB cycle. ``apb_pready`` stayed low for the whole core reset.
      - serious
      - A synchronized core-ready flag. Transfers complete at once with
        ``apb_pslverr`` while it is low.
-     - ``both_resets``
+     - ``resets``
    * - R8
      - A 100 Mb/s meter with frames 17.4 ns apart refilled 0.22 bytes a frame,
        truncated to 0.
@@ -96,20 +96,20 @@ First review
      - minor
      - A staged-valid bit, cleared by core reset. An upper write without it
        gets ``apb_pslverr``.
-     - ``core_reset``
+     - ``resets``
    * - R11
      - A lower-word read between a lower-word write and its upper-word write
        replaced the staged half.
      - minor
      - Separate read and write staging registers.
-     - ``staging``
+     - ``apb``
    * - R12
      - Clocking the SRAMs 0.4 ns early left 0.2 ns of the skew limit for the
        rest of the tree.
      - minor
      - The offset is limited by the skew limit, and the remaining SRAM hold
        is padded at the source.
-     - insertion delay and skew script after the clock tree (not run yet)
+     - insertion delay and skew script on the clock tree and routed databases
    * - R13
      - "The weakest drive of each function" without "that has a stronger one"
        would remove ``xor2_1``, the tie cells and the antenna cell.
@@ -121,7 +121,7 @@ First review
        about 2,000 buffers with delay cells removed.
      - minor
      - Counted in the area estimate and placed at the source.
-     - hold at both corners after the clock tree (not run yet)
+     - hold at both corners in the whole sign-off run
    * - R15
      - At least 4,100 flops as scan flops put cells near 0.53 mm2 before tree
        and repair growth.
@@ -170,7 +170,7 @@ Second review
      - serious
      - A local time advanced by ``CYCLE_NS`` every cycle and loaded from later
        header timestamps. The sweep uses it.
-     - ``meter`` (local time moved by other streams' timestamps; seconds of
+     - ``sweep`` (local time moved by other streams' timestamps; seconds of
        silence are not simulated)
    * - R20
      - A core reset between the two beats of a header. The input stage took the
@@ -179,4 +179,4 @@ Second review
      - serious
      - A beat with ``hdr_last`` at a first-beat position is discarded and
        counted. Headers accepted before a core reset get no descriptor.
-     - ``core_reset``
+     - ``resets``
