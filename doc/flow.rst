@@ -1,7 +1,8 @@
 Meuse-PSFP layout flow
 ======================
 
-The layout of ``meuse_psfp`` is built by make, from the RTL to a placed design with scan chains. The flow
+The layout of ``meuse_psfp`` is built by make, from the RTL to a routed design, its GDS and the views that the
+chip takes. The flow
 library in ``flow/lib`` holds what every block needs and no value of this block. The block's own settings,
 floorplan, pins, regions and power grid are in ``flow/meuse_psfp``. The tools that run each step are named
 in ``tools/README.rst``.
@@ -27,6 +28,24 @@ Each stage reads the database of the stage before it and writes its own, with a 
    * - ``place``
      - ``3_place.odb``
      - global placement, scan stitching, port buffers, repair, detailed placement
+   * - ``cts``
+     - ``4_cts.odb``
+     - clock trees, port budgets on the tree, setup and hold repair at the slow and fast corners
+   * - ``grt``
+     - ``5_1_grt.odb``
+     - global route, repair on the routes, overflow count
+   * - ``route``
+     - ``5_2_route.odb``
+     - detailed route and antenna repair, only on a global route without overflow
+   * - ``final``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - fill cells, the results, timing on extracted wires
+   * - ``gds``
+     - ``6_final.gds``
+     - the kit's cell and SRAM layouts merged under ``meuse_psfp``
+   * - ``views``
+     - ``views/``
+     - LEF abstract, a Liberty model for each corner, netlist, SPEF and SDC
    * - ``report``
      - ``reports/``, ``doc/meuse_psfp_place.png``
      - utilization at the start and end of placement, timing after it, the picture, the rules check
@@ -113,10 +132,12 @@ south. The column needs 1,471.82 um for strips and back-edge gaps:
    strips  4 x 118.78 + 5 x 191.34 = 1,431.82 um
    gaps    4 x 10                  =    40.00 um
 
-The planned channels (S01, S23 and F at 70 um, M at 160 um, R at 190 um) add 560 um, so the column is
-2,031.82 um tall. The floorplan stretches the channels in proportion to their planned heights until the column
-fills the core from edge to edge, and stops if a channel would get less than 85% of its plan. At the current
-core height each channel gets 1.010 times its plan (S01, S23 and F 70.7 um, M 161.6 um, R 191.9 um).
+The block's settings plan the channels at 60 um (S01, S23 and F), 190 um (M) and 196 um (R), which keeps each
+within 20% of the floorplan plan (70, 160 and 190 um) and gives the mouth of M, which about 990 nets cross,
+19% more tracks. They add 566 um, so the column is 2,037.82 um tall. The floorplan stretches or shrinks the
+channels in proportion to their planned heights until the column fills the core from edge to edge, and stops if
+a channel would get less than 85% of its planned height. At the current core height the channels come out at
+59.96 um (S01, S23 and F), 189.87 um (M) and 195.85 um (R).
 
 The upper strip of each pair stands R0 with its pins facing down into the channel, the lower one MX with its
 pins facing up. The recovery strip stands R0 over channel R, which lies on the south edge. Rows are cut around
@@ -124,9 +145,11 @@ every strip with a 2 um halo, and a hard blockage fills each 10 um gap between b
 stranded there.
 
 Each channel has an inclusive region for its logic: the capture registers at the macro pins, the way compares,
-the meter and recovery loops with their write-back, and the output FIFO. The registers are chosen by name in
-the settings, and the logic between them follows them into the channel. The refill product and the
-configuration decode stay in the west region at the channel mouths. The legalizer keeps all other cells out
+the write data and the output FIFO. The registers are chosen by name in the settings. A cell whose inputs all
+come from one region's members, or whose outputs all go to them, joins that region too, cone by cone, until the
+region's cells fill half of it (``flow/lib/region_grow.tcl``). The meter and recovery loops stay in the west
+region at the channel mouths. Spread along channels M and R, their wires crossed the mouths about 1,700 times
+for a mouth that carries about 600 tracks (``runs/first_route.rst``). The legalizer keeps all other cells out
 of a region's rows, so the tie cells and buffers that repair puts inside a channel, or over the strips beside
 it, join that channel's region before detailed placement.
 
@@ -204,6 +227,78 @@ Synthesis takes its margin as extra setup uncertainty. The layout stages pass th
 -setup_margin``. Once the block is routed, each margin is set to the largest loss of slack that any of the
 200 worst endpoints shows between that stage and extraction, so that none of them passes an earlier stage with
 its margin and then fails.
+
+Clock tree
+----------
+
+The tree stage reads the slow and the fast corner together, so that setup is repaired at the one and hold at
+the other. Each clock gets a tree of its own from its pin, built for balance alone:
+
+* clusters of at most 8 sinks (Liberty's fanout limit, which binds on clock nets too) within 60 um
+* buffers and their spacing chosen by the builder from ``buf_4`` and ``buf_8``, under a ``buf_16`` root
+* a ``buf_8`` beside each clock gate, which drives the tree behind the gate, since the gate itself has a single
+  drive and the builder roots that tree among the gate's registers
+* a skew bound of 0.45 ns, which keeps 0.15 ns of the 0.6 ns limit for routing, and a 0.2 ns slew aim
+
+The builder places its cells outside the channel regions, whose rows the legalizer keeps for members, so each
+leaf buffer whose registers all lie in one region joins it and moves to their middle
+(``flow/lib/clock_regions.tcl``). The builder also does not hold its trees to the skew bound across the clock
+gates. Leaves that reach their registers more than 0.40 ns before the latest one at the slow corner therefore
+get a ``buf_4`` ahead of them (``flow/lib/clock_balance.tcl``).
+
+The SRAM clock pins are sinks of the ``clk`` tree like the registers, so they can run ahead of their capture
+registers only within the skew bound. The ``scan_en`` buffer tree is set ``dont_touch`` before any repair,
+because the enable is not timed and repair would take its buffers out.
+
+Once the trees stand, ``clock_tree_built`` is set and the functional constraints are read again, so that the
+port budgets count from the tree's mean arrival. Setup is then repaired to the stage margin and hold to
+0.05 ns at every register and 0.10 ns at the SRAM inputs (``flow/lib/hold.tcl``).
+
+Routing
+-------
+
+The global route holds back 50% of Metal2 and 15% of Metal3 to Metal5. Repair on the global routes follows,
+and the stage writes its overflow to ``reports/5_1_grt_overflow.txt``. The detailed route refuses a global
+route with overflow unless make is given ``ALLOW_OVERFLOW=1``. After it come antenna repair, repair on
+extracted wires (``repair_routed_timing``) and ``finish_route``. The final stage adds plain fill cells, writes
+the database, the DEF and the netlist, and only then extracts and times both corners.
+
+The GDS is merged in KLayout from the final DEF with the kit's cell and SRAM layouts (``flow/lib/gds.py``).
+The LEFs are named by their full paths, so the vias survive wherever the DEF lies, and pins are labelled on
+the kit's pin text layers.
+
+Wire parasitics
+---------------
+
+``flow/lib/rc.tcl`` is generated by ``make rc-fit``. It extracts the routed block, fits each layer's resistance
+and capacitance to the 500 longest signal nets, and checks that the placement estimate with the fitted values
+is within 10% of extraction for those nets, at the median net and in sum. The signal values fold in how much
+longer the routes are than the estimate's trees. The spread of single nets, about 14% in capacitance and 18%
+in resistance, comes from that difference of shape and is not judged.
+
+Layout checks
+-------------
+
+Each check prints one ``CHECK`` line and exits non-zero on a miss. Its ``-bad`` twin runs it on a bad input
+from ``tests/cases`` and passes only where the check failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad input
+   * - ``check-clock``
+     - latest clock arrival at every flop and SRAM clock pin at most 2.7 ns, and their spread at most
+       0.6 ns, for each clock at both corners
+     - ``clock_tight.tcl``: limits of a tenth
+   * - ``check-rc``
+     - the placement estimate of the 500 longest nets against extraction
+     - ``rc_tight.txt``: a limit of 0.1%
+   * - ``check-margins``
+     - none of the 200 worst endpoints after extraction passed an earlier stage with that stage's margin
+       in hand and then fails
+     - ``margins_late_extraction.txt``: every final slack 1.5 ns lower
 
 Rules check
 -----------

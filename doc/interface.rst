@@ -4,7 +4,7 @@ Meuse-PSFP interface
 This is what the ports and registers of ``meuse_psfp`` do, given fully
 enough to build a checker from. The function behind them (parser, lookup,
 filter, meter, recovery) is defined in the implementation plan
-(doc/plan.rst), sections Header parser to Output and priority.
+(sections Header parser to Output and priority).
 
 Ports
 -----

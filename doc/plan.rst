@@ -13,7 +13,7 @@ slot. Every frame gets a verdict, in arrival order, at most 18 cycles after its
 first header beat when the queue manager does not hold ``res_ready`` low.
 
 Ports, registers and the exact outcome of every request are in the interface
-specification (doc/interface.rst). This note gives the function, the pipeline
+specification. This note gives the function, the pipeline
 and the physical plan.
 
 Clocks, resets and modes
