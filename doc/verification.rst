@@ -176,13 +176,14 @@ Runs
      - ``cycles_per_header`` at most 2.0, the state read not answered while
        every slot is full, every state access within 200 APB cycles
    * - ``apb``
-     - every register, every entry of the nine tables after reset,
-       unmapped addresses, bad strobes, address bits 1:0, first and last
+     - every register, every entry of the nine tables after reset and at
+       the end, unmapped addresses, bad strobes, address bits 1:0, first and last
        entries of every table, shared staged words, a lower read between the
        two staging writes, 65,540 lone last beats, ``CYCLE_NS`` at its
        maximum
-     - reset values, cleared tables, masks, ``apb_pslverr`` cases, staging
-       rules, ``HDR_DISCARDS`` counting and saturating, local time speed
+     - reset values, cleared tables, no stray table writes, masks,
+       ``apb_pslverr`` cases, staging rules (also across state table
+       writes), ``HDR_DISCARDS`` counting and saturating, local time speed
        through ``ACCEPT_TIME``
    * - ``resets``
      - each reset alone in traffic with a transfer in the first APB cycle

@@ -1564,6 +1564,10 @@ module meuse_psfp_tb;
     apb_write32(BASE_FILTER + 16'd100, 32'h3333_4444);
     apb_read32(BASE_RECOVERY + 16'd4, data);
     apb_read32(BASE_FILTER + 16'd12, data);
+    apb_read32(BASE_WAY + 16'd200, data);
+    write_entry(BASE_METER_STATE, 9, safe_entry(BASE_METER_STATE));
+    write_entry(BASE_RECOVERY, 9, safe_entry(BASE_RECOVERY));
+    apb_read32(BASE_METER_STATE + 16'd76, data);
 
     // HDR_DISCARDS counts lone last beats
     repeat (3) send_beat(random256(), 1'b1, 2);
