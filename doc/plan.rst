@@ -703,6 +703,24 @@ Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps
 as the block's supply pins, and Metal5 straps over the strips to their Metal4
 supply pins. TopMetal2 is left to the chip.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen as it stands since the commit that added the control unit,
+APB bridge, verdict unit and top level. The first full layout and sign-off
+called for no RTL change, so the freeze holds the RTL of the first full pass.
+A later change needs a reason from a report, a review or a failing test.
+
+``PARSE_BYTES`` stays at 64. The first synthesis of the complete RTL gave
+32,115 cells, and after the meter was rewritten the block gave 28,265, below
+the planned 30,000 at the upper end of the parameter's range, so the parameter
+cannot bring the count nearer.
+
+The outline is fixed with the RTL. The scan-swapped cells (about 565,000 um2)
+and the macros (1,123,234 um2) fill 52.9% of a core of 1,566.24 by 2,037.42 um
+(3.191 mm2), 1.30 times taller than wide. With the core margins the die is
+1,586.40 by 2,060.10 um (3.268 mm2).
+
 Clock and test
 --------------
 
