@@ -1,4 +1,4 @@
-include = "signoff/meuse_psfp.limits.toml"
+include = ["signoff/meuse_psfp.limits.toml", "signoff/meuse_psfp.power.toml"]
 design = "design.json"
 patience = 3
 
