@@ -70,7 +70,10 @@ Two things are not frame level, and the bench bounds them instead.
   whole wait, with one unit of margin on ``ACCEPT_TIME``, or the run fails
   as a stimulus fault. Between such waits the bench scans the tables, and a
   frame or read that meets an entry the sweep could have changed also fails
-  as a stimulus fault.
+  as a stimulus fault. One wait in the ``sweep`` run keeps APB transfers
+  going instead: register reads and writes, which leave every slot to the
+  sweep, and reads of meter 0's state, which take about 25 of the 1,150
+  slots and leave well over 1,024.
 
 Scoreboard
 ----------
@@ -189,10 +192,13 @@ Runs
      - each reset alone in traffic with a transfer in the first APB cycle
        after it, a core reset between the two beats of a header and between
        the two staging writes, core resets during transfers, both resets with
-       either released first
+       either released first, then twelve core resets each followed by
+       writes and reads of ``REC_TIMEOUT`` back to back across the end of
+       clearing, with the start moved by one APB cycle each time
      - ``apb_pslverr`` while the core is not ready, the cut header's second
        beat counted in ``HDR_DISCARDS``, the upper staging write refused,
-       no hang with ``apb_rst_n`` released first
+       no hang with ``apb_rst_n`` released first, refused writes without
+       effect and every served transfer answered with its own response
    * - ``reset_min``
      - both resets at minimum length from a random start (the run adds
        ``+verilator+rand+reset+2``), each alone at minimum length in traffic,
@@ -230,9 +236,13 @@ Runs
        back
    * - ``sweep``
      - three drained meters, the local time moved 1.25 x 2^30 ns and then
-       past 2^31 ns after their ``LAST`` in steps under 2^31, with idle waits
+       past 2^31 ns after their ``LAST`` in steps under 2^31, with idle waits,
+       then meters 16 to 511 written with ``FULL`` at 0 and made sweepable
+       by one header, with register and meter state transfers running
+       through the whole wait, then moved past 2^31 ns before the read-back
      - ``FULL`` set only where ``LAST`` is 2^30 to 2^31 ns old, idle meters
-       full at their next frame
+       full at their next frame, ``FULL`` on all 496 written meters after
+       the wait
    * - ``murphi``
      - the cases of the protocol models: a late copy after its entry timed
        out, frames on two handles one to four slots apart, meter state and
@@ -283,3 +293,52 @@ Not covered
 * Changes of ``CTRL``, ``TAG0`` and ``TAG1`` with headers in flight, which the
   specification does not order.
 * Counting in ``HDR_DISCARDS`` while it is read.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check draws mutants from the RTL and runs every case
+against each. We answer a survivor with a case where the documents fix the
+outcome. The survivors below change no port behaviour that the documents
+define, by the reasoning given, and are left as they are.
+
+* The core's request synchronizer output without its reset. The flop still
+  loads the first stage on every ``clk`` edge, and the first stage is held at
+  0 in reset, so the output is 0 from the first edge in reset. The core
+  leaves reset only two edges after ``rst_n`` rises, and every use of the
+  request also needs the access state machine out of idle or the core-ready
+  flag, which reset holds.
+* The test enable inverted at the clock gate of the parser's hash register,
+  which then loads in every cycle. In the cycle after a frame it reloads from
+  the P2 register, which holds still, so it takes the same values. Only the
+  key VID follows ``CTRL.KEY_INNER`` directly, so a difference needs a
+  ``CTRL`` write with a header in flight, which the specification does not
+  order (see Not covered). A case could catch it under the reading that such
+  a header uses either the old or the new ``KEY_INNER`` and never a mixture,
+  but we have not added one.
+* The read enable of a way SRAM also asserted on writes, so that the macro
+  output shows the written word in the cycle after a write. That cycle is in
+  the frame phase, and the next capture of the way comes after the next
+  frame's own read, or after an APB read's own read. The only capture that
+  can take the written word is the SRD capture of a ``MALFORMED`` or
+  ``TRUNCATED`` header, which skips the read, and its compare is masked by
+  its reason. The same change in a filter bank is set aside by the sign-off.
+
+The following survivors of other draws are not answered yet. We have not
+shown that they change no port.
+
+* The first stage of the core reset synchronizer stuck at 1, which releases
+  the core one ``clk`` cycle early. The interface gives clearing as 512 slots
+  after the release but not the synchronizer's latency, and the bench accepts
+  ``hdr_ready`` rising 1,024 to 1,088 cycles after ``rst_n`` rises.
+* The recovery VER valid flop without its reset. It loads 0 at the first
+  edge in reset, as the request synchronizer above does, but we have not
+  traced what it drives in that one cycle.
+* The clock of the recovery mid-stage gate inverted.
+* Two single paths of the second-beat tag walk (a stuck term in
+  ``upper_leave`` and one ``arrive`` input of position 15 at step 3), which
+  the 7,200 random chains of the ``parser`` run miss.
+* The filter capture also taking the macro output after a filter write.
+* Bit 4 of the sweep pointer's next value inverted. The sweep order changes,
+  but the wait with transfers in the ``sweep`` run still finds every
+  written meter swept.

@@ -1054,12 +1054,19 @@ module meuse_psfp_tb;
   // bench cannot see which slot the sweep takes, so every entry must stay
   // on one side of its sweep condition for the whole wait, with one unit of
   // margin for the ACCEPT_TIME estimate.
-  task automatic settle_sweep();
+  task automatic settle_sweep(bit busy = 0);
     bit [31:0] first;
     bit [31:0] last;
+    bit        waiting = 1;
     wait_idle();
     first = local_now();
-    wait_cycles(2300);
+    fork
+      begin
+        wait_cycles(2300);
+        waiting = 0;
+      end
+      while (busy && waiting) control_activity();
+    join
     last = local_now();
     for (int m = 0; m < 512; m++) begin
       bit a = model.meter_sweepable(m, first - 32'h10000);
@@ -1072,6 +1079,19 @@ module meuse_psfp_tb;
       model.sweep(m, last);
     end
     clear_hazards();
+  endtask
+
+  // Register transfers leave every slot idle, and a state read of meter 0
+  // takes one, which the sweep must give up without losing its place.
+  task automatic control_activity();
+    bit [31:0] data;
+    bit [63:0] entry;
+    case (random_below(4))
+      0:       apb_read32(ADDR_ID, data);
+      1:       apb_read32(ADDR_REC_TIMEOUT, data);
+      2:       apb_write32(ADDR_CTRL, 32'(model.ctrl));
+      default: read_entry(BASE_METER_STATE, 0, entry);
+    endcase
   endtask
 
   // STREAMS
@@ -1745,6 +1765,32 @@ module meuse_psfp_tb;
     wait_core_ready();
     small_config();
     traffic(200, 20, 3);
+    wait_idle();
+
+    ready_edge_case();
+  endtask
+
+  // Writes and reads of REC_TIMEOUT back to back while clearing ends. A
+  // refused write must leave the register alone, and every read shows the
+  // last write that was served. Refused transfers repeat every three APB
+  // cycles, and the start moves by one cycle on each reset, so that one of
+  // them completes exactly as the core becomes ready.
+  task automatic ready_edge_case();
+    for (int k = 0; k < 12; k++) begin
+      int ids[$];
+      bit [31:0] data;
+      bit err;
+      core_reset(4 + random_below(8));
+      wait_cycles(990);
+      repeat (k % 3) @(posedge apb_clk);
+      for (int n = 0; n < 20; n++) begin
+        ids.push_back(apb_post(1, ADDR_REC_TIMEOUT, 32'h0100 + 32'(16 * k + n), 4'hF, n > 0));
+        ids.push_back(apb_post(0, ADDR_REC_TIMEOUT, '0, 4'h0, 1));
+      end
+      foreach (ids[i]) apb_wait(ids[i], data, err);
+      if (!core_ready) bench_fail("core not ready after the transfers across the end of clearing");
+      apb_read32(ADDR_REC_TIMEOUT, data);
+    end
   endtask
 
   // MINIMUM RESETS FROM A RANDOM START
@@ -2571,6 +2617,23 @@ module meuse_psfp_tb;
     check_entry(BASE_METER_STATE, 1);
     check_entry(BASE_METER_STATE, 2);
     check_entry(BASE_METER_STATE, 3);
+
+    // every meter swept while APB transfers keep the control busy
+    t = t + 32'hC000_0000;
+    send(source.frame_of(filler, 0, 64, t));
+    wait_idle();
+    for (int m = 16; m < 512; m++) write_entry(BASE_METER_STATE, m, {32'h0, t - 32'h3000_0000});
+    send(source.frame_of(filler, 0, 64, t + 32'h2000_0000));
+    settle_sweep(1);
+
+    // The read-back takes many sweep rounds, so the local time first moves
+    // the meters past 2^31 ns, where a missed one stays without FULL.
+    send(source.frame_of(filler, 0, 64, t + 32'h6000_0000));
+    wait_idle();
+    for (int m = 16; m < 512; m++) begin
+      model_expect(model.meter_state_table[m][62], "sweep sets FULL on the written meters");
+      check_entry(BASE_METER_STATE, m);
+    end
   endtask
 
   // PROTOCOL MODEL CASES
