@@ -23,3 +23,6 @@ export LAYOUT_HOOK := tools/hooks/layout.tcl
 
 include tools/checks.mk
 include tools/eqcheck.mk
+
+# The steps that laypnr runs its own way: clock trees, extraction for timing, repair on routed wires.
+export LAYOUT_STEPS := tools/hooks/steps.tcl
