@@ -7,20 +7,31 @@ REPORTS := $(BUILD_DIR)/reports
 
 include tools/tools.mk
 
+# A stage that fails leaves no result that make would take for a fresh one.
+.DELETE_ON_ERROR:
+
 export BLOCK_DIR BUILD_DIR THREADS
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all setup synth floorplan place report picture check check-cases early clean FORCE
+.PHONY: all setup synth floorplan place cts grt route final gds views report picture check check-cases early clean FORCE
 all: report
 
 # INPUTS BY STAGE
 CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 CELL_LISTS := $(wildcard flow/lib/*.txt)
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl flow/lib/margins.tcl $(CELL_LISTS) $(CONSTRAINTS)
+# The block's clock tree settings belong to the clock tree stage alone.
+BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl,$(wildcard $(BLOCK_DIR)/*.tcl))
 FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/tracks.tcl \
-  flow/lib/scan_swap.tcl $(CELL_LISTS) $(CONSTRAINTS) $(filter-out $(BLOCK_DIR)/config.tcl,$(wildcard $(BLOCK_DIR)/*.tcl))
+  flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl \
-  flow/lib/scan_stitch.tcl flow/lib/region_join.tcl $(CELL_LISTS) $(CONSTRAINTS) $(wildcard $(BLOCK_DIR)/*.tcl)
+  flow/lib/scan_stitch.tcl flow/lib/region_join.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
+LATER_INPUTS := $(LAYOUT_HOOK) $(LAYOUT_STEPS) flow/lib/steps.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl flow/lib/region_join.tcl \
+  flow/lib/hold.tcl $(CELL_LISTS) $(CONSTRAINTS)
+CTS_INPUTS := flow/lib/cts.tcl flow/lib/clock_regions.tcl flow/lib/clock_balance.tcl $(BLOCK_DIR)/clock.tcl $(LATER_INPUTS)
+GRT_INPUTS := flow/lib/grt.tcl $(LATER_INPUTS)
+ROUTE_INPUTS := flow/lib/route.tcl $(LATER_INPUTS)
+FINAL_INPUTS := flow/lib/final.tcl $(LATER_INPUTS)
 
 # CONTENT SUMS
 # A stage is redone when the sum of its inputs' content changes, whatever their dates. The sum file is only
@@ -61,10 +72,162 @@ $(BUILD_DIR)/2_floorplan.odb: $(SUMS)/floorplan.sum
 place: $(BUILD_DIR)/3_place.odb
 
 $(SUMS)/place.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call input_sum,$(BUILD_DIR)/2_floorplan.odb $(PLACE_INPUTS),END)
+	$(call input_sum,$(BUILD_DIR)/2_floorplan.odb $(PLACE_INPUTS),CLOCK TREE)
 
 $(BUILD_DIR)/3_place.odb: $(SUMS)/place.sum
 	$(RUN_LAYOUT) -log $(BUILD_DIR)/3_place.log flow/lib/place.tcl > /dev/null || { tail -20 $(BUILD_DIR)/3_place.log; exit 1; }
+
+# CLOCK TREE
+# A tree for each clock, the port budgets set again on it, and setup and hold repaired at both corners.
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(SUMS)/cts.sum: $(BUILD_DIR)/3_place.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/3_place.odb $(CTS_INPUTS),ROUTING)
+
+$(BUILD_DIR)/4_cts.odb: $(SUMS)/cts.sum
+	$(RUN_LAYOUT) -log $(BUILD_DIR)/4_cts.log flow/lib/cts.tcl > /dev/null || { tail -20 $(BUILD_DIR)/4_cts.log; exit 1; }
+	@grep "^setup\|^hold" $(BUILD_DIR)/4_cts.log
+
+# GLOBAL ROUTE
+# Repair on the global routes, and the overflow that the detailed route checks before it starts.
+grt: $(BUILD_DIR)/5_1_grt.odb
+
+$(SUMS)/grt.sum: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/4_cts.odb $(GRT_INPUTS),END)
+
+$(BUILD_DIR)/5_1_grt.odb: $(SUMS)/grt.sum
+	@mkdir -p $(REPORTS)
+	$(RUN_LAYOUT) -log $(BUILD_DIR)/5_1_grt.log flow/lib/grt.tcl > /dev/null || { tail -20 $(BUILD_DIR)/5_1_grt.log; exit 1; }
+	@grep "^global route" $(BUILD_DIR)/5_1_grt.log
+
+# DETAILED ROUTE
+# It stops on a global route with overflow. ALLOW_OVERFLOW=1 routes one anyway.
+route: $(BUILD_DIR)/5_2_route.odb
+
+$(SUMS)/route.sum: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/5_1_grt.odb $(ROUTE_INPUTS),END)
+
+$(BUILD_DIR)/5_2_route.odb: $(SUMS)/route.sum
+	$(RUN_LAYOUT) -log $(BUILD_DIR)/5_2_route.log flow/lib/route.tcl > /dev/null || { tail -20 $(BUILD_DIR)/5_2_route.log; exit 1; }
+
+# FILL AND RESULTS
+final: $(BUILD_DIR)/6_final.odb
+
+$(SUMS)/final.sum: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/5_2_route.odb $(FINAL_INPUTS),END)
+
+$(BUILD_DIR)/6_final.odb: $(SUMS)/final.sum
+	$(RUN_LAYOUT) -log $(BUILD_DIR)/6_final.log flow/lib/final.tcl > /dev/null || { tail -20 $(BUILD_DIR)/6_final.log; exit 1; }
+	@grep "^final" $(BUILD_DIR)/6_final.log
+
+# GDS
+# The cells' and macros' layouts from the kit, merged under the design's top cell.
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd def=$(BUILD_DIR)/6_final.def -rd out=$@ -rd top=$(BLOCK) \
+	  -rd lyt=$(KIT_PLATFORM)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" > $(BUILD_DIR)/6_final_gds.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BUILD_DIR)/6_final_gds.log
+
+# HAND-OFF VIEWS
+# Abstract, netlist, parasitics and constraints in one session, then a timing model for each corner in a
+# session with that corner alone.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+views: $(VIEWS_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+
+$(VIEWS_DIR)/$(BLOCK).lef: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl
+	@mkdir -p $(@D)
+	VIEW=common CORNER=slow $(RUN_LAYOUT) -log $(VIEWS_DIR)/common.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/common.log; exit 1; }
+
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef
+	VIEW=liberty CORNER=$* $(RUN_LAYOUT) -log $(VIEWS_DIR)/$*.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+# LAYOUT CHECKS
+# Checks of the layout that the sign-off does not make. Each prints one CHECK line and exits non-zero on a miss,
+# and each -bad twin passes only where its check ran to its verdict and failed on the bad input from tests/cases.
+.PHONY: check-clock check-clock-bad rc-fit check-rc check-rc-bad check-margins check-margins-bad
+LAYOUT_CHECKS := $(BUILD_DIR)/layout_checks
+CLOCK_STAGE ?= 6_final
+CLOCK_CASE := tests/cases/clock/tight_limits.tcl
+
+# $(call expect_fail,NAME,CASE,LOG): the check's verdict on a bad input must be FAIL.
+expect_fail = if grep -q "^CHECK $(1) FAIL" $(3); then echo "CHECK $(1)_bad PASS caught case=$(2)"; \
+  else tail -3 $(3); echo "CHECK $(1)_bad FAIL missed case=$(2)"; exit 1; fi
+
+# Clock insertion delay and skew at every flop and SRAM clock pin, at both corners.
+check-clock: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl
+	@mkdir -p $(LAYOUT_CHECKS)
+	@STAGE=$(CLOCK_STAGE) $(RUN_LAYOUT) scripts/clock_check.tcl > $(LAYOUT_CHECKS)/clock.log 2>&1; status=$$?; \
+	  grep "pins,\|^CHECK" $(LAYOUT_CHECKS)/clock.log || tail -5 $(LAYOUT_CHECKS)/clock.log; exit $$status
+
+check-clock-bad: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl $(CLOCK_CASE)
+	@mkdir -p $(LAYOUT_CHECKS)
+	@STAGE=$(CLOCK_STAGE) CASE=$(CLOCK_CASE) $(RUN_LAYOUT) scripts/clock_check.tcl > $(LAYOUT_CHECKS)/clock_bad.log 2>&1; \
+	  $(call expect_fail,clock_tree,$(CLOCK_CASE),$(LAYOUT_CHECKS)/clock_bad.log)
+
+# RC fit
+# Extraction of the routed block against the placement estimate of its 500 longest nets. rc-fit fits per-layer
+# values, checks the estimate that they give and, where it passes, writes them into flow/lib/rc.tcl, which
+# redoes every layout stage. check-rc judges the table in use.
+RC_DIR := $(BUILD_DIR)/rc
+RC_CASE := tests/cases/rc_tight.txt
+RC_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+
+$(RC_DIR)/extracted.spef: $(BUILD_DIR)/6_final.odb scripts/rc_data.tcl flow/lib/rc.tcl
+	@mkdir -p $(@D)
+	STAGE=6_final RC_TABLE=flow/lib/rc.tcl ESTIMATE_SPEF=$(RC_DIR)/estimated.spef EXTRACT_SPEF=$@ \
+	  $(RUN_LAYOUT) scripts/rc_data.tcl > $(RC_DIR)/data.log 2>&1 || { tail -20 $(RC_DIR)/data.log; exit 1; }
+
+rc-fit: $(RC_DIR)/extracted.spef scripts/rc_fit.py
+	python3 scripts/rc_fit.py --def $(BUILD_DIR)/6_final.def --lef $(RC_LEFS) --extracted $< \
+	  --estimated $(RC_DIR)/estimated.spef --table flow/lib/rc.tcl --faults $(RC_DIR)/data.log --output $(RC_DIR)/rc.tcl
+	@STAGE=6_final RC_TABLE=$(RC_DIR)/rc.tcl ESTIMATE_SPEF=$(RC_DIR)/estimated_fit.spef \
+	  $(RUN_LAYOUT) scripts/rc_data.tcl > $(RC_DIR)/data_fit.log 2>&1 || { tail -20 $(RC_DIR)/data_fit.log; exit 1; }
+	python3 scripts/rc_fit.py --check-only --def $(BUILD_DIR)/6_final.def --lef $(RC_LEFS) --extracted $< \
+	  --estimated $(RC_DIR)/estimated_fit.spef --table $(RC_DIR)/rc.tcl --faults $(RC_DIR)/data.log
+	cp $(RC_DIR)/rc.tcl flow/lib/rc.tcl
+
+check-rc: $(RC_DIR)/extracted.spef scripts/rc_fit.py
+	@python3 scripts/rc_fit.py --check-only --def $(BUILD_DIR)/6_final.def --lef $(RC_LEFS) --extracted $< \
+	  --estimated $(RC_DIR)/estimated.spef --table flow/lib/rc.tcl --faults $(RC_DIR)/data.log
+
+check-rc-bad: $(RC_DIR)/extracted.spef scripts/rc_fit.py $(RC_CASE)
+	@python3 scripts/rc_fit.py --check-only --def $(BUILD_DIR)/6_final.def --lef $(RC_LEFS) --extracted $< \
+	  --estimated $(RC_DIR)/estimated.spef --table flow/lib/rc.tcl --faults $(RC_DIR)/data.log --limit $$(cat $(RC_CASE)) > $(RC_DIR)/bad.log 2>&1; \
+	  $(call expect_fail,rc_fit,$(RC_CASE),$(RC_DIR)/bad.log)
+
+# Stage margins
+# The 200 worst endpoints after extraction, and the slack that each earlier stage gave them.
+MARGIN_DIR := $(BUILD_DIR)/margins
+MARGIN_CASE := tests/cases/margins_late_extraction.txt
+MARGIN_STAGES := synthesis:1_synth place:3_place cts:4_cts route:5_1_grt
+
+$(MARGIN_DIR)/6_final.txt: $(BUILD_DIR)/6_final.odb scripts/endpoint_slacks.tcl
+	@mkdir -p $(@D)
+	STAGE=6_final SLACKS=$@ COUNT=200 $(RUN_LAYOUT) scripts/endpoint_slacks.tcl > $(MARGIN_DIR)/6_final.log 2>&1 || \
+	  { tail -20 $(MARGIN_DIR)/6_final.log; exit 1; }
+
+$(MARGIN_DIR)/stages: $(MARGIN_DIR)/6_final.txt $(BUILD_DIR)/5_1_grt.odb
+	@for entry in $(MARGIN_STAGES); do stage=$${entry#*:}; \
+	  STAGE=$$stage SLACKS=$(MARGIN_DIR)/$$stage.txt ENDPOINTS=$< $(RUN_LAYOUT) scripts/endpoint_slacks.tcl \
+	    > $(MARGIN_DIR)/$$stage.log 2>&1 || { tail -20 $(MARGIN_DIR)/$$stage.log; exit 1; }; done
+	@touch $@
+
+MARGIN_FILES = $(foreach entry,$(MARGIN_STAGES),$(firstword $(subst :, ,$(entry)))=$(MARGIN_DIR)/$(lastword $(subst :, ,$(entry))).txt)
+
+check-margins: $(MARGIN_DIR)/stages scripts/margin_check.py flow/lib/margins.tcl
+	@python3 scripts/margin_check.py $(MARGIN_DIR)/6_final.txt $(MARGIN_FILES)
+
+check-margins-bad: $(MARGIN_DIR)/stages scripts/margin_check.py $(MARGIN_CASE)
+	@python3 scripts/margin_check.py $(MARGIN_DIR)/6_final.txt $(MARGIN_FILES) --case $(MARGIN_CASE) \
+	  > $(MARGIN_DIR)/bad.log 2>&1; $(call expect_fail,stage_margins,$(MARGIN_CASE),$(MARGIN_DIR)/bad.log)
 
 # REPORTS
 # Utilization at the start of placement and after it, and timing after it.
@@ -243,4 +406,54 @@ ci: ci-function gate gate-cases check check-cases early check-reset check-reset-
 
 ci-function:
 	rm -rf build/ci/function
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# EQUIVALENCE
+# The synthesized netlist and the placed, stitched netlist are each proved equal to the RTL in function mode,
+# with scan_en and scan_mode held low, and scan_out compared as the constant low that the RTL gives. Each target
+# prints one EQUIV line and fails unless the equivalence checker proves the two equal. equiv-bad runs the placed
+# check on a copy in which one gate has the dual function, and passes only where the checker refutes it.
+.PHONY: equiv-synth equiv-place equiv-bad
+EQUIV_DIR := $(BUILD_DIR)/equiv
+EQUIV_CASE := tests/cases/equiv_dual_gate.txt
+EQUIV_CLOCKS := clk apb_clk
+EQUIV_CONSTANTS := scan_en=0 scan_mode=0
+EQUIV_LIBERTY = $(CELL_LIBERTY) $(foreach size,256x64 512x64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+SYNTH_STAGES := $(BUILD_DIR)/1_synth_stages
+
+$(EQUIV_DIR)/reference.v: $(RTL_FILES) $(wildcard tools/*.mk)
+	@mkdir -p $(@D)
+	@$(call write_reference,$@) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# The flow writes no Verilog after stitching, so the placed netlist is written from its database.
+$(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb scripts/write_netlist.tcl
+	@STAGE=3_place NETLIST=$@ $(RUN_LAYOUT) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(EQUIV_DIR)/3_place_bad.v: $(BUILD_DIR)/3_place.v $(EQUIV_CASE) scripts/damage_netlist.py
+	@python3 scripts/damage_netlist.py $< --case $(EQUIV_CASE) --output $@
+
+equiv-synth: $(EQUIV_DIR)/reference.v $(BUILD_DIR)/1_synth.v
+	@$(call prove_equal,synth,$(BUILD_DIR)/1_synth.v)
+
+equiv-place: $(EQUIV_DIR)/reference.v $(BUILD_DIR)/3_place.v
+	@$(call prove_equal,place,$(BUILD_DIR)/3_place.v)
+
+equiv-bad: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/3_place_bad.v
+	@$(call prove_equal,place_bad,$(EQUIV_DIR)/3_place_bad.v,$(EQUIV_CASE))
+
+ci: equiv-synth equiv-place equiv-bad
+
+# WHOLE SIGN-OFF
+# Every stage from the RTL to the GDS and the hand-off views, the feed points of the supply grid, the whole
+# sign-off in both modes, and the project's own checks. Its misses stand in signoff/pending.
+.PHONY: signoff feed-points own-checks
+
+feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(BLOCK).power.toml
+
+own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-scan check-scan-bad \
+  equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad
+
+signoff: gds views feed-points own-checks
+	rm -rf build/signoff/$(BLOCK)
+	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)

@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases came later from a reading of
 the plan and the requirements. Each row gives the failing case, its severity,
 what changed and which bench run or flow run covers it. Bench runs are named
-by their ``+test`` plusarg (doc/verification.rst).
+by their ``+test`` plusarg (the verification notes).
 
 First review
 ------------

@@ -5,7 +5,7 @@ The layout of ``meuse_psfp`` is built by make, from the RTL to a routed design, 
 chip takes. The flow
 library in ``flow/lib`` holds what every block needs and no value of this block. The block's own settings,
 floorplan, pins, regions and power grid are in ``flow/meuse_psfp``. The tools that run each step are named
-in ``tools/README.rst``.
+in the tools notes.
 
 Stages
 ------
@@ -99,8 +99,8 @@ The core is 1.3 times taller than wide, and the scan-swapped cells and the macro
    core height = 1.3 * core width, rounded up to the 3.78 um row
 
 The scan growth is the area that each flop gains as its scan twin, taken from the netlist before the swap.
-Until RTL freeze the size follows the netlist at every run. At freeze the width and height go into
-``core_size`` in the block's settings and stay. The die adds 10.08 um in x and 11.34 um in y around the core,
+Until RTL freeze the size followed the netlist at every run. The RTL is now frozen, so the width and height
+below stand in ``core_size`` in the block's settings. The die adds 10.08 um in x and 11.34 um in y around the core,
 which keeps both on the site and track grids.
 
 With the netlist of the current RTL (28,265 cells, 4,547 of them flops) the figures are:
@@ -149,7 +149,7 @@ the write data and the output FIFO. The registers are chosen by name in the sett
 come from one region's members, or whose outputs all go to them, joins that region too, cone by cone, until the
 region's cells fill half of it (``flow/lib/region_grow.tcl``). The meter and recovery loops stay in the west
 region at the channel mouths. Spread along channels M and R, their wires crossed the mouths about 1,700 times
-for a mouth that carries about 600 tracks (``runs/first_route.rst``). The legalizer keeps all other cells out
+for a mouth that carries about 600 tracks (the record First route). The legalizer keeps all other cells out
 of a region's rows, so the tie cells and buffers that repair puts inside a channel, or over the strips beside
 it, join that channel's region before detailed placement.
 
@@ -243,7 +243,7 @@ the other. Each clock gets a tree of its own from its pin, built for balance alo
 The builder places its cells outside the channel regions, whose rows the legalizer keeps for members, so each
 leaf buffer whose registers all lie in one region joins it and moves to their middle
 (``flow/lib/clock_regions.tcl``). The builder also does not hold its trees to the skew bound across the clock
-gates. Leaves that reach their registers more than 0.40 ns before the latest one at the slow corner therefore
+gates. Leaves that reach their registers more than 0.45 ns before the latest one at the slow corner therefore
 get a ``buf_4`` ahead of them (``flow/lib/clock_balance.tcl``).
 
 The SRAM clock pins are sinks of the ``clk`` tree like the registers, so they can run ahead of their capture
@@ -259,8 +259,9 @@ Routing
 
 The global route holds back 50% of Metal2 and 15% of Metal3 to Metal5. Repair on the global routes follows,
 and the stage writes its overflow to ``reports/5_1_grt_overflow.txt``. The detailed route refuses a global
-route with overflow unless make is given ``ALLOW_OVERFLOW=1``. After it come antenna repair, repair on
-extracted wires (``repair_routed_timing``) and ``finish_route``. The final stage adds plain fill cells, writes
+route with overflow unless make is given ``ALLOW_OVERFLOW=1``. After it come antenna repair, and repair on
+extracted wires with a last pass on the router's violations where the layout tool has them (``flow/lib/steps.tcl``
+names the steps that tools run their own way). The final stage adds plain fill cells, writes
 the database, the DEF and the netlist, and only then extracts and times both corners.
 
 The GDS is merged in KLayout from the final DEF with the kit's cell and SRAM layouts (``flow/lib/gds.py``).
@@ -291,7 +292,7 @@ from ``tests/cases`` and passes only where the check failed.
    * - ``check-clock``
      - latest clock arrival at every flop and SRAM clock pin at most 2.7 ns, and their spread at most
        0.6 ns, for each clock at both corners
-     - ``clock_tight.tcl``: limits of a tenth
+     - ``clock/tight_limits.tcl``: limits of a tenth
    * - ``check-rc``
      - the placement estimate of the 500 longest nets against extraction
      - ``rc_tight.txt``: a limit of 0.1%

@@ -37,10 +37,10 @@ running north to south over the whole die height, one ``VDD`` and one ``VSS`` st
 between the two. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and ``VSS!`` to ``VSS`` inside the
 block. Nothing of the block lies on TopMetal2.
 
-The chip feeds the straps from TopMetal2. We assume its straps cross the block at a pitch of 100 um or less
-and drop vias onto every TopMetal1 strap that they cross, so that no point of a strap is more than 50 um from a
-feed. The block's IR drop limit of 3% per rail was judged with the straps fed along their whole length, which
-this assumption approaches. A coarser TopMetal2 pitch needs the drop judged again with those feed points.
+The chip feeds the straps from TopMetal2. We assume its straps cross the block at a pitch of 100 um and drop
+vias onto every TopMetal1 strap of their net that they cross. The sign-off judges the static drop with a feed
+point at each such crossing, against the limit of 3% per rail. A coarser TopMetal2 pitch needs the drop judged
+again with those feed points.
 
 Ports and budgets
 -----------------
@@ -110,14 +110,15 @@ early by the block's insertion delay, measured by ``make check-clock`` on the ro
    * - Clock
      - Slow corner (ns)
      - Fast corner (ns)
-     - Skew inside, slow (ns)
    * - ``clk``
-     - see below
-     - see below
-     - see below
+     - 1.83 to 2.44
+     - 0.78 to 1.07
    * - ``apb_clk``
-     - see below
-     - see below
-     - see below
+     - 1.02 to 1.18
+     - 0.43 to 0.51
+
+The figures are the latest arrival of the rising edge at the registers and SRAM clock pins, from the pin, with
+the 5% late derate. The mean arrival at the slow corner, about 2.1 ns for ``clk`` and 1.1 ns for ``apb_clk``, is
+what the port budgets count from.
 
 The timing models carry the same delays in their arcs, so a chip timed with them needs no figure from this table.

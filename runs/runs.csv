@@ -4,3 +4,10 @@ first_layout,placement,32115,4525,663733,1584.48 x 2060.10,53.0,0.974,0.00,-0.31
 meter_rewrite,placement,28186,4546,621040,1566.24 x 2037.42,52.9,0.885,0.00,-0.328,0.099,,largest legalization move 790 um
 read_data_weight,placement,28186,4546,621904,1566.24 x 2037.42,52.9,1.044,0.00,-0.328,0.099,,repair cells join regions by extent; read data nets weighted
 current_rtl,placement,28265,4547,618190,1566.24 x 2037.42,52.9,0.370,0.00,-0.303,0.095,,control unit changed; worst path FIFO read to res_data
+first_route,detailed route (stopped),,,,1566.24 x 2037.42,,0.631,0.00,0.050,41542,1861202,overflow from here on in global-route tracks; global-route estimate; loops spread along channels M and R; router stopped after one pass
+channel_loops,final,38462,4547,668008,1566.24 x 2037.42,56.1,-0.687,-3.17,0.029,3200,899,sign-off slack on the routed DEF; loops moved to the channel mouths; clock 2.92 ns late at the slow corner
+fitted_rc,final,39458,4547,678671,1566.24 x 2037.42,56.5,0.978,0.00,-0.057,3892,1312,sign-off slack; RC table fitted; repair on extracted wires; clock 2.80 ns late and 0.97 ns of skew at the slow corner; 314 antenna nets
+gate_move,detailed route (stopped),,,,1566.24 x 2037.42,,0.763,0.00,0.052,3156,3869,global-route estimate; clock gates moved among their registers (clk skew 0.90 ns before routing); channels M 190 and R 196 um
+gate_drive,final,39500,4547,684680,1566.24 x 2037.42,56.7,0.918,0.00,0.066,3120,0,sign-off slack passes; buf_8 beside each clock gate; clk 2.52 ns and 0.71 ns of skew extracted; clock slew and SRAM input slew fail
+clock_balance,final,39644,4547,684170,1566.24 x 2037.42,56.6,0.931,0.00,0.080,2281,0,sign-off slack electrical and clocks pass; leaf buffers join their regions and early leaves get a buffer; clk skew 0.606 ns extracted at the slow corner
+refit_rc,final,39269,4547,681160,1566.24 x 2037.42,56.5,0.827,0.00,0.063,2383,0,RC table fitted again and balance target 0.40 ns; clk skew 0.674 ns extracted; two way SRAM inputs over their slew limit; reverted

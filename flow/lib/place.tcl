@@ -46,3 +46,4 @@ check_placement -verbose
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def
+write_verilog $build_dir/3_place.v

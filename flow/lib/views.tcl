@@ -3,8 +3,15 @@ read_lef $kit_tech_lef
 read_lef $kit_cell_lef
 foreach macro $macro_masters { read_lef $kit_macro_lef_dir/$macro.lef }
 
-read_liberty $kit_cell_lib(slow)
-foreach macro $macro_masters { read_liberty $kit_macro_lib_dir/${macro}_$kit_macro_corner(slow).lib }
+# A stage that repairs hold sets view_corners to slow and fast before it sources this file.
+if {![info exists view_corners]} { set view_corners slow }
+set corner_option {}
+if {[llength $view_corners] > 1} { define_corners {*}$view_corners }
+foreach corner $view_corners {
+  if {[llength $view_corners] > 1} { set corner_option [list -corner $corner] }
+  read_liberty {*}$corner_option $kit_cell_lib($corner)
+  foreach macro $macro_masters { read_liberty {*}$corner_option $kit_macro_lib_dir/${macro}_$kit_macro_corner($corner).lib }
+}
 
 # CELL LISTS
 proc read_list {path} {

@@ -10,7 +10,7 @@ set clock_gate_cell sg13g2_slgcp_1
 # FLOORPLAN
 set core_utilization 0.53
 set core_aspect 1.3                     ;# height over width
-set core_size {}                        ;# width and height in um, fixed at RTL freeze
+set core_size {1566.24 2037.42}         ;# width and height in um, fixed at RTL freeze
 set core_margin {10.08 11.34}           ;# die edge to core edge in x and y, on the site grid
 
 # SRAM COLUMN
@@ -28,31 +28,31 @@ set strips {
   recovery  u_recovery/u_table_sram/*
 }
 set channels {
-  S01 {way0 way1}          70
-  S23 {way2 way3}          70
-  F   {filter0 filter1}    70
-  M   {meter_cfg meter_st} 160
-  R   {recovery}           190
+  S01 {way0 way1}          60
+  S23 {way2 way3}          60
+  F   {filter0 filter1}    60
+  M   {meter_cfg meter_st} 190
+  R   {recovery}           196
 }
 set strip_gap 10.0                      ;# between back edges
 set macro_halo 2.0                      ;# keep-out around each strip
 
 # CHANNEL LOGIC
 # Registers that each channel region holds, by name pattern: the capture registers at the macro pins, the way
-# compares, the meter and recovery loops with their write-back, and the output FIFO. The logic between them
-# follows them into the channel. The refill product and the configuration decode stay at the channel mouths.
+# compares, the write data and the output FIFO. Logic that only members drive or only members load joins them.
+# The meter and recovery loops stay in the west region at the channel mouths, because spread along a channel
+# their wires crowded its mouth far past what routing could carry.
 set channel_cells {
   S01 {u_stream_lookup/g_way?0?.captured* u_stream_lookup/g_way?1?.captured*
        u_stream_lookup/sel_match?0?* u_stream_lookup/sel_match?1?*}
   S23 {u_stream_lookup/g_way?2?.captured* u_stream_lookup/g_way?3?.captured*
        u_stream_lookup/sel_match?2?* u_stream_lookup/sel_match?3?*}
   F   {u_filter/g_bank?0?.captured* u_filter/g_bank?1?.captured*}
-  M   {u_meter/config_held* u_meter/state_held* u_meter/mid_* u_meter/far_* u_meter/ver_entry* u_meter/write_data*}
-  R   {u_recovery/table_held* u_recovery/mid_* u_recovery/far_* u_recovery/ver_new* u_recovery/ver_old*
-       u_recovery/write_data* u_verdict/g_entry*.held* u_verdict/read_pointer* u_verdict/write_pointer*
-       u_verdict/count*}
+  M   {u_meter/config_held* u_meter/state_held* u_meter/write_data*}
+  R   {u_recovery/table_held* u_recovery/write_data* u_verdict/*}
 }
 set read_data_weight 8                  ;# global placement weight of the SRAM read data nets
+set region_fill 0.50                    ;# share of a channel that its logic may take
 
 # PINS
 # Ports by edge, with the layer of their pins. The result sits at the mouth of channel R and the gate vector
@@ -82,3 +82,15 @@ set synchronizer_first_stages {*/stage1*}   ;# first flop of psfp_sync and psfp_
 # PLACEMENT
 set place_density 0.62
 set region_reach 200.0                  ;# um over a strip from which repair cells join a channel
+
+# CLOCK TREE
+set hold_margin 0.05                    ;# ns, kept at every hold check
+set macro_hold_margin 0.10              ;# ns, kept at the SRAM inputs
+set gate_drive_cell sg13g2_buf_8        ;# beside each clock gate
+set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
+set clock_skew_target 0.45              ;# ns at the slow corner before routing
+set clock_balance_step 0.15             ;# ns, delay of one balance buffer at the slow corner
+
+# ROUTING
+set route_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

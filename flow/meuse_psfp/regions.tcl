@@ -16,6 +16,7 @@ foreach {channel patterns} $channel_cells {
   }
   puts "region $channel: $members cells"
 }
+source $flow_lib/region_grow.tcl
 
 # READ DATA NETS
 # SRAM read data is registered at the macro pins with nothing in front, and 6.6 ns of the period go to the

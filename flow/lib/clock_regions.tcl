@@ -1,0 +1,42 @@
+# CLOCK CELLS IN REGIONS
+# The tree builder places its cells outside the regions, whose rows the legalizer keeps for members, so a
+# channel's leaf buffer stood at its mouth and drove up to 500 um of wire. A leaf buffer whose registers all lie
+# in one region therefore joins it and moves to the middle of them. Buffers above the leaves stay, because moved
+# into a channel they took a long wire from the level above and made the latest register 0.5 ns later.
+proc join_clock_cells {} {
+  set block [ord::get_db_block]
+  set joined 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set changes 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getName] ni $::clock_cells} continue
+      set liberty [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+      if {$liberty eq "" || !([get_property $liberty is_buffer] || [get_property $liberty is_inverter])} continue
+      set output ""
+      foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+      if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      set regions {}
+      set xs {}
+      set ys {}
+      set leaf 1
+      foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        if {[[[$sink getInst] getMaster] getName] in $::clock_cells} { set leaf 0 }
+        set region [[$sink getInst] getRegion]
+        lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set regions [lsort -unique $regions]
+      if {!$leaf || [llength $regions] != 1 || $regions eq "{}" || $regions eq ""} continue
+      [$block findRegion [lindex $regions 0]] addInst $inst
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      incr changes
+      incr joined
+    }
+    if {$changes == 0} break
+  }
+  puts "clock cells: $joined joined the regions of their loads"
+}

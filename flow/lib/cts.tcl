@@ -1,0 +1,99 @@
+set flow_lib [file dirname [file normalize [info script]]]
+set block_dir $::env(BLOCK_DIR)
+set build_dir $::env(BUILD_DIR)
+source $flow_lib/kit.tcl
+source $block_dir/config.tcl
+source $flow_lib/margins.tcl
+set view_corners {slow fast}
+source $flow_lib/views.tcl
+source $flow_lib/steps.tcl
+
+read_db $build_dir/3_place.odb
+set ::scan_controls_free 1
+read_sdc $sdc_func
+source $flow_lib/rc.tcl
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
+# SCAN ENABLE TREE
+# The enable is not timed, so repair would take its buffers and inverters out as useless and leave one driver
+# for every flop.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set enable_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set enable_cells {}
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isCore]} continue
+    set liberty [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+    if {$liberty eq "" || !([get_property $liberty is_buffer] || [get_property $liberty is_inverter])} continue
+    lappend enable_cells [get_full_name [sta::db_to_sta_inst $inst]]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend enable_nets [$output getNet] }
+    }
+  }
+}
+set_dont_touch [get_cells $enable_cells]
+puts "scan enable: [llength $enable_cells] buffers kept"
+
+# CLOCK TREES
+source $flow_lib/clock_regions.tcl
+source $block_dir/clock.tcl
+join_clock_cells
+
+# CLOCK GATE DRIVE
+# A clock gate has a single drive, and the builder roots the tree behind it among its registers, up to 300 um
+# away. A buffer beside each gate drives that wire instead.
+set drives 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $clock_cells} continue
+  set liberty [lindex [get_lib_cells -quiet [$master getName]] 0]
+  if {$liberty eq "" || [get_property $liberty is_buffer] || [get_property $liberty is_inverter]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend loads [sta::db_to_sta_pin $sink] }
+    }
+  }
+  if {![llength $loads]} continue
+  lassign [$inst getLocation] x y
+  set name gate_drive_$drives
+  insert_buffer -buffer_cell $gate_drive_cell -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name $name -net_name $name
+  incr drives
+}
+puts "clock gates: $drives given a drive buffer"
+detailed_placement
+source $flow_lib/clock_balance.tcl
+source $flow_lib/region_join.tcl
+detailed_placement
+
+# PORT BUDGETS
+# The budgets count from the mean clock arrival, which the constraints can only find once the tree stands.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin $margin(cts)
+source $flow_lib/hold.tcl
+
+# REGIONS AND DETAILED PLACEMENT
+source $flow_lib/region_join.tcl
+detailed_placement
+check_placement -verbose
+
+# SUMMARY
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+puts "setup [format %.3f [worst_slack -max]] ns, total [format %.2f [total_negative_slack -max]] ns"
+puts "hold [format %.3f [worst_slack -min]] ns, total [format %.2f [total_negative_slack -min]] ns"
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+write_verilog $build_dir/4_cts.v

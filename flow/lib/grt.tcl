@@ -1,0 +1,61 @@
+set flow_lib [file dirname [file normalize [info script]]]
+set block_dir $::env(BLOCK_DIR)
+set build_dir $::env(BUILD_DIR)
+source $flow_lib/kit.tcl
+source $block_dir/config.tcl
+source $flow_lib/margins.tcl
+set view_corners {slow fast}
+source $flow_lib/views.tcl
+
+read_db $build_dir/4_cts.odb
+set ::scan_controls_free 1
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $flow_lib/rc.tcl
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
+# GLOBAL ROUTE
+# The lower layers are held back most, which keeps the pin layers open and the detailed route short.
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
+global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -allow_congestion
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+puts "global route, before repair: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+global_route -start_incremental
+# A fifth of each slew limit stays in hand for the detours of the detailed route, which took the SRAM inputs
+# past their limit on routed wires.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin $margin(route)
+source $flow_lib/hold.tcl
+source $flow_lib/region_join.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+
+# OVERFLOW
+# Each congested gcell edge of the report counts its usage over its capacity. The detailed route refuses to
+# start on a stage with any.
+set overflow 0
+set edges 0
+set report [open $build_dir/reports/5_1_grt_congestion.rpt]
+foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
+  incr overflow [expr {$usage - $capacity}]
+  incr edges
+}
+close $report
+set file [open $build_dir/reports/5_1_grt_overflow.txt w]
+puts $file "$overflow $edges"
+close $file
+puts "global route: overflow $overflow tracks on $edges gcell edges"
+
+# SUMMARY
+estimate_parasitics -global_routing
+puts "global route: setup [format %.3f [worst_slack -max]] ns, total [format %.2f [total_negative_slack -max]] ns"
+puts "global route: hold [format %.3f [worst_slack -min]] ns, total [format %.2f [total_negative_slack -min]] ns"
+
+write_guides $build_dir/5_1_grt.guide
+write_db $build_dir/5_1_grt.odb
+write_def $build_dir/5_1_grt.def
+write_verilog $build_dir/5_1_grt.v
