@@ -180,3 +180,35 @@ Second review
      - A beat with ``hdr_last`` at a first-beat position is discarded and
        counted. Headers accepted before a core reset get no descriptor.
      - ``resets``
+
+Found in the layout
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The meter and recovery loops, fenced into channels M and R as planned,
+       sent about 1,700 wires through mouths with about 600 free tracks. The
+       first global route overflowed by 41,542 tracks.
+     - serious
+     - The loops sit in the west region at the channel mouths, and the
+       channels hold only capture, write-back data and the output FIFO.
+       Channels resized within 20% (S01, S23 and F 60 um, M 190 um, R 196 um).
+     - the route records Loops at the channel mouths and Clock gate drive and
+       taller channels
+   * - R22
+     - Each clock gate drove its branch of the tree from a single-drive cell
+       over long wires, and the leaf buffers sat at the channel mouths, so the
+       output FIFO's registers arrived 1.0 ns after the mean at the slow
+       corner.
+     - serious
+     - A buf_8 beside each clock gate, and leaf buffers placed in their
+       registers' regions.
+     - the record Clock leaves in their regions, the sign-off clocks check

@@ -677,24 +677,30 @@ and back edges abut with a 10 um gap.
      - Logic in the channel
    * - 1
      - way 0, way 1
-     - S01, about 70 um
+     - S01, about 60 um
      - capture and compare of ways 0 and 1
    * - 2
      - way 2, way 3
-     - S23, about 70 um
+     - S23, about 60 um
      - capture and compare of ways 2 and 3
    * - 3
      - filter 0, filter 1
-     - F, about 70 um
-     - capture, bank select
+     - F, about 60 um
+     - capture
    * - 4
      - meter configuration, meter state
-     - M, about 160 um
-     - capture, meter loop and forwarding
+     - M, about 190 um
+     - capture and write-back data
    * - 5
      - recovery
-     - R, about 190 um, above the south edge
-     - capture, recovery loop, output FIFO
+     - R, about 196 um, above the south edge
+     - capture, write-back data, output FIFO
+
+The meter and recovery loops sit in the west region at the mouths of channels
+M and R. Spread along the channels, their wires crossed the mouths about 1,700
+times where about 600 tracks were free, so the first route failed. The
+channels were resized with them, each within 20% of its first size, and M got
+the taller mouth because about 990 nets cross it.
 
 The west region holds the input stage, parser, hash, control and APB bridge,
 so the header bus reaches the parser without crossing a strip. Pins are on
