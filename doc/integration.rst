@@ -39,8 +39,9 @@ block. Nothing of the block lies on TopMetal2.
 
 The chip feeds the straps from TopMetal2. We assume its straps cross the block at a pitch of 100 um and drop
 vias onto every TopMetal1 strap of their net that they cross. The sign-off judges the static drop with a feed
-point at each such crossing, against the limit of 3% per rail. A coarser TopMetal2 pitch needs the drop judged
-again with those feed points.
+point at each such crossing (``VDD`` from 50 um above the south edge, ``VSS`` half a pitch above), which
+``make feed-points`` writes from the final DEF. The drop was 0.061% (0.74 mV) at 37.3 mW, against the limit of
+3% per rail. A coarser TopMetal2 pitch needs the drop judged again with those feed points.
 
 Ports and budgets
 -----------------
