@@ -11,3 +11,4 @@ gate_move,detailed route (stopped),,,,1566.24 x 2037.42,,0.763,0.00,0.052,3156,3
 gate_drive,final,39500,4547,684680,1566.24 x 2037.42,56.7,0.918,0.00,0.066,3120,0,sign-off slack passes; buf_8 beside each clock gate; clk 2.52 ns and 0.71 ns of skew extracted; clock slew and SRAM input slew fail
 clock_balance,final,39644,4547,684170,1566.24 x 2037.42,56.6,0.931,0.00,0.080,2281,0,sign-off slack electrical and clocks pass; leaf buffers join their regions and early leaves get a buffer; clk skew 0.606 ns extracted at the slow corner
 refit_rc,final,39269,4547,681160,1566.24 x 2037.42,56.5,0.827,0.00,0.063,2383,0,RC table fitted again and balance target 0.40 ns; clk skew 0.674 ns extracted; two way SRAM inputs over their slew limit; reverted
+signoff_clock_balance,whole sign-off,39644,4547,684170,1566.24 x 2037.42,56.6,0.931,0.00,0.080,2281,1,28 of 30 checks pass; one NW.b1 DRC marker; clk skew 0.606 ns by the project check
