@@ -36,6 +36,9 @@ set channels {
 }
 set strip_gap 10.0                      ;# between back edges
 set macro_halo 2.0                      ;# keep-out around each strip
+# A row whose VDD side faces a pin edge needs 1.8 um of PWell between its NWell (0.39 um past the row) and the
+# strip's (0.225 um past the outline), so rows stop 2.5 um short of a strip's top and bottom edges.
+set strip_row_halo 2.5
 
 # CHANNEL LOGIC
 # Registers that each channel region holds, by name pattern: the capture registers at the macro pins, the way

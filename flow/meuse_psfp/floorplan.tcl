@@ -50,7 +50,7 @@ set column_left $x
 
 # KEEP-OUTS
 # No row runs over a strip or into the gap between two back edges.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $strip_row_halo
 foreach {channel members nominal} [lrange $channels 0 end-3] {
   set lower [lindex $members 1]
   set box [$strip_macro($lower) getBBox]
