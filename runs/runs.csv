@@ -14,3 +14,4 @@ refit_rc,final,39269,4547,681160,1566.24 x 2037.42,56.5,0.827,0.00,0.063,2383,0,
 signoff_clock_balance,whole sign-off,39644,4547,684170,1566.24 x 2037.42,56.6,0.931,0.00,0.080,2281,1,28 of 30 checks pass; one NW.b1 DRC marker; clk skew 0.606 ns by the project check
 row_halo,final,,4547,,1566.24 x 2037.42,52.9,1.033,0.00,0.061,2408,0,flow extraction; rows 2.5 um from the strips pin edges; clk skew 0.567 ns by the project check
 signoff_row_halo,whole sign-off,40300,4547,690920,1566.24 x 2037.42,56.9,1.006,0.00,0.031,2408,0,every check passes but a stale pending row; DRC clean
+signoff_pass,whole sign-off,40300,4547,690920,1566.24 x 2037.42,56.9,1.006,0.00,0.031,2408,0,SIGNOFF PASS; RC fit of the project checks open
