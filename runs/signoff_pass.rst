@@ -6,7 +6,7 @@ pending row removed and the recorded figures in place. It took 30 minutes.
 
 .. code-block:: text
 
-   PASS  drc
+   PASS  drc          3 of 3 items passed, 1185 s (density was not checked)
    PASS  lvs          11 of 11 items passed
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS meuse_psfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
