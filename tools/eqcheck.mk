@@ -8,9 +8,10 @@ PINNED = taskset -c $(EQUIV_CPUS)
 
 # Reference
 # The RTL as one flat module of word-level cells, nothing optimized, with the macros as boxes of the Liberty.
+# Assertions are dropped as in synthesis.
 # $(call write_reference,OUTPUT)
 write_reference = $(PINNED) $(SYNTHESIS_TOOL) ref --top $(BLOCK) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-  --threads $(THREADS) --findings $(1).findings -o $(1) $(RTL_FILES)
+  --ignore-assertions --threads $(THREADS) --findings $(1).findings -o $(1) $(RTL_FILES)
 
 # Job
 comma := ,

@@ -26,7 +26,8 @@ set_flatten_separator /
 set_keep_hierarchy -all -across
 set_register_policy keep
 set_keep_registers
-read_slang -top $design {*}$::env(RTL_FILES)
+# Assertions are dropped whole. Their covers set a flag, whose write the reader would otherwise refuse to build.
+read_rtl -top $design -unit_per_file -ignore_assertions {*}$::env(RTL_FILES)
 link_design $design
 
 # Clock gates are instantiated in the RTL, and an always-enabled one would otherwise be dropped.
