@@ -128,13 +128,21 @@ module psfp_apb (
   end
 
   // ASSERTIONS
-  assert property (@(posedge apb_clk) disable iff (!apb_rst_n)
+  // Each assertion waits for the first reset, because a four-state simulation
+  // that starts out of reset runs on unknown state until then. The flag stays
+  // unknown until the cover's action sets it. A two-state simulator starts it
+  // at a value and runs the assertions from the start.
+  logic reset_seen;
+
+  cover property (@(posedge apb_clk) !apb_rst_n) reset_seen = 1'b1;
+
+  assert property (@(posedge apb_clk) disable iff (apb_rst_n !== 1'b1 || $isunknown(reset_seen))
     $rose(request) |-> !$past(acknowledge_sync));
 
-  assert property (@(posedge apb_clk) disable iff (!apb_rst_n)
+  assert property (@(posedge apb_clk) disable iff (apb_rst_n !== 1'b1 || $isunknown(reset_seen))
     apb_pslverr |-> apb_pready);
 
-  assert property (@(posedge apb_clk) disable iff (!apb_rst_n)
+  assert property (@(posedge apb_clk) disable iff (apb_rst_n !== 1'b1 || $isunknown(reset_seen))
     request |-> apb_psel && apb_penable && !apb_pready);
 
 endmodule

@@ -575,22 +575,30 @@ module psfp_ctrl
   assign now_coarse = local_time[37:24];
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Each assertion waits for the first reset, because a four-state simulation
+  // that starts out of reset runs on unknown state until then. The flag stays
+  // unknown until the cover's action sets it. A two-state simulator starts it
+  // at a value and runs the assertions from the start.
+  logic reset_seen;
+
+  cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     access.valid && access.table_id == TABLE_WAY |-> slot_phase);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     access.valid && access.table_id != TABLE_WAY |-> !slot_phase);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     chk.work != WORK_IDLE |-> slot_phase);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     insert_access || insert_sweep |-> chk.work == WORK_IDLE);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     $rose(acknowledge) |-> $past(request_sync));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     clear_valid |-> !core_ready);
 
 endmodule

@@ -198,21 +198,29 @@ module psfp_hdr_in
   assign head_valid = (head_state != HEAD_EMPTY);
 
   // ASSERTIONS
+  // Each assertion waits for the first reset, because a four-state simulation
+  // that starts out of reset runs on unknown state until then. The flag stays
+  // unknown until the cover's action sets it. A two-state simulator starts it
+  // at a value and runs the assertions from the start.
+  logic reset_seen;
+
+  cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
   // The parser walks the first beat in the cycle before launch, so the head
   // must not take a new first beat in that cycle.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     head_lower_write |=> !launch_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     launch_valid |=> !launch_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     spare_valid |-> head_leaves);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     credit <= 4'd10 && !(credit == 4'd10 && credit_return && !head_leaves));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     !core_ready |-> !hdr_ready);
 
 endmodule

@@ -429,10 +429,18 @@ module psfp_parser
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Each assertion waits for the first reset, because a four-state simulation
+  // that starts out of reset runs on unknown state until then. The flag stays
+  // unknown until the cover's action sets it. A two-state simulator starts it
+  // at a value and runs the assertions from the start.
+  logic reset_seen;
+
+  cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     launch_valid |-> !p2_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     launch_valid |-> $onehot0(walk_pause) && ((walk_left & (walk_left + 4'd1)) == 4'd0));
 
 endmodule

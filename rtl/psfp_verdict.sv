@@ -210,10 +210,18 @@ module psfp_verdict
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Each assertion waits for the first reset, because a four-state simulation
+  // that starts out of reset runs on unknown state until then. The flag stays
+  // unknown until the cover's action sets it. A two-state simulator starts it
+  // at a value and runs the assertions from the start.
+  logic reset_seen;
+
+  cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     push |-> count < 4'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     chk_frame |-> slot_phase);
 
 endmodule
