@@ -292,11 +292,12 @@ FORCE:
 # and a scan shift through every chain of a placed or routed netlist. Each prints one CHECK line and exits
 # non-zero on a fault. Each -bad twin runs its check on a damaged input from tests/cases and passes only where
 # the check ran to its verdict and failed.
-.PHONY: check-reset check-reset-bad check-scan check-scan-bad
+.PHONY: check-reset check-reset-bad check-reset-assertion-bad check-scan check-scan-bad
 CHECK_DIR := $(BUILD_DIR)/checks
 SEED ?= 1
 SCAN_STAGE ?= 3_place
 RESET_CASE := tests/cases/reset_x_no_count_reset.patch
+ASSERTION_CASE := tests/cases/reset_x_credit_over_fifo.patch
 SCAN_CASE := tests/cases/scan_bypass_flop.txt
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -319,26 +320,46 @@ $(CHECK_DIR)/%.f: FORCE
 	@printf '%s\n' $(SOURCES) > $@
 
 # Reset
+# Every run starts with the clocks running and both resets high, or unknown in the _unknown runs, and asserts
+# them later. No assertion may fail, before the first reset or after it.
 $(CHECK_DIR)/reset_rtl.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) tests/reset_x_tb.sv
 $(CHECK_DIR)/reset_synth.f: SOURCES = $(SRAM_MODELS) $(CELL_MODELS) $(BUILD_DIR)/1_synth.v tests/reset_x_tb.sv
-$(CHECK_DIR)/reset_rtl_bad.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v \
-  $(addprefix $(CHECK_DIR)/reset_bad/,$(RTL_FILES)) tests/reset_x_tb.sv
+patched_sources = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(addprefix $(CHECK_DIR)/$(1)/,$(RTL_FILES)) tests/reset_x_tb.sv
+$(CHECK_DIR)/reset_rtl_bad.f: SOURCES = $(call patched_sources,reset_rtl_bad)
+$(CHECK_DIR)/reset_assertion_bad.f: SOURCES = $(call patched_sources,reset_assertion_bad)
+
+RESET_STARTS := high unknown
+reset_view = $(1)$(if $(filter unknown,$(2)),_unknown)
+reset_logs = $(foreach start,$(RESET_STARTS),$(CHECK_DIR)/reset_$(call reset_view,$(1),$(start)).log)
+
+# $(call reset_runs,FILE_LIST,VIEW)
+reset_runs = $(foreach start,$(RESET_STARTS),$(call simulate,reset_x_tb,$(1),+view=$(call reset_view,$(2),$(start)) \
+  +start=$(start),$(CHECK_DIR)/reset_$(call reset_view,$(2),$(start)).log);)
 
 check-reset: $(CHECK_DIR)/reset_rtl.f $(CHECK_DIR)/reset_synth.f $(CHECK_DIR)/cells.v $(BUILD_DIR)/1_synth.v
-	@$(call simulate,reset_x_tb,$(CHECK_DIR)/reset_rtl.f,+view=rtl,$(CHECK_DIR)/reset_rtl.log)
-	@$(call simulate,reset_x_tb,$(CHECK_DIR)/reset_synth.f,+view=synth,$(CHECK_DIR)/reset_synth.log)
-	@python3 scripts/check_summary.py reset_x $(CHECK_DIR)/reset_rtl.log $(CHECK_DIR)/reset_synth.log
+	@$(call reset_runs,$(CHECK_DIR)/reset_rtl.f,rtl)
+	@$(call reset_runs,$(CHECK_DIR)/reset_synth.f,synth)
+	@python3 scripts/check_summary.py reset_x $(call reset_logs,rtl) $(call reset_logs,synth)
 
-# The bad input is a copy of the RTL with the case's patch applied.
-$(CHECK_DIR)/reset_bad/patched: $(RTL_FILES) $(RESET_CASE)
+# A bad input is a copy of the RTL with a case's patch applied.
+$(CHECK_DIR)/reset_rtl_bad/patched: $(RESET_CASE)
+$(CHECK_DIR)/reset_assertion_bad/patched: $(ASSERTION_CASE)
+
+$(CHECK_DIR)/%/patched: $(RTL_FILES)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp --parents $(RTL_FILES) $(@D)
-	patch -s -p1 -d $(@D) < $(RESET_CASE)
+	patch -s -p1 -d $(@D) < $(filter tests/cases/%,$^)
 	@touch $@
 
-check-reset-bad: $(CHECK_DIR)/reset_rtl_bad.f $(CHECK_DIR)/reset_bad/patched
-	@$(call simulate,reset_x_tb,$<,+view=rtl_bad,$(CHECK_DIR)/reset_rtl_bad.log)
-	@python3 scripts/check_summary.py reset_x --expect-fail $(RESET_CASE) $(CHECK_DIR)/reset_rtl_bad.log
+check-reset-bad: $(CHECK_DIR)/reset_rtl_bad.f $(CHECK_DIR)/reset_rtl_bad/patched
+	@$(call reset_runs,$<,rtl_bad)
+	@python3 scripts/check_summary.py reset_x --expect-fail $(RESET_CASE) $(call reset_logs,rtl_bad)
+
+# The case breaks an asserted property. The target passes only where an assertion in a patched file failed
+# after the first reset and none failed before it.
+check-reset-assertion-bad: $(CHECK_DIR)/reset_assertion_bad.f $(CHECK_DIR)/reset_assertion_bad/patched
+	@$(call reset_runs,$<,assertion_bad)
+	@python3 scripts/check_summary.py reset_x --expect-assertion $(ASSERTION_CASE) $(call reset_logs,assertion_bad)
 
 # Scan
 # The flow writes no Verilog after stitching, so the netlist is written from the stage's database. Chain lengths
@@ -402,7 +423,8 @@ gate-cases: $(BUILD_DIR)/3_place.odb scripts/ci_gate.tcl
 # The function checks of the sign-off command, then the flow through placement with its gate, equivalence and
 # early sign-off, and the project's own checks with their damaged cases.
 .PHONY: ci ci-function gate gate-cases
-ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-scan check-scan-bad
+ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-reset-assertion-bad \
+  check-scan check-scan-bad
 
 ci-function:
 	rm -rf build/ci/function
@@ -451,8 +473,8 @@ ci: equiv-synth equiv-place equiv-bad
 feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(BLOCK).power.toml
 
-own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-scan check-scan-bad \
-  equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad
+own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad check-scan \
+  check-scan-bad equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad
 
 # The global route still leaves an overflow at the mouths of channels M and R that the detailed route clears,
 # so this build routes it anyway; the overflow is an open item of its own.

@@ -6,6 +6,7 @@ import sys
 
 def read_log(path, name):
     verdict, figures, status, details = None, {}, None, []
+    assertions, first_step = [], None
     with open(path, errors="replace") as file:
         for line in file:
             result = re.match(rf"RESULT {name} (PASS|FAIL)\s*(.*)", line)
@@ -14,10 +15,22 @@ def read_log(path, name):
                 figures = dict(word.split("=", 1) for word in result.group(2).split() if "=" in word)
             elif line.startswith(f"{name}:"):
                 details.append(line.rstrip())
+            elif line.startswith(f"STEP {name} ") and first_step is None:
+                first_step = len(assertions)
+            failed = re.match(r"simulation assertion failed at (\S+) time (\S+)", line)
+            if failed:
+                assertions.append((failed.group(1), failed.group(2)))
             exit_line = re.match(r"simulation exit (\d+)", line)
             if exit_line:
                 status = int(exit_line.group(1))
-    return verdict, figures, status, details
+    # Assertion failures that came before the bench's first step, the assertion of a reset.
+    early = len(assertions) if first_step is None else first_step
+    return verdict, figures, status, details, assertions, early
+
+
+def patched_files(case):
+    with open(case) as file:
+        return [line.split()[1].split("/", 1)[1] for line in file if line.startswith("+++ ")]
 
 
 def main():
@@ -25,26 +38,50 @@ def main():
     parser.add_argument("name")
     parser.add_argument("logs", nargs="+")
     parser.add_argument("--expect-fail", metavar="CASE", help="the logs come from this bad input and must fail")
+    parser.add_argument("--expect-assertion", metavar="CASE",
+                        help="the logs come from this bad input, and an assertion in a file that it patches must "
+                             "fail after the first reset, with none failing before it")
     arguments = parser.parse_args()
 
     verdicts, views, merged, details = [], [], {}, []
+    assertion_runs = []
     for path in arguments.logs:
-        verdict, figures, status, lines = read_log(path, arguments.name)
+        verdict, figures, status, lines, assertions, early = read_log(path, arguments.name)
         # A run without its own verdict crashed or stopped early, which counts as a failure but not as a catch.
         if verdict is None:
             verdict = "NONE"
             lines.append(f"{arguments.name}: {path} ended without a verdict")
+        elif assertions:
+            verdict = "FAIL"
+            where, time = assertions[0]
+            lines.append(f"{arguments.name}: {path} has {len(assertions)} assertion failures, {early} of them before "
+                         f"the first reset, the first at {where} time {time}")
         elif verdict == "PASS" and status != 0:
             verdict = "FAIL"
             lines.append(f"{arguments.name}: {path} passed its own checks but the simulation exited with {status}")
         verdicts.append(verdict)
         views.append(figures.pop("view", path))
         details.extend(lines)
+        figures["assertion_failures"] = str(len(assertions))
         for key, value in figures.items():
             merged.setdefault(key, []).append(value)
+        assertion_runs.append((verdict != "NONE", assertions, early))
 
     figures = " ".join(f"{key}={'/'.join(dict.fromkeys(values))}" for key, values in merged.items())
     passed = all(verdict == "PASS" for verdict in verdicts)
+
+    if arguments.expect_assertion:
+        files = patched_files(arguments.expect_assertion)
+        caught = bool(files)
+        for ran, assertions, early in assertion_runs:
+            in_case = any(where.rsplit(":", 1)[0].endswith(tuple(files)) for where, _ in assertions)
+            caught = caught and ran and early == 0 and in_case
+        for line in details[:5]:
+            print(line)
+        word = "PASS caught" if caught else "FAIL missed"
+        print(f"CHECK {arguments.name}_assertion_bad {word} case={arguments.expect_assertion} "
+              f"views={','.join(views)} {figures}".rstrip())
+        sys.exit(0 if caught else 1)
 
     if arguments.expect_fail:
         caught = all(verdict == "FAIL" for verdict in verdicts)

@@ -39,12 +39,14 @@ module reset_x_tb;
   // SETTINGS
   localparam real CLK_PERIOD = 8.695;
   localparam real APB_PERIOD = 20.0;
+  localparam int  START_CYCLES = 16;      // cycles of each clock before its reset is asserted
   localparam int  RESET_CYCLES = 4;       // minimum length of either reset
   localparam int  RUN_CYCLES = 4000;      // clk cycles checked after release
   localparam int  HEADERS = 24;
   localparam logic [31:0] BLOCK_ID = 32'h5053_4650;
 
   string view = "rtl";
+  string start = "high";                  // level of both resets before they are asserted: high or unknown
 
   // CLOCKS
   // The APB clock starts at an offset, so the two domains drift against each other.
@@ -69,26 +71,45 @@ module reset_x_tb;
   endfunction
 
   // RESETS
-  // Both resets assert at time 0 and release after their minimum length, away from their clock edges.
+  // Both resets start inactive, or unknown, with the clocks running. Each is asserted a quarter period after a
+  // rising edge of its clock, so that the monitors see the reset values at the next falling edge, and is
+  // released at a falling edge after its minimum length.
   bit     core_released = 0;
   bit     apb_released = 0;
+  longint reset_cycle = -1;
   longint release_cycle = -1;
 
+  function automatic logic start_level();
+    if (!$value$plusargs("start=%s", start)) start = "high";
+    return (start == "unknown") ? 1'bx : 1'b1;
+  endfunction
+
   initial begin
+    rst_n = start_level();
+    repeat (START_CYCLES) @(posedge clk);
+    #(CLK_PERIOD / 4.0);
     rst_n = 1'b0;
+    reset_cycle = cycle;
+    $display("STEP reset_x rst_n asserted, clk cycle %0d", cycle);
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     core_released = 1;
     release_cycle = cycle;
+    $display("STEP reset_x rst_n released, clk cycle %0d", cycle);
   end
 
   initial begin
+    apb_rst_n = start_level();
+    repeat (START_CYCLES) @(posedge apb_clk);
+    #(APB_PERIOD / 4.0);
     apb_rst_n = 1'b0;
+    $display("STEP reset_x apb_rst_n asserted, clk cycle %0d", cycle);
     repeat (RESET_CYCLES) @(posedge apb_clk);
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     apb_released = 1;
+    $display("STEP reset_x apb_rst_n released, clk cycle %0d", cycle);
   end
 
   // IDLE INPUTS
@@ -118,7 +139,8 @@ module reset_x_tb;
 
   // CORE-SIDE MONITOR
   // Outputs are sampled at the falling edge, half a cycle after the inputs moved. The clocks' first step
-  // from unknown to 0 at time 0 counts as a falling edge, before the resets have acted, and is passed over.
+  // from unknown to 0 at time 0 counts as a falling edge and is passed over. Outputs may be unknown until
+  // the resets have acted.
   longint known_cycle = 0;                // first cycle from which every control output stayed known
   longint ready_cycle = -1;
   longint result_cycle = -1;
@@ -135,7 +157,7 @@ module reset_x_tb;
         fail($sformatf("control output unknown after core release: hdr_ready=%b res_valid=%b scan_out=%b",
                        hdr_ready, res_valid, scan_out));
     end
-    if (!rst_n && {hdr_ready, res_valid} !== 2'b00)
+    if (rst_n === 1'b0 && {hdr_ready, res_valid} !== 2'b00)
       fail($sformatf("hdr_ready=%b res_valid=%b during core reset", hdr_ready, res_valid));
     if (scan_out !== '0) fail($sformatf("scan_out=%b while scan_en is 0", scan_out));
 
@@ -156,7 +178,7 @@ module reset_x_tb;
         fail($sformatf("control output unknown after APB release: apb_pready=%b apb_pslverr=%b scan_out=%b",
                        apb_pready, apb_pslverr, scan_out));
     end
-    if (!apb_rst_n && apb_pready !== 1'b0) fail("apb_pready not low during APB reset");
+    if (apb_rst_n === 1'b0 && apb_pready !== 1'b0) fail("apb_pready not low during APB reset");
     if (apb_pready === 1'b1 && apb_pslverr === 1'b0 && apb_read && $isunknown(apb_prdata))
       fail($sformatf("apb_prdata=%h unknown in a read without error", apb_prdata));
   end
@@ -286,12 +308,15 @@ module reset_x_tb;
     if (results != headers_sent || headers_sent != HEADERS)
       fail($sformatf("%0d of %0d headers sent, %0d results", headers_sent, HEADERS, results));
 
+    // Counted from the assertion of rst_n. Before it the outputs may be unknown.
+    known_cycle = (known_cycle > reset_cycle) ? known_cycle - reset_cycle : 0;
     if (failures == 0) begin
-      $write("RESULT reset_x PASS view=%s controls_known_after_cycles=%0d checked_cycles=%0d",
-             view, known_cycle, RUN_CYCLES);
+      $write("RESULT reset_x PASS view=%s start=%s controls_known_after_cycles=%0d checked_cycles=%0d",
+             view, start, known_cycle, RUN_CYCLES);
       $display(" ready_after_cycles=%0d first_result_after_cycles=%0d results=%0d", ready_cycle, result_cycle, results);
     end else begin
-      $display("RESULT reset_x FAIL view=%s failures=%0d controls_known_after_cycles=%0d", view, failures, known_cycle);
+      $display("RESULT reset_x FAIL view=%s start=%s failures=%0d controls_known_after_cycles=%0d", view, start,
+               failures, known_cycle);
       $error("reset_x failed");
     end
     $finish;
