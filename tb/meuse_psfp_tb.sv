@@ -2755,8 +2755,6 @@ module meuse_psfp_tb;
   endtask
 
   // RUN SELECTION
-  logic never_assigned;
-
   initial begin : main
     model = new();
     void'($value$plusargs("test=%s", test_name));
@@ -2768,15 +2766,15 @@ module meuse_psfp_tb;
     for (int i = 0; i < 3; i++) colour_count[i] = 0;
     clear_hazards();
     stage_candidates.push_back('0);
-    // Power-on: in a two-state simulator both resets are released for a few
-    // cycles first, so that the synchronized reset nets fall and reach flops
-    // whose clocks are gated off during reset. A two-state start has no
-    // X-to-0 edge to do it, and a four-state one needs no help (it is told
-    // apart by a variable that is never assigned). The reset_min run always
-    // starts in reset from its random state.
+    // Power-on: both resets stay inactive for four APB cycles before they are
+    // asserted, as a simulation of the chip may start. In a two-state
+    // simulator this also makes the synchronized reset nets fall, so that they
+    // reach flops whose clocks are gated off during reset, because a two-state
+    // start has no X-to-0 edge to do it. The reset_min run starts in reset
+    // from its random state.
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    if (test_name != "reset_min" && !$isunknown(never_assigned)) begin
+    if (test_name != "reset_min") begin
       repeat (4) @(posedge apb_clk);
       #2;
     end else #0.5;
