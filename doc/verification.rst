@@ -36,13 +36,13 @@ four-state simulator as well. The kit clock gate needs a model in Verilator.
 A behavioural latch that is transparent while ``CLK`` is low and an AND gate
 serves for local runs, and the sign-off supplies its own.
 
-A two-state simulator starts every flop and net at a value, so the
-synchronized reset nets have no X-to-0 edge at time 0, and flops with an
-asynchronous reset whose clock is gated off during reset would keep their
-start value. In a two-state simulator the bench therefore releases both
-resets for four APB cycles at power-on before asserting them. A four-state
-simulator, which the bench recognises by a variable that is never assigned,
-and the ``reset_min`` run start in reset.
+Every run but ``reset_min`` holds both resets inactive for four APB cycles
+at power-on and then asserts them, as a simulation of the chip may start.
+A two-state simulator needs this as well, because it starts every flop and
+net at a value, so the synchronized reset nets have no X-to-0 edge at time
+0, and flops with an asynchronous reset whose clock is gated off during
+reset would keep their start value. The ``reset_min`` run starts in reset
+from its random state.
 
 Reference model
 ---------------
@@ -249,6 +249,143 @@ Runs
        recovery reads and writes pinned to one idle slot between frames
      - late copy accepted again as the recovery rules say, forwarding
        results, the pinned access ordered by slot
+
+Assertions
+----------
+
+The RTL holds 24 concurrent assertions on pipeline and handshake
+invariants, in the modules below. Each is clocked by its domain's clock and
+disabled while that domain's synchronized reset is asserted or unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Assertions
+   * - ``psfp_hdr_in``
+     - ``clk``
+     - 5
+   * - ``psfp_parser``
+     - ``clk``
+     - 2
+   * - ``psfp_stream_lookup``
+     - ``clk``
+     - 3
+   * - ``psfp_filter``
+     - ``clk``
+     - 3
+   * - ``psfp_verdict``
+     - ``clk``
+     - 2
+   * - ``psfp_ctrl``
+     - ``clk``
+     - 6
+   * - ``psfp_apb``
+     - ``apb_clk``
+     - 3
+
+A simulation that starts with the resets inactive or unknown runs on
+unknown state until the first reset. With the reset pin high or unknown,
+the synchronizers still release their reset nets two clock edges after
+power-on, so the reset alone does not keep the assertions quiet. They also
+wait for the first reset. Each of these modules covers its reset at a clock
+edge, and the cover's action sets a flag, ``reset_seen``, which a
+four-state simulator holds unknown until then. An assertion is disabled
+while the flag is unknown. A two-state simulator
+starts the flag at a value, so there the assertions run from time 0, as
+before.
+
+The flag and the covers are assertion code and build nothing. Synthesis
+and the equivalence reference read the RTL with assertion code dropped
+whole, because the synthesis reader refuses to build an assertion whose
+action writes a variable. ``make synth`` on the changed sources gave a
+netlist identical byte for byte to the one of the RTL before the change
+(28,265 cells, same SHA-256), with identical stage hints.
+
+Two limits follow from this scheme.
+
+* A four-state run with cover statements switched off never sets the flag,
+  and then checks no assertion at all.
+* An assertion stays off while a reset is unknown, also after the first
+  reset.
+
+Four-state reset run
+--------------------
+
+The project's own reset check (``make check-reset``) runs the testbench
+``reset_x_tb`` in the four-state simulator on the RTL and on the
+synthesized netlist. Each view runs twice, once with both resets high from
+time 0 and once with them unknown (the ``_unknown`` runs). In both, the
+clocks run from time 0 and each reset is asserted after 16 cycles of its
+clock, held for its minimum length of four cycles and released. The run
+then passes 24 untagged headers, with random backpressure on the result
+port, and a few APB reads and writes. It fails on any of the following:
+
+* ``hdr_ready``, ``res_valid``, ``scan_out``, ``apb_pready`` or
+  ``apb_pslverr`` unknown after its domain's release,
+* ``scan_out`` not 0 at any time, with ``scan_en`` held at 0,
+* ``hdr_ready`` or ``res_valid`` not 0 while ``rst_n`` is asserted, or
+  ``apb_pready`` not 0 while ``apb_rst_n`` is asserted,
+* ``res_data`` unknown with ``res_valid`` high, or ``apb_prdata`` unknown
+  in a read without error,
+* a wrong answer to the read during clearing, the ID read, the ``CTRL``
+  write or the reads of meter state entry 0 after clearing,
+* ``hdr_ready`` never rising, or fewer than 24 results within 4,000 cycles
+  after the release,
+* any failed assertion, before the first reset or after it.
+
+Unknown outputs before the first reset are allowed. Two bad inputs in
+``tests/cases`` are each a patch of a copy of the RTL, and each has its
+target, which passes only where the check ran to its verdict and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Must show
+   * - ``make check-reset-bad``
+     - the verdict FIFO's ``count`` without its reset
+     - the run fails in both starts
+   * - ``make check-reset-assertion-bad``
+     - the output FIFO credit reset to 11, one more than the FIFO holds
+     - an assertion of the patched file fails after the first reset, and
+       none fails before it, in both starts
+
+We ran the three targets on the sources of this change, and all three
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``check-reset``
+     - PASS in all four runs, no failed assertion, outputs known from the
+       assertion of ``rst_n`` on, ``hdr_ready`` 1,027 cycles and the first
+       result 1,043 cycles after the release, 24 results
+   * - ``check-reset-bad``
+     - caught, 4,005 failures in each run
+   * - ``check-reset-assertion-bad``
+     - caught, 3,866 failures of the credit assertion of ``psfp_hdr_in`` in
+       each run, the first at 186.964 ns, on the clock edge at which the
+       core's synchronized reset rises. The run's own checks pass on this RTL.
+
+For comparison we ran the same testbench once by hand on the RTL before
+the change, whose assertions were disabled by the reset alone. Both starts
+failed with 67 assertion failures, all before the first reset, in
+``psfp_hdr_in``, ``psfp_stream_lookup`` and ``psfp_filter``. The bench,
+started out of reset on that RTL in the four-state simulator, gave 36
+failures in each of its runs but ``reset_min``. On the changed RTL all 11
+runs pass there with none.
+
+The sign-off's function checks pass on the changed sources. Design, bench
+and coverage were run together (``--only design,bench,coverage``), with
+coverage at 99.8% of lines and 99.4% of branches, and the mutant check was
+run on its own (``--only mutants``). It catches 27 of 30 mutants overall and
+20 of 20 in control logic, with the three survivors listed under Surviving
+mutants.
 
 Readings of the specification
 -----------------------------
