@@ -28,7 +28,7 @@ def read_scan_cells(path):
             if line.startswith("#") or not line.strip():
                 continue
             plain, scan, scan_input, scan_enable, scan_output, clock = line.split()
-            cells[scan] = (scan_input, scan_output)
+            cells[scan] = (scan_input, scan_output, scan_enable, clock)
     return cells
 
 
@@ -40,7 +40,9 @@ class Netlist:
         self.instances = {}            # name -> (cell, {pin: net})
         self.spans = {}                # name -> (start, end) of its statement in the text
         self.sinks = defaultdict(list) # net -> [(instance, pin)]
+        self.drivers = {}              # net -> (instance, pin)
         self.assigned = defaultdict(list)  # net -> nets assigned from it
+        self.sources = {}              # net -> the net assigned to it
         self.parse()
 
     def parse(self):
@@ -58,6 +60,7 @@ class Netlist:
                 assign = ASSIGN.match(statement)
                 if assign:
                     self.assigned[net_name(assign.group(2))].append(net_name(assign.group(1)))
+                    self.sources[net_name(assign.group(1))] = net_name(assign.group(2))
                 continue
             instance = INSTANCE.match(statement.replace("endmodule", ""))
             if not instance:
@@ -68,7 +71,9 @@ class Netlist:
             self.instances[name] = (cell, pins)
             self.spans[name] = span
             for pin, net in pins.items():
-                if pin not in OUTPUT_PINS:
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
+                else:
                     self.sinks[net].append((name, pin))
 
 
@@ -154,34 +159,58 @@ def flops(netlist):
 
 
 # DAMAGE
-# A case file holds one line 'bypass CHAIN POSITION': the flop at that position (from 0 at scan_in) is taken
-# out of its chain by giving the next flop its scan input.
+# A case file holds lines of one of these forms, with positions counted from 0 at scan_in:
+#   bypass CHAIN POSITION               the flop is taken out of its chain: the next flop gets its scan input
+#   break CHAIN POSITION                the flop's scan input is cut from the chain and tied low
+#   stuck_enable CHAIN POSITION VALUE   the buffer that drives the flop's scan enable has its output stuck
+def reconnect(netlist, instance, pin, net, case):
+    start, end = netlist.spans[instance]
+    statement = netlist.text[start:end]
+    pattern = re.compile(r"(\." + pin + r"\s*\()\s*(?:\\\S+\s|[^()]*?)\s*(\))")
+    replacement = "\\" + net + " " if not re.fullmatch(r"[\w\[\]']+", net) else net
+    statement, count = pattern.subn(lambda m: m.group(1) + replacement + m.group(2), statement)
+    if count != 1:
+        raise SystemExit(f"{case}: no {pin} pin on {instance}")
+    return start, end, statement
+
+
 def damage(netlist, chains, scan_cells, case):
     words = [line.split() for line in open(case) if line.strip() and not line.startswith("#")]
-    text = netlist.text
     edits = []
     for word in words:
-        if word[0] != "bypass":
+        if word[0] not in ("bypass", "break", "stuck_enable"):
             raise SystemExit(f"{case}: unknown damage {word[0]}")
         chain, position = int(word[1]), int(word[2])
         members = chains[chain]["members"]
         if not 0 < position < len(members) - 1:
             raise SystemExit(f"{case}: chain {chain} has {len(members)} flops")
-        bypassed = members[position]
-        following = members[position + 1]
-        cell, pins = netlist.instances[bypassed]
-        source = pins[scan_cells[cell][0]]
-        cell, pins = netlist.instances[following]
-        pin = scan_cells[cell][0]
-        start, end = netlist.spans[following]
-        statement = text[start:end]
-        pattern = re.compile(r"(\." + pin + r"\s*\()\s*(?:\\\S+\s|[^()]*?)\s*(\))")
-        replacement = "\\" + source + " " if not re.fullmatch(r"[\w\[\]]+", source) else source
-        statement, count = pattern.subn(lambda m: m.group(1) + replacement + m.group(2), statement)
-        if count != 1:
-            raise SystemExit(f"{case}: no {pin} pin on {following}")
-        edits.append((start, end, statement))
-        print(f"bypass chain {chain} position {position}: {bypassed}")
+        target = members[position]
+        cell, pins = netlist.instances[target]
+        scan_input = scan_cells[cell][0]
+
+        if word[0] == "bypass":
+            following = members[position + 1]
+            following_input = scan_cells[netlist.instances[following][0]][0]
+            edits.append(reconnect(netlist, following, following_input, pins[scan_input], case))
+            print(f"bypass chain {chain} position {position}: {target}")
+
+        elif word[0] == "break":
+            edits.append(reconnect(netlist, target, scan_input, "1'b0", case))
+            print(f"break chain {chain} position {position}: {target} scan input tied low")
+
+        else:
+            value = int(word[3])
+            enable_net = pins[scan_cells[cell][2]]
+            driver, _ = netlist.drivers.get(enable_net, (None, None))
+            flips = inversion(netlist.instances[driver][0]) if driver else None
+            if flips is None:
+                raise SystemExit(f"{case}: the scan enable of {target} has no buffer or inverter as its driver")
+            edits.append(reconnect(netlist, driver, "A", f"1'b{value ^ flips:d}", case))
+            loads = len(netlist.sinks.get(enable_net, []))
+            print(f"stuck_enable chain {chain} position {position}: {driver} drives {enable_net} at {value}, "
+                  f"{loads} pins")
+
+    text = netlist.text
     for start, end, statement in sorted(edits, reverse=True):
         text = text[:start] + statement + text[end:]
     return text
