@@ -289,9 +289,9 @@ FORCE:
 
 # OWN CHECKS
 # Checks that the sign-off does not make: a four-state reset simulation of the RTL and the synthesized netlist,
-# and a scan shift through every chain of a placed or routed netlist. Each prints one CHECK line and exits
-# non-zero on a fault. Each -bad twin runs its check on a damaged input from tests/cases and passes only where
-# the check ran to its verdict and failed.
+# and a scan shift and a scan capture through every chain of a placed or routed netlist. Each prints one CHECK
+# line and exits non-zero on a fault. Each -bad twin runs its check on a damaged input from tests/cases and
+# passes only where the check ran to its verdict and failed.
 .PHONY: check-reset check-reset-bad check-scan check-scan-bad
 CHECK_DIR := $(BUILD_DIR)/checks
 SEED ?= 1
@@ -370,6 +370,45 @@ check-scan-bad: $(CHECK_DIR)/scan_bad.f $(SCAN_CHAINS) $(CHECK_DIR)/$(SCAN_STAGE
 	@$(call simulate,scan_shift_tb,$(CHECK_DIR)/scan_bad.f $(SCAN_CHAINS),+view=$(SCAN_STAGE)_bad,$(SCAN_BAD_LOG))
 	@python3 scripts/check_summary.py scan_shift --expect-fail $(SCAN_CASE) $(SCAN_BAD_LOG)
 
+# Scan capture
+# Patterns are loaded into every chain, captured with scan_en low by one clk edge and then one apb_clk edge, and
+# unloaded against the value that each flop's own inputs gave just before its edge. The map of chain order,
+# clocks and pins is written from the good netlist and serves the damaged copies too, whose flops keep their
+# names. Fewer judged bits than SCAN_CAPTURE_MIN_JUDGED percent of those unloaded is a failure.
+.PHONY: check-scan-capture check-scan-capture-bad
+SCAN_CAPTURE_DIR := $(CHECK_DIR)/$(SCAN_STAGE)_capture
+SCAN_CAPTURE_MAP := $(SCAN_CAPTURE_DIR)/scan_capture_map.svh
+SCAN_CAPTURE_CASES := broken_chain stuck_enable
+SCAN_CAPTURE_BAD := $(addprefix check-scan-capture-bad-,$(SCAN_CAPTURE_CASES))
+SCAN_CAPTURE_MIN_JUDGED := 85
+
+$(SCAN_CAPTURE_MAP): $(SCAN_NETLIST) scripts/scan_capture_map.py scripts/scan_chains.py $(CELL_LISTS)
+	@mkdir -p $(@D)
+	@python3 scripts/scan_capture_map.py $< --output $@ > $(basename $@).txt || \
+	  { cat $(basename $@).txt; rm -f $@; echo "CHECK scan_capture FAIL chains not mapped"; exit 1; }
+
+$(addprefix $(SCAN_CAPTURE_DIR)/,$(addsuffix .v,$(SCAN_CAPTURE_CASES))): $(SCAN_CAPTURE_DIR)/%.v: \
+  $(SCAN_NETLIST) tests/cases/scan_capture_%.txt scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $< --case tests/cases/scan_capture_$*.txt --output $@
+
+$(SCAN_CAPTURE_DIR)/capture.f: SOURCES = +incdir+$(SCAN_CAPTURE_DIR) $(SRAM_MODELS) $(CELL_MODELS) \
+  $(SCAN_NETLIST) tests/scan_capture_tb.sv
+$(addprefix $(SCAN_CAPTURE_DIR)/,$(addsuffix .f,$(SCAN_CAPTURE_CASES))): SOURCES = +incdir+$(SCAN_CAPTURE_DIR) \
+  $(SRAM_MODELS) $(CELL_MODELS) $(basename $@).v tests/scan_capture_tb.sv
+
+check-scan-capture: $(SCAN_CAPTURE_DIR)/capture.f $(SCAN_CAPTURE_MAP) $(CHECK_DIR)/cells.v
+	@$(call simulate,scan_capture_tb,$<,+view=$(SCAN_STAGE) +min_judged=$(SCAN_CAPTURE_MIN_JUDGED),$(SCAN_CAPTURE_DIR)/capture.log)
+	@python3 scripts/check_summary.py scan_capture $(SCAN_CAPTURE_DIR)/capture.log
+
+check-scan-capture-bad: $(SCAN_CAPTURE_BAD)
+
+.PHONY: $(SCAN_CAPTURE_BAD)
+$(SCAN_CAPTURE_BAD): check-scan-capture-bad-%: $(SCAN_CAPTURE_DIR)/%.f $(SCAN_CAPTURE_DIR)/%.v $(SCAN_CAPTURE_MAP) \
+  $(CHECK_DIR)/cells.v
+	@$(call simulate,scan_capture_tb,$<,+view=$(SCAN_STAGE)_$* +min_judged=$(SCAN_CAPTURE_MIN_JUDGED),$(SCAN_CAPTURE_DIR)/$*.log)
+	@python3 scripts/check_summary.py scan_capture --expect-fail tests/cases/scan_capture_$*.txt $(SCAN_CAPTURE_DIR)/$*.log
+
 # PLACEMENT GATE
 # The placed design must have no unconstrained endpoint, no constraint that matches nothing, no illegal macro and
 # no unconnected supply pin, in either mode. Each case in tests/cases/gate damages the design or its constraints
@@ -402,7 +441,8 @@ gate-cases: $(BUILD_DIR)/3_place.odb scripts/ci_gate.tcl
 # The function checks of the sign-off command, then the flow through placement with its gate, equivalence and
 # early sign-off, and the project's own checks with their damaged cases.
 .PHONY: ci ci-function gate gate-cases
-ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-scan check-scan-bad
+ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-scan check-scan-bad \
+  check-scan-capture check-scan-capture-bad
 
 ci-function:
 	rm -rf build/ci/function
@@ -452,6 +492,7 @@ feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(BLOCK).power.toml
 
 own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-scan check-scan-bad \
+  check-scan-capture check-scan-capture-bad \
   equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad
 
 # The global route still leaves an overflow at the mouths of channels M and R that the detailed route clears,
