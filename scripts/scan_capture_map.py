@@ -63,6 +63,7 @@ def escaped(name):
 def write_map(path, mapped, scan_cells, netlist):
     gates = sorted({gate for _, members in mapped for _, path in members for gate in path})
     gate_index = {gate: index for index, gate in enumerate(gates)}
+    gate_domain = {gate: CLOCKS.index(root) for root, members in mapped for _, path in members for gate in path}
     total = sum(len(members) for _, members in mapped)
     offsets = [sum(len(members) for _, members in mapped[:index]) for index in range(len(mapped))]
 
@@ -72,6 +73,7 @@ def write_map(path, mapped, scan_cells, netlist):
         "localparam int OFFSET [CHAINS] = '{" + ", ".join(map(str, offsets)) + "};",
         "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(m)) for _, m in mapped) + "};",
         "localparam int DOMAIN [CHAINS] = '{" + ", ".join(str(CLOCKS.index(root)) for root, _ in mapped) + "};",
+        "localparam int GATE_DOMAIN [GATES] = '{" + ", ".join(str(gate_domain[gate]) for gate in gates) + "};",
         "",
         "wire [FLOPS-1:0] flop_d;",
         "wire [FLOPS-1:0] flop_q;",

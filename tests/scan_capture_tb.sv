@@ -112,6 +112,7 @@ module scan_capture_tb;
   task automatic predict(input int domain);
     if (domain == 0) early_d = flop_d;
     for (int g = 0; g < GATES; g++) begin
+      if (GATE_DOMAIN[g] != domain) continue;
       if (gate_enable[g] === 1'b1) gate_opened[g] = 1'b1;
       if (gate_enable[g] !== 1'b1 && gate_enable[g] !== 1'b0) gate_unknown[g]++;
     end
@@ -276,8 +277,8 @@ module scan_capture_tb;
                         CHAINS, FLOPS, longest, PATTERNS, unloaded, judged, unknown);
     figures = {figures, $sformatf(" unknown_flops=%0d captured=%0d held=%0d reset=%0d crossed=%0d",
                                   unknown_flops, captured, held, reset, crossed)};
-    figures = {figures, $sformatf(" clocked_flops=%0d both=%0d cycles=%0d",
-                                  $countones(clocked), $countones(loaded_zero & loaded_one), cycles)};
+    figures = {figures, $sformatf(" clocked_flops=%0d closed_gates=%0d both=%0d cycles=%0d", $countones(clocked),
+                                  GATES - $countones(gate_opened), $countones(loaded_zero & loaded_one), cycles)};
 
     if (failures == 0) begin
       $display("RESULT scan_capture PASS view=%s %s", view, figures);
