@@ -274,12 +274,137 @@ check.
   where this matters, a bucket above its size, because the plan can be read
   either way there.
 
+Scan test
+---------
+
+The bench above holds ``scan_mode`` and ``scan_en`` at 0, so the scan chains
+are tested on the stitched netlist instead. The netlist is written from a
+stage's database (``SCAN_STAGE``, ``3_place`` by default, ``6_final`` for the
+routed block) and simulated four-state with the cell functions from the
+kit's typical Liberty, the clock gate model in ``tests/`` and the kit's
+functional SRAM models. ``make check-scan`` shifts patterns through every
+chain and measures its length. ``make check-scan-capture`` runs whole scan
+patterns:
+
+* The chains are traced in the netlist, and each flop's clock is followed
+  back to its port through buffers and clock gates. A chain that mixes
+  clocks, an inverted clock or any other cell on a clock path stops the
+  check.
+* Each pattern is shifted into all nine chains with ``scan_mode`` and
+  ``scan_en`` at 1, and every flop must then hold its pattern bit. Even
+  patterns are random, and each odd pattern loads every flop with the
+  complement of the pattern before it, so every scan cell is loaded with
+  both values. The primary inputs take random values for each pattern, and
+  both resets are held off.
+* ``scan_en`` falls, and one ``clk`` edge is given with ``apb_clk`` low, then
+  one ``apb_clk`` edge with ``clk`` low. Just before each edge the bench
+  predicts what every flop on that clock will hold: 0 where its reset is
+  asserted, its ``D`` input where its clock gates are open, and its own value
+  where one is closed. A gate counts as open from its functional enable
+  alone, because its test enable must follow ``scan_en``.
+* ``scan_en`` rises, and the next pattern is shifted in while the captured
+  state is shifted out. Each unloaded bit is mapped through the chain order
+  to its flop and compared with that flop's prediction. A bit whose
+  prediction is unknown is counted instead, and its flop is listed in the
+  log.
+
+Because the ``apb_clk`` flops are predicted after the ``clk`` edge, a path
+from ``clk`` into ``apb_clk`` is predicted with the value that its source has
+just captured, and a path the other way with the loaded value, as a tester
+that pulses the clocks in turn would see them. The run counts the
+``apb_clk`` captures whose ``D`` moved at the ``clk`` edge.
+
+The check fails on any mismatch or load error, on a flop that was not loaded
+with both values, and when fewer than 85% of the unloaded bits are judged.
+The 576 flops that capture SRAM read data are 12.7% of the 4,547, and the
+macros' models start with unknown contents, so their bits are unknown
+whenever their clock gates open. If they were unknown in every unload, 87.3%
+would be judged, and the limit leaves about two points for anything else.
+
+The figures below come from ``make check-scan-capture SCAN_STAGE=6_final
+THREADS=2`` on the routed netlist of run ``row_halo``, written from the
+final database. The run took about 20 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Chains
+     - 9: seven of 557 flops and one of 558 on ``clk``, one of 90 on
+       ``apb_clk`` (4,547 flops)
+   * - Patterns
+     - 256 (128 random, 128 complements), 143,406 shift cycles
+   * - Unloaded bits
+     - 1,164,032
+   * - Bits judged
+     - 1,083,776 (93.1%), no mismatch
+   * - Bits unknown
+     - 80,256 (6.9%), from 576 flops
+   * - Captures through ``D``
+     - 289,096 bits, with 4,322 flops clocked in at least one capture
+   * - Clock gates never opened
+     - 7 of 54
+   * - Captures held by a closed gate
+     - 874,936 bits
+   * - ``apb_clk`` captures whose ``D`` moved at the ``clk`` edge
+     - 107
+   * - Flops loaded with both values
+     - 4,547
+
+Every unknown bit comes from a flop that takes SRAM read data: the way
+captures of the stream lookup (256), the filter bank captures (128), and
+the meter configuration, meter state and recovery table registers (64
+each). No flop was in reset at a capture.
+
+``make check-scan-capture-bad`` runs the same check on two copies of the
+netlist, each damaged by the chain tracer from a case in ``tests/cases``.
+The chain order comes from the good netlist, because the damaged copies
+keep every flop's name. Both runs reached their verdict and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Damage
+     - Result
+   * - ``scan_capture_broken_chain.txt``
+     - the scan input of chain 3's flop at position 300 tied low
+     - FAIL, 32,896 load errors and 38,361 mismatched bits
+   * - ``scan_capture_stuck_enable.txt``
+     - the buffer that drives the scan enable of chain 5's flop at position
+       120 stuck high (8 flops of the stream lookup's compare key)
+     - FAIL, no load error and 503 mismatched bits
+
+``make check-scan`` passes the stuck enable copy (run with that case as
+``SCAN_CASE``), because those flops still shift. Only the capture shows the
+fault.
+
+The run has these limits:
+
+* No stuck-at fault coverage was measured. The patterns are random, not
+  generated for faults.
+* The prediction is taken from the netlist itself, so the run checks the
+  scan mechanics (load, scan multiplexer, capture clocking, the clock
+  gates' test enable and unload), not the function. The equivalence checks
+  cover the function.
+* Seven of the 54 clock gates never opened in 256 patterns: the cycle,
+  staging, ``TAG0``, ``TAG1`` and timeout gates of the control unit and the
+  write data gates of the meter and of recovery. Their enables need a
+  decoded register write or a particular work state, which random loads
+  rarely give. The 225 flops behind them were judged only while holding
+  their value.
+* The primary outputs are not compared, and the resets are never asserted
+  at a capture.
+* The simulation has no delays, so it says nothing about capture timing.
+
 Not covered
 -----------
 
 * ``PARSE_BYTES`` other than 64, because the bench may not override
   parameters.
-* ``scan_mode`` and ``scan_en`` at 1, and the scan chains.
+* ``scan_mode`` and ``scan_en`` at 1 in the bench. The scan chains are
+  tested on the netlist (see Scan test).
 * The local time running for seconds without headers. The runs last well
   under a millisecond of simulated time, so the sweep is reached only through
   header timestamps.
