@@ -136,18 +136,41 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
 	@tail -1 $(BUILD_DIR)/6_final_gds.log
 
 # HAND-OFF VIEWS
-# Abstract, netlist, parasitics and constraints in one session, then a timing model for each corner in a
-# session with that corner alone.
+# Abstract, netlist and constraints in one session, the shift constraints in another, then the parasitics and
+# timing model of each corner in a session with that corner alone, and the scan description from the netlist.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
-views: $(VIEWS_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+VIEW_MODES := func shift model
+views: $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK)_shift.sdc $(VIEWS_DIR)/$(BLOCK)_scan.yaml \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 
-$(VIEWS_DIR)/$(BLOCK).lef: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl
+$(VIEWS_DIR)/$(BLOCK).lef: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	VIEW=common CORNER=slow $(RUN_LAYOUT) -log $(VIEWS_DIR)/common.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/common.log; exit 1; }
+	@grep "^abstract" $(VIEWS_DIR)/common.log
 
-$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef
-	VIEW=liberty CORNER=$* $(RUN_LAYOUT) -log $(VIEWS_DIR)/$*.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+$(VIEWS_DIR)/$(BLOCK)_shift.sdc: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	VIEW=shift CORNER=slow $(RUN_LAYOUT) -log $(VIEWS_DIR)/shift.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/shift.log; exit 1; }
+
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef flow/lib/extraction.tcl
+	VIEW=corner CORNER=$* $(RUN_LAYOUT) -log $(VIEWS_DIR)/$*.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(BLOCK)_scan.yaml: $(VIEWS_DIR)/$(BLOCK).lef scripts/scan_chains.py $(CELL_LISTS)
+	python3 scripts/scan_chains.py $(VIEWS_DIR)/$(BLOCK).v --sdc constraints/$(BLOCK)_shift.sdc --describe $@ > $(VIEWS_DIR)/scan.log || \
+	  { cat $(VIEWS_DIR)/scan.log; rm -f $@; exit 1; }
+	@tail -1 $(VIEWS_DIR)/scan.log
+
+# Committed views
+# The abstract, the timing models, the constraints and the scan description are committed in views/, and the
+# sign-off's rebuilt check holds them to a fresh build. Netlist, SPEF and GDS stay in the build.
+COMMITTED_VIEWS = $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc) $(BLOCK)_scan.yaml
+
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # LAYOUT CHECKS
 # Checks of the layout that the sign-off does not make. Each prints one CHECK line and exits non-zero on a miss,
