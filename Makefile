@@ -172,6 +172,64 @@ views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
+# VIEW CHECKS
+# The abstract against the routed DEF, and each timing model against the routed block on its boundary paths,
+# each corner in a session of its own. The -bad twins run each damage of their case on its own copy, and pass
+# only where every copy ran to a verdict and failed.
+.PHONY: check-lef check-lef-bad check-models check-models-bad
+VIEW_CHECKS := $(BUILD_DIR)/views_check
+LEF_CASE := tests/cases/lef_damage.txt
+MODEL_CASE := tests/cases/model_damage.txt
+TECH_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+comma := ,
+
+# Worst model error that passes: see the Views section of the integration notes.
+MODEL_TOLERANCE_PS := 10
+
+LEF_CHECK = python3 scripts/lef_check.py $(VIEWS_DIR)/$(BLOCK).lef --def $(BUILD_DIR)/6_final.def --tech-lef $(TECH_LEF)
+
+check-lef: $(VIEWS_DIR)/$(BLOCK).lef scripts/lef_check.py
+	@$(LEF_CHECK)
+
+check-lef-bad: $(VIEWS_DIR)/$(BLOCK).lef scripts/lef_check.py $(LEF_CASE)
+	@mkdir -p $(VIEW_CHECKS)
+	@$(LEF_CHECK) --case $(LEF_CASE) > $(VIEW_CHECKS)/lef_bad.log 2>&1; \
+	  if grep "^CHECK lef PASS" $(VIEW_CHECKS)/lef_bad.log; then echo "CHECK lef_bad FAIL missed case=$(LEF_CASE)"; exit 1; fi; \
+	  $(call expect_fail,lef,$(LEF_CASE),$(VIEW_CHECKS)/lef_bad.log)
+
+# Boundary figures of the block, and the wrapper through which its model is timed
+$(VIEW_CHECKS)/%_block.txt: $(BUILD_DIR)/6_final.odb scripts/boundary_timing.tcl flow/lib/extraction.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@VIEW=block CORNER=$* FIGURES=$@ WRAPPER=$(VIEW_CHECKS)/wrapper_$*.v $(RUN_LAYOUT) scripts/boundary_timing.tcl \
+	  > $(VIEW_CHECKS)/$*_block.log 2>&1 || { tail -20 $(VIEW_CHECKS)/$*_block.log; rm -f $@; exit 1; }
+
+$(VIEW_CHECKS)/%_model.txt: $(VIEW_CHECKS)/%_block.txt $(VIEWS_DIR)/$(BLOCK)_%.lib
+	@VIEW=model CORNER=$* MODEL=$(VIEWS_DIR)/$(BLOCK)_$*.lib FIGURES=$@ WRAPPER=$(VIEW_CHECKS)/wrapper_$*.v \
+	  $(RUN_LAYOUT) scripts/boundary_timing.tcl > $(VIEW_CHECKS)/$*_model.log 2>&1 || \
+	  { tail -20 $(VIEW_CHECKS)/$*_model.log; rm -f $@; exit 1; }
+
+check-models: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(corner)_model.txt) scripts/model_check.py
+	@python3 scripts/model_check.py compare --tolerance-ps $(MODEL_TOLERANCE_PS) --table $(VIEW_CHECKS)/models.txt \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_CHECKS)/$(corner)_block.txt$(comma)$(VIEW_CHECKS)/$(corner)_model.txt)
+
+# Each damaged copy of the slow model is timed in its own session and compared with the block.
+MODELS_BAD := $(VIEW_CHECKS)/bad
+.PRECIOUS: $(VIEW_CHECKS)/%_block.txt $(VIEW_CHECKS)/%_model.txt
+check-models-bad: $(VIEW_CHECKS)/slow_block.txt $(VIEWS_DIR)/$(BLOCK)_slow.lib scripts/model_check.py $(MODEL_CASE)
+	@rm -rf $(MODELS_BAD) && mkdir -p $(MODELS_BAD)
+	@python3 scripts/model_check.py damage $(VIEWS_DIR)/$(BLOCK)_slow.lib --case $(MODEL_CASE) \
+	  --output $(MODELS_BAD)/model_{index}.lib > $(MODELS_BAD)/damage.log || { cat $(MODELS_BAD)/damage.log; exit 1; }
+	@for lib in $(MODELS_BAD)/model_*.lib; do copy=$$(basename $$lib .lib); \
+	  VIEW=model CORNER=slow MODEL=$$lib FIGURES=$(MODELS_BAD)/$$copy.txt WRAPPER=$(VIEW_CHECKS)/wrapper_slow.v \
+	    $(RUN_LAYOUT) scripts/boundary_timing.tcl > $(MODELS_BAD)/$$copy.log 2>&1 || \
+	    { tail -20 $(MODELS_BAD)/$$copy.log; echo "CHECK timing_models_bad FAIL $$copy did not run"; exit 1; }; \
+	  python3 scripts/model_check.py compare --tolerance-ps $(MODEL_TOLERANCE_PS) --table $(MODELS_BAD)/$${copy}_table.txt \
+	    --label " case=$(MODEL_CASE) damage=\"$$(grep "^damage $${copy#model_}:" $(MODELS_BAD)/damage.log | cut -d' ' -f3-)\"" \
+	    slow=$(VIEW_CHECKS)/slow_block.txt,$(MODELS_BAD)/$$copy.txt; \
+	  done > $(MODELS_BAD)/bad.log 2>&1; \
+	  if grep "^CHECK timing_models PASS" $(MODELS_BAD)/bad.log; then echo "CHECK timing_models_bad FAIL missed case=$(MODEL_CASE)"; exit 1; fi; \
+	  $(call expect_fail,timing_models,$(MODEL_CASE),$(MODELS_BAD)/bad.log)
+
 # LAYOUT CHECKS
 # Checks of the layout that the sign-off does not make. Each prints one CHECK line and exits non-zero on a miss,
 # and each -bad twin passes only where its check ran to its verdict and failed on the bad input from tests/cases.
