@@ -208,7 +208,7 @@ $(VIEW_CHECKS)/%_model.txt: $(VIEW_CHECKS)/%_block.txt $(VIEWS_DIR)/$(BLOCK)_%.l
 	  $(RUN_LAYOUT) scripts/boundary_timing.tcl > $(VIEW_CHECKS)/$*_model.log 2>&1 || \
 	  { tail -20 $(VIEW_CHECKS)/$*_model.log; rm -f $@; exit 1; }
 
-check-models: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(corner)_model.txt) scripts/model_check.py
+check-models: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(corner)_block.txt $(VIEW_CHECKS)/$(corner)_model.txt) scripts/model_check.py
 	@python3 scripts/model_check.py compare --tolerance-ps $(MODEL_TOLERANCE_PS) --table $(VIEW_CHECKS)/models.txt \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_CHECKS)/$(corner)_block.txt$(comma)$(VIEW_CHECKS)/$(corner)_model.txt)
 
