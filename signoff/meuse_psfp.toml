@@ -72,3 +72,21 @@ reason = "APB addresses are word aligned and the protection bits are ignored, as
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 4.0]
+
+# HAND-OFF VIEWS
+# Committed from make views-commit; netlist, SPEF and GDS stay in the build.
+[[rebuilt]]
+committed = "views/meuse_psfp.lef"
+built = "$layout/views/meuse_psfp.lef"
+
+[[rebuilt]]
+committed = "views/meuse_psfp_*.lib"
+built = "$layout/views/meuse_psfp_*.lib"
+
+[[rebuilt]]
+committed = "views/meuse_psfp_*.sdc"
+built = "$layout/views/meuse_psfp_*.sdc"
+
+[[rebuilt]]
+committed = "views/meuse_psfp_scan.yaml"
+built = "$layout/views/meuse_psfp_scan.yaml"
