@@ -153,7 +153,7 @@ $(VIEWS_DIR)/$(BLOCK)_shift.sdc: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl $
 	@mkdir -p $(@D)
 	VIEW=shift CORNER=slow $(RUN_LAYOUT) -log $(VIEWS_DIR)/shift.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/shift.log; exit 1; }
 
-$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef flow/lib/extraction.tcl
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef flow/lib/extraction.tcl flow/lib/spef_scale.py
 	VIEW=corner CORNER=$* $(RUN_LAYOUT) -log $(VIEWS_DIR)/$*.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(BLOCK)_scan.yaml: $(VIEWS_DIR)/$(BLOCK).lef scripts/scan_chains.py $(CELL_LISTS)
@@ -198,7 +198,7 @@ check-lef-bad: $(VIEWS_DIR)/$(BLOCK).lef scripts/lef_check.py $(LEF_CASE)
 	  $(call expect_fail,lef,$(LEF_CASE),$(VIEW_CHECKS)/lef_bad.log)
 
 # Boundary figures of the block, and the wrapper through which its model is timed
-$(VIEW_CHECKS)/%_block.txt: $(BUILD_DIR)/6_final.odb scripts/boundary_timing.tcl flow/lib/extraction.tcl $(CONSTRAINTS)
+$(VIEW_CHECKS)/%_block.txt: $(BUILD_DIR)/6_final.odb scripts/boundary_timing.tcl flow/lib/extraction.tcl flow/lib/spef_scale.py $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	@VIEW=block CORNER=$* FIGURES=$@ WRAPPER=$(VIEW_CHECKS)/wrapper_$*.v $(RUN_LAYOUT) scripts/boundary_timing.tcl \
 	  > $(VIEW_CHECKS)/$*_block.log 2>&1 || { tail -20 $(VIEW_CHECKS)/$*_block.log; rm -f $@; exit 1; }

@@ -9,14 +9,13 @@ source $::env(BLOCK_DIR)/config.tcl
 source $flow_lib/extraction.tcl
 
 # DESIGN
-# The block is timed flat on its routed database, extracted afresh here. The model is timed as the one cell of a
-# wrapper with the block's ports, which the block's session writes.
+# The block is timed flat on its routed database, extracted afresh at the corner's RC once its constraints are
+# read. The model is timed as the one cell of a wrapper with the block's ports, which the block's session writes.
 if {$view eq "block"} {
   set view_corners [list $corner]
   source $flow_lib/views.tcl
   source $flow_lib/steps.tcl
   read_db $build_dir/6_final.odb
-  extract_for_timing $extraction_rules($corner)
 
   set buses [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -86,6 +85,14 @@ foreach {group clock side patterns} $groups {
   } else {
     set_output_delay 0 -clock $clock [get_ports $patterns]
   }
+}
+
+# The parasitics come last: a load set after read_spef is timed wrongly until the file is read again.
+if {$view eq "block"} {
+  set spef [file rootname $figures_path].spef
+  write_corner_spef $corner $spef
+  read_spef $spef
+  file delete $spef
 }
 
 # FIGURES

@@ -111,8 +111,7 @@ if {$view eq "common"} {
   write_constraints $views_dir/${design}_shift.sdc
 } else {
   # PARASITICS
-  extract_for_spef $extraction_rules($corner)
-  write_spef $views_dir/${design}_$corner.spef
+  write_corner_spef $corner $views_dir/${design}_$corner.spef
 
   # TIMING MODEL
   read_sdc $views_dir/${design}_model.sdc
