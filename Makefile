@@ -533,7 +533,8 @@ feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(BLOCK).power.toml
 
 own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-scan check-scan-bad \
-  equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad
+  equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad \
+  check-lef check-lef-bad check-models check-models-bad
 
 # The global route still leaves an overflow at the mouths of channels M and R that the detailed route clears,
 # so this build routes it anyway; the overflow is an open item of its own.
