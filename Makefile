@@ -136,18 +136,99 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/lib/gds.py
 	@tail -1 $(BUILD_DIR)/6_final_gds.log
 
 # HAND-OFF VIEWS
-# Abstract, netlist, parasitics and constraints in one session, then a timing model for each corner in a
-# session with that corner alone.
+# Abstract, netlist and constraints in one session, the shift constraints in another, then the parasitics and
+# timing model of each corner in a session with that corner alone, and the scan description from the netlist.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
-views: $(VIEWS_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+VIEW_MODES := func shift model
+views: $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK)_shift.sdc $(VIEWS_DIR)/$(BLOCK)_scan.yaml \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 
-$(VIEWS_DIR)/$(BLOCK).lef: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl
+$(VIEWS_DIR)/$(BLOCK).lef: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	VIEW=common CORNER=slow $(RUN_LAYOUT) -log $(VIEWS_DIR)/common.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/common.log; exit 1; }
+	@grep "^abstract" $(VIEWS_DIR)/common.log
 
-$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef
-	VIEW=liberty CORNER=$* $(RUN_LAYOUT) -log $(VIEWS_DIR)/$*.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+$(VIEWS_DIR)/$(BLOCK)_shift.sdc: $(BUILD_DIR)/6_final.odb flow/lib/handoff.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	VIEW=shift CORNER=slow $(RUN_LAYOUT) -log $(VIEWS_DIR)/shift.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/shift.log; exit 1; }
+
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef flow/lib/extraction.tcl flow/lib/spef_scale.py
+	VIEW=corner CORNER=$* $(RUN_LAYOUT) -log $(VIEWS_DIR)/$*.log flow/lib/handoff.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(BLOCK)_scan.yaml: $(VIEWS_DIR)/$(BLOCK).lef scripts/scan_chains.py $(CELL_LISTS)
+	python3 scripts/scan_chains.py $(VIEWS_DIR)/$(BLOCK).v --sdc constraints/$(BLOCK)_shift.sdc --describe $@ > $(VIEWS_DIR)/scan.log || \
+	  { cat $(VIEWS_DIR)/scan.log; rm -f $@; exit 1; }
+	@tail -1 $(VIEWS_DIR)/scan.log
+
+# Committed views
+# The abstract, the timing models, the constraints and the scan description are committed in views/, and the
+# sign-off's rebuilt check holds them to a fresh build. Netlist, SPEF and GDS stay in the build.
+COMMITTED_VIEWS = $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc) $(BLOCK)_scan.yaml
+
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# VIEW CHECKS
+# The abstract against the routed DEF, and each timing model against the routed block on its boundary paths,
+# each corner in a session of its own. The -bad twins run each damage of their case on its own copy, and pass
+# only where every copy ran to a verdict and failed.
+.PHONY: check-lef check-lef-bad check-models check-models-bad
+VIEW_CHECKS := $(BUILD_DIR)/views_check
+LEF_CASE := tests/cases/lef_damage.txt
+MODEL_CASE := tests/cases/model_damage.txt
+TECH_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+comma := ,
+
+# Worst model error that passes: see the Views section of the integration notes.
+MODEL_TOLERANCE_PS := 10
+
+LEF_CHECK = python3 scripts/lef_check.py $(VIEWS_DIR)/$(BLOCK).lef --def $(BUILD_DIR)/6_final.def --tech-lef $(TECH_LEF)
+
+check-lef: $(VIEWS_DIR)/$(BLOCK).lef scripts/lef_check.py
+	@$(LEF_CHECK)
+
+check-lef-bad: $(VIEWS_DIR)/$(BLOCK).lef scripts/lef_check.py $(LEF_CASE)
+	@mkdir -p $(VIEW_CHECKS)
+	@$(LEF_CHECK) --case $(LEF_CASE) > $(VIEW_CHECKS)/lef_bad.log 2>&1; \
+	  if grep "^CHECK lef PASS" $(VIEW_CHECKS)/lef_bad.log; then echo "CHECK lef_bad FAIL missed case=$(LEF_CASE)"; exit 1; fi; \
+	  $(call expect_fail,lef,$(LEF_CASE),$(VIEW_CHECKS)/lef_bad.log)
+
+# Boundary figures of the block, and the wrapper through which its model is timed
+$(VIEW_CHECKS)/%_block.txt: $(BUILD_DIR)/6_final.odb scripts/boundary_timing.tcl flow/lib/extraction.tcl flow/lib/spef_scale.py $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@VIEW=block CORNER=$* FIGURES=$@ WRAPPER=$(VIEW_CHECKS)/wrapper_$*.v $(RUN_LAYOUT) scripts/boundary_timing.tcl \
+	  > $(VIEW_CHECKS)/$*_block.log 2>&1 || { tail -20 $(VIEW_CHECKS)/$*_block.log; rm -f $@; exit 1; }
+
+$(VIEW_CHECKS)/%_model.txt: $(VIEW_CHECKS)/%_block.txt $(VIEWS_DIR)/$(BLOCK)_%.lib
+	@VIEW=model CORNER=$* MODEL=$(VIEWS_DIR)/$(BLOCK)_$*.lib FIGURES=$@ WRAPPER=$(VIEW_CHECKS)/wrapper_$*.v \
+	  $(RUN_LAYOUT) scripts/boundary_timing.tcl > $(VIEW_CHECKS)/$*_model.log 2>&1 || \
+	  { tail -20 $(VIEW_CHECKS)/$*_model.log; rm -f $@; exit 1; }
+
+check-models: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(corner)_block.txt $(VIEW_CHECKS)/$(corner)_model.txt) scripts/model_check.py
+	@python3 scripts/model_check.py compare --tolerance-ps $(MODEL_TOLERANCE_PS) --table $(VIEW_CHECKS)/models.txt \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_CHECKS)/$(corner)_block.txt$(comma)$(VIEW_CHECKS)/$(corner)_model.txt)
+
+# Each damaged copy of the slow model is timed in its own session and compared with the block.
+MODELS_BAD := $(VIEW_CHECKS)/bad
+.PRECIOUS: $(VIEW_CHECKS)/%_block.txt $(VIEW_CHECKS)/%_model.txt
+check-models-bad: $(VIEW_CHECKS)/slow_block.txt $(VIEWS_DIR)/$(BLOCK)_slow.lib scripts/model_check.py $(MODEL_CASE)
+	@rm -rf $(MODELS_BAD) && mkdir -p $(MODELS_BAD)
+	@python3 scripts/model_check.py damage $(VIEWS_DIR)/$(BLOCK)_slow.lib --case $(MODEL_CASE) \
+	  --output $(MODELS_BAD)/model_{index}.lib > $(MODELS_BAD)/damage.log || { cat $(MODELS_BAD)/damage.log; exit 1; }
+	@for lib in $(MODELS_BAD)/model_*.lib; do copy=$$(basename $$lib .lib); \
+	  VIEW=model CORNER=slow MODEL=$$lib FIGURES=$(MODELS_BAD)/$$copy.txt WRAPPER=$(VIEW_CHECKS)/wrapper_slow.v \
+	    $(RUN_LAYOUT) scripts/boundary_timing.tcl > $(MODELS_BAD)/$$copy.log 2>&1 || \
+	    { tail -20 $(MODELS_BAD)/$$copy.log; echo "CHECK timing_models_bad FAIL $$copy did not run"; exit 1; }; \
+	  python3 scripts/model_check.py compare --tolerance-ps $(MODEL_TOLERANCE_PS) --table $(MODELS_BAD)/$${copy}_table.txt \
+	    --label " case=$(MODEL_CASE) damage=\"$$(grep "^damage $${copy#model_}:" $(MODELS_BAD)/damage.log | cut -d' ' -f3-)\"" \
+	    slow=$(VIEW_CHECKS)/slow_block.txt,$(MODELS_BAD)/$$copy.txt; \
+	  done > $(MODELS_BAD)/bad.log 2>&1; \
+	  if grep "^CHECK timing_models PASS" $(MODELS_BAD)/bad.log; then echo "CHECK timing_models_bad FAIL missed case=$(MODEL_CASE)"; exit 1; fi; \
+	  $(call expect_fail,timing_models,$(MODEL_CASE),$(MODELS_BAD)/bad.log)
 
 # LAYOUT CHECKS
 # Checks of the layout that the sign-off does not make. Each prints one CHECK line and exits non-zero on a miss,
@@ -514,7 +595,8 @@ feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 
 own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad check-scan \
   check-scan-bad check-scan-capture check-scan-capture-bad \
-  equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad
+  equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad \
+  check-lef check-lef-bad check-models check-models-bad
 
 # The global route still leaves an overflow at the mouths of channels M and R that the detailed route clears,
 # so this build routes it anyway; the overflow is an open item of its own.
