@@ -155,7 +155,7 @@ $(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEWS_DIR)/$(BLOCK).lef
 .PHONY: check-clock check-clock-bad rc-fit check-rc check-rc-bad check-margins check-margins-bad
 LAYOUT_CHECKS := $(BUILD_DIR)/layout_checks
 CLOCK_STAGE ?= 6_final
-CLOCK_CASE := tests/cases/clock/tight_limits.tcl
+CLOCK_CASES := $(wildcard tests/cases/clock/*.tcl)
 
 # $(call expect_fail,NAME,CASE,LOG): the check's verdict on a bad input must be FAIL.
 expect_fail = if grep -q "^CHECK $(1) FAIL" $(3); then echo "CHECK $(1)_bad PASS caught case=$(2)"; \
@@ -167,10 +167,11 @@ check-clock: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl
 	@STAGE=$(CLOCK_STAGE) $(RUN_LAYOUT) scripts/clock_check.tcl > $(LAYOUT_CHECKS)/clock.log 2>&1; status=$$?; \
 	  grep "pins,\|^CHECK" $(LAYOUT_CHECKS)/clock.log || tail -5 $(LAYOUT_CHECKS)/clock.log; exit $$status
 
-check-clock-bad: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl $(CLOCK_CASE)
+check-clock-bad: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl $(CLOCK_CASES)
 	@mkdir -p $(LAYOUT_CHECKS)
-	@STAGE=$(CLOCK_STAGE) CASE=$(CLOCK_CASE) $(RUN_LAYOUT) scripts/clock_check.tcl > $(LAYOUT_CHECKS)/clock_bad.log 2>&1; \
-	  $(call expect_fail,clock_tree,$(CLOCK_CASE),$(LAYOUT_CHECKS)/clock_bad.log)
+	@for case in $(CLOCK_CASES); do log=$(LAYOUT_CHECKS)/clock_bad_$$(basename $$case .tcl).log; \
+	  STAGE=$(CLOCK_STAGE) CASE=$$case $(RUN_LAYOUT) scripts/clock_check.tcl > $$log 2>&1; \
+	  $(call expect_fail,clock_tree,$$case,$$log); done
 
 # RC fit
 # Extraction of the routed block against the placement estimate of its 500 longest nets. rc-fit fits per-layer

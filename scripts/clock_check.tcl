@@ -25,19 +25,67 @@ set latency_limit 2.7                   ;# ns, to every flop and SRAM clock pin
 set skew_limit 0.6                      ;# ns, between any two of them
 if {[info exists ::env(CASE)]} { source $::env(CASE) }
 
+# SRAM CLOCK PINS
+# all_registers leaves the SRAMs out, because their Liberty has no flip-flop group. Their clock pins are the
+# inputs that setup checks start from, whatever reaches them, and each must belong to one of the clocks. A pin
+# tied off (the BIST clocks) is left out.
+proc checks_from {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set roles {}
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} { lappend roles [[$edges next] role] }
+  $edges finish
+  return [expr {"setup" in $roles}]
+}
+
+proc tied_off {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match *tie* [get_property [$driver instance] ref_name]]} { return 1 }
+  }
+  return 0
+}
+
+report_checks > /dev/null
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [checks_from $pin] && ![tied_off $pin]} {
+      dict set macro_clock_pins [get_full_name $pin] $pin
+    }
+  }
+}
+set unclaimed [dict keys $macro_clock_pins]
+puts "[llength $unclaimed] SRAM clock pins"
+
+proc macro_sinks {clock} {
+  set found {}
+  dict for {name pin} $::macro_clock_pins {
+    with_output_to_variable text { report_arrival -scene [lindex $::view_corners 0] -digits 4 $pin }
+    if {[string first "($clock ^)" $text] >= 0} {
+      lappend found $pin
+      set ::unclaimed [lsearch -all -inline -not -exact $::unclaimed $name]
+    }
+  }
+  return $found
+}
+
 # ARRIVALS
 # The late arrival of the rising edge at every register and SRAM clock pin, derates included. Clock gates are no
 # sinks. Skew is the spread of these arrivals within one clock and corner.
 set failures {}
 set figures {}
 foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
+  set sinks [concat [all_registers -clock $clock -clock_pins] [macro_sinks $clock]]
   foreach corner $view_corners {
     set earliest ""
     set latest ""
     set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin $sinks {
       with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-      if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         lappend failures "$clock/$corner/untimed"
         puts "FAIL [get_full_name $pin]: no rising arrival of $clock at $corner"
         continue
@@ -58,6 +106,11 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
     if {$skew > $skew_limit} { lappend failures "$clock/$corner/skew" }
     lappend figures [format "%s.%s=%.3f/%.3f" $clock $corner $latency $skew]
   }
+}
+
+foreach name $unclaimed {
+  lappend failures "$name/unclocked"
+  puts "FAIL $name: an SRAM clock pin that no clock reaches"
 }
 
 # VERDICT
