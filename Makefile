@@ -462,3 +462,19 @@ signoff:
 	$(MAKE) feed-points own-checks
 	rm -rf build/signoff/$(BLOCK)
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)
+
+# INTEGRATION
+# Figures for the chip's integration notes, each target writing its own table. clock-insertion runs the clock
+# check with a table of insertion and port budgets.
+.PHONY: clock-insertion
+INTEGRATION_DIR := $(BUILD_DIR)/integration
+
+clock-insertion: $(INTEGRATION_DIR)/clock.rst
+
+$(INTEGRATION_DIR)/clock.rst: $(BUILD_DIR)/6_final.odb scripts/clock_check.tcl scripts/clock_table.py $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@STAGE=6_final TABLE=$(INTEGRATION_DIR)/clock.tsv $(RUN_LAYOUT) scripts/clock_check.tcl > $(INTEGRATION_DIR)/clock.log 2>&1 || \
+	  { tail -5 $(INTEGRATION_DIR)/clock.log; exit 1; }
+	@grep "pins,\|^CHECK" $(INTEGRATION_DIR)/clock.log
+	python3 scripts/clock_table.py $(INTEGRATION_DIR)/clock.tsv $(INTEGRATION_DIR)/clock.sdc --run integration/clock --output $@
+

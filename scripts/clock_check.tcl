@@ -77,12 +77,15 @@ proc macro_sinks {clock} {
 # sinks. Skew is the spread of these arrivals within one clock and corner.
 set failures {}
 set figures {}
+set rows {}
 foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
   set sinks [concat [all_registers -clock $clock -clock_pins] [macro_sinks $clock]]
   foreach corner $view_corners {
     set earliest ""
     set latest ""
     set count 0
+    set early_first ""
+    set middle_sum 0.0
     foreach pin $sinks {
       with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
       if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -91,6 +94,8 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
         continue
       }
       incr count
+      set middle_sum [expr {$middle_sum + ($early + $late) / 2}]
+      if {$early_first eq "" || $early < $early_first} { set early_first $early }
       if {$earliest eq "" || $late < [lindex $earliest 0]} { set earliest [list $late [get_full_name $pin]] }
       if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
     }
@@ -105,12 +110,36 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
     if {$latency > $latency_limit} { lappend failures "$clock/$corner/latency" }
     if {$skew > $skew_limit} { lappend failures "$clock/$corner/skew" }
     lappend figures [format "%s.%s=%.3f/%.3f" $clock $corner $latency $skew]
+    lappend rows [list $clock $corner $count $early_first [lindex $earliest 0] $latency [expr {$middle_sum / $count}]]
   }
 }
 
 foreach name $unclaimed {
   lappend failures "$name/unclocked"
   puts "FAIL $name: an SRAM clock pin that no clock reaches"
+}
+
+# INSERTION TABLE
+# Only with TABLE set. Besides the figures above, each row gets the mean arrival that the port budgets count from
+# and the reference pin that stands for it, both from the SDC helper, so their registers exclude the SRAMs and
+# clock gates. The budgets as the timer holds them go to a constraints file beside the table.
+if {[info exists ::env(TABLE)]} {
+  set table [open $::env(TABLE) w]
+  puts $table [join {clock corner sinks early_min_ns late_min_ns late_max_ns middle_mean_ns budget_mean_ns reference reference_ns} "\t"]
+  foreach row $rows {
+    lassign $row clock corner
+    set budget_mean [mean_clock_arrival $clock $corner]
+    set reference [lindex [at_mean_arrival $clock] 3]
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $reference }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend failures "$clock/$corner/reference"
+      continue
+    }
+    puts $table [join [concat [lrange $row 0 2] [lmap value [lrange $row 3 end] { format %.4f $value }] \
+      [format %.4f $budget_mean] [get_full_name $reference] [format %.4f [expr {($early + $late) / 2}]]] "\t"]
+  }
+  close $table
+  write_sdc [file rootname $::env(TABLE)].sdc
 }
 
 # VERDICT
