@@ -464,10 +464,31 @@ signoff:
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)
 
 # INTEGRATION
-# Figures for the chip's integration notes, each target writing its own table. clock-insertion runs the clock
-# check with a table of insertion and port budgets.
-.PHONY: clock-insertion
+# Figures for the chip's integration notes, each target writing its own table. power-figures runs the sign-off's
+# power check on the workload as signed off, on its back-to-back stretch and on the two longest stretches of the
+# bench runs with every input still. clock-insertion runs the clock check with a table of insertion and port
+# budgets.
+.PHONY: power-figures clock-insertion
+POWER_DIR := $(BUILD_DIR)/power
 INTEGRATION_DIR := $(BUILD_DIR)/integration
+
+# The probe wraps the testbench and is built as the sign-off builds the bench, so its windows are the sign-off
+# run's own times.
+WINDOW_PROBE := $(POWER_DIR)/probe/activity_windows_tb
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(WINDOW_PROBE): $(RTL_FILES) $(BENCH_FILES) tests/activity_windows_tb.sv tests/sg13g2_slgcp_1.v
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module activity_windows_tb -j $(THREADS) \
+	  $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) $(BENCH_FILES) tests/activity_windows_tb.sv \
+	  -Mdir $(@D) -o $(@F) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+power-figures: $(POWER_DIR)/table.rst
+
+$(POWER_DIR)/table.rst: $(WINDOW_PROBE) scripts/power_windows.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v
+	python3 scripts/power_windows.py --probe $(WINDOW_PROBE) --config signoff/$(BLOCK).toml --layout $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v --folder $(POWER_DIR) --jobs $(THREADS) --table $@
+	@cat $@
 
 clock-insertion: $(INTEGRATION_DIR)/clock.rst
 
