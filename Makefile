@@ -466,10 +466,14 @@ signoff:
 # INTEGRATION
 # Figures for the chip's integration notes, each target writing its own table. power-figures runs the sign-off's
 # power check on the workload as signed off, on its back-to-back stretch and on the two longest stretches of the
-# bench runs with every input still. clock-insertion runs the clock check with a table of insertion and port
-# budgets.
-.PHONY: power-figures clock-insertion
+# bench runs with every input still. ir-pitch runs the sign-off's IR check once for each pitch of the chip's
+# TopMetal2 straps, THREADS runs at a time, searches for the coarsest pitch that keeps the limit, and judges the
+# finest and the coarsest again at the back-to-back power. clock-insertion runs the clock check with a table of
+# insertion and port budgets.
+.PHONY: power-figures ir-pitch clock-insertion
 POWER_DIR := $(BUILD_DIR)/power
+IR_DIR := $(BUILD_DIR)/ir_pitch
+IR_PITCHES ?= 100 200 400
 INTEGRATION_DIR := $(BUILD_DIR)/integration
 
 # The probe wraps the testbench and is built as the sign-off builds the bench, so its windows are the sign-off
@@ -489,6 +493,12 @@ $(POWER_DIR)/table.rst: $(WINDOW_PROBE) scripts/power_windows.py $(BUILD_DIR)/6_
 	python3 scripts/power_windows.py --probe $(WINDOW_PROBE) --config signoff/$(BLOCK).toml --layout $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v --folder $(POWER_DIR) --jobs $(THREADS) --table $@
 	@cat $@
+
+ir-pitch: $(BUILD_DIR)/6_final.def scripts/ir_pitch.py scripts/feed_points.py $(POWER_DIR)/table.rst
+	python3 scripts/ir_pitch.py $(BUILD_DIR)/6_final.def --config signoff/$(BLOCK).toml \
+	  --power signoff/$(BLOCK).power.toml --layout $(BUILD_DIR) --folder $(IR_DIR) --pitches $(IR_PITCHES) \
+	  --window $(POWER_DIR)/sustained/window.toml --jobs $(THREADS) --table $(IR_DIR)/table.rst
+	@cat $(IR_DIR)/table.rst
 
 clock-insertion: $(INTEGRATION_DIR)/clock.rst
 
