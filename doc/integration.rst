@@ -37,11 +37,84 @@ running north to south over the whole die height, one ``VDD`` and one ``VSS`` st
 between the two. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and ``VSS!`` to ``VSS`` inside the
 block. Nothing of the block lies on TopMetal2.
 
-The chip feeds the straps from TopMetal2. We assume its straps cross the block at a pitch of 100 um and drop
-vias onto every TopMetal1 strap of their net that they cross. The sign-off judges the static drop with a feed
-point at each such crossing (``VDD`` from 50 um above the south edge, ``VSS`` half a pitch above), which
-``make feed-points`` writes from the final DEF. The drop was 0.061% (0.74 mV) at 37.3 mW, against the limit of
-3% per rail. A coarser TopMetal2 pitch needs the drop judged again with those feed points.
+The chip feeds the straps from TopMetal2 straps that run east to west across the block and drop vias onto every
+TopMetal1 strap of their net. For a pitch P of each net, we take the chip's ``VDD`` straps to cross at P/2, 3P/2
+and so on from the south edge, and its ``VSS`` straps half a pitch above them, at P, 2P and so on. Each crossing
+is a feed point of the sign-off's static IR check. At 100 um these are the feed points that the sign-off uses,
+which ``make feed-points`` writes. ``make ir-pitch`` writes them for each pitch and runs the sign-off's IR check
+alone on each (run ``ir_pitch``, on the layout of run ``row_halo``). The drop is judged at the power of the
+workload as signed off, 37.4 mW. The finest and the coarsest pitch were judged again at the power of the
+back-to-back stretch of that workload, 61.8 mW (section Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch (um)
+     - Workload
+     - Feed points ``VDD`` / ``VSS``
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Run
+   * - 100
+     - signed off
+     - 651 / 620
+     - 0.116% (1.39 mV)
+     - 0.031% (0.37 mV)
+     - ``ir_pitch/p100``
+   * - 200
+     - signed off
+     - 310 / 310
+     - 0.118% (1.42 mV)
+     - 0.032% (0.39 mV)
+     - ``ir_pitch/p200``
+   * - 400
+     - signed off
+     - 155 / 155
+     - 0.118% (1.42 mV)
+     - 0.048% (0.57 mV)
+     - ``ir_pitch/p400``
+   * - 800
+     - signed off
+     - 93 / 62
+     - 0.135% (1.62 mV)
+     - 0.160% (1.91 mV)
+     - ``ir_pitch/p800``
+   * - 1,600
+     - signed off
+     - 31 / 31
+     - 0.218% (2.62 mV)
+     - 0.465% (5.58 mV)
+     - ``ir_pitch/p1600``
+   * - 2,050
+     - signed off
+     - 31 / 31
+     - 0.282% (3.38 mV)
+     - 0.703% (8.44 mV)
+     - ``ir_pitch/p2050``
+   * - 100
+     - back to back
+     - 651 / 620
+     - 0.127% (1.52 mV)
+     - 0.035% (0.42 mV)
+     - ``ir_pitch/p100_sustained``
+   * - 2,050
+     - back to back
+     - 31 / 31
+     - 0.328% (3.94 mV)
+     - 0.948% (11.40 mV)
+     - ``ir_pitch/p2050_sustained``
+
+Every pitch keeps the limit of 3% per rail, by a factor of three at least, also at the sustained power. Up to 400 um the drop hardly moves,
+so it is set by the lower layers of the block's grid and not by the TopMetal1 straps. The worst ``VDD`` point is
+the same cell, at y 235 um, from 100 to 1,600 um. The worst ``VSS`` point moves to the south edge once the
+first ``VSS`` crossing lies far above it. At 2,050 um each strap has one feed point per net, ``VDD`` at
+mid-height and ``VSS`` at the north end, and the worst ``VSS`` cell lies at y 200 um, 1,850 um from its feed.
+The pitch is therefore bounded by geometry rather than by the drop. Each net must cross the block at least once,
+so the chip's pitch per net must not exceed the block's height of 2,060 um. The run searched up to 2,050 um, the
+last 50 um step below it.
+
+The figures cover the block's grid alone, with ideal supplies at the feed points. The chip's own TopMetal2
+drop, the vias from TopMetal2 down to TopMetal1 and the dynamic drop are not included.
 
 Ports and budgets
 -----------------
@@ -98,28 +171,174 @@ Minimum delays are 0 on every port. ``rst_n`` and ``apb_rst_n`` are asynchronous
 period. In functional operation ``scan_en`` and ``scan_mode`` are held at 0, ``scan_in`` reaches no register and
 ``scan_out`` stays low. During shift both clocks run at 40 ns and every port has 10 ns of input and output delay.
 
-Clock insertion
----------------
+Clock
+-----
 
 ``clk`` enters at mid-height on the west edge and ``apb_clk`` on the south edge. Each has a tree of its own
-inside the block, which reaches every register and SRAM clock pin. The chip's tree should reach the two pins
-early by the block's insertion delay, measured by ``make check-clock`` on the routed block:
+inside the block, which reaches every register and SRAM clock pin. ``make clock-insertion`` measures the
+arrival of the rising edge at these pins on the routed block, from the clock pin, with extracted parasitics and
+the 5% derates (run ``integration/clock``, on the layout of run ``row_halo``):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Slow corner (ns)
-     - Fast corner (ns)
+     - Corner
+     - Sinks
+     - Earliest, early (ns)
+     - Latest, late (ns)
+     - Spread of late arrivals (ns)
+     - Mean (ns)
    * - ``clk``
-     - 1.83 to 2.44
-     - 0.78 to 1.07
+     - slow
+     - 4,475
+     - 1.608
+     - 2.372
+     - 0.567
+     - 1.982
+   * - ``clk``
+     - fast
+     - 4,475
+     - 0.702
+     - 1.034
+     - 0.240
+     - 0.868
    * - ``apb_clk``
-     - 1.02 to 1.18
-     - 0.43 to 0.51
+     - slow
+     - 90
+     - 1.064
+     - 1.331
+     - 0.142
+     - 1.230
+   * - ``apb_clk``
+     - fast
+     - 90
+     - 0.450
+     - 0.575
+     - 0.070
+     - 0.527
 
-The figures are the latest arrival of the rising edge at the registers and SRAM clock pins, from the pin, with
-the 5% late derate. The mean arrival at the slow corner, about 2.1 ns for ``clk`` and 1.1 ns for ``apb_clk``, is
-what the port budgets count from.
+The sinks of ``clk`` include the nine SRAM clock pins, whose late arrivals lie between 1.87 and 2.27 ns at the
+slow corner, inside the spread of the flops. The mean is the constraints' own figure, taken midway between early
+and late at each register.
 
-The timing models carry the same delays in their arcs, so a chip timed with them needs no figure from this table.
+Every port budget counts from that mean. The constraints call ``at_mean_arrival`` once the tree is built, which
+names as reference pin the register whose arrival lies nearest the mean at every corner (``u_meter`` register
+``mid_both_sizes[8]`` for ``clk`` and ``u_apb`` register ``request_wdata[19]`` for ``apb_clk`` in this run).
+An input budget of 3.8 ns thus lets the chip present data up to the mean arrival plus 3.8 ns after the launch
+edge, and an input minimum of 0 asks it to hold the previous data until the mean arrival. An output
+budget of 3.3 ns promises the chip data at the pin one period plus the mean arrival less 3.3 ns after the launch
+edge, and the block meets that with the 0.25 ns setup uncertainty to spare. The chip's tree must therefore reach
+its own registers on these paths at the block's mean arrival, within the chip's own skew. The times at the pin
+follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+     - Valid at the pin by, slow (ns)
+     - Valid at the pin by, fast (ns)
+   * - ``hdr_*`` inputs
+     - ``clk``
+     - 3.8 in
+     - 5.78
+     - 4.67
+   * - ``res_ready``
+     - ``clk``
+     - 3.3 in
+     - 5.28
+     - 4.17
+   * - ``gate_state``
+     - ``clk``
+     - 4.6 in
+     - 6.58
+     - 5.47
+   * - ``hdr_ready``
+     - ``clk``
+     - 3.8 out
+     - 6.88
+     - 5.76
+   * - ``res_valid``, ``res_data``
+     - ``clk``
+     - 3.3 out
+     - 7.38
+     - 6.26
+   * - APB inputs
+     - ``apb_clk``
+     - 8.0 in
+     - 9.23
+     - 8.53
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - ``apb_clk``
+     - 8.0 out
+     - 13.23
+     - 12.53
+
+Times count from the launch edge at the block's clock pin. The
+budgets are those that the timer held (``scan_in`` has 4.0 ns on ``clk`` and 8.0 ns on ``apb_clk`` in function
+mode and is never selected there).
+
+The timing models carry the same delays in their arcs, so a chip timed with them needs no figure from these
+tables.
+
+Power
+-----
+
+The sign-off's power check runs the workload of the testbench on the routed netlist, with extracted parasitics
+at the typical corner, and counts the activity of every pin. ``make power-figures`` runs that check once as
+signed off and three times on a window of a bench run (run ``power``, on the layout of run ``row_halo``). A
+window is set in a configuration copy that adds only ``workload``, ``from_ns`` and ``to_ns`` under
+``[power]``, so the design, the bench and the check are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bench run and window
+     - Total (mW)
+     - Clock (mW)
+     - SRAM (mW)
+     - Run
+   * - Workload as signed off
+     - ``test=workload``, whole run, 0 to 258.0 us
+     - 37.4
+     - 4.5
+     - 20.1
+     - ``power/workload``
+   * - Sustained, back to back
+     - ``test=workload``, 84.8 to 154.3 us
+     - 61.8
+     - 6.7
+     - 29.2
+     - ``power/sustained``
+   * - Idle
+     - ``test=apb``, 1,947.1 to 2,120.4 us
+     - 22.1
+     - 3.4
+     - 14.1
+     - ``power/idle``
+   * - Idle, second window
+     - ``test=meter``, 277.1 to 296.6 us
+     - 22.0
+     - 3.4
+     - 14.1
+     - ``power/idle_check``
+
+Leakage is 0.01 mW in every case. The whole workload run includes configuration, gaps and register traffic, so
+the chip should budget its supply for the sustained figure. That is the stretch of 4,000 back-to-back headers,
+one header every two cycles of ``clk`` at 115 MHz.
+
+The windows were found by a probe that wraps the testbench and is built in Verilator as the sign-off builds the
+bench, so its times are those of the sign-off's own run (both end the workload run at 257,984.998 ns). The
+sustained window runs from the first to the last beat of the longest stretch of header beats with gaps of at
+most four cycles. An idle window is the longest stretch of a run in which no input but the two clocks changes,
+``res_valid`` stays low and ``hdr_ready`` stays high, less its first 64 cycles, which leave time for the last
+register write to cross from ``apb_clk`` and for the pipeline to drain. The longest such stretch is the
+20,000-cycle wait of the APB run, after ``CYCLE_NS`` was written. The second window, in the meter run, gives the
+same figure within 0.5%.
+
+At idle the two clocks still run, and the sweep takes every idle slot to read the meter state and the recovery
+table and update the entries that are due. Those two SRAMs draw 6.9 mW each at idle, more than during the
+workload, and make up 13.8 mW of the 22.1 mW. The block has no idle mode that stops them.
