@@ -56,6 +56,7 @@ def run_power(arguments, case):
     folder = os.path.join(arguments.folder, case["name"])
     os.makedirs(folder, exist_ok=True)
     config = arguments.config
+    window = None
     if case.get("window"):
         start, end = case["window"]
         window = os.path.join(folder, "window.toml")
@@ -68,7 +69,7 @@ def run_power(arguments, case):
         write_if_changed(config, text.replace(include.group(0), f'include = [{include.group(1)}, "{window}"]'))
     out = os.path.join(folder, "run")
     report = os.path.join(out, "report.json")
-    if not newer(report, [config, arguments.config, *arguments.inputs]):
+    if not newer(report, [config, arguments.config, *arguments.inputs] + ([window] if window else [])):
         with open(os.path.join(folder, "run.log"), "w") as log:
             subprocess.run(["signoff", "run", config, "-j", "1", "--only", "power", "--out", out,
                             "-D", f"layout={arguments.layout}"], stdout=log, stderr=subprocess.STDOUT)
