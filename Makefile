@@ -236,7 +236,7 @@ check-models-bad: $(VIEW_CHECKS)/slow_block.txt $(VIEWS_DIR)/$(BLOCK)_slow.lib s
 .PHONY: check-clock check-clock-bad rc-fit check-rc check-rc-bad check-margins check-margins-bad
 LAYOUT_CHECKS := $(BUILD_DIR)/layout_checks
 CLOCK_STAGE ?= 6_final
-CLOCK_CASE := tests/cases/clock/tight_limits.tcl
+CLOCK_CASES := $(wildcard tests/cases/clock/*.tcl)
 
 # $(call expect_fail,NAME,CASE,LOG): the check's verdict on a bad input must be FAIL.
 expect_fail = if grep -q "^CHECK $(1) FAIL" $(3); then echo "CHECK $(1)_bad PASS caught case=$(2)"; \
@@ -248,10 +248,11 @@ check-clock: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl
 	@STAGE=$(CLOCK_STAGE) $(RUN_LAYOUT) scripts/clock_check.tcl > $(LAYOUT_CHECKS)/clock.log 2>&1; status=$$?; \
 	  grep "pins,\|^CHECK" $(LAYOUT_CHECKS)/clock.log || tail -5 $(LAYOUT_CHECKS)/clock.log; exit $$status
 
-check-clock-bad: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl $(CLOCK_CASE)
+check-clock-bad: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/clock_check.tcl $(CLOCK_CASES)
 	@mkdir -p $(LAYOUT_CHECKS)
-	@STAGE=$(CLOCK_STAGE) CASE=$(CLOCK_CASE) $(RUN_LAYOUT) scripts/clock_check.tcl > $(LAYOUT_CHECKS)/clock_bad.log 2>&1; \
-	  $(call expect_fail,clock_tree,$(CLOCK_CASE),$(LAYOUT_CHECKS)/clock_bad.log)
+	@for case in $(CLOCK_CASES); do log=$(LAYOUT_CHECKS)/clock_bad_$$(basename $$case .tcl).log; \
+	  STAGE=$(CLOCK_STAGE) CASE=$$case $(RUN_LAYOUT) scripts/clock_check.tcl > $$log 2>&1; \
+	  $(call expect_fail,clock_tree,$$case,$$log); done
 
 # RC fit
 # Extraction of the routed block against the placement estimate of its 500 longest nets. rc-fit fits per-layer
@@ -605,3 +606,50 @@ signoff:
 	$(MAKE) feed-points own-checks
 	rm -rf build/signoff/$(BLOCK)
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)
+
+# INTEGRATION
+# Figures for the chip's integration notes, each target writing its own table. power-figures runs the sign-off's
+# power check on the workload as signed off, on its back-to-back stretch and on the two longest stretches of the
+# bench runs with every input still. ir-pitch runs the sign-off's IR check once for each pitch of the chip's
+# TopMetal2 straps, THREADS runs at a time, searches for the coarsest pitch that keeps the limit, and judges the
+# finest and the coarsest again at the back-to-back power. clock-insertion runs the clock check with a table of
+# insertion and port budgets.
+.PHONY: power-figures ir-pitch clock-insertion
+POWER_DIR := $(BUILD_DIR)/power
+IR_DIR := $(BUILD_DIR)/ir_pitch
+IR_PITCHES ?= 100 200 400
+INTEGRATION_DIR := $(BUILD_DIR)/integration
+
+# The probe wraps the testbench and is built as the sign-off builds the bench, so its windows are the sign-off
+# run's own times.
+WINDOW_PROBE := $(POWER_DIR)/probe/activity_windows_tb
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(WINDOW_PROBE): $(RTL_FILES) $(BENCH_FILES) tests/activity_windows_tb.sv tests/sg13g2_slgcp_1.v
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module activity_windows_tb -j $(THREADS) \
+	  $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) $(BENCH_FILES) tests/activity_windows_tb.sv \
+	  -Mdir $(@D) -o $(@F) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+power-figures: $(POWER_DIR)/table.rst
+
+$(POWER_DIR)/table.rst: $(WINDOW_PROBE) scripts/power_windows.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v
+	python3 scripts/power_windows.py --probe $(WINDOW_PROBE) --config signoff/$(BLOCK).toml --layout $(BUILD_DIR) \
+	  --inputs $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v --folder $(POWER_DIR) --jobs $(THREADS) --table $@
+	@cat $@
+
+ir-pitch: $(BUILD_DIR)/6_final.def scripts/ir_pitch.py scripts/feed_points.py $(POWER_DIR)/table.rst
+	python3 scripts/ir_pitch.py $(BUILD_DIR)/6_final.def --config signoff/$(BLOCK).toml \
+	  --power signoff/$(BLOCK).power.toml --layout $(BUILD_DIR) --folder $(IR_DIR) --pitches $(IR_PITCHES) \
+	  --window $(POWER_DIR)/sustained/window.toml --jobs $(THREADS) --table $(IR_DIR)/table.rst
+	@cat $(IR_DIR)/table.rst
+
+clock-insertion: $(INTEGRATION_DIR)/clock.rst
+
+$(INTEGRATION_DIR)/clock.rst: $(BUILD_DIR)/6_final.odb scripts/clock_check.tcl scripts/clock_table.py $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@STAGE=6_final TABLE=$(INTEGRATION_DIR)/clock.tsv $(RUN_LAYOUT) scripts/clock_check.tcl > $(INTEGRATION_DIR)/clock.log 2>&1 || \
+	  { tail -5 $(INTEGRATION_DIR)/clock.log; exit 1; }
+	@grep "pins,\|^CHECK" $(INTEGRATION_DIR)/clock.log
+	python3 scripts/clock_table.py $(INTEGRATION_DIR)/clock.tsv $(INTEGRATION_DIR)/clock.sdc --run integration/clock --output $@
+
