@@ -76,3 +76,8 @@ max = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"    # first beat to descriptor, no backpressure
 max = 18
+
+[[goal]]
+figure = "die_area_um2"                # outline fixed at RTL freeze: 1,586.40 x 2,060.10 um for 53% utilization
+min = 3268000
+max = 3268300
