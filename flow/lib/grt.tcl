@@ -16,7 +16,8 @@ source $flow_lib/rc.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # GLOBAL ROUTE
-# The lower layers are held back most, which keeps the pin layers open and the detailed route short.
+# Every horizontal track counts at the channel mouths, where each net between a channel and the west region
+# crosses, so only Metal2 keeps a share back for the cells' pins.
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
 global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -allow_congestion
@@ -32,6 +33,7 @@ repair_timing -setup -setup_margin $margin(route)
 source $flow_lib/hold.tcl
 source $flow_lib/region_join.tcl
 detailed_placement
+file delete $build_dir/reports/5_1_grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
 
 # OVERFLOW
@@ -39,6 +41,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt
 # start on a stage with any.
 set overflow 0
 set edges 0
+# The router writes the report only where some gcell edge is full.
+if {![file exists $build_dir/reports/5_1_grt_congestion.rpt]} { close [open $build_dir/reports/5_1_grt_congestion.rpt w] }
 set report [open $build_dir/reports/5_1_grt_congestion.rpt]
 foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
   incr overflow [expr {$usage - $capacity}]

@@ -21,6 +21,9 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source $flow_lib/scan_stitch.tcl
 
+# RESET TREES
+source $flow_lib/reset_tree.tcl
+
 # REPAIR
 # Each tie cell serves one pin, placed beside it.
 foreach tie [get_lib_cells -quiet [list *tiehi *tielo]] {

@@ -33,6 +33,7 @@ proc region_of {inst} {
 }
 
 array unset joined
+array unset grown
 for {set round 0} {$round < 40} {incr round} {
   set changes 0
   foreach inst [$block getInsts] {
@@ -62,6 +63,7 @@ for {set round 0} {$round < 40} {incr round} {
     }
     if {$target eq "" || $room($target) < [cell_area $inst]} continue
     [$block findRegion $target] addInst $inst
+    set grown([$inst getName]) 1
     set room($target) [expr {$room($target) - [cell_area $inst]}]
     incr joined($target)
     incr changes
@@ -69,3 +71,55 @@ for {set round 0} {$round < 40} {incr round} {
   if {$changes == 0} break
 }
 foreach name [lsort [array names joined]] { puts "region $name: $joined($name) cells of logic joined in $round rounds" }
+
+# MOUTH CROSSINGS
+# A joined cell that puts more nets on the mouth than it takes off leaves its region again, until none does. Copies
+# of a capture register's output that fan out of the channel were the most: each crossed the mouth beside the
+# register's own net.
+array unset macro_channel
+foreach {channel members nominal} $channels {
+  foreach strip $members { set macro_channel([$strip_macro($strip) getName]) $channel }
+}
+proc side_of {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return [expr {[info exists ::macro_channel([$inst getName])] ? $::macro_channel([$inst getName]) : "-"}]
+  }
+  set region [$inst getRegion]
+  expr {$region eq "NULL" ? "" : [$region getName]}
+}
+set candidates {}
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    if {[info exists grown([$inst getName])]} { lappend candidates $inst }
+  }
+}
+set evicted 0
+for {set round 0} {$round < 20} {incr round} {
+  set changes 0
+  foreach inst $candidates {
+    set region [$inst getRegion]
+    if {$region eq "NULL"} continue
+    set name [$region getName]
+    set inside 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $skipped_pins} continue
+      set sides {}
+      if {[llength [$net getBTerms]]} { lappend sides "" }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} { lappend sides [side_of [$other getInst]] }
+      }
+      if {$name in $sides} { incr inside }
+      if {[llength [lsearch -all -exact -not $sides $name]]} { incr outside }
+    }
+    if {$outside > $inside} {
+      $region removeInst $inst
+      set room($name) [expr {$room($name) + [cell_area $inst]}]
+      incr evicted
+      incr changes
+    }
+  }
+  if {$changes == 0} break
+}
+puts "regions: $evicted joined cells left again in $round rounds"

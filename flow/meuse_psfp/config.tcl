@@ -28,13 +28,21 @@ set strips {
   recovery  u_recovery/u_table_sram/*
 }
 set channels {
-  S01 {way0 way1}          60
-  S23 {way2 way3}          60
-  F   {filter0 filter1}    60
-  M   {meter_cfg meter_st} 190
-  R   {recovery}           196
+  S01 {way0 way1}          64
+  S23 {way2 way3}          64
+  F   {filter0 filter1}    64
+  M   {meter_cfg meter_st} 194
+  R   {recovery}           180
 }
 set strip_gap 10.0                      ;# between back edges
+# The global route counts a gcell that a strip covers almost whole as closed, and pins at its edge then have no
+# way in. Each pin edge therefore lies pin_edge_offset inside the strip from a gcell line, so that the gcell of
+# the pins is nearly all channel.
+set gcell_size 7.2                      ;# um, 15 Metal2 tracks, from the die's origin
+set pin_edge_offset 0.5
+set mouth_width 80.0                    ;# um west of the column at each channel's mouth
+set mouth_density 0.5                   ;# most that cells may take of the rows there
+set east_corridor 14.4                  ;# um between the column and the core's east edge, kept for routes between channels
 set macro_halo 2.0                      ;# keep-out around each strip
 # A row whose VDD side faces a pin edge needs 1.8 um of PWell between its NWell (0.39 um past the row) and the
 # strip's (0.225 um past the outline), so rows stop 2.5 um short of a strip's top and bottom edges.
@@ -83,6 +91,9 @@ set scan_out_gate sg13g2_and2_2
 set synchronizer_first_stages {*/stage1*}   ;# first flop of psfp_sync and psfp_reset_sync
 
 # PLACEMENT
+set reset_pins {RESET_B SET_B}
+set reset_tree_fanout 8                 ;# reset pins or buffers a reset tree buffer drives
+set reset_tree_cell sg13g2_buf_4
 set place_density 0.62
 set region_reach 200.0                  ;# um over a strip from which repair cells join a channel
 
@@ -91,9 +102,13 @@ set hold_margin 0.05                    ;# ns, kept at every hold check
 set macro_hold_margin 0.10              ;# ns, kept at the SRAM inputs
 set gate_drive_cell sg13g2_buf_8        ;# beside each clock gate
 set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
-set clock_skew_target 0.45              ;# ns at the slow corner before routing
+set clock_skew_target 0.30              ;# ns at the slow corner before routing
 set clock_balance_step 0.15             ;# ns, delay of one balance buffer at the slow corner
+set macro_clock_pin A_CLK
 
 # ROUTING
-set route_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.20 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_skew_target 0.40                ;# ns at the slow corner, extracted

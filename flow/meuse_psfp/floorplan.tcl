@@ -32,14 +32,15 @@ foreach {channel members nominal} $channels {
   lassign $members upper lower
   set upper_height [expr {[[$strip_macro($upper) getMaster] getHeight] / $dbu}]
   set width [expr {[[$strip_macro($upper) getMaster] getWidth] / $dbu}]
-  set x [expr {floor(($core_right - $width) / $site_width) * $site_width}]
-  set y [expr {round(($cursor - $upper_height) / $grid) * $grid}]
+  set x [expr {floor(($core_right - $east_corridor - $width) / $site_width) * $site_width}]
+  set y [expr {round((round(($cursor - $upper_height + $pin_edge_offset) / $gcell_size) * $gcell_size - $pin_edge_offset) / $grid) * $grid}]
   place_macro -macro_name [get_full_name [sta::db_to_sta_inst $strip_macro($upper)]] -location [list $x $y] -orientation R0 -exact
   set channel_top $y
   set channel_bottom $core_bottom
   if {$lower ne ""} {
     set lower_height [expr {[[$strip_macro($lower) getMaster] getHeight] / $dbu}]
-    set y [expr {round(($channel_top - $height - $lower_height) / $grid) * $grid}]
+    set top [expr {round(($channel_top - $height - $pin_edge_offset) / $gcell_size) * $gcell_size + $pin_edge_offset}]
+    set y [expr {round(($top - $lower_height) / $grid) * $grid}]
     place_macro -macro_name [get_full_name [sta::db_to_sta_inst $strip_macro($lower)]] -location [list $x $y] -orientation MX -exact
     set channel_bottom [expr {$y + $lower_height}]
   }
@@ -56,4 +57,20 @@ foreach {channel members nominal} [lrange $channels 0 end-3] {
   set box [$strip_macro($lower) getBBox]
   odb::dbBlockage_create $block [expr {round($column_left * $dbu)}] [expr {[$box yMin] - round($strip_gap * $dbu)}] \
     [$core xMax] [$box yMin]
+}
+
+# EAST CORRIDOR
+# Wires between channels, such as the compare key to all four way channels, run past the strips' east ends; no
+# cell stands there. Channel R below the column keeps the corridor's rows for the result's output buffers.
+set box [$strip_macro([lindex $strips 0]) getBBox]
+odb::dbBlockage_create $block [$box xMax] [[$strip_macro(recovery) getBBox] yMin] [$core xMax] [$core yMax]
+
+# CHANNEL MOUTHS
+# Every net between a channel and the logic west of the column crosses the channel's mouth, so the rows just west
+# of it are kept thin, which leaves their tracks to those nets.
+source $block_dir/strips.tcl
+foreach {channel members nominal} $channels {
+  lassign $channel_box($channel) x0 y0 x1 y1
+  set mouth [odb::dbBlockage_create $block [expr {$x0 - round($mouth_width * $dbu)}] $y0 $x0 $y1]
+  $mouth setMaxDensity [expr {100 * $mouth_density}]
 }

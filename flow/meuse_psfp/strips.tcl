@@ -26,6 +26,6 @@ if {[$strip_macro([lindex $strips 0]) isPlaced]} {
     lassign $members upper lower
     set top [[$strip_macro($upper) getBBox] yMin]
     set bottom [expr {$lower eq "" ? [$core yMin] : [[$strip_macro($lower) getBBox] yMax]}]
-    set channel_box($channel) [list [[$strip_macro($upper) getBBox] xMin] $bottom [$core xMax] $top]
+    set channel_box($channel) [list [[$strip_macro($upper) getBBox] xMin] $bottom [[$strip_macro($upper) getBBox] xMax] $top]
   }
 }
