@@ -1,43 +1,67 @@
 # LEAF BALANCE
 # The tree builder does not hold its trees to their skew bound across the clock gates, so the leaves that reach
-# their registers early get a buffer ahead of them, round by round, until every register of a clock lies within
-# clock_skew_target of its latest one at the slow corner. A leaf gets one only where it lies early by half a
-# buffer's delay or more, so that no round puts a register past the latest.
-set_propagated_clock [all_clocks]
-set balance_buffers 0
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set added 0
-  foreach clock [all_clocks] {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
+# their registers early get a buffer ahead of them, round by round, until every register and SRAM clock pin of
+# a clock lies within the target of its latest one at the slow corner. A leaf gets one only where it lies early
+# by half a buffer's delay or more, so that no round puts a pin past the latest. The caller gives the parasitics:
+# estimates at the clock tree stage, extraction on the routed block.
+proc clock_sinks {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects [sta::db_to_sta_inst $inst] -filter "direction == input"] {
+      if {[get_name $pin] ne $::macro_clock_pin} continue
       with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-      if {[regexp "\\([get_name $clock] \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} { lappend arrivals [list $pin $late] }
-    }
-    if {![llength $arrivals]} continue
-    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
-    array unset leaf
-    foreach entry $arrivals {
-      lassign $entry pin late
-      if {$late < $latest - $clock_skew_target - $clock_balance_step / 2} {
-        lappend leaf([get_full_name [get_nets -of_objects $pin]]) $pin
-      }
-    }
-    foreach net [array names leaf] {
-      set x 0.0
-      set y 0.0
-      foreach pin $leaf($net) {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
-        set x [expr {$x + $pin_x / $dbu / [llength $leaf($net)]}]
-        set y [expr {$y + $pin_y / $dbu / [llength $leaf($net)]}]
-      }
-      set name clock_balance_$balance_buffers
-      insert_buffer -buffer_cell $clock_balance_cell -load_pins $leaf($net) -buffer_name $name -net_name $name \
-        -location [list $x $y]
-      incr balance_buffers
-      incr added
+      if {[string first "([get_name $clock] ^)" $text] >= 0} { lappend pins $pin }
     }
   }
-  if {$added == 0} break
+  return $pins
 }
-puts "clock balance: $balance_buffers buffers in $round rounds"
+
+proc balance_clock_leaves {target rounds update} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set inserted {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    eval $update
+    set added 0
+    foreach clock [all_clocks] {
+      set arrivals {}
+      foreach pin [clock_sinks $clock] {
+        with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+        if {[regexp "\\([get_name $clock] \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} { lappend arrivals [list $pin $late] }
+      }
+      if {![llength $arrivals]} continue
+      set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
+      array unset leaf
+      foreach entry $arrivals {
+        lassign $entry pin late
+        if {$late < $latest - $target - $::clock_balance_step / 2} {
+          lappend leaf([get_full_name [get_nets -of_objects $pin]]) $pin
+        }
+      }
+      foreach net [array names leaf] {
+        set x 0.0
+        set y 0.0
+        set regions {}
+        foreach pin $leaf($net) {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          lassign [$inst getLocation] pin_x pin_y
+          set x [expr {$x + $pin_x / $dbu / [llength $leaf($net)]}]
+          set y [expr {$y + $pin_y / $dbu / [llength $leaf($net)]}]
+          lappend regions [expr {[$inst getRegion] eq "NULL" ? "" : [[$inst getRegion] getName]}]
+        }
+        set name clock_balance_[incr ::balance_buffers]
+        insert_buffer -buffer_cell $::clock_balance_cell -load_pins $leaf($net) -buffer_name $name -net_name $name \
+          -location [list $x $y]
+        set driver [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects [lindex $leaf($net) 0]] \
+          -filter "direction == output"] instance]]
+        set regions [lsort -unique $regions]
+        if {[llength $regions] == 1 && $regions ni {"" "{}"}} { [[ord::get_db_block] findRegion $regions] addInst $driver }
+        lappend inserted $driver
+        incr added
+      }
+    }
+    if {$added == 0} break
+  }
+  puts "clock balance: [llength $inserted] buffers in $round rounds"
+  return $inserted
+}

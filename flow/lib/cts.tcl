@@ -62,11 +62,20 @@ foreach inst [$block getInsts] {
   set name gate_drive_$drives
   insert_buffer -buffer_cell $gate_drive_cell -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name $name -net_name $name
+  # A gate in a channel keeps its buffer there, or the legalizer moves it out to the mouth: the verdict's gates
+  # then drove 0.1 pF each and came 0.6 ns late.
+  if {[$inst getRegion] ne "NULL"} {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    [$inst getRegion] addInst [sta::sta_to_db_inst [$driver instance]]
+  }
   incr drives
 }
 puts "clock gates: $drives given a drive buffer"
 detailed_placement
 source $flow_lib/clock_balance.tcl
+set_propagated_clock [all_clocks]
+set balance_buffers 0
+balance_clock_leaves $clock_skew_target 4 {estimate_parasitics -placement}
 source $flow_lib/region_join.tcl
 detailed_placement
 
