@@ -13,24 +13,25 @@ include tools/tools.mk
 export BLOCK_DIR BUILD_DIR THREADS
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all setup synth floorplan place cts grt route final gds views report picture check check-cases early clean FORCE
+.PHONY: all setup synth floorplan place cts grt route eco final gds views report picture check check-cases early clean FORCE
 all: report
 
 # INPUTS BY STAGE
 CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 CELL_LISTS := $(wildcard flow/lib/*.txt)
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl flow/lib/margins.tcl $(CELL_LISTS) $(CONSTRAINTS)
-# The block's clock tree settings belong to the clock tree stage alone.
-BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl,$(wildcard $(BLOCK_DIR)/*.tcl))
+# The block's clock tree settings and ECO edits belong to their own stages alone.
+BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl,$(wildcard $(BLOCK_DIR)/*.tcl))
 FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl \
-  flow/lib/scan_stitch.tcl flow/lib/region_join.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
+  flow/lib/scan_stitch.tcl flow/lib/reset_tree.tcl flow/lib/region_join.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 LATER_INPUTS := $(LAYOUT_HOOK) $(LAYOUT_STEPS) flow/lib/steps.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl flow/lib/region_join.tcl \
   flow/lib/hold.tcl $(CELL_LISTS) $(CONSTRAINTS)
 CTS_INPUTS := flow/lib/cts.tcl flow/lib/clock_regions.tcl flow/lib/clock_balance.tcl $(BLOCK_DIR)/clock.tcl $(LATER_INPUTS)
 GRT_INPUTS := flow/lib/grt.tcl $(LATER_INPUTS)
 ROUTE_INPUTS := flow/lib/route.tcl $(LATER_INPUTS)
+ECO_INPUTS := flow/lib/eco.tcl flow/lib/clock_balance.tcl $(BLOCK_DIR)/eco.tcl $(LATER_INPUTS)
 FINAL_INPUTS := flow/lib/final.tcl $(LATER_INPUTS)
 
 # CONTENT SUMS
@@ -101,7 +102,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(SUMS)/grt.sum
 	@grep "^global route" $(BUILD_DIR)/5_1_grt.log
 
 # DETAILED ROUTE
-# It stops on a global route with overflow. ALLOW_OVERFLOW=1 routes one anyway.
+# It stops on a global route with overflow.
 route: $(BUILD_DIR)/5_2_route.odb
 
 $(SUMS)/route.sum: $(BUILD_DIR)/5_1_grt.odb FORCE
@@ -110,11 +111,24 @@ $(SUMS)/route.sum: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/5_2_route.odb: $(SUMS)/route.sum
 	$(RUN_LAYOUT) -log $(BUILD_DIR)/5_2_route.log flow/lib/route.tcl > /dev/null || { tail -20 $(BUILD_DIR)/5_2_route.log; exit 1; }
 
+# ECO
+# The block's edits on the routed, extracted database, their routes, and repair on extracted wires. It reports
+# what it changed, also when that is nothing, in reports/5_3_eco_changes.txt.
+eco: $(BUILD_DIR)/5_3_eco.odb
+
+$(SUMS)/eco.sum: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/5_2_route.odb $(ECO_INPUTS),END)
+
+$(BUILD_DIR)/5_3_eco.odb: $(SUMS)/eco.sum
+	@mkdir -p $(REPORTS)
+	$(RUN_LAYOUT) -log $(BUILD_DIR)/5_3_eco.log flow/lib/eco.tcl > /dev/null || { tail -20 $(BUILD_DIR)/5_3_eco.log; exit 1; }
+	@grep "^eco" $(BUILD_DIR)/5_3_eco.log
+
 # FILL AND RESULTS
 final: $(BUILD_DIR)/6_final.odb
 
-$(SUMS)/final.sum: $(BUILD_DIR)/5_2_route.odb FORCE
-	$(call input_sum,$(BUILD_DIR)/5_2_route.odb $(FINAL_INPUTS),END)
+$(SUMS)/final.sum: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/5_3_eco.odb $(FINAL_INPUTS),END)
 
 $(BUILD_DIR)/6_final.odb: $(SUMS)/final.sum
 	$(RUN_LAYOUT) -log $(BUILD_DIR)/6_final.log flow/lib/final.tcl > /dev/null || { tail -20 $(BUILD_DIR)/6_final.log; exit 1; }
@@ -599,10 +613,8 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
   equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad \
   check-lef check-lef-bad check-models check-models-bad
 
-# The global route still leaves an overflow at the mouths of channels M and R that the detailed route clears,
-# so this build routes it anyway; the overflow is an open item of its own.
 signoff:
-	$(MAKE) ALLOW_OVERFLOW=1 gds views
+	$(MAKE) gds views
 	$(MAKE) feed-points own-checks
 	rm -rf build/signoff/$(BLOCK)
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)

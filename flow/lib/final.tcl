@@ -7,7 +7,7 @@ set view_corners {slow fast}
 source $flow_lib/views.tcl
 source $flow_lib/steps.tcl
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_func

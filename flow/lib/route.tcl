@@ -20,7 +20,7 @@ if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set file [open $build_dir/reports/5_1_grt_overflow.txt]
 lassign [read $file] overflow edges
 close $file
-if {$overflow > 0 && !([info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW))} {
+if {$overflow > 0} {
   error "global route left an overflow of $overflow tracks on $edges gcell edges"
 }
 
