@@ -121,8 +121,9 @@ $(SUMS)/eco.sum: $(BUILD_DIR)/5_2_route.odb FORCE
 
 $(BUILD_DIR)/5_3_eco.odb: $(SUMS)/eco.sum
 	@mkdir -p $(REPORTS)
-	$(RUN_LAYOUT) -log $(BUILD_DIR)/5_3_eco.log flow/lib/eco.tcl > /dev/null || { tail -20 $(BUILD_DIR)/5_3_eco.log; exit 1; }
-	@grep "^eco" $(BUILD_DIR)/5_3_eco.log
+	ECO_PASS=edit $(RUN_LAYOUT) -log $(BUILD_DIR)/5_3_eco_edit.log flow/lib/eco.tcl > /dev/null || { tail -20 $(BUILD_DIR)/5_3_eco_edit.log; exit 1; }
+	ECO_PASS=repair $(RUN_LAYOUT) -log $(BUILD_DIR)/5_3_eco.log flow/lib/eco.tcl > /dev/null || { tail -20 $(BUILD_DIR)/5_3_eco.log; exit 1; }
+	@grep -h "^eco" $(BUILD_DIR)/5_3_eco_edit.log $(BUILD_DIR)/5_3_eco.log
 
 # FILL AND RESULTS
 final: $(BUILD_DIR)/6_final.odb

@@ -1,6 +1,7 @@
 set flow_lib [file dirname [file normalize [info script]]]
 set block_dir $::env(BLOCK_DIR)
 set build_dir $::env(BUILD_DIR)
+set pass $::env(ECO_PASS)
 source $flow_lib/kit.tcl
 source $block_dir/config.tcl
 set view_corners {slow fast}
@@ -8,42 +9,57 @@ source $flow_lib/views.tcl
 source $flow_lib/steps.tcl
 source $flow_lib/clock_balance.tcl
 
-read_db $build_dir/5_2_route.odb
+# Edits and their routes run in one session and repair in a second, which reads the edited block afresh:
+# within the first, timing kept the parasitics from before the edits, and repair saw a hold slack of 0.058 ns
+# where extraction gave 0.041 ns.
+read_db $build_dir/[expr {$pass eq "edit" ? "5_2_route" : "5_3_eco_edit"}].odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $flow_lib/rc.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
-
-# STARTING POINT
 set block [ord::get_db_block]
-array unset before
-foreach inst [$block getInsts] { set before([$inst getName]) [[$inst getMaster] getName] }
 extract_for_timing $kit_platform/rcx_patterns.rules
 foreach corner $view_corners {
-  puts "eco, before, $corner: setup [format %.3f [worst_slack -max -scene $corner]] ns, hold [format %.3f [worst_slack -min -scene $corner]] ns"
+  puts "eco, $pass, $corner: setup [format %.3f [worst_slack -max -scene $corner]] ns, hold [format %.3f [worst_slack -min -scene $corner]] ns"
 }
 
-# EDITS
-# The block's own edits, on the extracted timing above. Nets whose pins they change lose their wires and are
-# routed again.
-set touched_nets {}
-global_route -start_incremental
-source $block_dir/eco.tcl
-detailed_placement
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+if {$pass eq "edit"} {
+  # CELLS BEFORE
+  set file [open $build_dir/reports/5_3_eco_cells.txt w]
+  foreach inst [$block getInsts] { puts $file "[$inst getName] [[$inst getMaster] getName]" }
+  close $file
+
+  # EDITS
+  # The block's own edits, on the extracted timing above. Nets whose pins they change lose their wires and are
+  # routed again.
+  set touched_nets {}
+  global_route -start_incremental
+  source $block_dir/eco.tcl
+  detailed_placement
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt
+  write_db $build_dir/5_3_eco_edit.odb
+  exit
 }
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
 repair_routed
 check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
 
 # CHANGES
+array unset before
+set file [open $build_dir/reports/5_3_eco_cells.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  set space [string last " " $line]
+  set before([string range $line 0 [expr {$space - 1}]]) [string range $line [expr {$space + 1}] end]
+}
+close $file
 set added {}
 set resized {}
 array unset after
@@ -64,11 +80,6 @@ foreach line [lsort $removed] { puts $report "removed $line" }
 foreach line [lsort $resized] { puts $report "resized $line" }
 close $report
 puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized"
-
-extract_for_timing $kit_platform/rcx_patterns.rules
-foreach corner $view_corners {
-  puts "eco, after, $corner: setup [format %.3f [worst_slack -max -scene $corner]] ns, hold [format %.3f [worst_slack -min -scene $corner]] ns"
-}
 
 write_db $build_dir/5_3_eco.odb
 write_def $build_dir/5_3_eco.def
