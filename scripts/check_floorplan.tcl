@@ -73,8 +73,9 @@ foreach {strip orientation} $rule_strips {
   set inst $strip_macro($strip)
   set box [$inst getBBox]
   verdict strips/$strip/orientation [expr {[$inst getOrient] eq $orientation}] "stands [$inst getOrient], the rule wants $orientation"
-  verdict strips/$strip/east [expr {[$core xMax] - [$box xMax] < [[[lindex [$block getRows] 0] getSite] getWidth]}] \
-    "east edge [format %.2f [expr {([$core xMax] - [$box xMax]) / $dbu}]] um inside the core's"
+  set inside [expr {([$core xMax] - [$box xMax]) / $dbu}]
+  verdict strips/$strip/east [expr {$inside >= $rule_east_corridor && $inside < $rule_east_corridor + [[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}] \
+    "east edge [format %.2f $inside] um inside the core's, the rule keeps $rule_east_corridor um"
   verdict strips/$strip/order [expr {[$box yMax] <= $previous_bottom}] "lies below the strip before it"
   set previous_bottom [$box yMin]
 }
@@ -87,7 +88,8 @@ foreach {channel height} $rule_channels {
 verdict channels/R/south [expr {[lindex $channel_box(R) 1] == [$core yMin]}] "channel R stands on the core's south edge"
 
 # KEEP-OUTS
-# The back edges of a lower strip and the next upper strip stand the rule's gap apart, under a hard blockage.
+# The back edges of a lower strip and the next upper strip stand the rule's gap apart, within half a gcell, under
+# a hard blockage.
 set order [dict keys $rule_strips]
 for {set index 0} {$index < [llength $order] - 1} {incr index} {
   set strip [lindex $order $index]
@@ -95,7 +97,7 @@ for {set index 0} {$index < [llength $order] - 1} {incr index} {
   set above [$strip_macro($strip) getBBox]
   set below [$strip_macro([lindex $order [expr {$index + 1}]]) getBBox]
   set gap [expr {([$above yMin] - [$below yMax]) / $dbu}]
-  verdict keepouts/gap/$strip [near $gap $rule_back_gap 0.01] [format "%.2f um between the back edges under %s" $gap $strip]
+  verdict keepouts/gap/$strip [expr {abs($gap - $rule_back_gap) <= $rule_back_gap_tolerance}] [format "%.2f um between the back edges under %s" $gap $strip]
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]

@@ -9,9 +9,11 @@ set rule_aspect_tolerance 0.01
 set rule_strips {
   way0 R0  way1 MX  way2 R0  way3 MX  filter0 R0  filter1 MX  meter_cfg R0  meter_st MX  recovery R0
 }
-set rule_channels {S01 70 S23 70 F 70 M 160 R 190}
+set rule_channels {S01 64 S23 64 F 64 M 194 R 180}
 set rule_channel_tolerance 0.2
 set rule_back_gap 10.0
+set rule_back_gap_tolerance 3.6          ;# um, half a gcell: pin edges stand on the gcell grid
+set rule_east_corridor 14.4
 
 # PINS
 set rule_pins {
