@@ -159,8 +159,7 @@ def main():
     # The estimate's length of each net follows from its capacitance and the table's signal value.
     estimated_length = cap_estimated / old_capacitance
 
-    # The verdict goes by the bias of the estimate, over the nets' sum and at the median net. The spread of single
-    # nets comes from the estimate's Steiner trees against the routes' detours, which no table can follow.
+    # Bias of the estimate, over the nets' sum and at the median net
     def errors(cap, res):
         median_cap = numpy.median(cap / cap_extracted - 1)
         median_res = numpy.median(res / res_extracted - 1)
@@ -209,12 +208,32 @@ def main():
                 file.write(clock + "\n")
         return
 
-    worst = max(abs(value) for value in before)
-    verdict = "PASS" if worst <= arguments.limit else "FAIL"
+    # VERDICT BY NET
+    # Every one of the nets must have its estimate within the limit, in C and in R. The worst nets are printed
+    # with what sets them apart: the route's detour against the estimate's tree, its vias and its layers.
+    cap_error = cap_estimated / cap_extracted - 1
+    res_error = res_estimated / res_extracted - 1
+    within_cap = numpy.abs(cap_error) <= arguments.limit
+    within_res = numpy.abs(res_error) <= arguments.limit
+    print("nets within %.0f%%: C %d of %d (%.1f%%), R %d of %d (%.1f%%)"
+          % (100 * arguments.limit, within_cap.sum(), len(longest), 100 * within_cap.mean(),
+             within_res.sum(), len(longest), 100 * within_res.mean()))
+    worst_nets = {}
+    for kind, error in (("C", cap_error), ("R", res_error)):
+        order = numpy.argsort(-numpy.abs(error))
+        worst_nets[kind] = (longest[order[0]], error[order[0]])
+        for index in order[:5]:
+            total = lengths[index].sum()
+            print("worst %s %+.1f%% %s: routed %.0f um over estimate %.2f, %d vias, %s"
+                  % (kind, 100 * error[index], longest[index], total, total / estimated_length[index],
+                     vias[index].sum(), " ".join(f"{layer}={100 * length / total:.0f}%"
+                                                 for layer, length in zip(LAYERS, lengths[index]) if length)))
+    verdict = "PASS" if within_cap.all() and within_res.all() else "FAIL"
     print(f"CHECK rc_fit {verdict} nets={len(longest)} limit={100 * arguments.limit:.1f}% "
+          f"within_c={100 * within_cap.mean():.1f}% within_r={100 * within_res.mean():.1f}% "
           f"median_c={100 * before[0]:+.1f}% median_r={100 * before[1]:+.1f}% sum_c={100 * before[2]:+.1f}% "
-          f"sum_r={100 * before[3]:+.1f}% excluded={len(excluded)}")
+          f"sum_r={100 * before[3]:+.1f}% worst_c={100 * worst_nets['C'][1]:+.1f}% worst_r={100 * worst_nets['R'][1]:+.1f}% "
+          f"excluded={len(excluded)}")
     sys.exit(0 if verdict == "PASS" else 1)
-
 
 main()
