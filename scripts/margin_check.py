@@ -61,6 +61,9 @@ def main():
                 failures.append(f"{name}: {endpoint} had {earlier:.3f} ns against a margin of {margin:.2f}, "
                                 f"and {slack:.3f} ns after extraction")
         losses[name] = worst_loss
+        # Each margin is the largest loss measured from its stage to extraction, so a larger loss fails too.
+        if worst_loss and worst_loss[0] > margin:
+            failures.append(f"{name}: loss {worst_loss[0]:.3f} ns at {worst_loss[1]} exceeds the margin of {margin:.2f}")
         if worst_loss:
             print(f"{name}: margin {margin:.2f} ns, largest loss to extraction {worst_loss[0]:.3f} ns at {worst_loss[1]}")
 
