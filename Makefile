@@ -340,13 +340,19 @@ $(REPORTS)/%_utilization.rpt: $(BUILD_DIR)/%.odb scripts/utilization.tcl
 	STAGE=$* $(RUN_LAYOUT) scripts/utilization.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@cat $@
 
-picture: doc/$(BLOCK)_place.png
+picture: $(foreach view,place congestion clock routed,doc/$(BLOCK)_$(view).png)
 
-# The picture is kept to 16 colours, which leaves it at a tenth of its size.
-doc/$(BLOCK)_place.png: $(BUILD_DIR)/3_place.odb scripts/picture.tcl
+# Placement, the congestion map of the global route, the clock nets and the routed block, each named by strip
+# and channel. The pictures start from DEF, since the picture tool can't read the layout tool's databases.
+PICTURE_STAGE_place := 3_place
+PICTURE_STAGE_congestion := 5_1_grt
+PICTURE_STAGE_clock := 6_final
+PICTURE_STAGE_routed := 6_final
+.SECONDEXPANSION:
+doc/$(BLOCK)_%.png: $(BUILD_DIR)/$$(PICTURE_STAGE_$$*).odb scripts/picture.tcl scripts/annotate.py
 	@mkdir -p $(REPORTS)
-	STAGE=3_place PICTURE=$(REPORTS)/place.png $(RUN_PICTURE) scripts/picture.tcl > $(REPORTS)/picture.log 2>&1 || { tail -20 $(REPORTS)/picture.log; exit 1; }
-	convert $(REPORTS)/place.png -colors 16 PNG8:$@
+	STAGE=$(PICTURE_STAGE_$*) VIEW=$* PICTURE=$(REPORTS)/$*.png $(RUN_PICTURE) scripts/picture.tcl > $(REPORTS)/picture_$*.log 2>&1 || { tail -20 $(REPORTS)/picture_$*.log; exit 1; }
+	python3 scripts/annotate.py $(REPORTS)/$*.png $(REPORTS)/$*.png.labels $@
 
 # FLOORPLAN AND SCAN RULES
 check: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb
