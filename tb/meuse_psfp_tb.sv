@@ -253,6 +253,7 @@ module meuse_psfp_tb;
   int      room_violations = 0;
 
   // STIMULUS CONTROL
+  bit      key_inner_either = 0;     // headers may take CTRL.KEY_INNER before or after a write
   int      ready_mode = 0;
   int      ready_hold = 0;
   int      gate_mode = 0;
@@ -306,7 +307,17 @@ module meuse_psfp_tb;
       else gate_open = open_seen;
     end
 
-    r = model.process(f.header, gate_open, f.now);
+    if (key_inner_either) begin
+      result_t other;
+      if (scratch == null) scratch = new();
+      scratch.copy_from(model);
+      scratch.ctrl[1] = ~model.ctrl[1];
+      other = scratch.process(f.header, gate_open, f.now);
+      r = model.process(f.header, gate_open, f.now);
+      if (seen === other.descriptor) r = other;
+    end else begin
+      r = model.process(f.header, gate_open, f.now);
+    end
     if (seen !== r.descriptor) begin
       bench_fail($sformatf("descriptor mismatch for %s: expected %h {%s} seen %h {%s}",
                            frame_text(f), r.descriptor, descriptor_text(r.descriptor), seen, descriptor_text(seen)));
@@ -806,8 +817,8 @@ module meuse_psfp_tb;
     // served: compare with the model
     if (write) begin
       bit expected_err;
-      if (target == TARGET_REGISTER && ({addr[15:2], 2'b00} == ADDR_CTRL || {addr[15:2], 2'b00} == ADDR_TAG0
-                                        || {addr[15:2], 2'b00} == ADDR_TAG1))
+      if (target == TARGET_REGISTER && !key_inner_either && ({addr[15:2], 2'b00} == ADDR_CTRL
+                                        || {addr[15:2], 2'b00} == ADDR_TAG0 || {addr[15:2], 2'b00} == ADDR_TAG1))
         conflict_check(TARGET_REGISTER, 0, since, addr);
       if (pin_active && pin_write && target == pin_target && index == pin_index && upper) begin
         if (err) bench_fail($sformatf("%s answered with pslverr", what));
@@ -2023,6 +2034,8 @@ module meuse_psfp_tb;
     // every tag at every offset, inner tags across the beats, random chains
     tag_position_case(t);
     inner_tag_case(t);
+    upper_walk_case(t);
+    key_change_case(t);
     tag_fuzz_case(t);
 
     // sequence numbers across the wrap
@@ -2139,6 +2152,121 @@ module meuse_psfp_tb;
         source.put16(16'h8100);
         source.put16(16'h2321);
         send(source.pack(3, 100, t));
+      end
+    end
+    wait_idle();
+    apb_write32(ADDR_TAG0, 32'h0);
+    apb_write32(ADDR_TAG1, 32'h0);
+  endtask
+
+  // CTRL.KEY_INNER toggled while double-tagged headers stream back to back.
+  // Each stream's outer and inner keys are both in the ways, under different
+  // stream IDs. A header in flight may take either key, but the whole lookup
+  // uses that one key, so it hits one of the two entries.
+  task automatic key_change_case(bit [31:0] t);
+    stream_t pairs[$];
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      stream_t s = source.plain_stream(48'h66_00_00_00_00_00 + 48'(i), 2, 12'h3C0 + 12'(i), 0,
+                                       filter_entry(14'd0, 18'h3FFFF, 6'd0, 0, 9'd0, 0, 9'd0, 0, 3'd2, 1));
+      apb_write32(ADDR_CTRL, 32'h0);
+      add_stream(s);
+      s.filter = filter_entry(14'd0, 18'h3FFFF, 6'd0, 0, 9'd0, 0, 9'd0, 0, 3'd6, 1);
+      apb_write32(ADDR_CTRL, 32'h2);
+      add_stream(s);
+      pairs.push_back(s);
+    end
+    wait_idle();
+    key_inner_either = 1;
+    fork
+      for (int n = 0; n < 1200; n++) begin
+        throttle(6);
+        send(source.frame_of(pairs[n % 6], 0, 100, t));
+      end
+      for (int k = 0; k < 60; k++) apb_write32(ADDR_CTRL, k % 2 ? 32'h2 : 32'h0);
+    join
+    wait_idle();
+    key_inner_either = 0;
+    apb_write32(ADDR_CTRL, 32'h0);
+  endtask
+
+  // Second-beat walks: each tag length at each position that one to three
+  // second-beat tags reach, followed by an R-tag that shows whether the walk
+  // arrived behind it. Two first-beat tags carry the walk into the second
+  // beat, so four more are allowed there.
+  task automatic upper_walk_case(bit [31:0] t);
+    bit [47:0] da = 48'h55_00_00_00_00_01;
+    int        sizes[3];
+    int        seq = 0;
+    for (int size1 = 1; size1 <= 8; size1++) begin
+      wait_idle();
+      apb_write32(ADDR_TAG0, 32'h8007_9100);
+      apb_write32(ADDR_TAG1, {1'b1, 12'h0, 3'(size1 - 1), 16'h9200});
+      sizes = '{2, size1, 8};
+      for (int lower = 0; lower < 2; lower++) begin
+        if (lower == 1 && size1 < 2) continue;
+        for (int steps = 1; steps <= 3; steps++) begin
+          int chains = steps == 1 ? 1 : (steps == 2 ? 3 : 9);
+          for (int chain = 0; chain < chains; chain++) begin
+            for (int tested = 0; tested < 3; tested++) begin
+              int path[$];
+              if (steps >= 2) path.push_back(chain % 3);
+              if (steps == 3) path.push_back(chain / 3);
+              path.push_back(tested);
+              source.put48(da);
+              source.put48(48'h02_00_00_00_00_66);
+              source.put16(16'h9100);
+              repeat (7) source.put16(16'(random64()));
+              if (lower == 0) begin
+                source.put16(16'h8100);
+                source.put16(16'h6A01);
+              end else begin
+                source.put16(16'h9200);
+                repeat (size1 - 1) source.put16(16'(random64()));
+              end
+              foreach (path[i]) begin
+                case (path[i])
+                  0: begin source.put16(16'h88A8); source.put16({3'(i + 1), 1'b0, 12'(16 * i + size1)}); end
+                  1: begin source.put16(16'h9200); repeat (size1 - 1) source.put16(16'(random64())); end
+                  default: begin source.put16(16'h9100); repeat (7) source.put16(16'(random64())); end
+                endcase
+              end
+              seq++;
+              source.put16(16'hF1C1);
+              source.put16(16'h0);
+              source.put16(16'(seq));
+              source.put16(16'h0800);
+              send(source.pack(6, 100, t));
+            end
+          end
+        end
+      end
+    end
+
+    // Tag types behind the EtherType at every second-beat position, which the
+    // walk must not take whatever steps it has left
+    wait_idle();
+    apb_write32(ADDR_TAG0, 32'h8007_9100);
+    apb_write32(ADDR_TAG1, 32'h8001_9200);
+    for (int lower = 0; lower < 2; lower++) begin
+      bit [15:0] behind[4] = '{16'h8100, 16'h88A8, 16'hF1C1, 16'h9100};
+      foreach (behind[k]) begin
+        source.put48(da);
+        source.put48(48'h02_00_00_00_00_67);
+        source.put16(16'h9100);
+        repeat (7) source.put16(16'(random64()));
+        if (lower == 0) begin
+          source.put16(16'h9200);
+          source.put16(16'h0);
+        end else begin
+          source.put16(16'hF1C1);
+          source.put16(16'h0);
+          source.put16(behind[k]);
+        end
+        // an EtherType with the top bits set, which reads as PCP 5 if taken for a tag control word
+        source.put16(16'hA0F0);
+        repeat (16) source.put16(behind[k]);
+        send(source.pack(6, 100, t));
       end
     end
     wait_idle();
@@ -2634,6 +2762,66 @@ module meuse_psfp_tb;
       model_expect(model.meter_state_table[m][62], "sweep sets FULL on the written meters");
       check_entry(BASE_METER_STATE, m);
     end
+
+    sweep_order_case(filler, t + 32'h8000_0000);
+  endtask
+
+  // Every meter is made sweepable for about 350 slots while recovery reads
+  // take some of them. The sweep visits one meter in each remaining idle slot,
+  // in turn, so the meters that it set FULL on must be one run of consecutive
+  // handles, counted round the table, as long as the slots left to it.
+  task automatic sweep_order_case(stream_t filler, bit [31:0] t);
+    longint    sent_first;
+    longint    open_first;
+    longint    sent_last;
+    longint    done_last;
+    int        tokens = 0;
+    int        swept = 0;
+    int        starts = 0;
+    bit [63:0] value;
+    send(source.frame_of(filler, 0, 64, t));
+    wait_idle();
+    for (int m = 0; m < 512; m++) write_entry(BASE_METER_STATE, m, {32'h0, t - 32'h3000_0000});
+
+    sent_first = cycle;
+    send(source.frame_of(filler, 0, 64, t + 32'h1100_0000));
+    wait_idle();
+    open_first = cycle;
+    while (cycle < open_first + 700) begin
+      read_entry(BASE_RECOVERY, 100 + tokens % 50, value);
+      tokens++;
+    end
+    sent_last = cycle;
+    send(source.frame_of(filler, 0, 64, t + 32'h5100_0000));
+    wait_idle();
+    done_last = cycle;
+
+    for (int m = 0; m < 512; m++) begin
+      ambiguous_valid = 1;
+      ambiguous_target = TARGET_METER_STATE;
+      ambiguous_index = m;
+      ambiguous_old = model.table_entry(TARGET_METER_STATE, m);
+      ambiguous_new = ambiguous_old | 64'h4000_0000_0000_0000;
+      read_entry(BASE_METER_STATE, m, value);
+      if (ambiguous_valid) bench_fail($sformatf("meter %0d read back neither with nor without FULL", m));
+      ambiguous_valid = 0;
+    end
+    for (int m = 0; m < 512; m++) begin
+      bit here = model.meter_state_table[m][62];
+      bit previous = model.meter_state_table[(m + 511) % 512][62];
+      swept += here;
+      starts += here & ~previous;
+    end
+    $display("sweep order: %0d meters swept in one run of %0d, %0d token reads, window %0d to %0d cycles",
+             swept, starts, tokens, sent_last - open_first, done_last - sent_first);
+    if (starts != 1)
+      bench_fail($sformatf("sweep set FULL on %0d meters in %0d separate runs of handles", swept, starts));
+    if (swept > (done_last - sent_first) / 2 + 2)
+      bench_fail($sformatf("sweep set FULL on %0d meters in at most %0d idle slots", swept, (done_last - sent_first) / 2));
+    if (swept < (sent_last - open_first) / 2 - tokens - 2)
+      bench_fail($sformatf("sweep set FULL on %0d meters in %0d idle slots with %0d token reads", swept,
+                           (sent_last - open_first) / 2, tokens));
+    clear_hazards();
   endtask
 
   // PROTOCOL MODEL CASES
