@@ -443,6 +443,32 @@ equiv-bad: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/3_place_bad.v
 
 ci: equiv-synth equiv-place equiv-bad
 
+# MUTANT PROOFS
+# Survivors of the sign-off's mutant draws that change no output, each proved equal to the unchanged RTL from
+# reset within its unit. Each prints one CHECK line and exits non-zero unless the proof passed. The -bad targets
+# run the same proof on mutants that change an output and pass only where it ended with FAIL.
+.PHONY: mutant-proofs mutant-proofs-bad
+PROOF_DIR := $(BUILD_DIR)/mutant_proofs
+MUTANT_CASES := tests/cases/mutants
+MUTANT_PROOFS := request_sync_no_reset recovery_mid_gate_inverted_clock
+MUTANT_BAD := slot_phase_no_reset recovery_ver_gate_inverted_clock
+PROOF_SCOPE_request_sync_no_reset := psfp_ctrl
+PROOF_SCOPE_recovery_mid_gate_inverted_clock := psfp_recovery
+PROOF_SCOPE_slot_phase_no_reset := psfp_ctrl
+PROOF_SCOPE_recovery_ver_gate_inverted_clock := psfp_recovery
+
+mutant-proof-%: $(MUTANT_CASES)/%.patch scripts/mutant_proof.py tests/mutant_proof/macros.v
+	@python3 scripts/mutant_proof.py --name mutant_$* --scope $(PROOF_SCOPE_$*) --patch $< --out $(PROOF_DIR)/$*
+
+mutant-bad-%: $(MUTANT_CASES)/bad_%.patch scripts/mutant_proof.py tests/mutant_proof/macros.v
+	@mkdir -p $(PROOF_DIR)
+	@python3 scripts/mutant_proof.py --name mutant_bad_$* --scope $(PROOF_SCOPE_$*) --patch $< \
+	  --out $(PROOF_DIR)/bad_$* > $(PROOF_DIR)/bad_$*.log 2>&1; $(call expect_fail,mutant_bad_$*,$<,$(PROOF_DIR)/bad_$*.log)
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proofs-bad: $(addprefix mutant-bad-,$(MUTANT_BAD))
+
 # WHOLE SIGN-OFF
 # Every stage from the RTL to the GDS and the hand-off views, the feed points of the supply grid, the whole
 # sign-off in both modes, and the project's own checks. Its misses stand in signoff/pending.
