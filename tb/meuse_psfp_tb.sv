@@ -2193,55 +2193,55 @@ module meuse_psfp_tb;
   // Second-beat walks: each tag length at each position that one to three
   // second-beat tags reach, followed by an R-tag that shows whether the walk
   // arrived behind it. Two first-beat tags carry the walk into the second
-  // beat, so four more are allowed there.
+  // beat, so four more are allowed there. Tags are VLAN tags and the two
+  // programmable tags, whose lengths run over every pair.
+  function automatic void put_tag(int kind, int size0, int size1, int step);
+    case (kind)
+      0: begin source.put16(16'h88A8); source.put16({3'(step + 1), 1'b0, 12'(16 * step + size0)}); end
+      1: begin source.put16(16'h9100); repeat (size0 - 1) source.put16(16'(random64())); end
+      default: begin source.put16(16'h9200); repeat (size1 - 1) source.put16(16'(random64())); end
+    endcase
+  endfunction
+
   task automatic upper_walk_case(bit [31:0] t);
     bit [47:0] da = 48'h55_00_00_00_00_01;
-    int        sizes[3];
     int        seq = 0;
-    for (int size1 = 1; size1 <= 8; size1++) begin
-      wait_idle();
-      apb_write32(ADDR_TAG0, 32'h8007_9100);
-      apb_write32(ADDR_TAG1, {1'b1, 12'h0, 3'(size1 - 1), 16'h9200});
-      sizes = '{2, size1, 8};
-      for (int lower = 0; lower < 2; lower++) begin
-        if (lower == 1 && size1 < 2) continue;
-        for (int steps = 1; steps <= 3; steps++) begin
-          int chains = steps == 1 ? 1 : (steps == 2 ? 3 : 9);
-          for (int chain = 0; chain < chains; chain++) begin
-            for (int tested = 0; tested < 3; tested++) begin
-              int path[$];
-              if (steps >= 2) path.push_back(chain % 3);
-              if (steps == 3) path.push_back(chain / 3);
-              path.push_back(tested);
-              source.put48(da);
-              source.put48(48'h02_00_00_00_00_66);
-              source.put16(16'h9100);
-              repeat (7) source.put16(16'(random64()));
-              if (lower == 0) begin
-                source.put16(16'h8100);
-                source.put16(16'h6A01);
-              end else begin
-                source.put16(16'h9200);
-                repeat (size1 - 1) source.put16(16'(random64()));
-              end
-              foreach (path[i]) begin
-                case (path[i])
-                  0: begin source.put16(16'h88A8); source.put16({3'(i + 1), 1'b0, 12'(16 * i + size1)}); end
-                  1: begin source.put16(16'h9200); repeat (size1 - 1) source.put16(16'(random64())); end
-                  default: begin source.put16(16'h9100); repeat (7) source.put16(16'(random64())); end
-                endcase
-              end
-              seq++;
-              source.put16(16'hF1C1);
-              source.put16(16'h0);
-              source.put16(16'(seq));
-              source.put16(16'h0800);
-              send(source.pack(6, 100, t));
+    for (int size0 = 1; size0 <= 8; size0++)
+      for (int size1 = size0; size1 <= 8; size1++) begin
+        int sizes[3] = '{2, size0, size1};
+        bit taken[18];
+        wait_idle();
+        apb_write32(ADDR_TAG0, {1'b1, 12'h0, 3'(size0 - 1), 16'h9100});
+        apb_write32(ADDR_TAG1, {1'b1, 12'h0, 3'(size1 - 1), 16'h9200});
+        for (int first = 0; first < 3; first++)
+          for (int second = 0; second < 3; second++) begin
+            int start = sizes[first] + sizes[second];
+            if (start < 10 || taken[start]) continue;
+            taken[start] = 1;
+            for (int steps = 1; steps <= 3; steps++) begin
+              int chains = steps == 1 ? 1 : (steps == 2 ? 3 : 9);
+              for (int chain = 0; chain < chains; chain++)
+                for (int tested = 0; tested < 3; tested++) begin
+                  int path[$];
+                  if (steps >= 2) path.push_back(chain % 3);
+                  if (steps == 3) path.push_back(chain / 3);
+                  path.push_back(tested);
+                  source.put48(da);
+                  source.put48(48'h02_00_00_00_00_66);
+                  put_tag(first, size0, size1, 0);
+                  put_tag(second, size0, size1, 1);
+                  foreach (path[i]) put_tag(path[i], size0, size1, i + 2);
+                  seq++;
+                  source.put16(16'hF1C1);
+                  source.put16(16'h0);
+                  source.put16(16'(seq));
+                  source.put16(16'h0800);
+                  throttle(8);
+                  send(source.pack(6, 100, t));
+                end
             end
           end
-        end
       end
-    end
 
     // Tag types behind the EtherType at every second-beat position, which the
     // walk must not take whatever steps it has left
