@@ -297,48 +297,112 @@ Not covered
 Surviving mutants
 -----------------
 
-The sign-off's mutant check draws mutants from the RTL and runs every case
-against each. We answer a survivor with a case where the documents fix the
-outcome. The survivors below change no port behaviour that the documents
-define, by the reasoning given, and are left as they are.
+The sign-off's mutant check draws mutants from the RTL and runs every bench
+run against each. We answer a survivor with a bench case where the documents
+fix the outcome, or with a sequential equivalence proof where the mutant
+changes no output.
 
-* The core's request synchronizer output without its reset. The flop still
-  loads the first stage on every ``clk`` edge, and the first stage is held at
-  0 in reset, so the output is 0 from the first edge in reset. The core
-  leaves reset only two edges after ``rst_n`` rises, and every use of the
-  request also needs the access state machine out of idle or the core-ready
-  flag, which reset holds.
-* The test enable inverted at the clock gate of the parser's hash register,
-  which then loads in every cycle. In the cycle after a frame it reloads from
-  the P2 register, which holds still, so it takes the same values. Only the
-  key VID follows ``CTRL.KEY_INNER`` directly, so a difference needs a
-  ``CTRL`` write with a header in flight, which the specification does not
-  order (see Not covered). A case could catch it under the reading that such
-  a header uses either the old or the new ``KEY_INNER`` and never a mixture,
-  but we have not added one.
-* The read enable of a way SRAM also asserted on writes, so that the macro
-  output shows the written word in the cycle after a write. That cycle is in
-  the frame phase, and the next capture of the way comes after the next
-  frame's own read, or after an APB read's own read. The only capture that
-  can take the written word is the SRD capture of a ``MALFORMED`` or
-  ``TRUNCATED`` header, which skips the read, and its compare is masked by
-  its reason. The same change in a filter bank is set aside by the sign-off.
+The proofs (``make mutant-proofs``) apply the mutant as a patch from
+``tests/cases/mutants`` to a copy of the RTL, flatten the unit that holds it
+in both versions and compare every output at every step from reset. The clock
+has an edge at every step, inputs change only at clock edges and at the
+reset, ``scan_en`` and ``scan_mode`` are 0, and each SRAM macro is cut out
+with its read register and one watched address modelled in each copy. ABC's
+``dprove`` must end with "equivalent"; an undecided proof fails.
+``make mutant-proofs-bad`` runs the same proof on two mutants that change an
+output and passes only where both fail.
 
-The following survivors of other draws are not answered yet. We have not
-shown that they change no port.
+.. list-table::
+   :header-rows: 1
 
-* The first stage of the core reset synchronizer stuck at 1, which releases
-  the core one ``clk`` cycle early. The interface gives clearing as 512 slots
-  after the release but not the synchronizer's latency, and the bench accepts
-  ``hdr_ready`` rising 1,024 to 1,088 cycles after ``rst_n`` rises.
-* The recovery VER valid flop without its reset. It loads 0 at the first
-  edge in reset, as the request synchronizer above does, but we have not
-  traced what it drives in that one cycle.
-* The clock of the recovery mid-stage gate inverted.
-* Two single paths of the second-beat tag walk (a stuck term in
-  ``upper_leave`` and one ``arrive`` input of position 15 at step 3), which
-  the 7,200 random chains of the ``parser`` run miss.
-* The filter capture also taking the macro output after a filter write.
-* Bit 4 of the sweep pointer's next value inverted. The sweep order changes,
-  but the wait with transfers in the ``sweep`` run still finds every
-  written meter swept.
+   * - Draw
+     - Survivor before
+     - Answer
+     - Result
+   * - seed 1 (no ``--seed``)
+     - request synchronizer output without its reset
+     - proof ``request_sync_no_reset`` on ``psfp_ctrl``
+     - PASS, 16 outputs
+   * - seed 1
+     - test enable inverted at the parser's hash-register gate
+     - ``parser`` run: ``CTRL.KEY_INNER`` toggled under back-to-back
+       double-tagged headers whose outer and inner keys are both in the ways
+     - fails on the mutant (local build)
+   * - seed 1
+     - way 0 SRAM read enable also on writes
+     - none yet
+     - still a survivor
+   * - seed 2
+     - recovery mid-stage gate on the inverted clock
+     - proof ``recovery_mid_gate_inverted_clock`` on ``psfp_recovery``
+     - PASS, 18 outputs
+   * - seed 2
+     - core reset synchronizer first stage stuck at 1
+     - none
+     - still a survivor
+   * - seed 2
+     - second-beat walk, stuck term in ``upper_leave``
+     - ``parser`` run: tag types behind the EtherType at every position
+     - caught in the seed 2 draw of the changed bench
+   * - seed 2
+     - recovery VER valid flop without its reset
+     - none yet
+     - still a survivor
+   * - seed 3
+     - arrival at position 15 in the third second-beat step
+     - ``parser`` run: second-beat walk cases
+     - caught in the seed 3 draw of the changed bench
+   * - seed 3
+     - filter capture also after a filter write
+     - none yet
+     - still a survivor
+   * - seed 3
+     - bit 4 of the sweep pointer's next value inverted
+     - ``sweep`` run: sweep order over all 512 meters
+     - still a survivor, see below
+
+The draws of the bench at commit e4f513a (``signoff run ... --only mutants
+-j 3 --seed N``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - ``--seed 2``
+     - 27 of 30
+     - 19 of 20
+     - recovery mid gate clock, reset synchronizer stage 1, arrival at
+       position 24 from 17 in step 3, recovery VER valid reset
+   * - ``--seed 3``
+     - 29 of 30
+     - 19 of 20
+     - filter capture after write, sweep pointer bit 4
+   * - ``--seed 1``
+     - 27 of 30
+     - 18 of 20
+     - meter ``chk_read`` with ``~work.state_table`` stuck at 1,
+       ``second_before`` at position 21, ``upper_vlan_before[24]`` stuck at 0,
+       ``fetch_count`` and ``access_valid`` without their reset
+
+The ``--seed 1`` draw is not the default draw. The default draw (no
+``--seed``) was not re-run on the changed bench, and no draw was run on the
+bench of commit a34b6fb, which widens the walk cases to every pair of
+programmable tag lengths so that the arrival from position 17 is caught (seen
+on a local build with that mutant patched in).
+
+The sweep-pointer mutant drives bit 4 of the pointer's register input inverted
+in every cycle, not only on a sweep. Within each slot the two inversions
+cancel, so the sweep still visits the meters in turn and only starts at
+meter 16 after a core reset instead of meter 0. The specification does not
+give the sweep's starting meter, so the sweep order case cannot tell them
+apart. The reset synchronizer mutant releases the core one cycle earlier, and
+the specification gives no exact release latency.
+
+The way SRAM, filter capture and recovery VER valid mutants need a proof over
+the whole block: their differences stay inside the unit (read registers and
+table writes during reset) and are masked by logic in other units. The proof
+script supports a second clock and free resets for a run at the top level,
+but that run was not made.
