@@ -13,7 +13,7 @@ include tools/tools.mk
 export BLOCK_DIR BUILD_DIR THREADS
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all setup synth floorplan place cts grt route eco final gds views report picture check check-cases early clean FORCE
+.PHONY: all setup synth floorplan place cts grt route eco final gds views report picture paths cells check check-cases early clean FORCE
 all: report
 
 # INPUTS BY STAGE
@@ -338,6 +338,23 @@ $(REPORTS)/%_timing.rpt: $(BUILD_DIR)/%.odb scripts/timing.tcl $(CONSTRAINTS)
 $(REPORTS)/%_utilization.rpt: $(BUILD_DIR)/%.odb scripts/utilization.tcl
 	@mkdir -p $(@D)
 	STAGE=$* $(RUN_LAYOUT) scripts/utilization.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@cat $@
+
+# Five worst setup paths at slow and hold paths at fast on the extracted final layout, with their skew share.
+paths: $(REPORTS)/6_final_paths.txt
+
+$(REPORTS)/6_final_paths.txt: $(BUILD_DIR)/6_final.odb scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	STAGE=6_final PATHS=$@ $(RUN_LAYOUT) scripts/worst_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@cat $@
+
+# Cells by class at each stage, for the run records.
+CELL_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+cells: $(REPORTS)/cells.txt
+
+$(REPORTS)/cells.txt: $(foreach stage,$(CELL_STAGES),$(BUILD_DIR)/$(stage).odb) scripts/cell_classes.tcl
+	@mkdir -p $(@D)
+	@for stage in $(CELL_STAGES); do STAGE=$$stage $(RUN_LAYOUT) scripts/cell_classes.tcl 2>&1 | grep "^CELLS" || exit 1; done > $@
 	@cat $@
 
 picture: $(foreach view,place congestion clock routed,doc/$(BLOCK)_$(view).png)
