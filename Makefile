@@ -13,7 +13,7 @@ include tools/tools.mk
 export BLOCK_DIR BUILD_DIR THREADS
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all setup synth floorplan place cts grt route eco final gds views report picture paths cells check check-cases early clean FORCE
+.PHONY: all setup synth floorplan place cts grt route eco final gds views report picture paths cells clock-branches check check-cases early clean FORCE
 all: report
 
 # INPUTS BY STAGE
@@ -347,6 +347,13 @@ $(REPORTS)/6_final_paths.txt: $(BUILD_DIR)/6_final.odb scripts/worst_paths.tcl
 	@mkdir -p $(@D)
 	STAGE=6_final PATHS=$@ $(RUN_LAYOUT) scripts/worst_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@cat $@
+
+# Clock arrival by clock gate branch on the extracted final layout, at both corners.
+clock-branches: $(REPORTS)/6_final_branches.txt
+
+$(REPORTS)/6_final_branches.txt: $(BUILD_DIR)/6_final.odb scripts/clock_branches.tcl
+	@mkdir -p $(@D)
+	STAGE=6_final BRANCHES=$@ $(RUN_LAYOUT) scripts/clock_branches.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Cells by class at each stage, for the run records.
 CELL_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
