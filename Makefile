@@ -670,11 +670,16 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
   equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad \
   check-lef check-lef-bad check-models check-models-bad
 
+# The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
+# own check failed.
 signoff:
 	$(MAKE) gds views
-	$(MAKE) feed-points own-checks
+	$(MAKE) feed-points
+	@$(MAKE) -k own-checks > $(BUILD_DIR)/own_checks.log 2>&1; echo $$? > $(BUILD_DIR)/own_checks.status
 	rm -rf build/signoff/$(BLOCK)
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)
+	@grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/own_checks.log
+	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks: some failed, see the CHECK lines above"; exit 1; }
 
 # INTEGRATION
 # Figures for the chip's integration notes, each target writing its own table. power-figures runs the sign-off's
