@@ -37,6 +37,24 @@ if {$pass eq "edit"} {
   set touched_nets {}
   global_route -start_incremental
   source $block_dir/eco.tcl
+
+  # SLEW AND LOAD
+  # Limits on extracted wires, with the margin of the earlier stages; the SRAM inputs are the usual misses.
+  repair_design -slew_margin $eco_slew_margin
+  set file [open $build_dir/reports/5_3_eco_cells.txt]
+  set known [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    set space [string last " " $line]
+    dict set known [string range $line 0 [expr {$space - 1}]] [string range $line [expr {$space + 1}] end]
+  }
+  close $file
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $known $name] && [dict get $known $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} { lappend touched_nets [[$iterm getNet] getName] }
+    }
+  }
   detailed_placement
   foreach name [lsort -unique $touched_nets] {
     set net [$block findNet $name]

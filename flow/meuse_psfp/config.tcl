@@ -112,3 +112,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 set eco_skew_target 0.40                ;# ns at the slow corner, extracted
+set eco_slew_margin 20                  ;# percent of each slew limit kept on extracted wires
+set eco_macro_input_reach 400.0         ;# um from its driver past which an SRAM input gets a buffer
+set eco_macro_input_cell sg13g2_buf_4
