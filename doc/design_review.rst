@@ -212,3 +212,131 @@ Found in the layout
      - A buf_8 beside each clock gate, and leaf buffers placed in their
        registers' regions.
      - the record Clock leaves in their regions, the sign-off clocks check
+
+Review of the first full pass
+-----------------------------
+
+The layout records, constraints, flow, scripts and pictures of the first full
+pass were read again once it gave SIGNOFF PASS. Each row states the finding,
+what we changed and what covers it. Figures come from the layout of the
+record Closure (``runs/closure.rst``) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Ref
+     - Finding
+     - Severity
+     - Fix or state
+     - Covered by
+   * - P1
+     - The RC check judged the placement estimate only at the median net and
+       in sum, and the table had been fitted on an earlier, more congested
+       route. It missed its target by 12.5% in resistance.
+     - serious
+     - Still open. The check now judges every one of the 500 nets in C and
+       R. On the final route only 31% (C) and 24% (R) of them are within
+       10%. A refit on that route reaches 38% and 43%, with the median within
+       6%. One value per micron of estimated length can't follow nets that
+       route up to 2.8 times their Steiner length, or that run wholly on one
+       layer. Listed in ``signoff/pending`` as ``rc_fit``.
+     - ``check-rc`` and ``check-rc-bad``
+   * - P2
+     - The global route kept 2,408 tracks of overflow at the mouths of
+       channels M and R, and ``make signoff`` routed past it.
+     - serious
+     - Fixed. Copies of capture register outputs, pulled into the channels
+       by region growth, crossed the mouths beside the registers' own nets
+       (1,007 nets crossed mouth M for about 300 SRAM pins). Such cells now
+       leave their region. The rows 80 um west of each mouth are held to half
+       density, a 14.4 um corridor east of the strips carries the wires
+       between channels, each SRAM pin edge lies 0.5 um inside a gcell line,
+       and the global route keeps every track of Metal3 to Metal5. Overflow
+       is 0, and the override is gone.
+     - the global-route report in each record
+   * - P3
+     - The clk skew passed its limit (0.567 ns against 0.6 ns) only because
+       a row change moved the placement.
+     - serious
+     - Fixed. The verdict's clock gates had lost their drive buffers to the
+       channel mouth, 0.6 ns late. The buffers now stay in the gate's region.
+       The tree is built to 0.30 ns on estimates, and the ECO stage balances
+       the leaves again to 0.40 ns on extraction. Extracted clk skew is
+       0.465 ns slow and 0.282 ns fast, insertion 2.32 ns and 1.06 ns.
+     - ``check-clock``, ``make clock-branches``
+   * - P4
+     - The core reset reached its registers through a chain 20 buffers deep
+       left by repair.
+     - serious
+     - Fixed. Each reset that logic drives gets a planned tree of fanout 8
+       after placement, kept from repair. The core reset's 238 pins sit two
+       buffers deep. Recovery holds 6.04 ns (slow) and removal 0.31 ns (fast).
+     - the reset tree lines of the placement log, the asynchronous path group
+   * - P5
+     - The route margin stood below a loss once measured, synthesis was not
+       checked, and the check passed only on the final slack.
+     - serious
+     - Still open. The check now fails where a stage loses more than its
+       margin. Synthesis loses 1.98 ns against 0.60 ns. Placement (0.25 ns),
+       clock tree (0.03 ns) and route (a gain) stay within theirs. The derived
+       set left 9 tracks of overflow in a trial and was not taken. Listed as
+       ``stage_margins``.
+     - ``check-margins`` and ``check-margins-bad``
+   * - P6
+     - CI reused a fixed build folder.
+     - serious
+     - Fixed. ``.ci/run`` starts from an empty folder on every run.
+     - CI from a clean clone, 271 s at commit 35a93d2
+   * - P7
+     - About 3,400 rebuffer cells stood in chains.
+     - minor
+     - Partly open. They come from the timing-driven placement's own repair
+       of the long wires along the 784 um SRAM pin edges. Switched off, the
+       repair after placement added 3,132 buffers instead and overflow rose.
+       The repair's crosstalk rule touched under 200 nets. Chains fell from
+       3,955 to 2,879 buffers, most of them hold delay. Cells by class are in
+       the record.
+     - ``make cells``
+   * - P8
+     - Hold was repaired to 0.05 ns and kept 0.031 ns after extraction.
+     - minor
+     - Fixed at its cause. A session that edits or routes kept the
+       parasitics from before: repair saw 0.058 ns where extraction gave
+       0.041 ns. Repair now reads the routed block afresh. The flow's
+       extraction gives 0.051 ns at the fast corner.
+     - ``make eco``, hold in the record
+   * - P9
+     - There was no ECO stage.
+     - minor
+     - Fixed. ``make eco`` runs ``flow/meuse_psfp/eco.tcl`` on the routed
+       database and lists its changes: 326 cells added and 4 resized on the
+       final build, among them a buffer beside each far-driven SRAM input.
+     - ``reports/5_3_eco_changes.txt``
+   * - P10
+     - Mutant survivors were argued, not shown.
+     - minor
+     - Partly open. Two survivors have sequential equivalence proofs, four
+       more are caught by new cases, the rest stay listed in the verification
+       notes. The default draw gives 28 of 30 and 20 of 20.
+     - ``make mutant-proofs``, the sign-off's mutant check
+   * - P11
+     - RTL assertions fired before the first reset.
+     - minor
+     - Fixed. Assertions wait until their reset has acted, and the four-state
+       reset run starts out of reset.
+     - ``check-reset``, ``check-reset-assertion-bad``
+   * - P12
+     - Figures came from older runs than the README, records had no worst
+       paths, and the picture was small.
+     - minor
+     - Fixed. Each figure names its run, the record gives the worst paths
+       with their skew share and the cells by class, and four pictures of
+       1,400 by 1,818 pixels show placement, congestion, clock nets and the
+       routed block.
+     - the records, ``make picture``
+   * - P13
+     - ``make signoff`` had not run in one go from a clean checkout.
+     - minor
+     - Run from a clean clone with an empty build folder.
+     - the record Clean sign-off

@@ -38,7 +38,7 @@ proc class_of {inst} {
     if {[$it isOutputSignal] && [$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "CLOCK"} { return "clock tree" }
   }
   if {[string match hold* $name]} { return hold }
-  if {[regexp {^(rebuffer|load_slew|fanout|max_cap|wire|split|input|output|remap|clone)} $name]} { return repair }
+  if {[regexp {^(rebuffer|load_slew|fanout|max_cap|wire|split|input|output|remap|clone|sram_input)} $name]} { return repair }
   set liberty [lindex [get_lib_cells -quiet $master] 0]
   if {$liberty ne "" && [get_property $liberty is_sequential]} { return register }
   return logic
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
   set class [class_of $inst]
   set master [$inst getMaster]
   incr count($class)
-  set area($class) [expr {[info exists area($class)] ? $area($class) : 0.0} + [$master getWidth] * [$master getHeight] / $dbu / $dbu]
+  set area($class) [expr {([info exists area($class)] ? $area($class) : 0.0) + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
 foreach class {logic register scan "clock tree" "reset tree" hold repair tie fill macro} {
   if {![info exists count($class)]} { set count($class) 0; set area($class) 0.0 }
