@@ -37,6 +37,9 @@ Each stage reads the database of the stage before it and writes its own, with a 
    * - ``route``
      - ``5_2_route.odb``
      - detailed route and antenna repair, only on a global route without overflow
+   * - ``eco``
+     - ``5_3_eco.odb``
+     - the block's ECO edits and repair on extracted wires, with the list of changed cells
    * - ``final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
      - fill cells, the results, timing on extracted wires
@@ -132,12 +135,18 @@ south. The column needs 1,471.82 um for strips and back-edge gaps:
    strips  4 x 118.78 + 5 x 191.34 = 1,431.82 um
    gaps    4 x 10                  =    40.00 um
 
-The block's settings plan the channels at 60 um (S01, S23 and F), 190 um (M) and 196 um (R), which keeps each
-within 20% of the floorplan plan (70, 160 and 190 um) and gives the mouth of M, which about 990 nets cross,
-19% more tracks. They add 566 um, so the column is 2,037.82 um tall. The floorplan stretches or shrinks the
-channels in proportion to their planned heights until the column fills the core from edge to edge, and stops if
-a channel would get less than 85% of its planned height. At the current core height the channels come out at
-59.96 um (S01, S23 and F), 189.87 um (M) and 195.85 um (R).
+The block's settings plan the channels at 64 um (S01, S23 and F), 194 um (M) and 180 um (R). They add 566 um,
+so the column is 2,037.82 um tall. The floorplan stretches or shrinks the channels in proportion to their
+planned heights until the column fills the core from edge to edge, and stops if a channel would get less than
+85% of its planned height. Each SRAM pin edge is then moved to lie 0.5 um inside a line of the global route's
+7.2 um gcell grid, so that the gcell holding the pins is nearly all channel. A pin edge a few tenths of a
+micron past a gcell line left its pins in a gcell that the strip covered almost whole, which the global route
+counted as closed. The back-edge gaps therefore range from 7.1 to 12.9 um. At the current core height the
+channels come out at 63.80 um (S01, S23 and F), 193.40 um (M) and 189.76 um (R).
+
+The column stands 14.4 um west of the core's east edge. No cell stands in that corridor, which carries the
+wires between channels past the strips' east ends, such as the compare key to all four way channels. It stops
+at channel R, whose rows hold the result's output buffers beside their pins.
 
 The upper strip of each pair stands R0 with its pins facing down into the channel, the lower one MX with its
 pins facing up. The recovery strip stands R0 over channel R, which lies on the south edge. Rows are cut around
@@ -147,7 +156,12 @@ stranded there.
 Each channel has an inclusive region for its logic: the capture registers at the macro pins, the way compares,
 the write data and the output FIFO. The registers are chosen by name in the settings. A cell whose inputs all
 come from one region's members, or whose outputs all go to them, joins that region too, cone by cone, until the
-region's cells fill half of it (``flow/lib/region_grow.tcl``). The meter and recovery loops stay in the west
+region's cells fill half of it (``flow/lib/region_grow.tcl``). A joined cell then leaves the region again where
+it puts more nets on the mouth than it takes off, counting the channel's SRAMs as members. Inverters and
+buffers behind the capture registers, whose loads lay west of the column, had crossed the mouth beside the
+registers' own nets: mouth M carried 1,007 nets for about 300 SRAM pins, and carries 743 now (the record
+Closure). The rows within 80 um west of each mouth are held to half density, which leaves their tracks to
+the nets that cross it. The meter and recovery loops stay in the west
 region at the channel mouths. Spread along channels M and R, their wires crossed the mouths about 1,700 times
 for a mouth that carries about 600 tracks (the record First route). The legalizer keeps all other cells out
 of a region's rows, so the tie cells and buffers that repair puts inside a channel, or over the strips beside
@@ -226,7 +240,36 @@ into a failing one after extraction. The margins are in ``flow/lib/margins.tcl``
 Synthesis takes its margin as extra setup uncertainty. The layout stages pass theirs to ``repair_timing
 -setup_margin``. Once the block is routed, each margin is set to the largest loss of slack that any of the
 200 worst endpoints shows between that stage and extraction, so that none of them passes an earlier stage with
-its margin and then fails.
+its margin and then fails. ``check-margins`` fails where a loss exceeds its margin. On the closure layout
+(the record Closure) the losses are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - Largest loss (ns)
+     - At
+   * - Synthesis
+     - 0.60
+     - 1.982
+     - ``u_meter/upd_committed_parts[57]``
+   * - Placement
+     - 0.35
+     - 0.245
+     - ``u_filter/g_bank[0].captured[0]``
+   * - Clock tree
+     - 0.20
+     - 0.026
+     - ``u_filter/g_bank[0].captured[62]``
+   * - Route (global route)
+     - 0.05
+     - -0.066 (a gain)
+     - ``u_recovery/table_held[46]``
+
+Synthesis times the meter's update paths without wires, and loses 2 ns on them. The derived set (2.00, 0.25,
+0.05 and 0.05 ns) was tried in a full build: it met timing, but its global route left 9 tracks of overflow,
+so the margins stand as above and the synthesis miss is an open item.
 
 Clock tree
 ----------
@@ -237,14 +280,20 @@ the other. Each clock gets a tree of its own from its pin, built for balance alo
 * clusters of at most 8 sinks (Liberty's fanout limit, which binds on clock nets too) within 60 um
 * buffers and their spacing chosen by the builder from ``buf_4`` and ``buf_8``, under a ``buf_16`` root
 * a ``buf_8`` beside each clock gate, which drives the tree behind the gate, since the gate itself has a single
-  drive and the builder roots that tree among the gate's registers
-* a skew bound of 0.45 ns, which keeps 0.15 ns of the 0.6 ns limit for routing, and a 0.2 ns slew aim
+  drive and the builder roots that tree among the gate's registers. A gate in a channel keeps its buffer in
+  the channel's region: moved out to the mouth, the verdict's buffers drove 0.1 pF each and their registers
+  came 0.6 ns late.
+* a skew bound of 0.45 ns for the builder, and a 0.2 ns slew aim
 
 The builder places its cells outside the channel regions, whose rows the legalizer keeps for members, so each
 leaf buffer whose registers all lie in one region joins it and moves to their middle
 (``flow/lib/clock_regions.tcl``). The builder also does not hold its trees to the skew bound across the clock
-gates. Leaves that reach their registers more than 0.45 ns before the latest one at the slow corner therefore
-get a ``buf_4`` ahead of them (``flow/lib/clock_balance.tcl``).
+gates. Leaves that reach their registers or SRAM clock pins more than 0.30 ns before the latest one at the slow
+corner therefore get a ``buf_4`` ahead of them (``flow/lib/clock_balance.tcl``). Placement estimates put whole
+branches up to 0.3 ns off extraction, so the ECO stage balances the leaves once more on the extracted tree, to
+0.40 ns. The skew budget is thus 0.30 ns on estimates, 0.40 ns on extraction, and 0.2 ns of the 0.6 ns limit
+in hand. The closure layout has 0.465 ns at the slow corner and 0.282 ns at the fast one, with at most 2.32 ns
+of insertion (the record Closure gives every branch).
 
 The SRAM clock pins are sinks of the ``clk`` tree like the registers, so they can run ahead of their capture
 registers only within the skew bound. The ``scan_en`` buffer tree is set ``dont_touch`` before any repair,
@@ -254,15 +303,39 @@ Once the trees stand, ``clock_tree_built`` is set and the functional constraints
 port budgets count from the tree's mean arrival. Setup is then repaired to the stage margin and hold to
 0.05 ns at every register and 0.10 ns at the SRAM inputs (``flow/lib/hold.tcl``).
 
+Reset trees
+-----------
+
+After global placement each reset that logic drives loses the buffers that placement put on it, and gets a
+planned tree instead (``flow/lib/reset_tree.tcl``): its pins are split by place into groups of 8, a ``buf_4``
+drives each group from its middle, and so on up to the driver. The trees are kept from later repair. The core
+reset's 238 pins sit two buffers deep, where repair had left a chain 20 buffers deep. Flops without a reset
+keep their tie cells.
+
 Routing
 -------
 
-The global route holds back 50% of Metal2 and 15% of Metal3 to Metal5. Repair on the global routes follows,
-and the stage writes its overflow to ``reports/5_1_grt_overflow.txt``. The detailed route refuses a global
-route with overflow unless make is given ``ALLOW_OVERFLOW=1``. After it come antenna repair, and repair on
-extracted wires with a last pass on the router's violations where the layout tool has them (``flow/lib/steps.tcl``
-names the steps that tools run their own way). The final stage adds plain fill cells, writes
-the database, the DEF and the netlist, and only then extracts and times both corners.
+The global route keeps every track of Metal3 to Metal5 and 80% of Metal2, since the channel mouths need all
+their horizontal tracks. Repair on the global routes follows, and the stage writes its overflow to
+``reports/5_1_grt_overflow.txt``. The detailed route refuses a global route with any overflow; there is no
+override. After it come antenna repair, and repair on extracted wires with a last pass on the router's
+violations where the layout tool has them (``flow/lib/steps.tcl`` names the steps that tools run their own
+way).
+
+ECO
+---
+
+``make eco`` works on the routed database in two sessions. The first extracts the block, runs the block's own
+edits in ``flow/meuse_psfp/eco.tcl``, repairs slew with a 20% margin, and routes what these touched. The block's
+edits are the leaf balance on extracted arrivals and a buffer beside each SRAM input driven from over 400 um
+away. The second session reads the edited block afresh and repairs setup and hold on extracted wires. Within the
+first session timing kept the parasitics from before the edits, and repair saw 0.058 ns of hold where
+extraction gave 0.041 ns. The stage lists every cell it added, removed or resized in
+``reports/5_3_eco_changes.txt``, also when it changed nothing. Later functional and metal-only changes go
+into the block's ECO file.
+
+The final stage adds plain fill cells, writes the database, the DEF and the netlist, and only then extracts and
+times both corners.
 
 The GDS is merged in KLayout from the final DEF with the kit's cell and SRAM layouts (``flow/lib/gds.py``).
 The LEFs are named by their full paths, so the vias survive wherever the DEF lies, and pins are labelled on
@@ -272,10 +345,12 @@ Wire parasitics
 ---------------
 
 ``flow/lib/rc.tcl`` is generated by ``make rc-fit``. It extracts the routed block, fits each layer's resistance
-and capacitance to the 500 longest signal nets, and checks that the placement estimate with the fitted values
-is within 10% of extraction for those nets, at the median net and in sum. The signal values fold in how much
-longer the routes are than the estimate's trees. The spread of single nets, about 14% in capacitance and 18%
-in resistance, comes from that difference of shape and is not judged.
+and capacitance to the 500 longest signal nets, and checks the placement estimate with the fitted values
+against extraction. ``check-rc`` judges every one of those nets in C and in R, and prints the share within
+10%, the median, the sum and the five worst nets with their detour, vias and layers. On the closure route the
+table in use has 31% (C) and 24% (R) of the nets within 10%, and a refit reaches 38% and 43% with the median
+within 6%. The placement estimate has one value per micron of Steiner length, while single nets route up to
+2.8 times that length or wholly on one layer, so the check stays failed and the item open.
 
 Layout checks
 -------------

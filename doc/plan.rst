@@ -665,8 +665,10 @@ The outline is 1.3 times taller than wide, fixed at RTL freeze so that the
 scan-swapped cells and the macros fill 53% of the core. The nine SRAM strips
 (784.48 um wide; 118.78 um tall for 256x64, 191.34 um for 512x64, 1.123 mm2
 together) form one column against the east edge of the core, in pipeline order
-from north to south. Each pair faces its pin edges across a shared channel,
-and back edges abut with a 10 um gap.
+from north to south, 14.4 um west of the core's east edge, which leaves a
+routing corridor between the channels. Each pair faces its pin edges across a
+shared channel, and back edges abut with a gap of about 10 um. Each pin edge
+lies 0.5 um inside a line of the 7.2 um global-route grid.
 
 .. list-table::
    :header-rows: 1
@@ -677,30 +679,32 @@ and back edges abut with a 10 um gap.
      - Logic in the channel
    * - 1
      - way 0, way 1
-     - S01, about 60 um
+     - S01, about 64 um
      - capture and compare of ways 0 and 1
    * - 2
      - way 2, way 3
-     - S23, about 60 um
+     - S23, about 64 um
      - capture and compare of ways 2 and 3
    * - 3
      - filter 0, filter 1
-     - F, about 60 um
+     - F, about 64 um
      - capture
    * - 4
      - meter configuration, meter state
-     - M, about 190 um
+     - M, about 194 um
      - capture and write-back data
    * - 5
      - recovery
-     - R, about 196 um, above the south edge
+     - R, about 190 um, above the south edge
      - capture, write-back data, output FIFO
 
 The meter and recovery loops sit in the west region at the mouths of channels
 M and R. Spread along the channels, their wires crossed the mouths about 1,700
 times where about 600 tracks were free, so the first route failed. The
 channels were resized with them, each within 20% of its first size, and M got
-the taller mouth because about 990 nets cross it.
+the taller mouth because the most nets cross it. The rows within 80 um west of
+each mouth are held to half density, so that the nets crossing a mouth find
+free tracks there.
 
 The west region holds the input stage, parser, hash, control and APB bridge,
 so the header bus reaches the parser without crossing a strip. Pins are on
