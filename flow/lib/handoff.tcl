@@ -58,24 +58,54 @@ if {$view eq "common"} {
   set die_width [expr {[$die xMax] / double($units)}]
   set die_height [expr {[$die yMax] / double($units)}]
   set straps {}
+  array unset pieces
   foreach net [list $kit_power_net $kit_ground_net] {
     foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
       foreach box [$pin getBoxes] {
         if {[[$box getTechLayer] getName] ne $supply_layer} continue
-        if {[$box getDY] < [$die dy] / 2} continue
-        lappend straps [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+        set x0 [expr {[$box xMin] / double($units)}]
+        set x1 [expr {[$box xMax] / double($units)}]
+        if {[$box getDY] < [$die dy] / 2} {
+          # A strap over the east corridor stops at the strips' pin edges: its column stays blocked between
+          # its pieces.
+          lappend pieces([list $x0 $x1]) [list [expr {[$box yMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
+          continue
+        }
+        lappend straps [list $x0 $x1]
       }
     }
   }
   set straps [lsort -unique -real -index 0 $straps]
   set gaps {}
+  set columns {}
   set left 0.0
   foreach strap $straps {
     set right [expr {[lindex $strap 0] - $spacing}]
-    if {$right > $left} { lappend gaps [format "     RECT  %.3f 0 %.3f %.3f ;" $left $right $die_height] }
+    if {$right > $left} { lappend columns [list $left $right] }
     set left [expr {[lindex $strap 1] + $spacing}]
   }
-  if {$left < $die_width} { lappend gaps [format "     RECT  %.3f 0 %.3f %.3f ;" $left $die_width $die_height] }
+  if {$left < $die_width} { lappend columns [list $left $die_width] }
+  foreach column $columns {
+    lassign $column left right
+    foreach key [lsort -real -index 0 [array names pieces]] {
+      lassign $key x0 x1
+      if {$x0 - $spacing < $left || $x1 + $spacing > $right} continue
+      lappend gaps [format "     RECT  %.3f 0 %.3f %.3f ;" $left [expr {$x0 - $spacing}] $die_height]
+      set bottom 0.0
+      foreach piece [lsort -real -index 0 $pieces($key)] {
+        lassign $piece y0 y1
+        if {$y0 > $bottom} {
+          lappend gaps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x0 - $spacing}] $bottom [expr {$x1 + $spacing}] $y0]
+        }
+        set bottom $y1
+      }
+      if {$bottom < $die_height} {
+        lappend gaps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x0 - $spacing}] $bottom [expr {$x1 + $spacing}] $die_height]
+      }
+      set left [expr {$x1 + $spacing}]
+    }
+    if {$right > $left} { lappend gaps [format "     RECT  %.3f 0 %.3f %.3f ;" $left $right $die_height] }
+  }
   puts "abstract: [llength $straps] $supply_layer straps, [llength $gaps] blockages between them"
 
   set file [open $views_dir/$design.lef]
