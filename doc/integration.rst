@@ -313,7 +313,7 @@ Clock
 ``clk`` enters at mid-height on the west edge and ``apb_clk`` on the south edge. Each has a tree of its own
 inside the block, which reaches every register and SRAM clock pin. ``make clock-insertion`` measures the
 arrival of the rising edge at these pins on the routed block, from the clock pin, with extracted parasitics and
-the 5% derates (run ``integration/clock``, on the layout of run ``row_halo``):
+the 5% derates (run ``integration/clock``, on the layout of the record Closure):
 
 .. list-table::
    :header-rows: 1
@@ -328,39 +328,40 @@ the 5% derates (run ``integration/clock``, on the layout of run ``row_halo``):
    * - ``clk``
      - slow
      - 4,475
-     - 1.608
-     - 2.372
-     - 0.567
-     - 1.982
+     - 1.649
+     - 2.323
+     - 0.465
+     - 1.889
    * - ``clk``
      - fast
      - 4,475
-     - 0.702
-     - 1.034
-     - 0.240
-     - 0.868
+     - 0.688
+     - 1.056
+     - 0.282
+     - 0.807
    * - ``apb_clk``
      - slow
      - 90
-     - 1.064
-     - 1.331
-     - 0.142
-     - 1.230
+     - 1.025
+     - 1.255
+     - 0.103
+     - 1.148
    * - ``apb_clk``
      - fast
      - 90
-     - 0.450
-     - 0.575
-     - 0.070
-     - 0.527
+     - 0.437
+     - 0.540
+     - 0.047
+     - 0.495
 
-The sinks of ``clk`` include the nine SRAM clock pins, whose late arrivals lie between 1.87 and 2.27 ns at the
-slow corner, inside the spread of the flops. The mean is the constraints' own figure, taken midway between early
+The sinks of ``clk`` include the nine SRAM clock pins, which the leaf balance holds within the spread of the
+flops. The mean is the constraints' own figure, taken midway between early
 and late at each register.
 
 Every port budget counts from that mean. The constraints call ``at_mean_arrival`` once the tree is built, which
-names as reference pin the register whose arrival lies nearest the mean at every corner (``u_meter`` register
-``mid_both_sizes[8]`` for ``clk`` and ``u_apb`` register ``request_wdata[19]`` for ``apb_clk`` in this run).
+names as reference pin the register whose arrival lies nearest the mean at every corner (``u_recovery`` register
+``ver_new[32]`` for ``clk``, 1.887 ns slow and 0.810 ns fast, and ``u_apb`` register ``apb_prdata[2]`` for
+``apb_clk``, 1.147 ns and 0.493 ns, in this run).
 An input budget of 3.8 ns thus lets the chip present data up to the mean arrival plus 3.8 ns after the launch
 edge, and an input minimum of 0 asks it to hold the previous data until the mean arrival. An output
 budget of 3.3 ns promises the chip data at the pin one period plus the mean arrival less 3.3 ns after the launch
@@ -379,38 +380,38 @@ follow:
    * - ``hdr_*`` inputs
      - ``clk``
      - 3.8 in
-     - 5.78
-     - 4.67
+     - 5.69
+     - 4.61
    * - ``res_ready``
      - ``clk``
      - 3.3 in
-     - 5.28
-     - 4.17
+     - 5.19
+     - 4.11
    * - ``gate_state``
      - ``clk``
      - 4.6 in
-     - 6.58
-     - 5.47
+     - 6.49
+     - 5.41
    * - ``hdr_ready``
      - ``clk``
      - 3.8 out
-     - 6.88
-     - 5.76
+     - 6.78
+     - 5.71
    * - ``res_valid``, ``res_data``
      - ``clk``
      - 3.3 out
-     - 7.38
-     - 6.26
+     - 7.28
+     - 6.21
    * - APB inputs
      - ``apb_clk``
      - 8.0 in
-     - 9.23
-     - 8.53
+     - 9.15
+     - 8.49
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
      - ``apb_clk``
      - 8.0 out
-     - 13.23
-     - 12.53
+     - 13.15
+     - 12.49
 
 Times count from the launch edge at the block's clock pin. The
 budgets are those that the timer held (``scan_in`` has 4.0 ns on ``clk`` and 8.0 ns on ``apb_clk`` in function

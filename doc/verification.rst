@@ -650,10 +650,14 @@ The draws of the bench at commit e4f513a (``signoff run ... --only mutants
        ``fetch_count`` and ``access_valid`` without their reset
 
 The ``--seed 1`` draw is not the default draw. The default draw (no
-``--seed``) was not re-run on the changed bench, and no draw was run on the
-bench of commit a34b6fb, which widens the walk cases to every pair of
-programmable tag lengths so that the arrival from position 17 is caught (seen
-on a local build with that mutant patched in).
+``--seed``) on the merged bench (run ``fn_merged``, ``signoff run ... --only
+design,bench,coverage,mutants``) catches 28 of 30 and 20 of 20 in control
+logic: its survivors are the request synchronizer without its reset, which
+the proof answers, and the way 0 SRAM read enable on writes, which stays
+open. The ``--seed`` draws were not run again on the bench of commit
+a34b6fb, which widens the walk cases to every pair of programmable tag
+lengths so that the arrival from position 17 is caught (seen on a local build
+with that mutant patched in).
 
 The sweep-pointer mutant drives bit 4 of the pointer's register input inverted
 in every cycle, not only on a sweep. Within each slot the two inversions
