@@ -60,7 +60,8 @@ which bound the crossings between ``clk`` and ``apb_clk`` inside the block. The 
 ports carry the arcs that the writer gave them, and we did not compare these with the block.
 
 The block's boundary figures below are the worst port of each group, with each clock ideal at its pin, no
-input slew and 20 fF on every output (from ``views_check/models.txt`` of run ``views_row_halo``).
+input slew and 20 fF on every output (from ``views_check/models.txt`` of run ``views_row_halo``, on the layout
+of run ``row_halo``; not rebuilt for the closure layout).
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +122,8 @@ valid after it. With ``scan_en`` at 0 every ``scan_out`` is 0.
 Checks
 ~~~~~~
 
-Run ``views_row_halo`` made the views and ran their checks on the routed layout of run ``row_halo``, at commit
-a8c99ce (``make views check-lef check-lef-bad check-models check-models-bad``, then
-``signoff run signoff/meuse_psfp.toml --only rebuilt``):
+The clean sign-off (the record Clean sign-off, commit 809c34f) made the views and ran their checks on the
+closure layout, in ``make signoff``, whose sign-off run includes ``rebuilt``:
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +135,12 @@ a8c99ce (``make views check-lef check-lef-bad check-models check-models-bad``, t
      - the LEF against the routed DEF: outline, each pin's name, direction, layer and place on the die's edge,
        every TopMetal1 strap of the DEF as a pin shape of its net, blockages that leave no part of Metal1 to
        TopMetal1 open to the chip, and no shape above TopMetal1
-     - PASS: 556 signal pins (312 west, 66 east, 114 south, 64 north), 62 straps
+     - PASS: 556 signal pins (312 west, 66 east, 114 south, 64 north), 72 strap pieces (the ten straps
+       over the east corridor stop at the strips' pin edges)
    * - ``check-models``
      - each corner's model, timed in a wrapper, against the block itself, extracted afresh at that corner, on
        the worst path of every port in the seven groups of the table above
-     - PASS: 519 ports, 1,038 figures a corner, worst difference 7.5 ps slow, 4.2 typical, 3.8 fast
+     - PASS: 519 ports, 1,038 figures a corner, worst difference 9.3 ps slow, 3.8 typical, 2.7 fast
    * - ``check-lef-bad``
      - nine damaged copies of the abstract (a pin moved off the edge or along it, on the wrong layer, with the
        wrong direction or name, a strap dropped, a blockage on TopMetal2, Metal3 left open, a short outline)
@@ -180,7 +181,8 @@ is a feed point of the sign-off's static IR check. At 100 um these are the feed 
 which ``make feed-points`` writes. ``make ir-pitch`` writes them for each pitch and runs the sign-off's IR check
 alone on each (run ``ir_pitch``, on the layout of run ``row_halo``). The drop is judged at the power of the
 workload as signed off, 37.4 mW. The finest and the coarsest pitch were judged again at the power of the
-back-to-back stretch of that workload, 61.8 mW (section Power).
+back-to-back stretch of that workload, 61.8 mW (section Power). The table was not run again on the closure
+layout, whose clean sign-off judged the 100 um feed points alone (the record Clean sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +429,8 @@ The sign-off's power check runs the workload of the testbench on the routed netl
 at the typical corner, and counts the activity of every pin. ``make power-figures`` runs that check once as
 signed off and three times on a window of a bench run (run ``power``, on the layout of run ``row_halo``). A
 window is set in a configuration copy that adds only ``workload``, ``from_ns`` and ``to_ns`` under
-``[power]``, so the design, the bench and the check are unchanged.
+``[power]``, so the design, the bench and the check are unchanged. These windows were not run again on the
+closure layout, whose clean sign-off gives the figure as signed off (the record Clean sign-off).
 
 .. list-table::
    :header-rows: 1
