@@ -15,3 +15,5 @@ signoff_clock_balance,whole sign-off,39644,4547,684170,1566.24 x 2037.42,56.6,0.
 row_halo,final,,4547,,1566.24 x 2037.42,52.9,1.033,0.00,0.061,2408,0,flow extraction; rows 2.5 um from the strips pin edges; clk skew 0.567 ns by the project check
 signoff_row_halo,whole sign-off,40300,4547,690920,1566.24 x 2037.42,56.9,1.006,0.00,0.031,2408,0,every check passes but a stale pending row; DRC clean
 signoff_pass,whole sign-off,40300,4547,690920,1566.24 x 2037.42,56.9,1.006,0.00,0.031,2408,0,SIGNOFF PASS; RC fit of the project checks open
+closure,final,40041,4547,698063,1566.24 x 2037.42,52.9,1.100,0.00,0.068,0,0,mouths cleared and zero global-route overflow; reset trees; gate drives in their channels; ECO stage; clk skew 0.465 ns by the project check
+signoff_clean,whole sign-off,40041,4547,698063,1566.24 x 2037.42,57.1,1.100,0.00,0.068,0,0,SIGNOFF PASS from a clean clone at 809c34f in 1319 s; rc_fit and stage_margins own checks fail and stand pending
