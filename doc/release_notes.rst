@@ -1,0 +1,78 @@
+Meuse-PSFP 1.0 release notes
+============================
+
+Release 1.0 hands ``meuse_psfp`` to the chip: the RTL, the routed block and its views. Its figures come from
+the clean sign-off at commit 809c34f (the record Clean sign-off), which gave SIGNOFF PASS. The block is not
+signed off as a whole: two of the project's own checks miss their targets, and the sign-off's release run
+fails on them (the record Release run).
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, frozen
+     - ``rtl/``, with the file list in ``design.json``
+   * - LEF abstract, timing models at slow, typical and fast, SDC for func and shift, scan description
+     - ``views/``, written by ``make views`` and checked against each build by the sign-off
+   * - Routed netlist, SPEF per corner, GDS
+     - build results of ``make signoff``, not committed
+   * - Integration notes, register map and interface
+     - the integration notes, the interface specification
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup, func, slow
+     - 0 ns
+     - +1.100 ns
+   * - Hold, every corner and mode
+     - 0 ns
+     - +0.068 ns
+   * - Clock insertion and skew
+     - 2.7 ns and 0.6 ns
+     - ``clk`` 2.32 and 0.465 ns slow; ``apb_clk`` 1.26 and 0.103 ns
+   * - Static IR drop
+     - 3% per rail
+     - 0.104% with feeds every 100 um
+   * - Utilization
+     - 53%
+     - 52.9%
+   * - Throughput and latency
+     - 2.0 cycles a header, 18 cycles
+     - 2.000 and 16
+   * - Global-route overflow
+     - 0
+     - 0
+   * - DRC and LVS
+     - clean
+     - 0 markers, clean
+   * - RC fit
+     - each of the 500 longest nets within 10%
+     - 31% (C) and 24% (R) within 10%, open
+   * - Stage margins
+     - each at least its measured loss
+     - synthesis 1.98 ns against 0.60 ns, open
+
+Closed and open
+---------------
+
+Closed since the first full pass: the global-route overflow, the clock skew by design, the reset trees, the
+hold margin after extraction, the ECO stage, the clean CI build, the assertions before reset, the scan load,
+capture and unload run on the routed netlist, the views with their checks, and the clean rebuild.
+
+Open, with their reasons in the design review and in ``signoff/pending``:
+
+* RC fit per net: the placement estimate can't follow single nets' detours and layer use.
+* Synthesis stage margin: the derived margins cost the global route its zero overflow in a trial.
+* One mutant of the default draw (the way 0 SRAM read enable on writes) and some of further draws.
+* No stuck-at fault coverage was measured. The block has no metal fill, and its DRC ran without density rules.
