@@ -482,3 +482,45 @@ same figure within 0.5%.
 At idle the two clocks still run, and the sweep takes every idle slot to read the meter state and the recovery
 table and update the entries that are due. Those two SRAMs draw 6.9 mW each at idle, more than during the
 workload, and make up 13.8 mW of the 22.1 mW. The block has no idle mode that stops them.
+
+Reset and clearing
+------------------
+
+``rst_n`` and ``apb_rst_n`` are asynchronous, each held for at least 4 cycles of its clock, and released
+through a synchronizer inside the block. After ``rst_n`` rises the block clears its tables and raises
+``hdr_ready`` 1,027 ``clk`` cycles later, and the first result follows 1,043 cycles after the release (the
+four-state reset run of the clean sign-off, ``check-reset``). The core reset reaches its 238 registers through
+a planned tree two buffers deep, and recovery holds 6.0 ns at the slow corner and removal 0.31 ns at the fast
+one on the closure layout. The Meuse-PSFP interface specification, section Resets, gives the rules.
+
+Registers
+---------
+
+The APB register map, the staging rules for table writes and the table entry formats are in the Meuse-PSFP
+interface specification, sections APB register map and Table entries.
+
+Scan test
+---------
+
+The scan description (section Views) gives the nine chains and the shift protocol. A load, capture and unload
+run on the routed netlist (``make SCAN_STAGE=6_final check-scan-capture``) shifts 256 patterns into all nine
+chains, gives one capture edge on each clock and compares every unloaded bit with the value that the netlist's
+own capture predicts: 1,074,304 of 1,164,032 bits were judged and matched, and the 89,728 others follow the
+SRAMs' unknown contents. It fails on a netlist with a broken chain and on one with a stuck scan enable. No
+stuck-at fault coverage was measured, and no patterns for a tester are delivered.
+
+Fill and density
+----------------
+
+The block is delivered without metal fill. Its DRC ran with the kit's rules but not its density rules, so the
+chip must fill the block's area with the chip and check density there. The block has plain filler cells in
+its rows and no decap cells.
+
+Known limits
+------------
+
+* The RC fit and the synthesis stage margin miss their targets (the Meuse-PSFP design review, rows P1 and P5).
+  Neither affects the views, which come from extraction.
+* The timing models were compared with the block at one input slew and one load, in function mode only.
+* The supply pitch and power window tables above are of the layout before closure (run ``row_halo``).
+* The abstract has not been used in a chip-level route, and its antenna figures were not checked.
