@@ -427,10 +427,9 @@ Power
 
 The sign-off's power check runs the workload of the testbench on the routed netlist, with extracted parasitics
 at the typical corner, and counts the activity of every pin. ``make power-figures`` runs that check once as
-signed off and three times on a window of a bench run (run ``power``, on the layout of run ``row_halo``). A
+signed off and three times on a window of a bench run (run ``power``, on the closure layout). A
 window is set in a configuration copy that adds only ``workload``, ``from_ns`` and ``to_ns`` under
-``[power]``, so the design, the bench and the check are unchanged. These windows were not run again on the
-closure layout, whose clean sign-off gives the figure as signed off (the record Clean sign-off).
+``[power]``, so the design, the bench and the check are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -443,26 +442,26 @@ closure layout, whose clean sign-off gives the figure as signed off (the record 
      - Run
    * - Workload as signed off
      - ``test=workload``, whole run, 0 to 258.0 us
-     - 37.4
-     - 4.5
+     - 37.7
+     - 5.3
      - 20.1
      - ``power/workload``
    * - Sustained, back to back
      - ``test=workload``, 84.8 to 154.3 us
-     - 61.8
-     - 6.7
+     - 61.6
+     - 7.8
      - 29.2
      - ``power/sustained``
    * - Idle
      - ``test=apb``, 1,947.1 to 2,120.4 us
-     - 22.1
-     - 3.4
+     - 22.7
+     - 4.0
      - 14.1
      - ``power/idle``
    * - Idle, second window
      - ``test=meter``, 277.1 to 296.6 us
-     - 22.0
-     - 3.4
+     - 22.6
+     - 4.0
      - 14.1
      - ``power/idle_check``
 
@@ -480,8 +479,8 @@ register write to cross from ``apb_clk`` and for the pipeline to drain. The long
 same figure within 0.5%.
 
 At idle the two clocks still run, and the sweep takes every idle slot to read the meter state and the recovery
-table and update the entries that are due. Those two SRAMs draw 6.9 mW each at idle, more than during the
-workload, and make up 13.8 mW of the 22.1 mW. The block has no idle mode that stops them.
+table and update the entries that are due. Those two SRAMs draw about 7 mW each at idle, more than during the
+workload, and make up 14.1 mW of the 22.7 mW. The block has no idle mode that stops them.
 
 Reset and clearing
 ------------------
@@ -522,5 +521,6 @@ Known limits
 * The RC fit and the synthesis stage margin miss their targets (the Meuse-PSFP design review, rows P1 and P5).
   Neither affects the views, which come from extraction.
 * The timing models were compared with the block at one input slew and one load, in function mode only.
-* The supply pitch and power window tables above are of the layout before closure (run ``row_halo``).
+* The supply pitch table above is of the layout before closure (run ``row_halo``) unless its run names the
+  closure layout.
 * The abstract has not been used in a chip-level route, and its antenna figures were not checked.

@@ -3,8 +3,8 @@ Meuse-PSFP 1.0 release notes
 
 Release 1.0 hands ``meuse_psfp`` to the chip: the RTL, the routed block and its views. Its figures come from
 the clean sign-off at commit 809c34f (the record Clean sign-off), which gave SIGNOFF PASS. The block is not
-signed off as a whole: two of the project's own checks miss their targets, and the sign-off's release run
-fails on them (the record Release run).
+signed off as a whole: two of the project's own checks miss their targets. The sign-off's release run
+passed all the same, since its verdict covers its own checks (the record Release run).
 
 Contents
 --------
