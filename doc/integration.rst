@@ -179,10 +179,9 @@ TopMetal1 strap of their net. For a pitch P of each net, we take the chip's ``VD
 and so on from the south edge, and its ``VSS`` straps half a pitch above them, at P, 2P and so on. Each crossing
 is a feed point of the sign-off's static IR check. At 100 um these are the feed points that the sign-off uses,
 which ``make feed-points`` writes. ``make ir-pitch`` writes them for each pitch and runs the sign-off's IR check
-alone on each (run ``ir_pitch``, on the layout of run ``row_halo``). The drop is judged at the power of the
-workload as signed off, 37.4 mW. The finest and the coarsest pitch were judged again at the power of the
-back-to-back stretch of that workload, 61.8 mW (section Power). The table was not run again on the closure
-layout, whose clean sign-off judged the 100 um feed points alone (the record Clean sign-off).
+alone on each (run ``ir_pitch``, on the closure layout). The drop is judged at the power of the workload as
+signed off, 37.7 mW. The finest and the coarsest pitch were judged again at the power of the back-to-back
+stretch of that workload, 61.6 mW (section Power).
 
 .. list-table::
    :header-rows: 1
@@ -195,61 +194,46 @@ layout, whose clean sign-off judged the 100 um feed points alone (the record Cle
      - Run
    * - 100
      - signed off
-     - 651 / 620
-     - 0.116% (1.39 mV)
-     - 0.031% (0.37 mV)
+     - 667 / 634
+     - 0.104% (1.25 mV)
+     - 0.056% (0.67 mV)
      - ``ir_pitch/p100``
    * - 200
      - signed off
-     - 310 / 310
-     - 0.118% (1.42 mV)
-     - 0.032% (0.39 mV)
+     - 317 / 317
+     - 0.105% (1.26 mV)
+     - 0.057% (0.68 mV)
      - ``ir_pitch/p200``
    * - 400
      - signed off
-     - 155 / 155
-     - 0.118% (1.42 mV)
-     - 0.048% (0.57 mV)
+     - 159 / 158
+     - 0.111% (1.33 mV)
+     - 0.058% (0.70 mV)
      - ``ir_pitch/p400``
-   * - 800
+   * - 550
      - signed off
-     - 93 / 62
-     - 0.135% (1.62 mV)
-     - 0.160% (1.91 mV)
-     - ``ir_pitch/p800``
-   * - 1,600
-     - signed off
-     - 31 / 31
-     - 0.218% (2.62 mV)
-     - 0.465% (5.58 mV)
-     - ``ir_pitch/p1600``
-   * - 2,050
-     - signed off
-     - 31 / 31
-     - 0.282% (3.38 mV)
-     - 0.703% (8.44 mV)
-     - ``ir_pitch/p2050``
+     - 128 / 96
+     - 0.105% (1.26 mV)
+     - 0.073% (0.88 mV)
+     - ``ir_pitch/p550``
    * - 100
      - back to back
-     - 651 / 620
-     - 0.127% (1.52 mV)
-     - 0.035% (0.42 mV)
+     - 667 / 634
+     - 0.109% (1.30 mV)
+     - 0.067% (0.80 mV)
      - ``ir_pitch/p100_sustained``
-   * - 2,050
+   * - 550
      - back to back
-     - 31 / 31
-     - 0.328% (3.94 mV)
-     - 0.948% (11.40 mV)
-     - ``ir_pitch/p2050_sustained``
+     - 128 / 96
+     - 0.110% (1.32 mV)
+     - 0.096% (1.15 mV)
+     - ``ir_pitch/p550_sustained``
 
-Every pitch keeps the limit of 3% per rail, by a factor of three at least, also at the sustained power. Up to 400 um the drop hardly moves,
-so it is set by the lower layers of the block's grid and not by the TopMetal1 straps. The worst ``VDD`` point is
-the same cell, at y 235 um, from 100 to 1,600 um. The worst ``VSS`` point moves to the south edge once the
-first ``VSS`` crossing lies far above it. At 2,050 um each strap has one feed point per net, ``VDD`` at
-mid-height and ``VSS`` at the north end, and the worst ``VSS`` cell lies at y 200 um, 1,850 um from its feed.
-The pitch is therefore bounded by geometry rather than by the drop. Each net must cross the block at least once,
-so the chip's pitch per net must not exceed the block's height of 2,060 um. The run searched up to 2,050 um, the
-last 50 um step below it.
+Every pitch that was run keeps the limit of 3% per rail by a factor of 25 or more. The search stopped at
+550 um because the straps over the east corridor run only beside the channels, in pieces 130 to 410 um long,
+and a coarser pitch can leave a piece without a crossing of its net. The chip's pitch per net must therefore
+not exceed 550 um. The worst ``VDD`` point lies at y 808 um at every pitch. The pitch table of the layout
+before closure (run ``row_halo``, whole-height straps only) reached 2,050 um with at most 0.95% drop.
 
 The figures cover the block's grid alone, with ideal supplies at the feed points. The chip's own TopMetal2
 drop, the vias from TopMetal2 down to TopMetal1 and the dynamic drop are not included.
@@ -521,6 +505,5 @@ Known limits
 * The RC fit and the synthesis stage margin miss their targets (the Meuse-PSFP design review, rows P1 and P5).
   Neither affects the views, which come from extraction.
 * The timing models were compared with the block at one input slew and one load, in function mode only.
-* The supply pitch table above is of the layout before closure (run ``row_halo``) unless its run names the
-  closure layout.
+* The chip's TopMetal2 pitch must not exceed 550 um per net, for the short straps over the east corridor.
 * The abstract has not been used in a chip-level route, and its antenna figures were not checked.
