@@ -46,3 +46,20 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 report_results
 report_cell_usage -flat
 report_checks -group_path_count 20
+
+# ENDPOINT SLACKS
+# Every timed endpoint as synthesis saw it, with its own estimate of the wires, for the stage margin check.
+report_checks -group_path_count 100000 -format end > $build_dir/1_synth_endpoints.rpt
+set input [open $build_dir/1_synth_endpoints.rpt]
+set output [open $build_dir/1_synth_slacks.txt w]
+set count 0
+foreach line [split [read $input] "\n"] {
+  if {[regexp {^Endpoint (\S+), slack ([-0-9.]+)} $line -> name slack]} {
+    puts $output "$name $slack"
+    incr count
+  }
+}
+close $input
+close $output
+if {$count == 0} { error "no endpoint slack found in $build_dir/1_synth_endpoints.rpt" }
+puts "endpoint slacks: $count"
