@@ -301,10 +301,11 @@ check-rc-bad: $(RC_DIR)/extracted.spef scripts/rc_fit.py $(RC_CASE)
 	  $(call expect_fail,rc_fit,$(RC_CASE),$(RC_DIR)/bad.log)
 
 # Stage margins
-# The 200 worst endpoints after extraction, and the slack that each earlier stage gave them.
+# The 200 worst endpoints after extraction, and the slack that each earlier stage gave them. Synthesis lists
+# its slacks itself, as its own timing saw them.
 MARGIN_DIR := $(BUILD_DIR)/margins
 MARGIN_CASE := tests/cases/margins_late_extraction.txt
-MARGIN_STAGES := synthesis:1_synth place:3_place cts:4_cts route:5_1_grt
+MARGIN_STAGES := place:3_place cts:4_cts route:5_1_grt
 
 $(MARGIN_DIR)/6_final.txt: $(BUILD_DIR)/6_final.odb scripts/endpoint_slacks.tcl
 	@mkdir -p $(@D)
@@ -317,12 +318,12 @@ $(MARGIN_DIR)/stages: $(MARGIN_DIR)/6_final.txt $(BUILD_DIR)/5_1_grt.odb
 	    > $(MARGIN_DIR)/$$stage.log 2>&1 || { tail -20 $(MARGIN_DIR)/$$stage.log; exit 1; }; done
 	@touch $@
 
-MARGIN_FILES = $(foreach entry,$(MARGIN_STAGES),$(firstword $(subst :, ,$(entry)))=$(MARGIN_DIR)/$(lastword $(subst :, ,$(entry))).txt)
+MARGIN_FILES = synthesis=$(BUILD_DIR)/1_synth_slacks.txt $(foreach entry,$(MARGIN_STAGES),$(firstword $(subst :, ,$(entry)))=$(MARGIN_DIR)/$(lastword $(subst :, ,$(entry))).txt)
 
-check-margins: $(MARGIN_DIR)/stages scripts/margin_check.py flow/lib/margins.tcl
+check-margins: $(MARGIN_DIR)/stages $(BUILD_DIR)/1_synth.v scripts/margin_check.py flow/lib/margins.tcl
 	@python3 scripts/margin_check.py $(MARGIN_DIR)/6_final.txt $(MARGIN_FILES)
 
-check-margins-bad: $(MARGIN_DIR)/stages scripts/margin_check.py $(MARGIN_CASE)
+check-margins-bad: $(MARGIN_DIR)/stages $(BUILD_DIR)/1_synth.v scripts/margin_check.py $(MARGIN_CASE)
 	@python3 scripts/margin_check.py $(MARGIN_DIR)/6_final.txt $(MARGIN_FILES) --case $(MARGIN_CASE) \
 	  > $(MARGIN_DIR)/bad.log 2>&1; $(call expect_fail,stage_margins,$(MARGIN_CASE),$(MARGIN_DIR)/bad.log)
 

@@ -7,28 +7,22 @@ source $flow_lib/views.tcl
 source $flow_lib/steps.tcl
 
 # DESIGN AND PARASITICS AS THE STAGE SAW THEM
-# Synthesis is timed without wires, placement on ideal clocks, the later stages on the tree, the global route
-# on its own routes made again, and the final design extracted.
+# Placement is timed on ideal clocks, the later stages on the tree, the global route on its own routes made
+# again, and the final design extracted. Synthesis writes its own list, with its own estimate of the wires.
 set ::scan_controls_free 1
-if {$stage eq "1_synth"} {
-  read_verilog $build_dir/1_synth.v
-  link_design $design
-  read_sdc $sdc_func
-} else {
-  read_db $build_dir/$stage.odb
-  set ::clock_tree_built [expr {$stage ne "3_place"}]
-  read_sdc $sdc_func
-  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
-  source $flow_lib/rc.tcl
-  switch -glob $stage {
-    3_place - 4_cts { estimate_parasitics -placement }
-    5_1_grt {
-      foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
-      global_route -allow_congestion
-      estimate_parasitics -global_routing
-    }
-    default { extract_for_timing $kit_platform/rcx_patterns.rules }
+read_db $build_dir/$stage.odb
+set ::clock_tree_built [expr {$stage ne "3_place"}]
+read_sdc $sdc_func
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+source $flow_lib/rc.tcl
+switch -glob $stage {
+  3_place - 4_cts { estimate_parasitics -placement }
+  5_1_grt {
+    foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
   }
+  default { extract_for_timing $kit_platform/rcx_patterns.rules }
 }
 
 # ENDPOINT SLACKS

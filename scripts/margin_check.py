@@ -71,6 +71,9 @@ def main():
         print(line)
     worst = min(final.values()) if final else float("nan")
     figures = " ".join(f"loss_{name}={loss[0]:.3f}" for name, loss in losses.items() if loss)
+    # An endpoint that a stage does not list can't be judged, so it fails the check too.
+    if missing:
+        failures.append(f"{missing} endpoints have no slack at some earlier stage")
     verdict = "FAIL" if failures or not final else "PASS"
     print(f"CHECK stage_margins {verdict} endpoints={len(final)} worst={worst:.3f} escaped={len(failures)} "
           f"unmatched={missing} {figures}")
