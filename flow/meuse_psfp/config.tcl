@@ -81,6 +81,7 @@ set clock_root clk                      ;# at mid-height on its edge
 set signal_layers {Metal1 Metal5}
 set supply_layer TopMetal1
 set strip_supply_layer Metal5
+set rail_via_columns 2                  ;# cuts across a strap in each via from a rail up to it
 
 # SCAN
 set scan_chains {clk 8 apb_clk 1}

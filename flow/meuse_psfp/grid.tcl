@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer $supply_layer -width 3.0 -pitch 50.4 -offset 12.6 -spacing 10.0 -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $supply_layer]
+# Each rail joins the straps by a stack through Metal2 to Metal5, which closes the vertical tracks under it. At
+# the channel mouths those tracks carry the nets that turn north and south, so the stacks are kept narrow.
+add_pdn_connect -grid core -layers [list Metal1 $supply_layer] -max_columns $rail_via_columns
 
 # STRIP GRID
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 over their whole area, so Metal5 straps cross them and
