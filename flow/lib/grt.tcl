@@ -33,8 +33,16 @@ repair_timing -setup -setup_margin $margin(route)
 source $flow_lib/hold.tcl
 source $flow_lib/region_join.tcl
 detailed_placement
+global_route -end_incremental
+
+# GLOBAL ROUTE AGAIN
+# The incremental route moves only the nets that repair changed, around the fixed routes of all others, and it
+# left 2 tracks of overflow where a route of every net left none. So every net is routed again. The earlier
+# routes' congestion markers are cleared first, since a route without congestion would report them again.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 file delete $build_dir/reports/5_1_grt_congestion.rpt
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -allow_congestion
 
 # OVERFLOW
 # Each congested gcell edge of the report counts its usage over its capacity. The detailed route refuses to
