@@ -1,6 +1,8 @@
 # REGION MEMBERS FROM REPAIR
 # The legalizer keeps every cell that is not a member out of a region's rows. Tie cells and buffers that the
-# repairs put inside a region, or over the macros beside it, therefore join the region nearest to them in y.
+# repairs put inside a region, over the macros beside it or east of it, therefore join the region nearest to
+# them in y. East of a region lie only ports, whose buffers would otherwise be legalized west of the column:
+# 65 of the result's output buffers stood 900 um from their ports.
 set block [ord::get_db_block]
 set boxes {}
 foreach region [$block getRegions] {
@@ -15,7 +17,7 @@ foreach inst [$block getInsts] {
   set distance $region_reach
   foreach entry $boxes {
     lassign $entry region box
-    if {[$bbox xMax] < [$box xMin] || [$bbox xMin] > [$box xMax]} continue
+    if {[$bbox xMax] < [$box xMin]} continue
     set away [expr {max(0, [$box yMin] - $y, $y - [$box yMax]) / double([$block getDbUnitsPerMicron])}]
     if {$away <= $distance} {
       set nearest $region
