@@ -95,7 +95,7 @@ def read_via_cuts(paths):
     for path in paths:
         with open(path) as file:
             text = file.read()
-        for found in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1", text, re.S | re.M):
+        for found in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1", text, re.S | re.M | re.I):
             for cut in CUTS:
                 if re.search(rf"\bLAYER\s+{cut}\b", found.group(2)):
                     cuts[found.group(1)] = cut
@@ -117,24 +117,48 @@ def nonnegative_fit(matrix, target):
         active.pop(int(numpy.argmin(values)))
 
 
+# Values that make the nets' relative errors smallest in sum, not in squares, so that the fit follows the
+# bulk of the nets rather than the few whose estimate can't match (iteratively reweighted least squares).
+def relative_fit(matrix, target, rounds=60, target_scale=None):
+    scale = target if target_scale is None else target_scale
+    weight = 1.0 / scale
+    for _ in range(rounds):
+        values = nonnegative_fit(matrix * weight[:, None], target * weight)
+        error = numpy.abs((matrix @ values - target) / scale)
+        weight = 1.0 / (scale * numpy.sqrt(numpy.maximum(error, 1e-3)))
+    return values
+
+
+def read_table(text):
+    table = {}
+    for name in LAYERS:
+        found = re.search(rf"-layer {name} -resistance (\S+) -capacitance (\S+)", text)
+        table[name] = (float(found.group(1)), float(found.group(2)))
+    for name in CUTS:
+        table[name] = (float(re.search(rf"-via {name} -resistance (\S+)", text).group(1)), 0.0)
+    signal = re.search(r"set_wire_rc -signal -resistance (\S+) -capacitance (\S+)", text)
+    table["signal"] = (float(signal.group(1)), float(signal.group(2)))
+    return table
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Fit per-layer wire R and C to extraction and check the placement estimate.")
+    parser = argparse.ArgumentParser(description="Fit per-layer wire R and C to extraction and check the global-route estimate.")
     parser.add_argument("--def", dest="routed", required=True)
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--extracted", required=True, help="SPEF of the routed design's extraction")
-    parser.add_argument("--estimated", required=True, help="SPEF of the placement estimate with the table in use")
-    parser.add_argument("--table", required=True, help="the RC table in use, whose signal values made the estimate")
+    parser.add_argument("--estimated", required=True, help="SPEF of the global-route estimate with the table in use")
+    parser.add_argument("--table", required=True, help="the RC table in use")
+    parser.add_argument("--units", help="folder of the unit estimates by layer, to fit from")
+    parser.add_argument("--placement", help="SPEF of the placement estimate, for the signal values' detour")
     parser.add_argument("--output", help="write the fitted table here")
     parser.add_argument("--count", type=int, default=500)
     parser.add_argument("--limit", type=float, default=0.10, help="largest error of the estimate, as a share")
-    parser.add_argument("--check-only", action="store_true", help="judge the estimate as it stands, fit nothing")
     parser.add_argument("--faults", help="log of the extraction, whose nets with faults are left out")
     arguments = parser.parse_args()
 
     with open(arguments.table) as file:
-        table = file.read()
-    signal = re.search(r"set_wire_rc -signal -resistance (\S+) -capacitance (\S+)", table)
-    old_resistance, old_capacitance = float(signal.group(1)), float(signal.group(2))
+        table_text = file.read()
+    table = read_table(table_text)
 
     routed = read_def(arguments.routed, read_via_cuts(arguments.lef + [arguments.routed]))
     extracted = read_spef(arguments.extracted)
@@ -155,54 +179,78 @@ def main():
     res_extracted = numpy.array([extracted[name][1] for name in longest])
     cap_estimated = numpy.array([estimated[name][0] for name in longest])
     res_estimated = numpy.array([estimated[name][1] for name in longest])
+    routed_length = lengths.sum(axis=1)
 
-    # The estimate's length of each net follows from its capacitance and the table's signal value.
-    estimated_length = cap_estimated / old_capacitance
-
-    # Bias of the estimate, over the nets' sum and at the median net
     def errors(cap, res):
-        median_cap = numpy.median(cap / cap_extracted - 1)
-        median_res = numpy.median(res / res_extracted - 1)
-        total_cap = cap.sum() / cap_extracted.sum() - 1
-        total_res = res.sum() / res_extracted.sum() - 1
-        return median_cap, median_res, total_cap, total_res
-
-    def spread(cap, res):
-        return numpy.median(numpy.abs(cap / cap_extracted - 1)), numpy.median(numpy.abs(res / res_extracted - 1))
+        return (numpy.median(cap / cap_extracted - 1), numpy.median(res / res_extracted - 1),
+                cap.sum() / cap_extracted.sum() - 1, res.sum() / res_extracted.sum() - 1)
 
     before = errors(cap_estimated, res_estimated)
-    print("estimate against extraction, %d longest nets: median net C %+.1f%% R %+.1f%%, sum C %+.1f%% R %+.1f%%"
+    print("global-route estimate against extraction, %d longest nets: median net C %+.1f%% R %+.1f%%, sum C %+.1f%% R %+.1f%%"
           % (len(longest), *[100 * value for value in before]))
-    print("single nets: median deviation C %.1f%% R %.1f%%" % tuple(100 * value for value in spread(cap_estimated, res_estimated)))
 
-    if not arguments.check_only:
-        layer_cap = nonnegative_fit(lengths, cap_extracted)
-        # Vias take the table's values, which the fit can't tell apart from the wires they join.
-        via_table = numpy.array([float(re.search(rf"-via {cut} -resistance (\S+)", table).group(1)) for cut in CUTS])
-        layer_res = numpy.concatenate([nonnegative_fit(lengths, res_extracted - vias @ via_table), via_table])
-        mix = lengths.sum(axis=0) / lengths.sum()
-        via_rate = vias.sum(axis=0) / lengths.sum()
-        detour = lengths.sum() / estimated_length.sum()
+    # FIT
+    if arguments.units:
+        units = {name: read_spef(f"{arguments.units}/{name}.spef") for name in LAYERS + CUTS}
+        for name in LAYERS + CUTS:
+            missing = [net for net in longest if net not in units[name]]
+            if missing:
+                sys.exit(f"CHECK rc_fit FAIL {len(missing)} nets missing from the unit estimate of {name}")
+        # With a unit value per um, a layer's estimate gives the net's length on it; a cut's gives its vias.
+        route_lengths = numpy.array([[units[layer][net][0] for layer in LAYERS] for net in longest])
+        # The resistance trees of the estimate can run longer than its capacitance's, so R has lengths of its own.
+        resistance_lengths = numpy.array([[units[layer][net][1] for layer in LAYERS] for net in longest])
+        route_vias = numpy.array([[units[cut][net][1] for cut in CUTS] for net in longest])
+        fit_cap = numpy.array([extracted[net][0] for net in longest])
+        fit_res = numpy.array([extracted[net][1] for net in longest])
+        layer_cap = relative_fit(route_lengths, fit_cap)
+        # Vias keep the table's values, since the fit can't tell them apart from the wires that they join.
+        via_res = numpy.array([table[cut][0] for cut in CUTS])
+        layer_res = numpy.concatenate([relative_fit(resistance_lengths, fit_res - route_vias @ via_res,
+                                                    target_scale=fit_res), via_res])
+        fitted_cap = route_lengths @ layer_cap
+        fitted_res = numpy.hstack([resistance_lengths, route_vias]) @ layer_res
+        within_cap = numpy.abs(fitted_cap / cap_extracted - 1) <= arguments.limit
+        within_res = numpy.abs(fitted_res / res_extracted - 1) <= arguments.limit
+        print("with the fitted values: nets within %.0f%% C %.1f%% R %.1f%%; median net C %+.1f%% R %+.1f%%, sum C %+.1f%% R %+.1f%%"
+              % (100 * arguments.limit, 100 * within_cap.mean(), 100 * within_res.mean(),
+                 *[100 * value for value in errors(fitted_cap, fitted_res)]))
+        mix = route_lengths.sum(axis=0) / route_lengths.sum()
+        resistance_mix = resistance_lengths.sum(axis=0) / route_lengths.sum()
+        via_rate = route_vias.sum(axis=0) / route_lengths.sum()
+        # The placement estimate sizes each net by its Steiner tree, so the signal values carry the global
+        # route's detour over it.
+        detour = 1.0
+        if arguments.placement:
+            placement = read_spef(arguments.placement)
+            placed = [index for index, net in enumerate(longest) if net in placement]
+            steiner = numpy.array([placement[longest[index]][0] for index in placed]) / table["signal"][1]
+            detour = route_lengths[placed].sum() / steiner.sum()
+            print(f"{len(placed)} of the nets in the placement estimate")
         signal_cap = float(numpy.dot(layer_cap, mix) * detour)
-        signal_res = float((numpy.dot(layer_res[:5], mix) + numpy.dot(layer_res[5:], via_rate)) * detour)
-        for name, cap, res, share in zip(LAYERS, layer_cap, layer_res, mix):
-            print(f"{name}: {res:.4e} kOhm/um {cap:.4e} pF/um, {100 * share:.1f}% of the length")
+        signal_res = float((numpy.dot(layer_res[:5], resistance_mix) + numpy.dot(layer_res[5:], via_rate)) * detour)
+        moves = []
+        for name, res, cap, share in zip(LAYERS, layer_res[:5], layer_cap, mix):
+            old_res, old_cap = table[name]
+            moves += [res / old_res - 1, cap / old_cap - 1]
+            print(f"{name}: {res:.4e} kOhm/um ({100 * (res / old_res - 1):+.1f}%) {cap:.4e} pF/um "
+                  f"({100 * (cap / old_cap - 1):+.1f}%), {100 * share:.1f}% of the length")
         for name, res in zip(CUTS, layer_res[5:]):
-            print(f"{name}: {res:.4e} kOhm")
-        print(f"routed over estimated length {detour:.3f}; signal {signal_res:.4e} kOhm/um {signal_cap:.4e} pF/um")
-        after = errors(estimated_length * signal_cap, res_estimated / old_resistance * signal_res)
-        print("with the fitted values: median net C %+.1f%% R %+.1f%%, sum C %+.1f%% R %+.1f%%"
-              % tuple(100 * value for value in after))
+            moves.append(res / table[name][0] - 1)
+            print(f"{name}: {res:.4e} kOhm ({100 * (res / table[name][0] - 1):+.1f}%)")
+        print(f"global route over Steiner length {detour:.3f}; signal {signal_res:.4e} kOhm/um {signal_cap:.4e} pF/um")
+        print(f"largest move of a layer's value against the table in use: {100 * max(numpy.abs(moves)):.1f}%")
         if arguments.output:
-            clock = re.search(r"set_wire_rc -clock .*", table).group(0)
+            clock = re.search(r"set_wire_rc -clock .*", table_text).group(0)
             with open(arguments.output, "w") as file:
                 file.write("# Generated by scripts/rc_fit.py (make rc-fit) from the extraction of the routed block; do not edit.\n")
-                file.write(f"# Fitted on the {len(longest)} longest signal nets; the signal values fold in the routes' detour.\n")
+                file.write(f"# Fitted on the global-route estimate of the {len(longest)} longest signal nets; the signal values\n")
+                file.write("# carry the global route's detour over the Steiner trees of the placement estimate.\n")
                 for name, cap, res in zip(LAYERS, layer_cap, layer_res):
-                    file.write(f"set_layer_rc -layer {name} -resistance {res:.5E} -capacitance {max(cap, 1e-10):.5E}\n")
+                    file.write(f"set_layer_rc -layer {name} -resistance {max(res, 1e-7):.5E} -capacitance {max(cap, 1e-7):.5E}\n")
                 file.write("\n")
                 for name, res in zip(CUTS, layer_res[5:]):
-                    file.write(f"set_layer_rc -via {name} -resistance {res:.5E}\n")
+                    file.write(f"set_layer_rc -via {name} -resistance {max(res, 1e-5):.5E}\n")
                 file.write("set_layer_rc -via TopVia1 -resistance 0.4E-3\n\n")
                 file.write(f"set_wire_rc -signal -resistance {signal_res:.5E} -capacitance {signal_cap:.5E}\n")
                 file.write(clock + "\n")
@@ -210,7 +258,7 @@ def main():
 
     # VERDICT BY NET
     # Every one of the nets must have its estimate within the limit, in C and in R. The worst nets are printed
-    # with what sets them apart: the route's detour against the estimate's tree, its vias and its layers.
+    # with what sets them apart: the capacitance per um of the routed wire, its vias and its layers.
     cap_error = cap_estimated / cap_extracted - 1
     res_error = res_estimated / res_extracted - 1
     within_cap = numpy.abs(cap_error) <= arguments.limit
@@ -218,14 +266,16 @@ def main():
     print("nets within %.0f%%: C %d of %d (%.1f%%), R %d of %d (%.1f%%)"
           % (100 * arguments.limit, within_cap.sum(), len(longest), 100 * within_cap.mean(),
              within_res.sum(), len(longest), 100 * within_res.mean()))
+    print("extracted C per routed um: 5%%, median, 95%% %s fF/um"
+          % " ".join(f"{value:.3f}" for value in numpy.percentile(1000 * cap_extracted / routed_length, [5, 50, 95])))
     worst_nets = {}
     for kind, error in (("C", cap_error), ("R", res_error)):
         order = numpy.argsort(-numpy.abs(error))
         worst_nets[kind] = (longest[order[0]], error[order[0]])
         for index in order[:5]:
-            total = lengths[index].sum()
-            print("worst %s %+.1f%% %s: routed %.0f um over estimate %.2f, %d vias, %s"
-                  % (kind, 100 * error[index], longest[index], total, total / estimated_length[index],
+            total = routed_length[index]
+            print("worst %s %+.1f%% %s: routed %.0f um, %.3f fF/um extracted, %d vias, %s"
+                  % (kind, 100 * error[index], longest[index], total, 1000 * cap_extracted[index] / total,
                      vias[index].sum(), " ".join(f"{layer}={100 * length / total:.0f}%"
                                                  for layer, length in zip(LAYERS, lengths[index]) if length)))
     verdict = "PASS" if within_cap.all() and within_res.all() else "FAIL"
@@ -235,5 +285,6 @@ def main():
           f"sum_r={100 * before[3]:+.1f}% worst_c={100 * worst_nets['C'][1]:+.1f}% worst_r={100 * worst_nets['R'][1]:+.1f}% "
           f"excluded={len(excluded)}")
     sys.exit(0 if verdict == "PASS" else 1)
+
 
 main()
