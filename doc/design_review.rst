@@ -235,12 +235,16 @@ record Closure (``runs/closure.rst``) unless another run is named.
        in sum, and the table had been fitted on an earlier, more congested
        route. It missed its target by 12.5% in resistance.
      - serious
-     - Still open. The check now judges every one of the 500 nets in C and
-       R. On the final route only 31% (C) and 24% (R) of them are within
-       10%. A refit on that route reaches 38% and 43%, with the median within
-       6%. One value per micron of estimated length can't follow nets that
-       route up to 2.8 times their Steiner length, or that run wholly on one
-       layer. Listed in ``signoff/pending`` as ``rc_fit``.
+     - Still open after four attempts. The check judges every one of the
+       500 nets in C and R. Three attempts on the placement estimate reached
+       at best 38% (C) and 43% (R) within 10%, since one value per micron of
+       Steiner length can't follow detours or layers. The fourth fits each
+       layer to the global-route estimate, which knows both: 72.4% and 90.8%
+       of the nets are within 10%, median -1.2% and +0.5% (record Margins
+       and RC). A wire's neighbours set its capacitance between 0.12 and
+       0.20 fF/um, which no value per layer follows, and a refit on each new
+       layout still moves values by up to 10%. Listed in
+       ``signoff/pending`` as ``rc_fit``.
      - ``check-rc`` and ``check-rc-bad``
    * - P2
      - The global route kept 2,408 tracks of overflow at the mouths of
@@ -253,7 +257,11 @@ record Closure (``runs/closure.rst``) unless another run is named.
        density, a 14.4 um corridor east of the strips carries the wires
        between channels, each SRAM pin edge lies 0.5 um inside a gcell line,
        and the global route keeps every track of Metal3 to Metal5. Overflow
-       is 0, and the override is gone.
+       is 0, and the override is gone. Later trials still overflowed by a
+       track or two with each new table: the rails' seven-cut via stacks
+       under the straps beside the mouths closed six vertical tracks each.
+       They are two cuts wide now, and every net is routed globally again
+       after repair (record Margins and RC).
      - the global-route report in each record
    * - P3
      - The clk skew passed its limit (0.567 ns against 0.6 ns) only because
@@ -277,11 +285,14 @@ record Closure (``runs/closure.rst``) unless another run is named.
      - The route margin stood below a loss once measured, synthesis was not
        checked, and the check passed only on the final slack.
      - serious
-     - Still open. The check now fails where a stage loses more than its
-       margin. Synthesis loses 1.98 ns against 0.60 ns. Placement (0.25 ns),
-       clock tree (0.03 ns) and route (a gain) stay within theirs. The derived
-       set left 9 tracks of overflow in a trial and was not taken. Listed as
-       ``stage_margins``.
+     - Fixed. The check fails where a stage loses more than its margin, and
+       where an endpoint has no slack at some stage. Synthesis is now judged
+       on its own timing: the 1.98 ns loss came from timing its netlist
+       without wires, which no stage did. The margins are derived from the
+       losses measured on two layouts (0.37, 0.25, 0.09 and 0.06 ns) and are
+       0.50, 0.35, 0.15 and 0.10 ns; the flow's table is in the flow notes.
+       One layout lost 0.64 ns at ``res_data[4]`` because the result's port
+       buffers stood 900 um from their ports; they now join region R.
      - ``check-margins`` and ``check-margins-bad``
    * - P6
      - CI reused a fixed build folder.

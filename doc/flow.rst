@@ -164,8 +164,10 @@ Closure). The rows within 80 um west of each mouth are held to half density, whi
 the nets that cross it. The meter and recovery loops stay in the west
 region at the channel mouths. Spread along channels M and R, their wires crossed the mouths about 1,700 times
 for a mouth that carries about 600 tracks (the record First route). The legalizer keeps all other cells out
-of a region's rows, so the tie cells and buffers that repair puts inside a channel, or over the strips beside
-it, join that channel's region before detailed placement.
+of a region's rows, so the tie cells and buffers that repair puts inside a channel, over the strips beside it
+or east of it, join that channel's region before detailed placement. East of channel R lie the result's
+ports. Their buffers had joined no region, and the legalizer put 65 of them west of the column, up to 1,087 um
+from their ports. Each now stands within 72 um of its port.
 
 The SRAM's clock-to-output takes 6.6 ns of the period, so each read data net weighs 8 times a plain net in
 global placement. That holds every capture register within about 20 um of its data pin, where without the
@@ -199,6 +201,10 @@ its logic within its stretch of edge.
 The grid has Metal1 rails and TopMetal1 straps across the core (3 um wide, 50.4 um apart), which are the
 block's supply pins. Over each strip, Metal5 straps (2 um wide, 20 um apart) cross the SRAM's Metal4 supply
 pins and join the TopMetal1 straps. ``VDD!`` and ``VDDARRAY!`` go to ``VDD`` and ``VSS!`` to ``VSS``.
+Each rail joins a strap by a via stack through Metal2 to Metal5 only two cuts wide. With the stock seven cuts,
+every stack closed about six vertical tracks of Metal2 and Metal4, and the gcells under the straps next to the
+channel mouths, where nets turn north and south, overflowed by a track or two (16 tracks left of 27). Two cuts
+leave 21 to 23, and the drop across the narrower stacks is a few microvolts.
 Signals route on Metal1 to Metal5, and nothing is drawn on TopMetal2.
 
 Scan
@@ -215,61 +221,48 @@ Stage margins
 -------------
 
 Each stage repairs setup to a margin above zero, so that what the later stages cost does not turn a met path
-into a failing one after extraction. The margins are in ``flow/lib/margins.tcl``. The starting values are:
+into a failing one after extraction. Synthesis takes its margin as extra setup uncertainty, and the layout
+stages pass theirs to ``repair_timing -setup_margin``. The margins stand in ``flow/lib/margins.tcl``.
+
+Each margin is derived from the losses of the 200 worst endpoints after extraction. For each endpoint the loss
+of a stage is its slack as that stage saw it less its slack after extraction. Synthesis is judged on its own
+report, with its own estimate of the wires. Placement and the clock tree are timed on the placement estimate,
+the global route on its routes made again, and the final design on extraction. A margin is the largest loss
+measured over the layouts below, with about 0.1 ns for the spread between layouts, rounded up to 0.05 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Largest loss, closure layout (ns)
+     - Largest loss, record Margins and RC (ns)
      - Margin (ns)
-     - What it covers
    * - Synthesis
-     - 0.60
-     - scan mux in every flop (about 0.18), clock skew beyond the uncertainty (about 0.2), wires across a
-       2 mm die that the estimate misses (about 0.2)
+     - 0.370
+     - 0.309
+     - 0.50
    * - Placement
+     - 0.247
+     - 0.227
      - 0.35
-     - clock skew (about 0.2), detours of global routing (about 0.1), coupling (about 0.05)
    * - Clock tree
-     - 0.20
-     - detours and layer choice of global routing (about 0.15), extraction (about 0.05)
-   * - Route
-     - 0.05
-     - extraction against the global-route estimate, within 10% of about 0.5 ns of wire delay
-
-Synthesis takes its margin as extra setup uncertainty. The layout stages pass theirs to ``repair_timing
--setup_margin``. Once the block is routed, each margin is set to the largest loss of slack that any of the
-200 worst endpoints shows between that stage and extraction, so that none of them passes an earlier stage with
-its margin and then fails. ``check-margins`` fails where a loss exceeds its margin. On the closure layout
-(the record Closure) the losses are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Margin (ns)
-     - Largest loss (ns)
-     - At
-   * - Synthesis
-     - 0.60
-     - 1.982
-     - ``u_meter/upd_committed_parts[57]``
-   * - Placement
-     - 0.35
-     - 0.245
-     - ``u_filter/g_bank[0].captured[0]``
-   * - Clock tree
-     - 0.20
-     - 0.026
-     - ``u_filter/g_bank[0].captured[62]``
+     - 0.028
+     - 0.087
+     - 0.15
    * - Route (global route)
-     - 0.05
-     - -0.066 (a gain)
-     - ``u_recovery/table_held[46]``
+     - -0.063 (a gain)
+     - 0.059
+     - 0.10
 
-Synthesis times the meter's update paths without wires, and loses 2 ns on them. The derived set (2.00, 0.25,
-0.05 and 0.05 ns) was tried in a full build: it met timing, but its global route left 9 tracks of overflow,
-so the margins stand as above and the synthesis miss is an open item.
+The largest losses fall on the SRAM read paths into the capture and meter registers, whose wires the earlier
+stages see least. ``check-margins`` fails where an endpoint passed a stage with its margin in hand and fails
+after extraction, where a loss exceeds its margin, and where an endpoint has no slack at some stage.
+
+An earlier form of the check timed the synthesized netlist without any wires, a timing that no stage used.
+It read the meter's update paths 3.1 ns early, where synthesis itself saw them at 0.5 ns, and gave a synthesis
+loss of 1.98 ns. One layout, before the result's port buffers joined region R, lost 0.64 ns from the global
+route to extraction at ``res_data[4]``, on a ``nand3_1`` driving 0.12 pF to a buffer 900 um from its port; that
+was a fault of the layout, mended at its cause, and is left out of the derivation.
 
 Clock tree
 ----------
@@ -316,7 +309,9 @@ Routing
 -------
 
 The global route keeps every track of Metal3 to Metal5 and 80% of Metal2, since the channel mouths need all
-their horizontal tracks. Repair on the global routes follows, and the stage writes its overflow to
+their horizontal tracks. Repair on the global routes follows, and then every net is routed globally again.
+The incremental route of the repaired nets alone, around the fixed routes of the others, left 2 tracks of
+overflow at a way strip's pin edge where a route of every net left none. The stage writes its overflow to
 ``reports/5_1_grt_overflow.txt``. The detailed route refuses a global route with any overflow; there is no
 override. After it come antenna repair, and repair on extracted wires with a last pass on the router's
 violations where the layout tool has them (``flow/lib/steps.tcl`` names the steps that tools run their own
@@ -344,13 +339,62 @@ the kit's pin text layers.
 Wire parasitics
 ---------------
 
-``flow/lib/rc.tcl`` is generated by ``make rc-fit``. It extracts the routed block, fits each layer's resistance
-and capacitance to the 500 longest signal nets, and checks the placement estimate with the fitted values
-against extraction. ``check-rc`` judges every one of those nets in C and in R, and prints the share within
-10%, the median, the sum and the five worst nets with their detour, vias and layers. On the closure route the
-table in use has 31% (C) and 24% (R) of the nets within 10%, and a refit reaches 38% and 43% with the median
-within 6%. The placement estimate has one value per micron of Steiner length, while single nets route up to
-2.8 times that length or wholly on one layer, so the check stays failed and the item open.
+``flow/lib/rc.tcl`` is generated by ``make rc-fit``. It holds a resistance and a capacitance for each of Metal1
+to Metal5, a resistance for each via layer, and signal values for the placement estimate. The per-layer values
+serve the global-route estimate, which knows each net's layers, vias and detour, and on which the global-route
+stage repairs. ``rc-fit`` routes the final design globally again with that stage's settings and estimates it
+once for each layer at a unit value, which gives each net's length on every layer and its vias. Each layer's
+R and C is then fitted to extraction over the 500 longest signal nets, for the least sum of relative errors.
+Vias keep their values, since the fit can't tell them apart from the wires that they join. The signal values
+are the fitted values weighted by each layer's share of the length, times the global route's detour over the
+placement estimate's Steiner trees (1.22).
+
+``check-rc`` judges every one of the 500 nets, in C and in R, against a limit of 10%, and prints the share
+within it, the median, the sum and the five worst nets with their capacitance per micron, vias and layers. On
+the layout of the record Margins and RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C
+     - R
+   * - Nets within 10%
+     - 72.4%
+     - 90.8%
+   * - Median net
+     - -1.2%
+     - +0.5%
+   * - Sum of the nets
+     - -0.7%
+     - -0.1%
+   * - Worst net
+     - -43.2%
+     - -47.1%
+
+Capacitance misses because a wire's neighbours set it: extraction gives 0.12 to 0.20 fF/um between the 5th and
+95th percentile of the nets, and a lone Metal4 scan net 1.1 mm long only 0.085 fF/um, while the estimate has one
+value for each layer. Resistance follows the length, and misses where the detailed route runs far longer than
+the global one (``net583``, 1,000 um routed). Four attempts were made, each on the layout of its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets within 10%, C / R
+   * - Placement estimate, values fitted on the first full pass
+     - 31% / 24%
+   * - Placement estimate, refitted on the layout of the record Clock leaves in their regions (reverted)
+     - not judged net by net (median -2.3% / +8.3%)
+   * - Placement estimate, refitted on the closure route
+     - 38% / 43%
+   * - Global-route estimate, fitted layer by layer (this table)
+     - 72.4% / 90.8%
+
+The flow was re-closed on each new table, and the table refitted on each new layout. A refit still moves some
+values by 4 to 10% (Metal1, with 2% of the length, the most), and the layouts themselves differ from one
+rebuild to the next (setup 0.67 to 1.17 ns), so the 2% aim for convergence was not reached. The item stays
+open in ``signoff/pending``.
 
 Layout checks
 -------------
@@ -369,11 +413,11 @@ from ``tests/cases`` and passes only where the check failed.
        0.6 ns, for each clock at both corners
      - ``clock/tight_limits.tcl``: limits of a tenth
    * - ``check-rc``
-     - the placement estimate of the 500 longest nets against extraction
+     - the global-route estimate of the 500 longest nets against extraction, each net in C and R
      - ``rc_tight.txt``: a limit of 0.1%
    * - ``check-margins``
      - none of the 200 worst endpoints after extraction passed an earlier stage with that stage's margin
-       in hand and then fails
+       in hand and then fails, no loss exceeds its margin, and every endpoint has a slack at every stage
      - ``margins_late_extraction.txt``: every final slack 1.5 ns lower
 
 Rules check

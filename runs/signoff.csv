@@ -1,16 +1,16 @@
 name,figure,value
 meuse_psfp,bench_cycles_per_header,2
 meuse_psfp,bench_latency_cycles,16
-meuse_psfp,cell_area_um2,693670
+meuse_psfp,cell_area_um2,677281
 meuse_psfp,core_area_um2,3.19109e+06
 meuse_psfp,die_area_um2,3.26814e+06
 meuse_psfp,excepted_endpoints,846
 meuse_psfp,exceptions,12
-meuse_psfp,hold_slack_ns,0.068005
+meuse_psfp,hold_slack_ns,0.076904
 meuse_psfp,max_delays_ns,48.695
 meuse_psfp,period_ns,8.695
-meuse_psfp,power_mw,37.62
-meuse_psfp,setup_slack_ns,1.1004
-meuse_psfp,synth_cells,28256
+meuse_psfp,power_mw,36.8186
+meuse_psfp,setup_slack_ns,1.09529
+meuse_psfp,synth_cells,28266
 meuse_psfp,timed_endpoints,19631
-meuse_psfp,wire_length_um,3.68525e+06
+meuse_psfp,wire_length_um,3.53123e+06
