@@ -60,8 +60,8 @@ which bound the crossings between ``clk`` and ``apb_clk`` inside the block. The 
 ports carry the arcs that the writer gave them, and we did not compare these with the block.
 
 The block's boundary figures below are the worst port of each group, with each clock ideal at its pin, no
-input slew and 20 fF on every output (from ``views_check/models.txt`` of run ``views_row_halo``, on the layout
-of run ``row_halo``; not rebuilt for the closure layout).
+input slew and 20 fF on every output (from ``views_check/models.txt`` of the clean sign-off, on the layout of
+the record Margins and RC).
 
 .. list-table::
    :header-rows: 1
@@ -73,39 +73,39 @@ of run ``row_halo``; not rebuilt for the closure layout).
      - Fast (ns)
    * - ``hdr_*`` inputs
      - setup, hold
-     - 1.251, 1.322
-     - 0.734, 0.841
-     - 0.457, 0.574
+     - 1.227, 1.290
+     - 0.724, 0.810
+     - 0.449, 0.546
    * - ``hdr_ready``
      - clock-to-output, latest and earliest
-     - 3.343, 2.691
-     - 2.059, 1.662
-     - 1.350, 1.078
+     - 3.307, 2.561
+     - 2.012, 1.568
+     - 1.290, 1.002
    * - ``res_ready``
      - setup, hold
-     - 0.331, 0.942
-     - 0.181, 0.594
-     - 0.102, 0.381
+     - 0.174, 1.118
+     - 0.104, 0.691
+     - 0.057, 0.447
    * - ``res_valid``, ``res_data``
      - clock-to-output, latest and earliest
-     - 5.523, 2.419
-     - 3.417, 1.506
-     - 2.203, 0.984
+     - 5.566, 2.309
+     - 3.340, 1.438
+     - 2.125, 0.949
    * - ``gate_state``
      - setup, hold
-     - -0.720, 1.178
-     - -0.461, 0.760
-     - -0.315, 0.499
+     - -0.875, 1.255
+     - -0.538, 0.783
+     - -0.350, 0.500
    * - APB inputs
      - setup, hold to ``apb_clk``
-     - 1.987, 0.714
-     - 1.126, 0.451
-     - 0.687, 0.297
+     - 1.350, 0.490
+     - 0.788, 0.316
+     - 0.492, 0.212
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
      - clock-to-output to ``apb_clk``, latest and earliest
-     - 2.754, 1.632
-     - 1.689, 1.003
-     - 1.086, 0.652
+     - 2.485, 1.270
+     - 1.518, 0.789
+     - 0.970, 0.529
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -122,8 +122,8 @@ valid after it. With ``scan_en`` at 0 every ``scan_out`` is 0.
 Checks
 ~~~~~~
 
-The clean sign-off (the record Clean sign-off, commit 809c34f) made the views and ran their checks on the
-closure layout, in ``make signoff``, whose sign-off run includes ``rebuilt``:
+The clean sign-off (the record Clean sign-off II, commit 4066090) made the views and ran their checks on the
+layout of the record Margins and RC, in ``make signoff``, whose sign-off run includes ``rebuilt``:
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ closure layout, in ``make signoff``, whose sign-off run includes ``rebuilt``:
    * - ``check-models``
      - each corner's model, timed in a wrapper, against the block itself, extracted afresh at that corner, on
        the worst path of every port in the seven groups of the table above
-     - PASS: 519 ports, 1,038 figures a corner, worst difference 9.3 ps slow, 3.8 typical, 2.7 fast
+     - PASS: 519 ports, 1,038 figures a corner, worst difference 7.4 ps slow, 4.5 typical, 4.6 fast
    * - ``check-lef-bad``
      - nine damaged copies of the abstract (a pin moved off the edge or along it, on the wrong layer, with the
        wrong direction or name, a strap dropped, a blockage on TopMetal2, Metal3 left open, a short outline)
@@ -179,9 +179,9 @@ TopMetal1 strap of their net. For a pitch P of each net, we take the chip's ``VD
 and so on from the south edge, and its ``VSS`` straps half a pitch above them, at P, 2P and so on. Each crossing
 is a feed point of the sign-off's static IR check. At 100 um these are the feed points that the sign-off uses,
 which ``make feed-points`` writes. ``make ir-pitch`` writes them for each pitch and runs the sign-off's IR check
-alone on each (run ``ir_pitch``, on the closure layout). The drop is judged at the power of the workload as
-signed off, 37.7 mW. The finest and the coarsest pitch were judged again at the power of the back-to-back
-stretch of that workload, 61.6 mW (section Power).
+alone on each (run ``ir_pitch``, on the layout of the record Margins and RC). The drop is judged at the power
+of the workload as signed off, 36.8 mW. The finest and the coarsest pitch were judged again at the power of the
+back-to-back stretch of that workload, 60.2 mW (section Power).
 
 .. list-table::
    :header-rows: 1
@@ -195,45 +195,47 @@ stretch of that workload, 61.6 mW (section Power).
    * - 100
      - signed off
      - 667 / 634
-     - 0.104% (1.25 mV)
-     - 0.056% (0.67 mV)
+     - 0.120% (1.44 mV)
+     - 0.117% (1.41 mV)
      - ``ir_pitch/p100``
    * - 200
      - signed off
      - 317 / 317
-     - 0.105% (1.26 mV)
-     - 0.057% (0.68 mV)
+     - 0.120% (1.44 mV)
+     - 0.119% (1.43 mV)
      - ``ir_pitch/p200``
    * - 400
      - signed off
      - 159 / 158
-     - 0.111% (1.33 mV)
-     - 0.058% (0.70 mV)
+     - 0.127% (1.52 mV)
+     - 0.123% (1.48 mV)
      - ``ir_pitch/p400``
    * - 550
      - signed off
      - 128 / 96
-     - 0.105% (1.26 mV)
-     - 0.073% (0.88 mV)
+     - 0.125% (1.50 mV)
+     - 0.132% (1.58 mV)
      - ``ir_pitch/p550``
    * - 100
      - back to back
      - 667 / 634
-     - 0.109% (1.30 mV)
-     - 0.067% (0.80 mV)
+     - 0.131% (1.57 mV)
+     - 0.122% (1.47 mV)
      - ``ir_pitch/p100_sustained``
    * - 550
      - back to back
      - 128 / 96
-     - 0.110% (1.32 mV)
-     - 0.096% (1.15 mV)
+     - 0.135% (1.62 mV)
+     - 0.169% (2.03 mV)
      - ``ir_pitch/p550_sustained``
 
-Every pitch that was run keeps the limit of 3% per rail by a factor of 25 or more. The search stopped at
+Every pitch that was run keeps the limit of 3% per rail by a factor of 17 or more. The search stopped at
 550 um because the straps over the east corridor run only beside the channels, in pieces 130 to 410 um long,
 and a coarser pitch can leave a piece without a crossing of its net. The chip's pitch per net must therefore
-not exceed 550 um. The worst ``VDD`` point lies at y 808 um at every pitch. The pitch table of the layout
-before closure (run ``row_halo``, whole-height straps only) reached 2,050 um with at most 0.95% drop.
+not exceed 550 um. The worst ``VDD`` point lies at y 877 um for the workload as signed off. The rails join the
+straps by two-cut via stacks, which roughly doubled the ``VSS`` drop against the closure layout (0.056% at
+100 um). The pitch table of the layout before closure (run ``row_halo``, whole-height straps only) reached
+2,050 um with at most 0.95% drop.
 
 The figures cover the block's grid alone, with ideal supplies at the feed points. The chip's own TopMetal2
 drop, the vias from TopMetal2 down to TopMetal1 and the dynamic drop are not included.
@@ -299,7 +301,7 @@ Clock
 ``clk`` enters at mid-height on the west edge and ``apb_clk`` on the south edge. Each has a tree of its own
 inside the block, which reaches every register and SRAM clock pin. ``make clock-insertion`` measures the
 arrival of the rising edge at these pins on the routed block, from the clock pin, with extracted parasitics and
-the 5% derates (run ``integration/clock``, on the layout of the record Closure):
+the 5% derates (run ``integration/clock``, on the layout of the record Margins and RC):
 
 .. list-table::
    :header-rows: 1
@@ -314,40 +316,40 @@ the 5% derates (run ``integration/clock``, on the layout of the record Closure):
    * - ``clk``
      - slow
      - 4,475
-     - 1.649
-     - 2.323
-     - 0.465
-     - 1.889
+     - 1.566
+     - 2.198
+     - 0.436
+     - 1.858
    * - ``clk``
      - fast
      - 4,475
-     - 0.688
-     - 1.056
-     - 0.282
-     - 0.807
+     - 0.657
+     - 0.937
+     - 0.196
+     - 0.794
    * - ``apb_clk``
      - slow
      - 90
-     - 1.025
-     - 1.255
-     - 0.103
-     - 1.148
+     - 0.910
+     - 1.130
+     - 0.109
+     - 1.021
    * - ``apb_clk``
      - fast
      - 90
-     - 0.437
-     - 0.540
+     - 0.388
+     - 0.484
      - 0.047
-     - 0.495
+     - 0.436
 
 The sinks of ``clk`` include the nine SRAM clock pins, which the leaf balance holds within the spread of the
 flops. The mean is the constraints' own figure, taken midway between early
 and late at each register.
 
 Every port budget counts from that mean. The constraints call ``at_mean_arrival`` once the tree is built, which
-names as reference pin the register whose arrival lies nearest the mean at every corner (``u_recovery`` register
-``ver_new[32]`` for ``clk``, 1.887 ns slow and 0.810 ns fast, and ``u_apb`` register ``apb_prdata[2]`` for
-``apb_clk``, 1.147 ns and 0.493 ns, in this run).
+names as reference pin the register whose arrival lies nearest the mean at every corner (``u_parser`` register
+``hash_key[24]`` for ``clk``, 1.857 ns slow and 0.795 ns fast, and ``u_apb`` register ``request_addr[7]`` for
+``apb_clk``, 1.019 ns and 0.436 ns, in this run).
 An input budget of 3.8 ns thus lets the chip present data up to the mean arrival plus 3.8 ns after the launch
 edge, and an input minimum of 0 asks it to hold the previous data until the mean arrival. An output
 budget of 3.3 ns promises the chip data at the pin one period plus the mean arrival less 3.3 ns after the launch
@@ -366,38 +368,38 @@ follow:
    * - ``hdr_*`` inputs
      - ``clk``
      - 3.8 in
-     - 5.69
-     - 4.61
+     - 5.66
+     - 4.60
    * - ``res_ready``
      - ``clk``
      - 3.3 in
-     - 5.19
-     - 4.11
+     - 5.16
+     - 4.10
    * - ``gate_state``
      - ``clk``
      - 4.6 in
-     - 6.49
-     - 5.41
+     - 6.46
+     - 5.40
    * - ``hdr_ready``
      - ``clk``
      - 3.8 out
-     - 6.78
-     - 5.71
+     - 6.75
+     - 5.69
    * - ``res_valid``, ``res_data``
      - ``clk``
      - 3.3 out
-     - 7.28
-     - 6.21
+     - 7.25
+     - 6.19
    * - APB inputs
      - ``apb_clk``
      - 8.0 in
-     - 9.15
-     - 8.49
+     - 9.02
+     - 8.44
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
      - ``apb_clk``
      - 8.0 out
-     - 13.15
-     - 12.49
+     - 13.02
+     - 12.44
 
 Times count from the launch edge at the block's clock pin. The
 budgets are those that the timer held (``scan_in`` has 4.0 ns on ``clk`` and 8.0 ns on ``apb_clk`` in function
@@ -411,7 +413,8 @@ Power
 
 The sign-off's power check runs the workload of the testbench on the routed netlist, with extracted parasitics
 at the typical corner, and counts the activity of every pin. ``make power-figures`` runs that check once as
-signed off and three times on a window of a bench run (run ``power``, on the closure layout). A
+signed off and three times on a window of a bench run (run ``power``, on the layout of the record Margins
+and RC). A
 window is set in a configuration copy that adds only ``workload``, ``from_ns`` and ``to_ns`` under
 ``[power]``, so the design, the bench and the check are unchanged.
 
@@ -426,26 +429,26 @@ window is set in a configuration copy that adds only ``workload``, ``from_ns`` a
      - Run
    * - Workload as signed off
      - ``test=workload``, whole run, 0 to 258.0 us
-     - 37.7
-     - 5.3
+     - 36.8
+     - 4.8
      - 20.1
      - ``power/workload``
    * - Sustained, back to back
      - ``test=workload``, 84.8 to 154.3 us
-     - 61.6
-     - 7.8
+     - 60.2
+     - 7.1
      - 29.2
      - ``power/sustained``
    * - Idle
      - ``test=apb``, 1,947.1 to 2,120.4 us
-     - 22.7
-     - 4.0
+     - 22.2
+     - 3.6
      - 14.1
      - ``power/idle``
    * - Idle, second window
      - ``test=meter``, 277.1 to 296.6 us
-     - 22.6
-     - 4.0
+     - 22.1
+     - 3.6
      - 14.1
      - ``power/idle_check``
 
@@ -464,7 +467,7 @@ same figure within 0.5%.
 
 At idle the two clocks still run, and the sweep takes every idle slot to read the meter state and the recovery
 table and update the entries that are due. Those two SRAMs draw about 7 mW each at idle, more than during the
-workload, and make up 14.1 mW of the 22.7 mW. The block has no idle mode that stops them.
+workload, and make up 14.1 mW of the 22.2 mW. The block has no idle mode that stops them.
 
 Reset and clearing
 ------------------

@@ -76,3 +76,16 @@ Open, with their reasons in the design review and in ``signoff/pending``:
 * Synthesis stage margin: the derived margins cost the global route its zero overflow in a trial.
 * One mutant of the default draw (the way 0 SRAM read enable on writes) and some of further draws.
 * No stuck-at fault coverage was measured. The block has no metal fill, and its DRC ran without density rules.
+
+After 1.0
+---------
+
+The layout at commit 4066090 (the record Clean sign-off II) follows 1.0 with the same RTL and ports. It is not
+a release: no release run was made on it. Its views replace those of 1.0 in ``views/``.
+
+* Stage margins are met, derived from measured losses (0.50, 0.35, 0.15 and 0.10 ns).
+* The RC table is fitted layer by layer to the global-route estimate: 72.4% (C) and 90.8% (R) of the 500
+  longest nets are within 10%. The item stays open.
+* The rails' via stacks to the TopMetal1 straps are two cuts wide, and the global route routes every net again
+  after repair. The result's port buffers stand beside their ports.
+* Setup +1.095 ns, hold +0.077 ns, IR drop 0.120%, power 36.8 mW on the workload.

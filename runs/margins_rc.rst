@@ -155,5 +155,5 @@ Not done
 --------
 
 * The RC fit misses its target and stays pending. The 2% aim for the values' convergence was not reached.
-* The integration notes' IR-by-pitch and power tables are from the closure layout; the sign-off's figures
-  of this layout are in the record Clean sign-off II.
+* The sign-off's figures of this layout are in the record Clean sign-off II. The integration notes' clock,
+  power and IR-by-pitch tables were made again on it.

@@ -17,3 +17,6 @@ signoff_row_halo,whole sign-off,40300,4547,690920,1566.24 x 2037.42,56.9,1.006,0
 signoff_pass,whole sign-off,40300,4547,690920,1566.24 x 2037.42,56.9,1.006,0.00,0.031,2408,0,SIGNOFF PASS; RC fit of the project checks open
 closure,final,40041,4547,698063,1566.24 x 2037.42,52.9,1.100,0.00,0.068,0,0,mouths cleared and zero global-route overflow; reset trees; gate drives in their channels; ECO stage; clk skew 0.465 ns by the project check
 signoff_clean,whole sign-off,40041,4547,698063,1566.24 x 2037.42,57.1,1.100,0.00,0.068,0,0,SIGNOFF PASS from a clean clone at 809c34f in 1319 s; rc_fit and stage_margins own checks fail and stand pending
+margins_rc_first,global route,,4547,,1566.24 x 2037.42,52.9,,,,12,,table fitted on the global-route estimate and derived margins; vertical overflow under the straps at the mouths; stopped
+margins_rc,final,38954,4547,677280,1566.24 x 2037.42,52.9,1.167,0.00,0.076,0,0,flow extraction; rail vias two cuts wide; every net routed globally again after repair; port buffers in region R; stage margins met; RC fit 72.4% C and 90.8% R within 10%
+signoff_clean2,whole sign-off,38954,4547,677280,1566.24 x 2037.42,56.4,1.095,0.00,0.077,0,0,SIGNOFF PASS from a clean clone at 4066090 in 1248 s; rc_fit own check fails and stands pending
