@@ -307,7 +307,12 @@ record Closure (``runs/closure.rst``) unless another run is named.
        repair after placement added 3,132 buffers instead and overflow rose.
        The repair's crosstalk rule touched under 200 nets. Chains fell from
        3,955 to 2,879 buffers, most of them hold delay. Cells by class are in
-       the record.
+       the record. On the layout of the record Margins and RC a trial took
+       all 4,829 ``rebuffer`` cells out after global placement: the later
+       repairs put 2,132 fanout, 914 slew and 1,633 ``rebuffer`` cells back,
+       547 cells more in all, and setup at global route fell from 1.02 to
+       0.70 ns. Most chains are the fanout limit of 8 and the slew limits
+       met, so they stay.
      - ``make cells``
    * - P8
      - Hold was repaired to 0.05 ns and kept 0.031 ns after extraction.

@@ -151,6 +151,15 @@ Worst paths of this layout, from ``make paths``::
 Cells by class at the final stage (``make cells``): logic 19,771, registers 4,547, scan 2,149, clock tree
 1,951, reset tree 36, hold 2,991, repair 5,647, ties 1,862, SRAMs 9, and 107,043 fill cells.
 
+Repair chains
+-------------
+
+A trial on this layout took all 4,829 ``rebuffer`` cells out right after the timing-driven global placement
+(``remove_buffers`` with their names). At global route the later repairs had put back 2,132 fanout buffers,
+914 slew buffers and 1,633 ``rebuffer`` cells, 39,245 cells in all against 38,698, and setup there was 0.70 ns
+against 1.02 ns. The chains mostly serve the cells' fanout limit of 8 and the slew limits, so the flow keeps
+them.
+
 Not done
 --------
 
