@@ -498,15 +498,43 @@ stuck-at fault coverage was measured, and no patterns for a tester are delivered
 Fill and density
 ----------------
 
-The block is delivered without metal fill. Its DRC ran with the kit's rules but not its density rules, so the
-chip must fill the block's area with the chip and check density there. The block has plain filler cells in
-its rows and no decap cells.
+The block is delivered without metal fill. Its sign-off DRC ran with the kit's rules but not its density
+rules. The kit's density deck, run once by hand on the GDS of the clean sign-off's layout (KLayout, 352 s),
+gives the densities below, so the chip must fill the block's area with its own and check density there. The
+block has plain filler cells in its rows and no decap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's range
+   * - Activ
+     - 32.4%
+     - 35 to 55%
+   * - GatPoly
+     - 23.8%
+     - at least 15%
+   * - Metal1 / Metal2 / Metal3
+     - 27.2% / 17.7% / 22.0%
+     - 35 to 60%
+   * - Metal4 / Metal5
+     - 21.6% / 11.0%
+     - 35 to 60%
+   * - TopMetal1 / TopMetal2
+     - 12.0% / 0%
+     - 25 to 70%
+
+The same GDS passed a stricter copy of the kit's antenna deck, in which a diode counts only where it is
+joined below the metal under test, with no marker (KLayout, 474 s). The deck was changed in a scratch copy
+outside the repository, and the run is not part of ``make``.
 
 Known limits
 ------------
 
-* The RC fit and the synthesis stage margin miss their targets (the Meuse-PSFP design review, rows P1 and P5).
-  Neither affects the views, which come from extraction.
+* The RC fit misses its target (the Meuse-PSFP design review, row P1). It does not affect the views, which come
+  from extraction.
 * The timing models were compared with the block at one input slew and one load, in function mode only.
 * The chip's TopMetal2 pitch must not exceed 550 um per net, for the short straps over the east corridor.
 * The abstract has not been used in a chip-level route, and its antenna figures were not checked.
+* The block is below every metal density minimum of the kit until the chip fills it.
