@@ -729,3 +729,31 @@ $(INTEGRATION_DIR)/clock.rst: $(BUILD_DIR)/6_final.odb scripts/clock_check.tcl s
 	@grep "pins,\|^CHECK" $(INTEGRATION_DIR)/clock.log
 	python3 scripts/clock_table.py $(INTEGRATION_DIR)/clock.tsv $(INTEGRATION_DIR)/clock.sdc --run integration/clock --output $@
 
+
+# ECO: CTRL.GATE_OPEN
+# The frozen block is built as above and stays as it is. The ECO's RTL and bench are the committed sources with
+# the patches of eco/gate_open applied, in a copy under its build folder with a design description of its own.
+# The patched RTL is synthesized again for the equivalence proof, and the ECO script edits the frozen block's
+# routed database. Fill, GDS, views and the own checks then run as for the frozen block, on the ECO's folder.
+ECO_NAME := gate_open
+ECO_DIR := eco/$(ECO_NAME)
+ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
+  -o $(ECO_BUILD)/5_3_eco.odb
+
+ifeq ($(BUILD_DIR),build/$(BLOCK))
+.PHONY: eco-source eco-synth eco-layout eco-views eco-checks eco-signoff
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || { rm -f $@; exit 1; }; done
+	python3 scripts/eco_design.py $@ --prefix $(ECO_SRC)
+
+eco-synth: $(ECO_SRC)/design.json
+	@$(ECO_MAKE) $(ECO_BUILD)/1_synth.v
+endif

@@ -246,7 +246,8 @@ idle slot.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``UNKNOWN_DROP``, bit 1 ``KEY_INNER``
+     - bit 0 ``UNKNOWN_DROP``, bit 1 ``KEY_INNER``, bit 2 ``GATE_OPEN``
+       (new in release 1.1)
    * - 0x0008
      - ``HDR_DISCARDS``
      - RO
@@ -298,6 +299,13 @@ idle slot.
      -
      - entry at ``0xA000 + 8 * handle``
 
+While ``CTRL.GATE_OPEN`` is 1, no frame is dropped with reason ``GATE``,
+whatever ``gate_state`` and the stream's ``GATE`` and ``GATE_EN`` say. Every
+other check, and the verdict order, stay as they are. The bit lets frames of
+gated streams through before the time-aware scheduler drives ``gate_state``.
+Like the other ``CTRL`` bits it is cleared by ``rst_n`` and kept through
+``apb_rst_n``. It is new in release 1.1, and in release 1.0 bit 2 reads as 0.
+
 Register bits not listed read as 0 and ignore writes. Every other address
 answers with ``apb_pslverr``, and so does a write to ``ID`` or
 ``HDR_DISCARDS``.
@@ -347,6 +355,16 @@ Where requests meet
        launched before it are applied first and frames launched after it see
        what it wrote. A read returns the entry as the frames launched before
        the token left it.
+   * - A frame and a write of ``CTRL.GATE_OPEN`` (new in release 1.1)
+     - The bit changes at one ``clk`` edge during the transfer, and each
+       frame is judged with the value that it holds in the frame's check
+       stage, 8 or 9 cycles after its first beat, like ``gate_state``. A
+       header whose check stage ends before the transfer's setup phase is
+       judged with the old value, and one whose first beat is accepted after
+       the write's response with the new value. For a header in between the
+       outcome is free, but frames see the change in arrival order: after
+       one frame has been judged with the new value, every later frame is
+       too.
    * - Two frames on one meter or recovery function
      - Applied in launch order, which is arrival order. Each sees the state
        that the previous one left, including back to back in consecutive

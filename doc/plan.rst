@@ -331,7 +331,8 @@ point.
      - ``hdr_port`` is not admitted by ``PORT_MASK``
    * - 6
      - ``GATE``
-     - ``GATE_EN`` and ``gate_state[GATE]`` is 0 when the frame is checked
+     - ``GATE_EN`` and ``gate_state[GATE]`` is 0 when the frame is checked,
+       and ``CTRL.GATE_OPEN`` is 0 then (``GATE_OPEN`` is new in release 1.1)
    * - 7
      - ``METER_RED``
      - ``METER_EN`` and the meter colours the frame red
@@ -351,7 +352,8 @@ reason report their stream, priority and sequence number as a passing frame
 would. ``OVERSIZE`` applies when the length is strictly greater than
 ``MAX_SDU``. The gate vector is sampled in
 the check stage, 8 or 9 cycles after the first beat, so a gate edge within a
-cycle of that point may fall either way.
+cycle of that point may fall either way. ``CTRL.GATE_OPEN`` is read in the
+same cycle, so a frame checked while it is 1 is never dropped as ``GATE``.
 
 Flow meter
 ----------
