@@ -183,9 +183,10 @@ COMMITTED_VIEWS = $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corne
   $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc) $(BLOCK)_scan.yaml
 
 .PHONY: views-commit
+COMMIT_DIR ?= views
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(COMMIT_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMIT_DIR)/
 
 # VIEW CHECKS
 # The abstract against the routed DEF, and each timing model against the routed block on its boundary paths,
@@ -405,6 +406,19 @@ check-cases: $(BUILD_DIR)/3_place.odb
 	  fi; \
 	done
 
+# The same rules on the final layout, where an ECO has changed it.
+check-final: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(REPORTS)
+	@STAGE=6_final $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(REPORTS)/6_final_check.log 2>&1; status=$$?; \
+	  grep "^FAIL\|rules failed" $(REPORTS)/6_final_check.log | sed "s/^/6_final: /"; \
+	  grep -q "rules failed" $(REPORTS)/6_final_check.log || { tail -5 $(REPORTS)/6_final_check.log; exit 1; }; \
+	  [ $$status -eq 0 ] || exit 1
+
+# Peak gcell usage by layer at each channel mouth, from the stage's global route.
+$(REPORTS)/%_mouths.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
+	@mkdir -p $(@D)
+	@STAGE=$* USAGE=$@ $(RUN_LAYOUT) scripts/mouth_usage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed design; signoff wants a fresh folder of its own.
 early: $(BUILD_DIR)/3_place.odb
@@ -452,7 +466,10 @@ $(CHECK_DIR)/%.f: FORCE
 # Every run starts with the clocks running and both resets high, or unknown in the _unknown runs, and asserts
 # them later. No assertion may fail, before the first reset or after it.
 $(CHECK_DIR)/reset_rtl.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) tests/reset_x_tb.sv
-$(CHECK_DIR)/reset_synth.f: SOURCES = $(SRAM_MODELS) $(CELL_MODELS) $(BUILD_DIR)/1_synth.v tests/reset_x_tb.sv
+# The netlist view is the synthesized netlist, or another one named with its label.
+RESET_NETLIST ?= $(BUILD_DIR)/1_synth.v
+RESET_NETLIST_VIEW ?= synth
+$(CHECK_DIR)/reset_synth.f: SOURCES = $(SRAM_MODELS) $(CELL_MODELS) $(RESET_NETLIST) tests/reset_x_tb.sv
 patched_sources = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(addprefix $(CHECK_DIR)/$(1)/,$(RTL_FILES)) tests/reset_x_tb.sv
 $(CHECK_DIR)/reset_rtl_bad.f: SOURCES = $(call patched_sources,reset_rtl_bad)
 $(CHECK_DIR)/reset_assertion_bad.f: SOURCES = $(call patched_sources,reset_assertion_bad)
@@ -465,10 +482,10 @@ reset_logs = $(foreach start,$(RESET_STARTS),$(CHECK_DIR)/reset_$(call reset_vie
 reset_runs = $(foreach start,$(RESET_STARTS),$(call simulate,reset_x_tb,$(1),+view=$(call reset_view,$(2),$(start)) \
   +start=$(start),$(CHECK_DIR)/reset_$(call reset_view,$(2),$(start)).log);)
 
-check-reset: $(CHECK_DIR)/reset_rtl.f $(CHECK_DIR)/reset_synth.f $(CHECK_DIR)/cells.v $(BUILD_DIR)/1_synth.v
+check-reset: $(CHECK_DIR)/reset_rtl.f $(CHECK_DIR)/reset_synth.f $(CHECK_DIR)/cells.v $(RESET_NETLIST)
 	@$(call reset_runs,$(CHECK_DIR)/reset_rtl.f,rtl)
-	@$(call reset_runs,$(CHECK_DIR)/reset_synth.f,synth)
-	@python3 scripts/check_summary.py reset_x $(call reset_logs,rtl) $(call reset_logs,synth)
+	@$(call reset_runs,$(CHECK_DIR)/reset_synth.f,$(RESET_NETLIST_VIEW))
+	@python3 scripts/check_summary.py reset_x $(call reset_logs,rtl) $(call reset_logs,$(RESET_NETLIST_VIEW))
 
 # A bad input is a copy of the RTL with a case's patch applied.
 $(CHECK_DIR)/reset_rtl_bad/patched: $(RESET_CASE)
@@ -631,6 +648,10 @@ equiv-place: $(EQUIV_DIR)/reference.v $(BUILD_DIR)/3_place.v
 equiv-bad: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/3_place_bad.v
 	@$(call prove_equal,place_bad,$(EQUIV_DIR)/3_place_bad.v,$(EQUIV_CASE))
 
+# The final netlist, where an ECO has changed it, with SCAN_STAGE=6_final.
+equiv-final: $(EQUIV_DIR)/reference.v $(SCAN_NETLIST)
+	@$(call prove_equal,final,$(SCAN_NETLIST))
+
 ci: equiv-synth equiv-place equiv-bad
 
 # MUTANT PROOFS
@@ -673,15 +694,26 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
   check-lef check-lef-bad check-models check-models-bad
 
 # The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
-# own check failed.
+# own check or either sign-off failed. The ECO of release 1.1 is built on the frozen block and signed off with
+# its own configuration and checks.
+ECO_CONFIG := signoff/$(BLOCK)_gate_open.toml
+ECO_OUT := $(BLOCK)_gate_open
+
 signoff:
 	$(MAKE) gds views
 	$(MAKE) feed-points
 	@$(MAKE) -k own-checks > $(BUILD_DIR)/own_checks.log 2>&1; echo $$? > $(BUILD_DIR)/own_checks.status
+	@$(MAKE) eco-checks > $(BUILD_DIR)/eco_checks.log 2>&1; echo $$? > $(BUILD_DIR)/eco_checks.status
 	rm -rf build/signoff/$(BLOCK)
-	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK)
-	@grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/own_checks.log
-	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks: some failed, see the CHECK lines above"; exit 1; }
+	-signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK); echo $$? > $(BUILD_DIR)/signoff.status
+	rm -rf build/signoff/$(ECO_OUT)
+	-signoff run $(ECO_CONFIG) --out build/signoff/$(ECO_OUT); echo $$? > $(BUILD_DIR)/signoff_eco.status
+	@echo "own checks, frozen block:"; grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/own_checks.log
+	@echo "own checks, ECO:"; grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/eco_checks.log
+	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks of the frozen block: some failed"; exit 1; }
+	@test "$$(cat $(BUILD_DIR)/eco_checks.status)" = 0 || { echo "own checks of the ECO: some failed, see $(BUILD_DIR)/eco_checks.log"; exit 1; }
+	@test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 || { echo "sign-off of the frozen block failed"; exit 1; }
+	@test "$$(cat $(BUILD_DIR)/signoff_eco.status)" = 0 || { echo "sign-off of the ECO failed"; exit 1; }
 
 # INTEGRATION
 # Figures for the chip's integration notes, each target writing its own table. power-figures runs the sign-off's
@@ -756,4 +788,42 @@ $(ECO_SRC)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) s
 
 eco-synth: $(ECO_SRC)/design.json
 	@$(ECO_MAKE) $(ECO_BUILD)/1_synth.v
+
+# The edits on the frozen block's final database, their routes, and repair on extracted wires, as 5_3_eco in
+# the ECO's folder, so that the fill and result stages of the flow follow unchanged.
+eco-layout: $(ECO_BUILD)/5_3_eco.odb
+
+$(ECO_BUILD)/sums/eco.sum: $(BUILD_DIR)/6_final.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/6_final.odb $(ECO_DIR)/eco.tcl $(LATER_INPUTS),END)
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/sums/eco.sum
+	@mkdir -p $(ECO_BUILD)/reports
+	ECO_PASS=edit FROZEN_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_BUILD) $(RUN_LAYOUT) -log $(ECO_BUILD)/5_3_eco_edit.log \
+	  $(ECO_DIR)/eco.tcl > /dev/null || { tail -20 $(ECO_BUILD)/5_3_eco_edit.log; exit 1; }
+	ECO_PASS=repair FROZEN_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_BUILD) $(RUN_LAYOUT) -log $(ECO_BUILD)/5_3_eco.log \
+	  $(ECO_DIR)/eco.tcl > /dev/null || { tail -20 $(ECO_BUILD)/5_3_eco.log; exit 1; }
+	@grep -h "^eco" $(ECO_BUILD)/5_3_eco_edit.log $(ECO_BUILD)/5_3_eco.log
+
+# The ECO'd block to GDS, with its views
+eco: eco-synth eco-layout
+	@$(ECO_MAKE) gds views
+
+# Own checks on the ECO'd layout: floorplan rules and utilization, scan shift and capture through the final
+# netlist's chains, the four-state reset run on the patched RTL and that netlist, clock insertion and skew, and
+# its proof against the patched RTL. The peak usage at the channel mouths is written for the frozen block's
+# global route and for the ECO's.
+ECO_CHECKS := check-final check-scan check-scan-bad check-scan-capture check-scan-capture-bad check-reset \
+  check-clock check-clock-bad equiv-final $(ECO_BUILD)/reports/6_final_utilization.rpt $(ECO_BUILD)/reports/5_3_eco_edit_mouths.txt
+
+eco-checks: eco
+	@$(MAKE) --no-print-directory $(REPORTS)/5_1_grt_mouths.txt
+	@$(ECO_MAKE) -k SCAN_STAGE=6_final RESET_NETLIST=$(ECO_BUILD)/checks/6_final.v RESET_NETLIST_VIEW=final $(ECO_CHECKS)
+
+# CI: the function checks of the ECO's configuration, with its mutants, on the patched copy
+.PHONY: ci-eco
+ci: ci-eco
+
+ci-eco: eco-source
+	rm -rf build/ci/eco
+	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml --only lock,design,bench,mutants --out build/ci/eco
 endif

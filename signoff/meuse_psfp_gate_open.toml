@@ -12,6 +12,28 @@ layout = "build/meuse_psfp_gate_open"
 synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# FROZEN BLOCK
+[frozen]
+start = "build/meuse_psfp/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds CTRL.GATE_OPEN to the frozen, routed block of release 1.0 as an ECO"
+
+# ECO TARGETS
+# Planned from the change: a scan flop, its hold and load gates, one OR in the gate check and two gates in the
+# read-back are 6 cells, with up to 4 buffers more for repair on the extracted wires. The edit rewires or adds
+# 18 nets, and the router may move one neighbour of each. No placed cell moves.
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 36
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,69 @@
+set block_dir $::env(BLOCK_DIR)
+set build_dir $::env(BUILD_DIR)
+set stage $::env(STAGE)
+set flow_lib flow/lib
+source $block_dir/config.tcl
+
+read_db $build_dir/$stage.odb
+source $block_dir/strips.tcl
+set tech [ord::get_db_tech]
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} { error "$stage holds no global route usage" }
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+lassign [lmap name $signal_layers { [$tech findLayer $name] getRoutingLevel }] lowest highest
+set layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} { lappend layers $layer }
+}
+
+# GCELLS OF A SPAN
+# Indices of the gcells whose span meets the range from low to high.
+proc gcells {lines low high} {
+  set found {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set start [lindex $lines $index]
+    set end [expr {$index + 1 < [llength $lines] ? [lindex $lines [expr {$index + 1}]] : $start + 1000000}]
+    if {$end > $low && $start < $high} { lappend found $index }
+  }
+  return $found
+}
+
+# PEAK USAGE AT EACH MOUTH
+# The mouth is the strip of rows that the floorplan keeps half empty west of the column, and the first gcell
+# column inside the channel. Each layer gives its fullest gcell there, as usage over capacity, and the number of
+# gcells that are full.
+set output [open $::env(USAGE) w]
+puts $output "channel layer usage capacity percent full gcells"
+foreach {channel members nominal} $channels {
+  lassign $channel_box($channel) x0 y0 x1 y1
+  set columns [gcells $grid_x [expr {$x0 - round($mouth_width * $dbu)}] [expr {$x0 + 1}]]
+  lappend columns [expr {[lindex $columns end] + 1}]
+  set rows [gcells $grid_y $y0 $y1]
+  foreach layer $layers {
+    set name [$layer getName]
+    set full 0
+    set peak -1.0
+    set peak_usage 0
+    set peak_capacity 0
+    foreach column $columns {
+      foreach row $rows {
+        set capacity [$grid getCapacity $layer $column $row]
+        set usage [$grid getUsage $layer $column $row]
+        if {$capacity <= 0} continue
+        set share [expr {double($usage) / $capacity}]
+        if {$usage >= $capacity} { incr full }
+        if {$share > $peak} {
+          set peak $share
+          set peak_usage $usage
+          set peak_capacity $capacity
+        }
+      }
+    }
+    if {$peak < 0} { error "channel $channel, $name: no gcell with capacity at the mouth" }
+    puts $output [format "%s %s %d %d %.0f %d %d" $channel $name [expr {round($peak_usage)}] [expr {round($peak_capacity)}] \
+      [expr {100 * $peak}] $full [expr {[llength $columns] * [llength $rows]}]]
+  }
+}
+close $output
+puts "mouth usage of $stage written to $::env(USAGE)"
