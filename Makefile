@@ -414,10 +414,15 @@ check-final: $(BUILD_DIR)/6_final.odb
 	  grep -q "rules failed" $(REPORTS)/6_final_check.log || { tail -5 $(REPORTS)/6_final_check.log; exit 1; }; \
 	  [ $$status -eq 0 ] || exit 1
 
-# Peak gcell usage by layer at each channel mouth, from the stage's global route.
+# Peak gcell usage by layer at each channel mouth, from the stage's global route, or from a global route of
+# every net made again on the stage (_routed).
 $(REPORTS)/%_mouths.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 	@mkdir -p $(@D)
 	@STAGE=$* USAGE=$@ $(RUN_LAYOUT) scripts/mouth_usage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(REPORTS)/%_mouths_routed.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
+	@mkdir -p $(@D)
+	@STAGE=$* USAGE=$@ ROUTE=1 $(RUN_LAYOUT) scripts/mouth_usage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed design; signoff wants a fresh folder of its own.
@@ -777,7 +782,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_
   -o $(ECO_BUILD)/5_3_eco.odb
 
 ifeq ($(BUILD_DIR),build/$(BLOCK))
-.PHONY: eco-source eco-synth eco-layout eco-views eco-checks eco-signoff
+.PHONY: eco-source eco-synth eco-layout eco-gate-open eco-checks
 eco-source: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py
@@ -805,18 +810,22 @@ $(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/sums/eco.sum
 	@grep -h "^eco" $(ECO_BUILD)/5_3_eco_edit.log $(ECO_BUILD)/5_3_eco.log
 
 # The ECO'd block to GDS, with its views
-eco: eco-synth eco-layout
+eco-gate-open: eco-synth eco-layout
 	@$(ECO_MAKE) gds views
+
+.PHONY: eco-views-commit
+eco-views-commit: eco-gate-open
+	@$(ECO_MAKE) COMMIT_DIR=views/gate_open views-commit
 
 # Own checks on the ECO'd layout: floorplan rules and utilization, scan shift and capture through the final
 # netlist's chains, the four-state reset run on the patched RTL and that netlist, clock insertion and skew, and
 # its proof against the patched RTL. The peak usage at the channel mouths is written for the frozen block's
-# global route and for the ECO's.
+# global-route stage, and for a global route of every net on the frozen and on the ECO'd final layout.
 ECO_CHECKS := check-final check-scan check-scan-bad check-scan-capture check-scan-capture-bad check-reset \
-  check-clock check-clock-bad equiv-final $(ECO_BUILD)/reports/6_final_utilization.rpt $(ECO_BUILD)/reports/5_3_eco_edit_mouths.txt
+  check-clock check-clock-bad equiv-final $(ECO_BUILD)/reports/6_final_utilization.rpt $(ECO_BUILD)/reports/6_final_mouths_routed.txt
 
-eco-checks: eco
-	@$(MAKE) --no-print-directory $(REPORTS)/5_1_grt_mouths.txt
+eco-checks: eco-gate-open
+	@$(MAKE) --no-print-directory $(REPORTS)/5_1_grt_mouths.txt $(REPORTS)/6_final_mouths_routed.txt
 	@$(ECO_MAKE) -k SCAN_STAGE=6_final RESET_NETLIST=$(ECO_BUILD)/checks/6_final.v RESET_NETLIST_VIEW=final $(ECO_CHECKS)
 
 # CI: the function checks of the ECO's configuration, with its mutants, on the patched copy

@@ -7,6 +7,15 @@ source $block_dir/config.tcl
 read_db $build_dir/$stage.odb
 source $block_dir/strips.tcl
 set tech [ord::get_db_tech]
+
+# The database keeps the usage of its last full global route, which an incremental route does not renew. With
+# ROUTE set, every net is routed globally again with the global-route stage's settings, so that a stage after
+# an ECO can be compared with the frozen one measured the same way.
+if {[info exists ::env(ROUTE)] && $::env(ROUTE)} {
+  set_routing_layers -signal [join $signal_layers -]
+  foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
+  global_route -allow_congestion
+}
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} { error "$stage holds no global route usage" }
 set grid_x [$grid getGridX]

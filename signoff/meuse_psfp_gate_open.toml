@@ -3,7 +3,7 @@ design = "build/meuse_psfp_gate_open/src/design.json"
 patience = 3
 
 # ECO OF RELEASE 1.1
-# CTRL.GATE_OPEN on the frozen block's routed database. make eco builds the patched copy of the RTL and bench
+# CTRL.GATE_OPEN on the frozen block's routed database. make eco-gate-open builds the patched copy of the RTL and bench
 # named by the design description, its synthesis and the edited layout.
 [vars]
 layout = "build/meuse_psfp_gate_open"
