@@ -356,3 +356,77 @@ record Closure (``runs/closure.rst``) unless another run is named.
      - minor
      - Run from a clean clone with an empty build folder.
      - the record Clean sign-off
+
+Review of closure and release 1.0
+---------------------------------
+
+What landed for release 1.0 and the layout after it (records, README, release notes, flow library, pictures,
+worst paths) was read again, and one ``make signoff`` from a clean clone reproduced the README's figures. Each
+row states the finding, what we changed and what covers it. Release 1.1 is the block with the ECO
+``CTRL.GATE_OPEN`` (the interface specification, APB register map).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Ref
+     - Finding
+     - Severity
+     - Fix or state
+     - Covered by
+   * - Q1
+     - Release 1.0 named the layout of 809c34f with two open items. The
+       later layout closed the stage margins and had better hold and IR
+       drop, but no release run was made on it.
+     - major
+     - Fixed. Release 1.1 comes from one ``make signoff`` in a clean clone
+       with an empty build folder, followed by ``signoff run --release`` on
+       both configurations, and its notes take every figure from that run.
+     - the record Release 1.1
+   * - Q2
+     - The global route has no overflow but no room either. Trials gave 2 to
+       18 tracks of overflow, and in the clean run the incremental route of
+       235 repaired nets left 301 before the route of every net cleared it.
+     - major
+     - Fixed as asked. ``scripts/mouth_usage.tcl`` writes the fullest gcell
+       of each layer at each channel mouth, and the number of full gcells,
+       from the global-route stage and from a global route of every net on a
+       final layout. Every mouth has full gcells on Metal1, Metal2 and
+       Metal4, so the margin that the flow notes keep is zero overflow and
+       nothing more. The ECO of release 1.1 changed no figure of that table.
+     - the table in the record ECO gate_open, and ``reports/*_mouths*.txt``
+       of every build
+   * - Q3
+     - The view writer of the flow library put the block's name into the
+       header of every view.
+     - minor
+     - Fixed. The header takes the name from the block's settings
+       (``design``), and the library names no block.
+     - a search of ``flow/lib`` for the block's names finds none
+   * - Q4
+     - 1,862 tie cells, one for each constant input pin.
+     - minor
+     - Open. 1,859 of them tie SRAM pins: ``A_BM`` high (576),
+       ``A_BIST_DIN`` (576), ``A_BIST_BM`` (576), ``A_BIST_ADDR`` (77), the
+       five BIST controls (45) and ``A_DLY`` high (9). Three tie logic
+       inputs. The rule is ours: placement runs ``repair_tie_fanout`` on each
+       tie port, which gives every pin a tie cell of its own beside it. The
+       kit's tie cells may drive up to the fanout limit of 8, so ties shared
+       along each macro's pin edge would leave about 240. The block is
+       frozen, so this waits for the next full layout.
+     - the cell table by class in the records
+   * - Q5
+     - 4,429 ``rebuffer`` cells from the placement's own repair remain, 11%
+       of the placed cells. Two trials without them cost cells and setup.
+     - minor
+     - Open, for area recovery against the fanout limit of 8 and the slew
+       limits, which set most of them (row P7). The ECO added none.
+     - row P7, the cell table by class
+   * - Q6
+     - The RC fit: four attempts on two kinds of estimate, and the table
+       still moves by up to 10% between rebuilds.
+     - minor
+     - Listed miss, with its best figures (72.4% of nets within 10% in
+       capacitance and 90.8% in resistance), as in row P1. No further
+       attempt, since no new estimate method has come up.
+     - ``rc_fit`` in the pending list

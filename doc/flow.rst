@@ -313,7 +313,15 @@ their horizontal tracks. Repair on the global routes follows, and then every net
 The incremental route of the repaired nets alone, around the fixed routes of the others, left 2 tracks of
 overflow at a way strip's pin edge where a route of every net left none. The stage writes its overflow to
 ``reports/5_1_grt_overflow.txt``. The detailed route refuses a global route with any overflow; there is no
-override. After it come antenna repair, and repair on extracted wires with a last pass on the router's
+override.
+
+Zero overflow is the only margin kept at the channel mouths. ``scripts/mouth_usage.tcl`` gives the fullest
+gcell of each layer at each mouth and the number of full gcells, on the global-route stage
+(``reports/5_1_grt_mouths.txt``) and on a global route of every net made again on a final layout
+(``reports/6_final_mouths_routed.txt``). The database keeps only the usage of its last full global route, so
+an incremental route leaves the first figures as they were, and a change is judged on the second. Every
+mouth has full gcells on Metal1, Metal2 and Metal4 in both, so any change at a mouth must be routed globally
+before it is taken. After it come antenna repair, and repair on extracted wires with a last pass on the router's
 violations where the layout tool has them (``flow/lib/steps.tcl`` names the steps that tools run their own
 way).
 
@@ -326,8 +334,17 @@ edits are the leaf balance on extracted arrivals and a buffer beside each SRAM i
 away. The second session reads the edited block afresh and repairs setup and hold on extracted wires. Within the
 first session timing kept the parasitics from before the edits, and repair saw 0.058 ns of hold where
 extraction gave 0.041 ns. The stage lists every cell it added, removed or resized in
-``reports/5_3_eco_changes.txt``, also when it changed nothing. Later functional and metal-only changes go
-into the block's ECO file.
+``reports/5_3_eco_changes.txt``, also when it changed nothing.
+
+A functional change to the frozen block is an ECO of its own in ``eco/``, on a copy of the RTL and bench with
+its patches applied, with its own build folder and sign-off configuration. The first is ``CTRL.GATE_OPEN`` of
+release 1.1 (``eco/gate_open``). Its script edits the frozen block's final database, so the frozen block's
+stages and their inputs stay as they are. New cells go into runs of fill cells beside the cells that they
+serve, and only those fill cells are removed. No placed cell moves, so the script places each cell itself
+rather than through the legalizer, which would need free sites that the fill has taken. The rewired nets
+lose their wires and are routed incrementally, a second session repairs on extracted wires, and the flow's
+fill and result stages then run in the ECO's folder. The new logic is written as gates on nets that the
+script finds by query, and the equivalence check proves the result against the patched RTL synthesized again.
 
 The final stage adds plain fill cells, writes the database, the DEF and the netlist, and only then extracts and
 times both corners.
