@@ -250,6 +250,41 @@ Runs
      - late copy accepted again as the recovery rules say, forwarding
        results, the pinned access ordered by slot
 
+The ECO of release 1.1 (``eco/gate_open``) patches the bench with the rest of the sources. The model gets
+``CTRL.GATE_OPEN``, and a twelfth run, ``gate_open``, covers the bit. The other runs are unchanged and give the
+same summaries on the patched RTL, except that ``apb`` now expects bit 2 of its random ``CTRL`` writes back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks besides the scoreboard
+   * - ``gate_open``
+     - ``gate_state`` all zeros and every random stream gated: 500 frames
+       under each ``CTRL`` value 4, 0, 5 and 1; 1,500 headers with about 100
+       writes of the bit, some back to back; one write against three
+       back-to-back headers whose first beat moves by one cycle in each of
+       64 rounds, both ways; ``apb_rst_n`` alone, writes cut by it, ``rst_n``
+       alone and both resets; 600 back-to-back headers of one gated stream
+       through a meter and recovery
+     - frames reach every later reason with the bit set and drop as
+       ``GATE`` without it; a frame whose check stage ended before a write's
+       setup phase has the old value, one whose first beat came after the
+       response the new one, and inside the window values appear in arrival
+       order; the first ``CTRL`` read after each reset; at most 2.0 cycles
+       per header and 18 cycles of latency with the bit set
+
+The run failed on its first frame on the unpatched RTL and on the patched RTL without the gate term, and it
+caught four other faults made for the purpose (the bit kept through ``rst_n``, bit 2 missing from the
+read-back, the bit applied 18 cycles late, and late for odd stream IDs only). A delay of 10 cycles passes, as
+the interface rule allows. The check stage is taken to end 9 edges after a header's second beat, which is
+exact for the run's headers, whose beats come back to back. The default mutant draw on the patched RTL leaves
+the same two survivors as on the frozen RTL, and none of its mutants fell on the new logic, so the faults
+above are what cover it. Verilator ran both calls of an if-else that set one variable from two function calls,
+so the run returns its result through an output argument. The older parts of the bench were not searched for
+the same construct.
+
 Assertions
 ----------
 

@@ -14,3 +14,18 @@ meuse_psfp,setup_slack_ns,1.09529
 meuse_psfp,synth_cells,28266
 meuse_psfp,timed_endpoints,19631
 meuse_psfp,wire_length_um,3.53123e+06
+meuse_psfp_gate_open,bench_cycles_per_header,2
+meuse_psfp_gate_open,bench_latency_cycles,16
+meuse_psfp_gate_open,cell_area_um2,677397
+meuse_psfp_gate_open,core_area_um2,3.19109e+06
+meuse_psfp_gate_open,die_area_um2,3.26814e+06
+meuse_psfp_gate_open,excepted_endpoints,848
+meuse_psfp_gate_open,exceptions,12
+meuse_psfp_gate_open,hold_slack_ns,0.076901
+meuse_psfp_gate_open,max_delays_ns,48.695
+meuse_psfp_gate_open,period_ns,8.695
+meuse_psfp_gate_open,power_mw,36.826
+meuse_psfp_gate_open,setup_slack_ns,1.09529
+meuse_psfp_gate_open,synth_cells,28302
+meuse_psfp_gate_open,timed_endpoints,19637
+meuse_psfp_gate_open,wire_length_um,3.53373e+06
