@@ -5,6 +5,15 @@ Meuse-PSFP integration notes
 against its east edge and about 38,000 cells. These notes give what the chip needs to place, supply, time and
 clock it. The views are made by ``make views`` in ``build/meuse_psfp/views``.
 
+Release 1.1 is this block with ``CTRL.GATE_OPEN`` added as an ECO (``eco/gate_open``). Its views are made by
+``make eco-gate-open`` in ``build/meuse_psfp_gate_open/views`` and committed in ``views/gate_open``. Its LEF
+and its SDC files equal the frozen block's, and its scan description has one flop more, after
+``u_ctrl/unknown_drop`` in its chain (558 flops there). The figures below are those of the frozen block. The
+ECO moved no cell, and its setup, hold, IR drop and power match the frozen block's (the record Release 1.1),
+but its timing models are not the frozen block's. In the typical model 673 table values differ by more than
+1% and 0.5 ps, the largest by 93 ps in the hold constraint of ``hdr_data[45]`` at the largest input
+transition. We did not trace that pin's change, so the chip must time release 1.1 with its own views.
+
 Views
 -----
 

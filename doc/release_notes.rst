@@ -1,5 +1,96 @@
-Meuse-PSFP 1.0 release notes
-============================
+Meuse-PSFP release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the frozen block, the layout at commit 4066090 with the RTL of 1.0 (After 1.0, below), with
+``CTRL.GATE_OPEN`` added as an ECO on its routed database. Until
+the chip's time-aware scheduler is programmed, ``gate_state`` is all zeros and every frame of a gated stream
+is dropped as ``GATE``. With ``CTRL`` bit 2 set, no frame is dropped for its gate, so bring-up software can
+pass such frames before the scheduler runs. Every other check and the verdict order are unchanged. The bit
+and the rule for frames in flight during its write are in the interface specification (APB register map,
+Where requests meet) and in the plan (Verdict order). Ports, pins, outline and the placement of every cell of
+the frozen block are unchanged.
+
+Its figures come from one ``make THREADS=8 signoff`` in a clean clone of commit aba71df with an empty build
+folder, followed by ``signoff run --release`` on both configurations in that clone (the record Release 1.1).
+The frozen block and the ECO'd block each gave SIGNOFF PASS in the sign-off and in the release run. The
+project's own RC fit still misses its target, so the block is released with that item open and is not
+signed off as a whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL and bench changes, as patches on the frozen sources
+     - ``eco/gate_open/rtl.patch``, ``eco/gate_open/bench.patch``
+   * - ECO script on the frozen block's final database
+     - ``eco/gate_open/eco.tcl``
+   * - Sign-off configuration, with the frozen table and the ECO's own targets
+     - ``signoff/meuse_psfp_gate_open.toml``
+   * - LEF abstract, timing models at slow, typical and fast, SDC by mode, scan description
+     - ``views/gate_open/``, checked by ``rebuilt`` in the ECO's configuration
+   * - Routed netlist, SPEF per corner, GDS
+     - ``build/meuse_psfp_gate_open`` after ``make signoff``, not committed
+
+Targets of the ECO'd block, from that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - Setup, func, slow
+     - 0 ns
+     - +1.095 ns
+   * - Hold, every corner and mode
+     - 0 ns
+     - +0.077 ns
+   * - Clock insertion and skew
+     - 2.7 ns and 0.6 ns
+     - ``clk`` 2.20 and 0.436 ns slow; ``apb_clk`` 1.13 and 0.109 ns
+   * - Static IR drop
+     - 3% per rail
+     - 0.120% with feeds every 100 um
+   * - Utilization
+     - 53% at the start
+     - 52.9% (56.4% routed)
+   * - Throughput and latency
+     - 2.0 cycles a header, 18 cycles
+     - 2.000 and 16, also with ``GATE_OPEN`` set
+   * - Global-route overflow
+     - 0
+     - 0
+   * - DRC and LVS
+     - clean
+     - 0 markers, clean
+   * - Stage margins
+     - each at least its measured loss
+     - met (losses 0.31, 0.23, 0.09 and 0.06 ns)
+   * - RC fit
+     - each of the 500 longest nets within 10%
+     - 72.4% (C) and 90.8% (R) within 10%, open
+   * - ECO: cells added, moved, nets rerouted
+     - at most 10, 0 and 36, planned from the change
+     - 6, 0 and 27
+
+The frozen block gave the same figures within 1 ps and 0.1%. Its views in ``views/`` stay as they are,
+and the chip must take 1.1's own timing models in ``views/gate_open``, which differ from them (the integration
+notes, Views).
+
+Closed in 1.1: the release comes from one clean run with its release verdicts recorded (review row Q1); the
+peak gcell usage at each channel mouth is written before and after a change (Q2); the flow library names no
+block (Q3).
+
+Open: the RC fit (``signoff/pending``, review rows P1 and Q6); 1,862 tie cells, one for each constant pin
+(Q4); 4,429 ``rebuffer`` cells (Q5); two mutants of the default draw, the same as on 1.0; no metal fill, no
+stuck-at coverage, and neither the density deck nor the kit's extra DRC rules in the sign-off.
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``meuse_psfp`` to the chip: the RTL, the routed block and its views. Its figures come from
 the clean sign-off at commit 809c34f (the record Clean sign-off), which gave SIGNOFF PASS. The block is not
@@ -7,7 +98,7 @@ signed off as a whole: two of the project's own checks miss their targets. The s
 passed all the same, since its verdict covers its own checks (the record Release run).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +115,7 @@ Contents
      - the integration notes, the interface specification
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +155,7 @@ Targets
      - synthesis 1.98 ns against 0.60 ns, open
 
 Closed and open
----------------
+~~~~~~~~~~~~~~~
 
 Closed since the first full pass: the global-route overflow, the clock skew by design, the reset trees, the
 hold margin after extraction, the ECO stage, the clean CI build, the assertions before reset, the scan load,
@@ -78,7 +169,7 @@ Open, with their reasons in the design review and in ``signoff/pending``:
 * No stuck-at fault coverage was measured. The block has no metal fill, and its DRC ran without density rules.
 
 After 1.0
----------
+~~~~~~~~~
 
 The layout at commit 4066090 (the record Clean sign-off II) follows 1.0 with the same RTL and ports. It is not
 a release: no release run was made on it. Its views replace those of 1.0 in ``views/``.

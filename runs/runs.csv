@@ -20,3 +20,5 @@ signoff_clean,whole sign-off,40041,4547,698063,1566.24 x 2037.42,57.1,1.100,0.00
 margins_rc_first,global route,,4547,,1566.24 x 2037.42,52.9,,,,12,,table fitted on the global-route estimate and derived margins; vertical overflow under the straps at the mouths; stopped
 margins_rc,final,38954,4547,677280,1566.24 x 2037.42,52.9,1.167,0.00,0.076,0,0,flow extraction; rail vias two cuts wide; every net routed globally again after repair; port buffers in region R; stage margins met; RC fit 72.4% C and 90.8% R within 10%
 signoff_clean2,whole sign-off,38954,4547,677280,1566.24 x 2037.42,56.4,1.095,0.00,0.077,0,0,SIGNOFF PASS from a clean clone at 4066090 in 1248 s; rc_fit own check fails and stands pending
+eco_gate_open,whole sign-off,38960,4548,677397,1566.24 x 2037.42,56.4,1.095,0.00,0.077,0,0,ECO CTRL.GATE_OPEN on the frozen final database: 6 cells in fill, 0 moved, 27 nets rerouted; SIGNOFF PASS on its configuration with the bench patch
+release_1_1,whole sign-off,38960,4548,677397,1566.24 x 2037.42,56.4,1.095,0.00,0.077,0,0,clean clone at aba71df in 3080 s: frozen block and ECO each SIGNOFF PASS and release run PASS; rc_fit own check pending
