@@ -1,7 +1,18 @@
 BLOCK ?= meuse_psfp
 THREADS ?= 4
-BUILD_DIR := build/$(BLOCK)
-BLOCK_DIR := flow/$(BLOCK)
+
+# RELEASES
+# The current release, 1.2, is built from the committed RTL, bench and model, with the layout settings of
+# flow/meuse_psfp_release_1_2. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is
+# built from a copy of the sources with the patches of release 1.1 taken out again, and release 1.1 is the ECO of
+# eco/gate_open on that block. make release-1.1 builds and signs off both.
+CURRENT := $(BLOCK)_release_1_2
+LAYOUT ?= $(CURRENT)
+BUILD_DIR := build/$(LAYOUT)
+BLOCK_DIR := flow/$(LAYOUT)
+CONFIG := signoff/$(LAYOUT).toml
+# The design description of the sources that the layout is built from; a copy names its own files.
+DESIGN_JSON ?= design.json
 SUMS := $(BUILD_DIR)/sums
 REPORTS := $(BUILD_DIR)/reports
 
@@ -11,7 +22,12 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 export BLOCK_DIR BUILD_DIR THREADS
-export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))')
+# The committed sources, by the names that every release's copy keeps
+SOURCE_RTL := $(call design_list,design.json,d["files"])
+SOURCE_BENCH := $(call design_list,design.json,d["bench"]["files"])
+export RTL_FILES ?= $(call design_list,$(DESIGN_JSON),d["files"])
+BENCH_FILES ?= $(call design_list,$(DESIGN_JSON),d["bench"]["files"])
 
 .PHONY: all setup synth floorplan place cts grt route eco final gds views report picture paths cells clock-branches check check-cases early clean FORCE
 all: report
@@ -367,7 +383,7 @@ $(REPORTS)/cells.txt: $(foreach stage,$(CELL_STAGES),$(BUILD_DIR)/$(stage).odb) 
 	@for stage in $(CELL_STAGES); do STAGE=$$stage $(RUN_LAYOUT) scripts/cell_classes.tcl 2>&1 | grep "^CELLS" || exit 1; done > $@
 	@cat $@
 
-picture: $(foreach view,place congestion clock routed,doc/$(BLOCK)_$(view).png)
+picture: $(foreach view,place congestion clock routed,doc/$(LAYOUT)_$(view).png)
 
 # Placement, the congestion map of the global route, the clock nets and the routed block, each named by strip
 # and channel. The pictures start from DEF, since the picture tool can't read the layout tool's databases.
@@ -376,7 +392,7 @@ PICTURE_STAGE_congestion := 5_1_grt
 PICTURE_STAGE_clock := 6_final
 PICTURE_STAGE_routed := 6_final
 .SECONDEXPANSION:
-doc/$(BLOCK)_%.png: $(BUILD_DIR)/$$(PICTURE_STAGE_$$*).odb scripts/picture.tcl scripts/annotate.py
+doc/$(LAYOUT)_%.png: $(BUILD_DIR)/$$(PICTURE_STAGE_$$*).odb scripts/picture.tcl scripts/annotate.py
 	@mkdir -p $(REPORTS)
 	STAGE=$(PICTURE_STAGE_$*) VIEW=$* PICTURE=$(REPORTS)/$*.png $(RUN_PICTURE) scripts/picture.tcl > $(REPORTS)/picture_$*.log 2>&1 || { tail -20 $(REPORTS)/picture_$*.log; exit 1; }
 	python3 scripts/annotate.py $(REPORTS)/$*.png $(REPORTS)/$*.png.labels $@
@@ -428,7 +444,7 @@ $(REPORTS)/%_mouths_routed.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 # Constraints and taps on the placed design; signoff wants a fresh folder of its own.
 early: $(BUILD_DIR)/3_place.odb
 	rm -rf $(BUILD_DIR)/early
-	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/early
+	signoff run $(CONFIG) --early $(BUILD_DIR)/3_place.def --out $(BUILD_DIR)/early
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -618,7 +634,7 @@ ci: ci-function gate gate-cases check check-cases early check-reset check-reset-
 
 ci-function:
 	rm -rf build/ci/function
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # EQUIVALENCE
 # The synthesized netlist and the placed, stitched netlist are each proved equal to the RTL in function mode,
@@ -691,7 +707,7 @@ mutant-proofs-bad: $(addprefix mutant-bad-,$(MUTANT_BAD))
 .PHONY: signoff feed-points own-checks
 
 feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
-	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(BLOCK).power.toml
+	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(LAYOUT).power.toml
 
 own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad check-scan \
   check-scan-bad check-scan-capture check-scan-capture-bad \
@@ -699,26 +715,18 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
   check-lef check-lef-bad check-models check-models-bad
 
 # The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
-# own check or either sign-off failed. The ECO of release 1.1 is built on the frozen block and signed off with
-# its own configuration and checks.
-ECO_CONFIG := signoff/$(BLOCK)_gate_open.toml
-ECO_OUT := $(BLOCK)_gate_open
-
+# own check or the sign-off failed. In the current release the own checks include the targets of its
+# layout (release-targets). Release 1.0's frozen block is signed off with release 1.1's ECO (release-1.1).
 signoff:
 	$(MAKE) gds views
 	$(MAKE) feed-points
-	@$(MAKE) -k own-checks > $(BUILD_DIR)/own_checks.log 2>&1; echo $$? > $(BUILD_DIR)/own_checks.status
-	@$(MAKE) eco-checks > $(BUILD_DIR)/eco_checks.log 2>&1; echo $$? > $(BUILD_DIR)/eco_checks.status
-	rm -rf build/signoff/$(BLOCK)
-	-signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK); echo $$? > $(BUILD_DIR)/signoff.status
-	rm -rf build/signoff/$(ECO_OUT)
-	-signoff run $(ECO_CONFIG) --out build/signoff/$(ECO_OUT); echo $$? > $(BUILD_DIR)/signoff_eco.status
-	@echo "own checks, frozen block:"; grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/own_checks.log
-	@echo "own checks, ECO:"; grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/eco_checks.log
-	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks of the frozen block: some failed"; exit 1; }
-	@test "$$(cat $(BUILD_DIR)/eco_checks.status)" = 0 || { echo "own checks of the ECO: some failed, see $(BUILD_DIR)/eco_checks.log"; exit 1; }
-	@test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 || { echo "sign-off of the frozen block failed"; exit 1; }
-	@test "$$(cat $(BUILD_DIR)/signoff_eco.status)" = 0 || { echo "sign-off of the ECO failed"; exit 1; }
+	@$(MAKE) -k own-checks $(if $(filter $(CURRENT),$(LAYOUT)),release-targets) > $(BUILD_DIR)/own_checks.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/own_checks.status
+	rm -rf build/signoff/$(LAYOUT)
+	-signoff run $(CONFIG) --out build/signoff/$(LAYOUT); echo $$? > $(BUILD_DIR)/signoff.status
+	@echo "own checks:"; grep -h "^CHECK\|^EQUIV\|^TARGET" $(BUILD_DIR)/own_checks.log
+	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks: some failed, see $(BUILD_DIR)/own_checks.log"; exit 1; }
+	@test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 || { echo "sign-off of $(LAYOUT) failed"; exit 1; }
 
 # INTEGRATION
 # Figures for the chip's integration notes, each target writing its own table. power-figures runs the sign-off's
@@ -736,7 +744,6 @@ INTEGRATION_DIR := $(BUILD_DIR)/integration
 # The probe wraps the testbench and is built as the sign-off builds the bench, so its windows are the sign-off
 # run's own times.
 WINDOW_PROBE := $(POWER_DIR)/probe/activity_windows_tb
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 $(WINDOW_PROBE): $(RTL_FILES) $(BENCH_FILES) tests/activity_windows_tb.sv tests/sg13g2_slgcp_1.v
 	@mkdir -p $(@D)
@@ -747,13 +754,13 @@ $(WINDOW_PROBE): $(RTL_FILES) $(BENCH_FILES) tests/activity_windows_tb.sv tests/
 power-figures: $(POWER_DIR)/table.rst
 
 $(POWER_DIR)/table.rst: $(WINDOW_PROBE) scripts/power_windows.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v
-	python3 scripts/power_windows.py --probe $(WINDOW_PROBE) --config signoff/$(BLOCK).toml --layout $(BUILD_DIR) \
+	python3 scripts/power_windows.py --probe $(WINDOW_PROBE) --config $(CONFIG) --layout $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v --folder $(POWER_DIR) --jobs $(THREADS) --table $@
 	@cat $@
 
 ir-pitch: $(BUILD_DIR)/6_final.def scripts/ir_pitch.py scripts/feed_points.py $(POWER_DIR)/table.rst
-	python3 scripts/ir_pitch.py $(BUILD_DIR)/6_final.def --config signoff/$(BLOCK).toml \
-	  --power signoff/$(BLOCK).power.toml --layout $(BUILD_DIR) --folder $(IR_DIR) --pitches $(IR_PITCHES) \
+	python3 scripts/ir_pitch.py $(BUILD_DIR)/6_final.def --config $(CONFIG) \
+	  --power signoff/$(LAYOUT).power.toml --layout $(BUILD_DIR) --folder $(IR_DIR) --pitches $(IR_PITCHES) \
 	  --window $(POWER_DIR)/sustained/window.toml --jobs $(THREADS) --table $(IR_DIR)/table.rst
 	@cat $(IR_DIR)/table.rst
 
@@ -767,30 +774,54 @@ $(INTEGRATION_DIR)/clock.rst: $(BUILD_DIR)/6_final.odb scripts/clock_check.tcl s
 	python3 scripts/clock_table.py $(INTEGRATION_DIR)/clock.tsv $(INTEGRATION_DIR)/clock.sdc --run integration/clock --output $@
 
 
-# ECO: CTRL.GATE_OPEN
-# The frozen block is built as above and stays as it is. The ECO's RTL and bench are the committed sources with
-# the patches of eco/gate_open applied, in a copy under its build folder with a design description of its own.
-# The patched RTL is synthesized again for the equivalence proof, and the ECO script edits the frozen block's
-# routed database. Fill, GDS, views and the own checks then run as for the frozen block, on the ECO's folder.
+# RELEASE 1.0 AND RELEASE 1.1
+# Release 1.1's RTL and bench are the committed sources with the patches of the current release taken out
+# (none yet), and release 1.0's are those with the patches of eco/gate_open taken out as well, each patch by
+# patch -R without fuzz, in a copy with a design description of its own. Release 1.0's frozen block is built
+# from its copy with the settings of flow/meuse_psfp, and release 1.1's ECO edits that block's final database.
 ECO_NAME := gate_open
 ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
+CURRENT_PATCHES :=
+RELEASE_1_0_SRC := build/$(BLOCK)/src
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+# $(call source_copy,DESIGN,PATCHES,FLOW SETTINGS): the committed description, RTL and bench copied into the
+# folder of DESIGN, each patch taken out in the order given, and the description pointed at the copy.
+define source_copy
+	@rm -rf $(dir $(1)) && mkdir -p $(dir $(1))
+	@cp --parents design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(dir $(1))
+	@for patch in $(2); do patch -R -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(dir $(1)) < $$patch || \
+	  { echo "$$patch does not come out of the sources"; rm -f $(1); exit 1; }; done
+	python3 scripts/eco_design.py $(1) --prefix $(patsubst %/,%,$(dir $(1))) --flow-config $(3)
+endef
+
+.PHONY: release-1.0-source eco-source release-1.1
+release-1.0-source: $(RELEASE_1_0_SRC)/design.json
+eco-source: $(ECO_SRC)/design.json
+
+$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(ECO_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
+
+$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)/config.tcl)
+
+# Release 1.0's frozen block and release 1.1's ECO, each to its views, their own checks and both sign-offs
+release-1.1: $(RELEASE_1_0_SRC)/design.json $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK) DESIGN_JSON=$(RELEASE_1_0_SRC)/design.json signoff-1.1
+
+# ECO: CTRL.GATE_OPEN
+# The frozen block is built as above and stays as it is. The ECO's RTL and bench are in its copy. The patched
+# RTL is synthesized again for the equivalence proof, and the ECO script edits the frozen block's routed
+# database. Fill, GDS, views and the own checks then run as for the frozen block, on the ECO's folder.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(SOURCE_RTL))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(SOURCE_BENCH))" \
   -o $(ECO_BUILD)/5_3_eco.odb
 
 ifeq ($(BUILD_DIR),build/$(BLOCK))
-.PHONY: eco-source eco-synth eco-layout eco-gate-open eco-checks
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || { rm -f $@; exit 1; }; done
-	python3 scripts/eco_design.py $@ --prefix $(ECO_SRC)
-
+.PHONY: eco-synth eco-layout eco-gate-open eco-checks signoff-1.1
 eco-synth: $(ECO_SRC)/design.json
 	@$(ECO_MAKE) $(ECO_BUILD)/1_synth.v
 
@@ -828,11 +859,31 @@ eco-checks: eco-gate-open
 	@$(MAKE) --no-print-directory $(REPORTS)/5_1_grt_mouths.txt $(REPORTS)/6_final_mouths_routed.txt
 	@$(ECO_MAKE) -k SCAN_STAGE=6_final RESET_NETLIST=$(ECO_BUILD)/checks/6_final.v RESET_NETLIST_VIEW=final $(ECO_CHECKS)
 
-# CI: the function checks of the ECO's configuration, with its mutants, on the patched copy
-.PHONY: ci-eco
-ci: ci-eco
+# Release 1.1: the frozen block's own checks and sign-off, then the ECO's
+ECO_CONFIG := signoff/$(BLOCK)_gate_open.toml
+ECO_OUT := $(BLOCK)_gate_open
+
+signoff-1.1:
+	@$(MAKE) --no-print-directory signoff; echo $$? > $(BUILD_DIR)/release_1_0.status
+	@$(MAKE) eco-checks > $(BUILD_DIR)/eco_checks.log 2>&1; echo $$? > $(BUILD_DIR)/eco_checks.status
+	rm -rf build/signoff/$(ECO_OUT)
+	-signoff run $(ECO_CONFIG) --out build/signoff/$(ECO_OUT); echo $$? > $(BUILD_DIR)/signoff_eco.status
+	@echo "own checks, ECO:"; grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/eco_checks.log
+	@test "$$(cat $(BUILD_DIR)/release_1_0.status)" = 0 || { echo "release 1.0: own checks or sign-off failed"; exit 1; }
+	@test "$$(cat $(BUILD_DIR)/eco_checks.status)" = 0 || { echo "own checks of the ECO: some failed, see $(BUILD_DIR)/eco_checks.log"; exit 1; }
+	@test "$$(cat $(BUILD_DIR)/signoff_eco.status)" = 0 || { echo "sign-off of the ECO failed"; exit 1; }
+
+endif
+
+# CI: the function checks of release 1.1's configuration, with its mutants, on its copy, and the lock, design
+# and bench of release 1.0's on its copy
+.PHONY: ci-eco ci-release-1.0
+ci: ci-eco ci-release-1.0
 
 ci-eco: eco-source
 	rm -rf build/ci/eco
 	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml --only lock,design,bench,mutants --out build/ci/eco
-endif
+
+ci-release-1.0: release-1.0-source
+	rm -rf build/ci/release_1_0
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench --out build/ci/release_1_0

@@ -34,13 +34,13 @@
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=apb_load", "+test=apb", "+test=resets",
                  "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=parser", "+test=meter",
-                 "+test=recovery", "+test=sweep", "+test=murphi"]
+                 "+test=recovery", "+test=sweep", "+test=murphi", "+test=gate_open"]
   },
   "spec": "doc/plan.rst",
   "model": "model/psfp_ref_pkg.sv",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/meuse_psfp/config.tcl", "sdc": ["constraints/meuse_psfp_func.sdc"]},
+  "flow": {"config": "flow/meuse_psfp_release_1_2/config.tcl", "sdc": ["constraints/meuse_psfp_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_header", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

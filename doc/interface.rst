@@ -247,7 +247,7 @@ idle slot.
      - RW
      - 0
      - bit 0 ``UNKNOWN_DROP``, bit 1 ``KEY_INNER``, bit 2 ``GATE_OPEN``
-       (new in release 1.1)
+       (new in release 1.1, in the RTL from release 1.2)
    * - 0x0008
      - ``HDR_DISCARDS``
      - RO
@@ -304,7 +304,9 @@ whatever ``gate_state`` and the stream's ``GATE`` and ``GATE_EN`` say. Every
 other check, and the verdict order, stay as they are. The bit lets frames of
 gated streams through before the time-aware scheduler drives ``gate_state``.
 Like the other ``CTRL`` bits it is cleared by ``rst_n`` and kept through
-``apb_rst_n``. It is new in release 1.1, and in release 1.0 bit 2 reads as 0.
+``apb_rst_n``. It is new in release 1.1, where it was added to release 1.0's
+layout as an ECO; from release 1.2 on it is part of the RTL. In release 1.0
+bit 2 reads as 0.
 
 Register bits not listed read as 0 and ignore writes. Every other address
 answers with ``apb_pslverr``, and so does a write to ``ID`` or
@@ -355,7 +357,7 @@ Where requests meet
        launched before it are applied first and frames launched after it see
        what it wrote. A read returns the entry as the frames launched before
        the token left it.
-   * - A frame and a write of ``CTRL.GATE_OPEN`` (new in release 1.1)
+   * - A frame and a write of ``CTRL.GATE_OPEN`` (new in release 1.1, in the RTL from release 1.2)
      - The bit changes at one ``clk`` edge during the transfer, and each
        frame is judged with the value that it holds in the frame's check
        stage, 8 or 9 cycles after its first beat, like ``gate_state``. A

@@ -332,7 +332,7 @@ point.
    * - 6
      - ``GATE``
      - ``GATE_EN`` and ``gate_state[GATE]`` is 0 when the frame is checked,
-       and ``CTRL.GATE_OPEN`` is 0 then (``GATE_OPEN`` is new in release 1.1)
+       and ``CTRL.GATE_OPEN`` is 0 then (``GATE_OPEN`` is new in release 1.1 and part of the RTL from release 1.2)
    * - 7
      - ``METER_RED``
      - ``METER_EN`` and the meter colours the frame red

@@ -191,7 +191,7 @@ package psfp_ref_pkg;
     bit [63:0] recovery_table [512];
 
     // REGISTERS AND STAGING
-    bit [1:0]  ctrl;
+    bit [2:0]  ctrl;                   // GATE_OPEN, KEY_INNER, UNKNOWN_DROP
     bit [15:0] hdr_discards;
     bit [11:0] cycle_ns;
     bit [12:0] rec_timeout;
@@ -494,7 +494,7 @@ package psfp_ref_pkg;
       else if (h.port > 17 || !f[14 + h.port]) reason = REASON_PORT;
       else begin
         r.gate_checked = f[38];
-        if (f[38] && !gate_open) reason = REASON_GATE;
+        if (f[38] && !gate_open && !ctrl[2]) reason = REASON_GATE;
       end
 
       if (reason == REASON_NONE && f[48]) begin
@@ -561,7 +561,7 @@ package psfp_ref_pkg;
     function bit [31:0] register_value(bit [15:0] addr);
       case ({addr[15:2], 2'b00})
         ADDR_ID:           return ID_VALUE;
-        ADDR_CTRL:         return {30'h0, ctrl};
+        ADDR_CTRL:         return {29'h0, ctrl};
         ADDR_HDR_DISCARDS: return {16'h0, hdr_discards};
         ADDR_CYCLE_NS:     return {20'h0, cycle_ns};
         ADDR_REC_TIMEOUT:  return {19'h0, rec_timeout};
@@ -579,7 +579,7 @@ package psfp_ref_pkg;
       if (target == TARGET_NONE || strb != 4'b1111) return 1;
       if (target == TARGET_REGISTER) begin
         case ({addr[15:2], 2'b00})
-          ADDR_CTRL:        ctrl = data[1:0];
+          ADDR_CTRL:        ctrl = data[2:0];
           ADDR_CYCLE_NS:    cycle_ns = data[11:0];
           ADDR_REC_TIMEOUT: rec_timeout = data[12:0];
           ADDR_TAG0:        tag0 = data & TAG_MASK;

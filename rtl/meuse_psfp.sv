@@ -102,6 +102,7 @@ module meuse_psfp
   logic [8:0]  clear_index;
   logic        ctrl_unknown_drop;
   logic        ctrl_key_inner;
+  logic        ctrl_gate_open;
   logic [31:0] tag0;
   logic [31:0] tag1;
   logic [12:0] rec_timeout;
@@ -138,6 +139,7 @@ module meuse_psfp
     .response_rdata         (response_rdata),
     .ctrl_unknown_drop      (ctrl_unknown_drop),
     .ctrl_key_inner         (ctrl_key_inner),
+    .ctrl_gate_open         (ctrl_gate_open),
     .tag0                   (tag0),
     .tag1                   (tag1),
     .rec_timeout            (rec_timeout),
@@ -253,6 +255,7 @@ module meuse_psfp
     .clear_index         (clear_index),
     .filter_access_rdata (filter_access_rdata),
     .ctrl_unknown_drop   (ctrl_unknown_drop),
+    .ctrl_gate_open      (ctrl_gate_open),
     .gate_state          (gate_state),
     .sel_valid           (sel_valid),
     .sel_frame           (sel_frame),

@@ -14,6 +14,7 @@ module psfp_filter
 
   // REGISTERS AND GATES
   input  logic        ctrl_unknown_drop,
+  input  logic        ctrl_gate_open,                 // no frame is dropped for its gate
   input  logic [63:0] gate_state,
 
   // SEL STAGE
@@ -194,7 +195,7 @@ module psfp_filter
 
   assign oversize      = (max_sdu != 14'd0) & (chk_length > max_sdu);
   assign port_admitted = port_mask[chk_port];
-  assign gate_closed   = gate_en & ~gate_held[gate];
+  assign gate_closed   = gate_en & ~ctrl_gate_open & ~gate_held[gate];
 
   always_comb begin
     if (chk_reason != REASON_NONE) begin

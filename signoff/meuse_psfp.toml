@@ -1,5 +1,5 @@
 include = ["signoff/meuse_psfp.limits.toml", "signoff/meuse_psfp.power.toml"]
-design = "design.json"
+design = "build/meuse_psfp/src/design.json"
 patience = 3
 
 # A run on a copy of a build: -D layout=FOLDER

@@ -156,6 +156,7 @@ package psfp_tb_pkg;
     int        burst_stream = -1;
     int        burst_left = 0;
     int        unknown_percent = 4;
+    int        gate_span = 8;          // random filters take gates 0 .. gate_span-1
     int        usable_streams = 0;     // streams[0 .. usable_streams-1] carry traffic
 
     function bit [59:0] stream_key(stream_t s);
@@ -236,7 +237,7 @@ package psfp_tb_pkg;
       bit [17:0] mask = chance(80) ? 18'h3FFFF : 18'(random64()) | (18'h1 << port);
       bit [13:0] max_sdu = chance(30) ? 14'(300 + below(1300)) : 14'h0;
       bit [8:0]  meter = meter_pool.size() > 0 ? meter_pool[below(meter_pool.size())] : 9'h0;
-      return filter_entry(max_sdu, mask, 6'(below(8)), use_gate, meter, use_meter && meter_pool.size() > 0,
+      return filter_entry(max_sdu, mask, 6'(below(gate_span)), use_gate, meter, use_meter && meter_pool.size() > 0,
                           recovery, use_recovery, 3'(random64()), chance(40), 1'(random64()));
     endfunction
 

@@ -1,0 +1,28 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# The SRAMs' periphery and array supplies are both fed from VDD.
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The TopMetal1 straps run across the whole core and are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer $supply_layer -width 3.0 -pitch 50.4 -offset 12.6 -spacing 10.0 -extend_to_boundary
+# Each rail joins the straps by a stack through Metal2 to Metal5, which closes the vertical tracks under it. At
+# the channel mouths those tracks carry the nets that turn north and south, so the stacks are kept narrow.
+add_pdn_connect -grid core -layers [list Metal1 $supply_layer] -max_columns $rail_via_columns
+
+# STRIP GRID
+# The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 over their whole area, so Metal5 straps cross them and
+# join the TopMetal1 straps above.
+define_pdn_grid -name strips -macro -cells [join $macro_masters |] -voltage_domains CORE
+add_pdn_stripe -grid strips -layer $strip_supply_layer -width 2.0 -pitch 20.0 -offset 5.0 -spacing 8.0
+add_pdn_connect -grid strips -layers [list Metal4 $strip_supply_layer]
+add_pdn_connect -grid strips -layers [list $strip_supply_layer $supply_layer]
+
+pdngen
