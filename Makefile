@@ -810,7 +810,8 @@ $(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATC
 
 # Release 1.0's frozen block and release 1.1's ECO, each to its views, their own checks and both sign-offs
 release-1.1: $(RELEASE_1_0_SRC)/design.json $(ECO_SRC)/design.json
-	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK) DESIGN_JSON=$(RELEASE_1_0_SRC)/design.json signoff-1.1
+	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK) DESIGN_JSON=$(RELEASE_1_0_SRC)/design.json \
+	  RTL_FILES="$(addprefix $(RELEASE_1_0_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_0_SRC)/,$(SOURCE_BENCH))" signoff-1.1
 
 # ECO: CTRL.GATE_OPEN
 # The frozen block is built as above and stays as it is. The ECO's RTL and bench are in its copy. The patched
