@@ -453,9 +453,9 @@ FORCE:
 
 # OWN CHECKS
 # Checks that the sign-off does not make: a four-state reset simulation of the RTL and the synthesized netlist,
-# and a scan shift and a scan capture through every chain of a placed or routed netlist. Each prints one CHECK
-# line and exits non-zero on a fault. Each -bad twin runs its check on a damaged input from tests/cases and
-# passes only where the check ran to its verdict and failed.
+# a run that watches the SRAM enable pins on the RTL, and a scan shift and a scan capture through every chain of
+# a placed or routed netlist. Each prints one CHECK line and exits non-zero on a fault. Each -bad twin runs its
+# check on a damaged input from tests/cases and passes only where the check ran to its verdict and failed.
 .PHONY: check-reset check-reset-bad check-reset-assertion-bad check-scan check-scan-bad
 CHECK_DIR := $(BUILD_DIR)/checks
 SEED ?= 1
@@ -527,6 +527,29 @@ check-reset-bad: $(CHECK_DIR)/reset_rtl_bad.f $(CHECK_DIR)/reset_rtl_bad/patched
 check-reset-assertion-bad: $(CHECK_DIR)/reset_assertion_bad.f $(CHECK_DIR)/reset_assertion_bad/patched
 	@$(call reset_runs,$<,assertion_bad)
 	@python3 scripts/check_summary.py reset_x --expect-assertion $(ASSERTION_CASE) $(call reset_logs,assertion_bad)
+
+# SRAM enables
+# The pins of all nine macros are watched at their clock edge through clearing, table loads and read-backs over
+# APB, and headers that hit every way. In a write cycle A_REN must be low, and the enables must be known. The bad
+# input is the mutant of the default draw that the bench misses, way 0's A_REN held high. SRAM_ENABLES_CASE can
+# name another.
+.PHONY: check-sram-enables check-sram-enables-bad
+SRAM_ENABLES_CASE ?= tests/cases/mutants/sram_read_on_write.patch
+# Each case is patched into a copy of its own.
+SRAM_ENABLES_BAD := $(CHECK_DIR)/sram_enables_$(basename $(notdir $(SRAM_ENABLES_CASE)))
+
+$(CHECK_DIR)/sram_enables.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) tests/sram_enables_tb.sv
+$(SRAM_ENABLES_BAD).f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(addprefix $(SRAM_ENABLES_BAD)/,$(RTL_FILES)) \
+  tests/sram_enables_tb.sv
+$(SRAM_ENABLES_BAD)/patched: $(SRAM_ENABLES_CASE)
+
+check-sram-enables: $(CHECK_DIR)/sram_enables.f
+	@$(call simulate,sram_enables_tb,$<,+view=rtl,$(CHECK_DIR)/sram_enables.log)
+	@python3 scripts/check_summary.py sram_enables $(CHECK_DIR)/sram_enables.log
+
+check-sram-enables-bad: $(SRAM_ENABLES_BAD).f $(SRAM_ENABLES_BAD)/patched
+	@$(call simulate,sram_enables_tb,$<,+view=rtl_bad,$(SRAM_ENABLES_BAD).log)
+	@python3 scripts/check_summary.py sram_enables --expect-fail $(SRAM_ENABLES_CASE) $(SRAM_ENABLES_BAD).log
 
 # Scan
 # The flow writes no Verilog after stitching, so the netlist is written from the stage's database. Chain lengths
@@ -630,7 +653,7 @@ gate-cases: $(BUILD_DIR)/3_place.odb scripts/ci_gate.tcl
 # early sign-off, and the project's own checks with their damaged cases.
 .PHONY: ci ci-function gate gate-cases
 ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-reset-assertion-bad \
-  check-scan check-scan-bad check-scan-capture check-scan-capture-bad
+  check-sram-enables check-sram-enables-bad check-scan check-scan-bad check-scan-capture check-scan-capture-bad
 
 ci-function:
 	rm -rf build/ci/function
@@ -709,8 +732,8 @@ mutant-proofs-bad: $(addprefix mutant-bad-,$(MUTANT_BAD))
 feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(LAYOUT).power.toml
 
-own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad check-scan \
-  check-scan-bad check-scan-capture check-scan-capture-bad \
+own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad \
+  check-sram-enables check-sram-enables-bad check-scan check-scan-bad check-scan-capture check-scan-capture-bad \
   equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad \
   check-lef check-lef-bad check-models check-models-bad
 
