@@ -627,8 +627,9 @@ output and passes only where both fail.
      - fails on the mutant (local build)
    * - seed 1
      - way 0 SRAM read enable also on writes
-     - none yet
-     - still a survivor
+     - own check ``check-sram-enables``: ``A_REN`` low in every write cycle
+       of the nine macros
+     - caught by ``check-sram-enables-bad``, still listed by the sign-off
    * - seed 2
      - recovery mid-stage gate on the inverted clock
      - proof ``recovery_mid_gate_inverted_clock`` on ``psfp_recovery``
@@ -688,9 +689,9 @@ The ``--seed 1`` draw is not the default draw. The default draw (no
 ``--seed``) on the merged bench (run ``fn_merged``, ``signoff run ... --only
 design,bench,coverage,mutants``) catches 28 of 30 and 20 of 20 in control
 logic: its survivors are the request synchronizer without its reset, which
-the proof answers, and the way 0 SRAM read enable on writes, which stays
-open. The ``--seed`` draws were not run again on the bench of commit
-a34b6fb, which widens the walk cases to every pair of programmable tag
+the proof answers, and the way 0 SRAM read enable on writes, which the own
+check below answers. The ``--seed`` draws were not run again on the bench of
+commit a34b6fb, which widens the walk cases to every pair of programmable tag
 lengths so that the arrival from position 17 is caught (seen on a local build
 with that mutant patched in).
 
@@ -702,8 +703,58 @@ give the sweep's starting meter, so the sweep order case cannot tell them
 apart. The reset synchronizer mutant releases the core one cycle earlier, and
 the specification gives no exact release latency.
 
-The way SRAM, filter capture and recovery VER valid mutants need a proof over
-the whole block: their differences stay inside the unit (read registers and
+The filter capture and recovery VER valid mutants need a proof over the
+whole block: their differences stay inside the unit (read registers and
 table writes during reset) and are masked by logic in other units. The proof
 script supports a second clock and free resets for a run at the top level,
 but that run was not made.
+
+The way 0 mutant (number 14 of the default draw) holds ``A_REN`` of way 0 at
+1 in ``rtl/psfp_sram_256x64.sv``, so every write to that macro is also a
+read, and the kit's model then loads the written word into ``A_DOUT``
+(write-through). No port shows it, because a way's capture register loads
+only in the cycle after a read. The design keeps every macro cycle a read or
+a write, never both. The implementation plan has reads and writes that never
+meet on a port (Read-modify-write and forwarding), and table accesses in the
+phase that frames leave free (Table access and clearing). The own check
+``make check-sram-enables`` runs the testbench ``sram_enables_tb`` on the RTL
+in the four-state simulator and asserts at the pins of all nine macros, at
+every clock edge from two cycles into the core reset, that ``A_REN`` is 0
+while ``A_MEN`` and ``A_WEN`` are 1, and that the three enables are known.
+The run covers clearing, APB writes and read-backs of entries in every way,
+both filter banks and the meter configuration, meter state and recovery
+tables, state reads among the headers, and 54 headers, 48 of which hit a
+way. It lasts 46 us of simulated time and fails if a macro sees no write or
+no read after clearing, or a descriptor or read-back is wrong.
+``make check-sram-enables-bad`` applies
+``tests/cases/mutants/sram_read_on_write.patch``, which gives way 0 alone the
+mutant, to a copy of the RTL and passes only where the run reached its
+verdict and failed. ``SRAM_ENABLES_CASE`` names another case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``check-sram-enables``
+     - committed
+     - PASS, no enable unknown and no read in a write cycle, every macro
+       with at least 2 writes and 22 reads after clearing
+   * - ``check-sram-enables-bad``
+     - mutant 14, way 0
+     - caught, ``A_REN`` high in 514 write cycles of way 0 (512 of
+       clearing, 2 APB writes), none on the other macros
+   * - ``check-sram-enables-bad SRAM_ENABLES_CASE=tests/cases/mutants/filter_read_on_write.patch``
+     - mutant 96 of the control part, filter bank 1
+     - caught, ``A_REN`` high in 518 write cycles of filter bank 1 (6 after
+       clearing)
+
+We ran ``make THREADS=4 check-sram-enables check-sram-enables-bad`` and the
+filter case with the same settings and ``SEED=1``, and the first two again
+with ``SEED=2``, which gave the same counts. The sign-off set mutant 96 aside
+by its rule, without a proof. Its mutant check, run again on the committed
+sources with ``signoff run signoff/meuse_psfp_release_1_2.toml --only
+mutants``, catches 28 of 30 and 20 of 20 in control logic and still lists
+mutant 14 as a survivor, because it runs only the benches, and they see the
+ports alone. The own check ran on the RTL only, not on a netlist.
