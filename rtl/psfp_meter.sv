@@ -281,9 +281,12 @@ module psfp_meter
   op_e         ver_op;
   logic [8:0]  ver_handle;
   state_t      ver_entry;
+  logic        ver_store;
 
+  // A sweep that marks nothing full would write back the entry the table
+  // already holds, so it is written back only when it sets FULL.
   assign state_read      = chk_frame | chk_read | chk_sweep;
-  assign state_writeback = ~phase & ver_valid & (ver_op != OP_READ);
+  assign state_writeback = ~phase & ver_valid & (ver_op != OP_READ) & ver_store;
   assign state_enable    = state_read | state_writeback | clear_valid;
   assign state_write     = state_writeback | clear_valid;
   assign state_wdata     = clear_valid ? CLEARED : ver_entry;
@@ -759,6 +762,7 @@ module psfp_meter
     ver_handle      <= upd_handle;
     ver_entry       <= next_entry;
     ver_frame       <= upd_op == OP_FRAME;
+    ver_store       <= (upd_op != OP_SWEEP) | (mid_full & ~upd_full_reference);
     ver_drop_yellow <= upd_drop_yellow;
     ver_colour      <= next_colour;
   end

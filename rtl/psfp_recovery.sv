@@ -111,9 +111,12 @@ module psfp_recovery
   op_e         ver_op;
   logic [8:0]  ver_handle;
   entry_t      ver_kept;
+  logic        ver_store;
 
+  // A sweep that sets no TAKE_ANY would write back the entry the table
+  // already holds, so it is written back only when it times out.
   assign table_read      = chk_frame | chk_read | chk_sweep;
-  assign table_writeback = ~phase & ver_valid & (ver_op != OP_READ);
+  assign table_writeback = ~phase & ver_valid & (ver_op != OP_READ) & ver_store;
   assign table_enable    = table_read | table_writeback | clear_valid;
   assign table_write     = table_writeback | clear_valid;
   assign table_wdata     = clear_valid ? CLEARED : ver_kept;
@@ -388,6 +391,7 @@ module psfp_recovery
     ver_new       <= next_entry;
     ver_old       <= mid_entry;
     ver_frame     <= upd_op == OP_FRAME;
+    ver_store     <= (upd_op != OP_SWEEP) | mid_timed_out;
     ver_accept    <= next_accept;
     ver_duplicate <= next_duplicate;
     ver_rogue     <= next_rogue;
