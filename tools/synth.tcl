@@ -8,7 +8,8 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # Liberty units come from the first file read, so the cells go ahead of the macros.
-set file [open $flow_lib/cells_dont_use.txt]
+if {![info exists dont_use_list]} { set dont_use_list cells_dont_use.txt }
+set file [open $flow_lib/$dont_use_list]
 set dont_use [lrange [split [string trim [read $file]] "\n"] 1 end]
 close $file
 read_liberty -dont_use $dont_use $kit_cell_lib(slow)
@@ -38,7 +39,11 @@ read_sdc -read_dir constraints -read_dir /opt/signoff $sdc_func
 set_clock_uncertainty -setup [expr {0.25 + $margin(synthesis)}] [all_clocks]
 
 # SYNTHESIS
-synthesize -stages $build_dir/1_synth_stages
+if {[info exists synthesis_goal]} {
+  synthesize -goal $synthesis_goal -stages $build_dir/1_synth_stages
+} else {
+  synthesize -stages $build_dir/1_synth_stages
+}
 write_netlist -flat -paths $build_dir/1_synth.v
 
 # REPORTS
