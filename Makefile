@@ -491,7 +491,7 @@ $(CHECK_DIR)/reset_rtl.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_
 RESET_NETLIST ?= $(BUILD_DIR)/1_synth.v
 RESET_NETLIST_VIEW ?= synth
 $(CHECK_DIR)/reset_synth.f: SOURCES = $(SRAM_MODELS) $(CELL_MODELS) $(RESET_NETLIST) tests/reset_x_tb.sv
-patched_sources = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(addprefix $(CHECK_DIR)/$(1)/,$(RTL_FILES)) tests/reset_x_tb.sv
+patched_sources = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(addprefix $(CHECK_DIR)/$(1)/,$(SOURCE_RTL)) tests/reset_x_tb.sv
 $(CHECK_DIR)/reset_rtl_bad.f: SOURCES = $(call patched_sources,reset_rtl_bad)
 $(CHECK_DIR)/reset_assertion_bad.f: SOURCES = $(call patched_sources,reset_assertion_bad)
 
@@ -512,9 +512,12 @@ check-reset: $(CHECK_DIR)/reset_rtl.f $(CHECK_DIR)/reset_synth.f $(CHECK_DIR)/ce
 $(CHECK_DIR)/reset_rtl_bad/patched: $(RESET_CASE)
 $(CHECK_DIR)/reset_assertion_bad/patched: $(ASSERTION_CASE)
 
+# The copy keeps the committed names, also where the RTL lies in a release's copy of the sources.
+RTL_ROOT := $(or $(patsubst %/$(firstword $(SOURCE_RTL)),%,$(filter %/$(firstword $(SOURCE_RTL)),$(firstword $(RTL_FILES)))),.)
+
 $(CHECK_DIR)/%/patched: $(RTL_FILES)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp --parents $(RTL_FILES) $(@D)
+	@cd $(RTL_ROOT) && cp --parents $(SOURCE_RTL) $(CURDIR)/$(@D)
 	patch -s -p1 -d $(@D) < $(filter tests/cases/%,$^)
 	@touch $@
 
@@ -539,7 +542,7 @@ SRAM_ENABLES_CASE ?= tests/cases/mutants/sram_read_on_write.patch
 SRAM_ENABLES_BAD := $(CHECK_DIR)/sram_enables_$(basename $(notdir $(SRAM_ENABLES_CASE)))
 
 $(CHECK_DIR)/sram_enables.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) tests/sram_enables_tb.sv
-$(SRAM_ENABLES_BAD).f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(addprefix $(SRAM_ENABLES_BAD)/,$(RTL_FILES)) \
+$(SRAM_ENABLES_BAD).f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(addprefix $(SRAM_ENABLES_BAD)/,$(SOURCE_RTL)) \
   tests/sram_enables_tb.sv
 $(SRAM_ENABLES_BAD)/patched: $(SRAM_ENABLES_CASE)
 
@@ -799,7 +802,7 @@ $(INTEGRATION_DIR)/clock.rst: $(BUILD_DIR)/6_final.odb scripts/clock_check.tcl s
 
 # RELEASE 1.0 AND RELEASE 1.1
 # Release 1.1's RTL and bench are the committed sources with the patches of the current release taken out
-# (none yet), and release 1.0's are those with the patches of eco/gate_open taken out as well, each patch by
+# (release/1_2), and release 1.0's are those with the patches of eco/gate_open taken out as well, each patch by
 # patch -R without fuzz, in a copy with a design description of its own. Release 1.0's frozen block is built
 # from its copy with the settings of flow/meuse_psfp, and release 1.1's ECO edits that block's final database.
 ECO_NAME := gate_open
@@ -807,7 +810,7 @@ ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-CURRENT_PATCHES :=
+CURRENT_PATCHES := $(sort $(wildcard release/1_2/*.patch))
 RELEASE_1_0_SRC := build/$(BLOCK)/src
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
