@@ -11,10 +11,45 @@ set tech [ord::get_db_tech]
 # The database keeps the usage of its last full global route, which an incremental route does not renew. With
 # ROUTE set, every net is routed globally again with the global-route stage's settings, so that a stage after
 # an ECO can be compared with the frozen one measured the same way.
+# With EXTRA as well, every signal layer's adjustment is raised by that share over the stage's, a layer that
+# the settings leave out counting as 0, and the overflow of that route is written to OVERFLOW: a route with
+# room to spare at every mouth and elsewhere has none.
+set extra [expr {[info exists ::env(EXTRA)] ? $::env(EXTRA) : 0.0}]
 if {[info exists ::env(ROUTE)] && $::env(ROUTE)} {
   set_routing_layers -signal [join $signal_layers -]
-  foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
-  global_route -allow_congestion
+  set tech_layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} { lappend tech_layers [$layer getName] }
+  }
+  set in_range 0
+  foreach name $tech_layers {
+    if {$name eq [lindex $signal_layers 0]} { set in_range 1 }
+    if {$in_range} {
+      set share [expr {[dict exists $route_adjustments $name] ? [dict get $route_adjustments $name] : 0.0}]
+      set_global_routing_layer_adjustment $name [expr {$share + $extra}]
+      puts "layer $name adjustment [format %.2f [expr {$share + $extra}]]"
+    }
+    if {$name eq [lindex $signal_layers end]} { set in_range 0 }
+  }
+  set report [file rootname $::env(USAGE)]_congestion.rpt
+  file delete $report
+  global_route -congestion_report_file $report -allow_congestion
+  set overflow 0
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+      incr overflow [expr {$usage - $capacity}]
+      incr edges
+    }
+    close $file
+  }
+  if {[info exists ::env(OVERFLOW)]} {
+    set file [open $::env(OVERFLOW) w]
+    puts $file "extra [format %.2f $extra] overflow $overflow edges $edges"
+    close $file
+  }
+  puts "global route with [format %.2f $extra] more on every layer: overflow $overflow tracks on $edges gcell edges"
 }
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} { error "$stage holds no global route usage" }

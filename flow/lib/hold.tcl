@@ -9,5 +9,22 @@ set clock_hold_uncertainty 0.05
 if {[llength $macro_clock_pins]} {
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $macro_hold_margin - $hold_margin}] $macro_clock_pins
 }
+# Delay cells are kept out of synthesis and every other repair. Where the block's settings name some, hold
+# repair uses them alone, since one gives the delay of several buffers in less area than they take.
+if {[info exists hold_delay_cells]} {
+  set hold_other_buffers {}
+  foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {[get_property $cell is_buffer] && $name ni $hold_delay_cells && $name ni [read_list $flow_lib/$dont_use_list]} {
+      lappend hold_other_buffers $name
+    }
+  }
+  set_dont_use $hold_other_buffers
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+  unset_dont_use $hold_other_buffers
+}
 if {[llength $macro_clock_pins]} { set_clock_uncertainty -hold $clock_hold_uncertainty $macro_clock_pins }

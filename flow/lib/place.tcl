@@ -13,10 +13,19 @@ source $flow_lib/rc.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # GLOBAL PLACEMENT
-# A first pass without timing places the pins next to their cells.
+# A first pass without timing places the pins next to their cells. Where the block's settings say so, the
+# buffers that synthesis chose before any cell had a place are taken out first, and the timed pass only weights
+# nets, leaving buffering and sizing to the repairs after it.
+if {[info exists place_remove_buffers] && $place_remove_buffers} {
+  remove_buffers
+}
 global_placement -skip_io -density $place_density
 source $block_dir/pins.tcl
-global_placement -timing_driven -density $place_density
+if {[info exists place_timing_repair] && !$place_timing_repair} {
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # SCAN CHAINS
 source $flow_lib/scan_stitch.tcl
@@ -25,10 +34,12 @@ source $flow_lib/scan_stitch.tcl
 source $flow_lib/reset_tree.tcl
 
 # REPAIR
-# Each tie cell serves one pin, placed beside it.
+# Each tie cell serves one pin, placed beside it, or where the block's settings give a group size, a group of
+# pins along a macro's edge (flow/lib/tie_share.tcl).
 foreach tie [get_lib_cells -quiet [list *tiehi *tielo]] {
   foreach port [get_lib_pins -of_objects $tie] { repair_tie_fanout [get_name $tie]/[get_name $port] }
 }
+if {[info exists tie_group_size]} { source $flow_lib/tie_share.tcl }
 buffer_ports
 estimate_parasitics -placement
 repair_design

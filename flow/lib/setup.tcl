@@ -55,6 +55,8 @@ foreach stem [lsort [array names drives]] {
 
 set dont_use [lsort -unique [concat $delay_cells $weakest]]
 write_list $here/cells_dont_use.txt $heading $dont_use
+# A layout may free the weakest drives too, and keep out the delay cells alone.
+write_list $here/cells_delay.txt $heading $delay_cells
 
 # CLOCK CELLS
 set clock_cells {}
@@ -82,7 +84,7 @@ proc ports_of {cell} {
 set twins {}
 foreach scan [get_lib_cells *] {
   set test [$scan test_cell]
-  if {$test eq "NULL" || [get_name $scan] in $dont_use} continue
+  if {$test eq "NULL" || [get_name $scan] in $delay_cells} continue
   set scan_in ""
   set scan_enable ""
   set scan_out ""

@@ -20,7 +20,9 @@ proc read_list {path} {
   close $file
   return $lines
 }
-set_dont_use [read_list $flow_lib/cells_dont_use.txt]
+# The block's settings may name another list of cells kept out of every step.
+if {![info exists dont_use_list]} { set dont_use_list cells_dont_use.txt }
+set_dont_use [read_list $flow_lib/$dont_use_list]
 set clock_cells [read_list $flow_lib/cells_clock.txt]
 set scan_twins [dict create]
 foreach line [read_list $flow_lib/cells_scan.txt] { dict set scan_twins [lindex $line 0] [lrange $line 1 end] }

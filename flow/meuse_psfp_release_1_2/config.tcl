@@ -6,6 +6,9 @@ set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
 
 # SYNTHESIS
 set clock_gate_cell sg13g2_slgcp_1
+# Only the delay cells stay out of synthesis and repair. The weakest drives, the flops' among them, were kept
+# out in release 1.0 without a timing need, and the block then has a nanosecond of setup slack.
+set dont_use_list cells_delay.txt
 
 # FLOORPLAN
 set core_utilization 0.53
@@ -96,11 +99,20 @@ set reset_pins {RESET_B SET_B}
 set reset_tree_fanout 8                 ;# reset pins or buffers a reset tree buffer drives
 set reset_tree_cell sg13g2_buf_4
 set place_density 0.62
+# The timed placement buffered and sized for a clock that synthesis had met, and left 4,394 buffers that no
+# later repair took out. It now weights nets only, and the synthesis buffers go before it.
+set place_remove_buffers 1
+set place_timing_repair 0
+# Repair gives each constant pin its own tie cell; pins along one macro edge share one instead.
+set tie_group_size 8                    ;# pins, Liberty's fanout limit
+set tie_group_span 100.0                ;# um between the first and last pin of a group
+set tie_tree_cell sg13g2_buf_1          ;# under the flops' ties, which never switch
 set region_reach 200.0                  ;# um over a strip from which repair cells join a channel
 
 # CLOCK TREE
 set hold_margin 0.05                    ;# ns, kept at every hold check
 set macro_hold_margin 0.10              ;# ns, kept at the SRAM inputs
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set gate_drive_cell sg13g2_buf_8        ;# beside each clock gate
 set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
 set clock_skew_target 0.30              ;# ns at the slow corner before routing
