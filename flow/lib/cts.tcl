@@ -87,7 +87,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 20
+repair_design -slew_margin [expr {[info exists repair_slew_margin] ? $repair_slew_margin : 20}]
 repair_timing -setup -setup_margin $margin(cts)
 source $flow_lib/hold.tcl
 

@@ -28,7 +28,7 @@ puts "global route, before repair: setup [format %.3f [worst_slack -max]] ns, ho
 global_route -start_incremental
 # A fifth of each slew limit stays in hand for the detours of the detailed route, which took the SRAM inputs
 # past their limit on routed wires.
-repair_design -slew_margin 20
+repair_design -slew_margin [expr {[info exists repair_slew_margin] ? $repair_slew_margin : 20}]
 repair_timing -setup -setup_margin $margin(route)
 source $flow_lib/hold.tcl
 source $flow_lib/region_join.tcl
@@ -45,15 +45,16 @@ file delete $build_dir/reports/5_1_grt_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -allow_congestion
 
 # OVERFLOW
-# Each congested gcell edge of the report counts its usage over its capacity. The detailed route refuses to
+# Each congested gcell edge of the report counts its congestion, the tracks over capacity on its layers; its
+# usage and capacity fields are summed over layers and can read below capacity. The detailed route refuses to
 # start on a stage with any.
 set overflow 0
 set edges 0
 # The router writes the report only where some gcell edge is full.
 if {![file exists $build_dir/reports/5_1_grt_congestion.rpt]} { close [open $build_dir/reports/5_1_grt_congestion.rpt w] }
 set report [open $build_dir/reports/5_1_grt_congestion.rpt]
-foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
-  incr overflow [expr {$usage - $capacity}]
+foreach {all capacity usage congestion} [regexp -all -inline {capacity:(\d+) usage:(\d+) congestion:(\d+)} [read $report]] {
+  incr overflow $congestion
   incr edges
 }
 close $report

@@ -16,9 +16,26 @@ if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 # A first pass without timing places the pins next to their cells. Where the block's settings say so, the
 # buffers that synthesis chose before any cell had a place are taken out first, and the timed pass only weights
 # nets, leaving buffering and sizing to the repairs after it.
+# Buffers at ports stay: without them a port's net joins other nets, and the scan chain ends, stitched onto
+# the scan_out ports' nets, then drove every SRAM pin that shared their constant.
 if {[info exists place_remove_buffers] && $place_remove_buffers} {
-  remove_buffers
+  set synthesis_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set liberty [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+    if {$liberty eq "" || ![get_property $liberty is_buffer]} continue
+    set kept 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial]} continue
+      if {[llength [$net getBTerms]]} { set kept 1 }
+    }
+    if {!$kept} { lappend synthesis_buffers [get_full_name [sta::db_to_sta_inst $inst]] }
+  }
+  if {[llength $synthesis_buffers]} { remove_buffers {*}$synthesis_buffers }
 }
+# Slack beyond the stage's margin may be given back for area and power, where the block's settings say so. The
+# setting is kept in the database for the later stages.
+if {[info exists spend_slack] && $spend_slack} { set_opt_config -spend_slack 1 }
 global_placement -skip_io -density $place_density
 source $block_dir/pins.tcl
 if {[info exists place_timing_repair] && !$place_timing_repair} {
@@ -42,7 +59,7 @@ foreach tie [get_lib_cells -quiet [list *tiehi *tielo]] {
 if {[info exists tie_group_size]} { source $flow_lib/tie_share.tcl }
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin [expr {[info exists repair_slew_margin] ? $repair_slew_margin : 0}]
 repair_timing -setup -setup_margin $margin(place)
 
 # REGIONS

@@ -55,8 +55,14 @@ foreach stem [lsort [array names drives]] {
 
 set dont_use [lsort -unique [concat $delay_cells $weakest]]
 write_list $here/cells_dont_use.txt $heading $dont_use
-# A layout may free the weakest drives too, and keep out the delay cells alone.
+# A layout may free the weakest drives too, and keep out the delay cells alone, or those and the weakest buffer.
 write_list $here/cells_delay.txt $heading $delay_cells
+set weakest_buffers {}
+foreach cell [get_lib_cells *] {
+  set name [get_name $cell]
+  if {$name in $weakest && [$cell is_buffer]} { lappend weakest_buffers $name }
+}
+write_list $here/cells_dont_use_buffer.txt $heading [lsort [concat $delay_cells $weakest_buffers]]
 
 # CLOCK CELLS
 set clock_cells {}

@@ -3,7 +3,8 @@
 # pins of the flops that have no reset. Pins of one kind along one macro's pin edge share a tie cell instead: up
 # to tie_group_size pins, within tie_group_span of the group's first, with the tie at the middle of its pins.
 # The flops' pins lie all over the core, so each kind has one tie for them and a planned buffer tree under it
-# (reset_tree.tcl's grouping), as the synthesized netlist had. Ports keep the tie they have.
+# (reset_tree.tcl's grouping), as the synthesized netlist had; its upper levels span the core and take stronger
+# cells, or their slew broke the limit. Ports keep the tie they have.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set span [expr {round($tie_group_span * $dbu)}]
@@ -61,7 +62,7 @@ foreach key [lsort [array names owned]] {
   foreach group $group_list {
     set name tie_share_$groups
     set tie [odb::dbInst_create $block $tie_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block tie_net_$groups]
     [$tie findITerm $output_pin] connect $net
     set sum_x 0
     set sum_y 0
@@ -75,7 +76,7 @@ foreach key [lsort [array names owned]] {
     }
     $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $tie setPlacementStatus PLACED
-    lappend shared_nets $name
+    lappend shared_nets tie_net_$groups
     incr groups
   }
 }
@@ -89,7 +90,7 @@ foreach master [lsort [array names logic_pins]] {
   }
   set name tie_share_$groups
   set tie [odb::dbInst_create $block $tie_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block tie_net_$groups]
   [$tie findITerm $output_pin] connect $net
   foreach load $logic_pins($master) {
     $load disconnect
@@ -99,7 +100,7 @@ foreach master [lsort [array names logic_pins]] {
   lassign [centre $logic_pins($master)] x y
   $tie setLocation [expr {round($x)}] [expr {round($y)}]
   $tie setPlacementStatus PLACED
-  lappend shared_nets $name
+  lappend shared_nets tie_net_$groups
   incr groups
   set loads $logic_pins($master)
   set level 0
@@ -109,7 +110,8 @@ foreach master [lsort [array names logic_pins]] {
     foreach group [split_groups $loads $tie_group_size] {
       lassign [centre $group] x y
       set buffer tie_tree_${master}_${level}_$index
-      insert_buffer -buffer_cell $tie_tree_cell -load_pins [lmap iterm $group { sta::db_to_sta_pin $iterm }] \
+      set cell [lindex $tie_tree_cells [expr {min($level, [llength $tie_tree_cells] - 1)}]]
+      insert_buffer -buffer_cell $cell -load_pins [lmap iterm $group { sta::db_to_sta_pin $iterm }] \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $buffer -net_name $buffer
       set inst [driver_of [[lindex $group 0] getNet]]
       lappend tree_cells [get_full_name [sta::db_to_sta_inst $inst]]

@@ -6,9 +6,10 @@ set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
 
 # SYNTHESIS
 set clock_gate_cell sg13g2_slgcp_1
-# Only the delay cells stay out of synthesis and repair. The weakest drives, the flops' among them, were kept
-# out in release 1.0 without a timing need, and the block then has a nanosecond of setup slack.
-set dont_use_list cells_delay.txt
+# The weakest drives, the flops' among them, were kept out in release 1.0 without a timing need, and the block
+# then had a nanosecond of setup slack. Only the delay cells and the weakest buffer stay out now: repair chose
+# buf_1 to drive 100 to 150 fF of wire, and those paths lost 0.5 ns at the sign-off's slow RC.
+set dont_use_list cells_dont_use_buffer.txt
 
 # FLOORPLAN
 set core_utilization 0.53
@@ -43,8 +44,9 @@ set strip_gap 10.0                      ;# between back edges
 # the pins is nearly all channel.
 set gcell_size 7.2                      ;# um, 15 Metal2 tracks, from the die's origin
 set pin_edge_offset 0.5
-set mouth_width 80.0                    ;# um west of the column at each channel's mouth
-set mouth_density 0.5                   ;# most that cells may take of the rows there
+set mouth_width 100.0                   ;# um west of the column at each channel's mouth
+set mouth_density 0.35                  ;# most that cells may take of the rows there
+set column_side_density 0.35             ;# rows along the column between the mouths
 set east_corridor 14.4                  ;# um between the column and the core's east edge, kept for routes between channels
 set macro_halo 2.0                      ;# keep-out around each strip
 # A row whose VDD side faces a pin edge needs 1.8 um of PWell between its NWell (0.39 um past the row) and the
@@ -69,6 +71,8 @@ set read_data_weight 8                  ;# global placement weight of the SRAM r
 set region_fill 0.50                    ;# share of a channel that its logic may take
 
 # PINS
+# Release 1.2 keeps release 1.1's pins (pins.tcl); the sides below are theirs.
+set pin_abstract signoff/meuse_psfp_release_1_1_abstract.def
 # Ports by edge, with the layer of their pins. The result sits at the mouth of channel R and the gate vector
 # over the west region.
 set pin_sides {
@@ -98,7 +102,10 @@ set synchronizer_first_stages {*/stage1*}   ;# first flop of psfp_sync and psfp_
 set reset_pins {RESET_B SET_B}
 set reset_tree_fanout 8                 ;# reset pins or buffers a reset tree buffer drives
 set reset_tree_cell sg13g2_buf_4
-set place_density 0.62
+set place_density 0.58
+# Half of each slew limit stays in hand at every repair, so that weak drivers on long wires keep their slack
+# at the sign-off's slow RC, which is 12% above the flow's extraction.
+set repair_slew_margin 50
 # The timed placement buffered and sized for a clock that synthesis had met, and left 4,394 buffers that no
 # later repair took out. It now weights nets only, and the synthesis buffers go before it.
 set place_remove_buffers 1
@@ -106,7 +113,7 @@ set place_timing_repair 0
 # Repair gives each constant pin its own tie cell; pins along one macro edge share one instead.
 set tie_group_size 8                    ;# pins, Liberty's fanout limit
 set tie_group_span 100.0                ;# um between the first and last pin of a group
-set tie_tree_cell sg13g2_buf_1          ;# under the flops' ties, which never switch
+set tie_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}   ;# by level from the flops up
 set region_reach 200.0                  ;# um over a strip from which repair cells join a channel
 
 # CLOCK TREE
@@ -125,6 +132,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 set eco_skew_target 0.40                ;# ns at the slow corner, extracted
-set eco_slew_margin 20                  ;# percent of each slew limit kept on extracted wires
+set eco_slew_margin 50                  ;# percent of each slew limit kept on extracted wires
 set eco_macro_input_reach 400.0         ;# um from its driver past which an SRAM input gets a buffer
 set eco_macro_input_cell sg13g2_buf_4

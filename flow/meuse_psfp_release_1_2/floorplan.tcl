@@ -74,3 +74,28 @@ foreach {channel members nominal} $channels {
   set mouth [odb::dbBlockage_create $block [expr {$x0 - round($mouth_width * $dbu)}] $y0 $x0 $y1]
   $mouth setMaxDensity [expr {100 * $mouth_density}]
 }
+
+# COLUMN SIDE
+# Where the block's settings give a density for it, the rows between the mouths within the mouth's width of the
+# column are kept thin too, for the nets that run north and south along the column.
+if {[info exists column_side_density]} {
+  lassign $channel_box([lindex $channels 0]) column_west
+  set west [expr {$column_west - round($mouth_width * $dbu)}]
+  array unset mouth_top
+  foreach {channel members nominal} $channels {
+    lassign $channel_box($channel) x0 y0 x1 y1
+    set mouth_top($y0) $y1
+  }
+  set low [$core yMin]
+  foreach bottom [lsort -integer [array names mouth_top]] {
+    if {$bottom > $low} {
+      set side [odb::dbBlockage_create $block $west $low $column_west $bottom]
+      $side setMaxDensity [expr {100 * $column_side_density}]
+    }
+    set low $mouth_top($bottom)
+  }
+  if {$low < [$core yMax]} {
+    set side [odb::dbBlockage_create $block $west $low $column_west [$core yMax]]
+    $side setMaxDensity [expr {100 * $column_side_density}]
+  }
+}

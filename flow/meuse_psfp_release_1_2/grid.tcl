@@ -26,3 +26,25 @@ add_pdn_connect -grid strips -layers [list Metal4 $strip_supply_layer]
 add_pdn_connect -grid strips -layers [list $strip_supply_layer $supply_layer]
 
 pdngen
+
+# VIAS BESIDE THE COLUMN
+# The nets that leave a channel turn north and south at its mouth and run along the column's west edge, and the
+# rails' via stacks under the straps there closed the vertical tracks of the gcells beside the strips, the
+# only places where the global route overflowed. Stacks within the mouth's width west of the column go, over
+# the column's whole height; each rail there still meets the straps further west every 50.4 um.
+set dropped 0
+lassign $channel_box([lindex $channels 0]) column_west
+set west [expr {$column_west - round($mouth_width * $dbu)}]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x >= $west && $x <= $column_west} {
+        odb::dbSBox_destroy $box
+        incr dropped
+      }
+    }
+  }
+}
+puts "grid: $dropped vias of rail stacks dropped beside the column"

@@ -1,24 +1,24 @@
 source $block_dir/strips.tcl
-set die [$block getDieArea]
-set sides [dict create]
-foreach {side layer ports} $pin_sides { dict set sides $side [list $layer $ports] }
-
-# CLOCK ROOT
-lassign [dict get $sides left] layer
-place_pin -pin_name $clock_root -layer $layer -location [list 0 [expr {[$die yMax] / 2.0 / $dbu}]] -force_to_die_boundary
-
-# EDGES
-# The west edge holds the header bus and the core reset, the east edge the result at the mouth of channel R,
-# the north edge the gate vector over the west region, and the south edge APB and test.
-lassign $channel_box(R) column_left channel_bottom core_right channel_top
-set pin_span(left) *
-set pin_span(right) [expr {$channel_bottom / $dbu}]-[expr {$channel_top / $dbu}]
-set pin_span(top) [expr {[$core xMin] / $dbu}]-[expr {$column_left / $dbu}]
-set pin_span(bottom) *
-dict for {side entry} $sides {
-  lassign $entry layer ports
-  set ports [lsearch -all -inline -not -exact [lmap port [get_ports $ports] { get_full_name $port }] $clock_root]
-  set_io_pin_constraint -region $side:$pin_span($side) -pin_names $ports
+# PINS OF RELEASE 1.1
+# The chip holds the block's abstract, so every signal pin stands where release 1.1 put it, with its layer and
+# shape, as the committed abstract of that layout gives them. Nothing is placed anew after global placement.
+set abstract [open $pin_abstract]
+set text [read $abstract]
+close $abstract
+set placed 0
+foreach {all name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+    {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;} $text] {
+  set center_x [expr {($x + ($x1 + $x2) / 2.0) / 1000.0}]
+  set center_y [expr {($y + ($y1 + $y2) / 2.0) / 1000.0}]
+  place_pin -pin_name $name -layer $layer -location [list $center_x $center_y] \
+    -pin_size [list [expr {($x2 - $x1) / 1000.0}] [expr {($y2 - $y1) / 1000.0}]]
+  incr placed
 }
-
-place_pins -hor_layers [lindex [dict get $sides left] 0] -ver_layers [lindex [dict get $sides top] 0]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+if {$placed != $signal_ports} {
+  error "pins: the abstract places $placed pins, the block has $signal_ports signal ports"
+}
+puts "pins: $placed placed as in release 1.1"
