@@ -37,7 +37,9 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 CELL_LISTS := $(wildcard flow/lib/*.txt)
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl flow/lib/margins.tcl $(CELL_LISTS) $(CONSTRAINTS)
 # The block's clock tree settings and ECO edits belong to their own stages alone.
-BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl,$(wildcard $(BLOCK_DIR)/*.tcl))
+# The current release places its pins from release 1.1's abstract.
+BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl,$(wildcard $(BLOCK_DIR)/*.tcl)) \
+  $(if $(filter $(CURRENT),$(LAYOUT)),signoff/$(BLOCK)_release_1_1_abstract.def)
 FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl \
@@ -440,6 +442,45 @@ $(REPORTS)/%_mouths_routed.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 	@mkdir -p $(@D)
 	@STAGE=$* USAGE=$@ ROUTE=1 $(RUN_LAYOUT) scripts/mouth_usage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
+# RELEASE TARGETS
+# The targets of the current release that the sign-off does not compute: standard cells placed and tie cells
+# from the cell table, and a global route of every net on the final layout with each layer's adjustment raised
+# by ROOM_EXTRA, which must leave no overflow. Its mouth table stands beside the one of the flow's adjustments.
+# release-targets-bad holds the same figures to the tighter limits of its case and passes only where that fails.
+.PHONY: release-targets release-targets-bad
+ROOM_EXTRA := 0.10
+TARGET_CASE := tests/cases/targets_tight.txt
+TARGETS = python3 scripts/release_targets.py --cells $(REPORTS)/cells.txt --room $(REPORTS)/6_final_room.txt \
+  --max-placed 34000 --max-ties 300
+
+$(REPORTS)/%_room.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
+	@mkdir -p $(@D)
+	@STAGE=$* USAGE=$(REPORTS)/$*_mouths_room.txt OVERFLOW=$@ ROUTE=1 EXTRA=$(ROOM_EXTRA) $(RUN_LAYOUT) scripts/mouth_usage.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
+
+$(REPORTS)/%_overhead.txt: $(BUILD_DIR)/%.odb scripts/overhead_cells.tcl
+	@mkdir -p $(@D)
+	@STAGE=$* TABLE=$@ $(RUN_LAYOUT) scripts/overhead_cells.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
+
+# The own checks that the current release also runs on its final layout: floorplan rules, scan shift and
+# capture through the final netlist's chains, the four-state reset run on that netlist, its proof against the
+# RTL, utilization, and the table of cells that do no logic.
+FINAL_CHECKS := check-final check-scan check-scan-bad check-scan-capture check-scan-capture-bad check-reset equiv-final \
+  $(REPORTS)/6_final_utilization.rpt $(REPORTS)/6_final_overhead.txt
+
+.PHONY: final-checks
+final-checks:
+	@$(MAKE) --no-print-directory -k SCAN_STAGE=6_final RESET_NETLIST=$(CHECK_DIR)/6_final.v RESET_NETLIST_VIEW=final $(FINAL_CHECKS)
+
+release-targets: $(REPORTS)/cells.txt $(REPORTS)/6_final_room.txt $(REPORTS)/6_final_mouths_routed.txt \
+  $(REPORTS)/6_final_overhead.txt scripts/release_targets.py
+	@$(TARGETS)
+
+release-targets-bad: $(REPORTS)/cells.txt $(REPORTS)/6_final_room.txt scripts/release_targets.py $(TARGET_CASE)
+	@$(TARGETS) --case $(TARGET_CASE) > $(REPORTS)/targets_bad.log 2>&1; \
+	  if grep -q "^TARGET .* FAIL" $(REPORTS)/targets_bad.log; then echo "TARGET release_targets_bad PASS caught case=$(TARGET_CASE)"; \
+	  else cat $(REPORTS)/targets_bad.log; echo "TARGET release_targets_bad FAIL missed case=$(TARGET_CASE)"; exit 1; fi
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed design; signoff wants a fresh folder of its own.
 early: $(BUILD_DIR)/3_place.odb
@@ -746,7 +787,7 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
 signoff:
 	$(MAKE) gds views
 	$(MAKE) feed-points
-	@$(MAKE) -k own-checks $(if $(filter $(CURRENT),$(LAYOUT)),release-targets) > $(BUILD_DIR)/own_checks.log 2>&1; \
+	@$(MAKE) -k own-checks $(if $(filter $(CURRENT),$(LAYOUT)),release-targets release-targets-bad final-checks) > $(BUILD_DIR)/own_checks.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/own_checks.status
 	rm -rf build/signoff/$(LAYOUT)
 	-signoff run $(CONFIG) --out build/signoff/$(LAYOUT); echo $$? > $(BUILD_DIR)/signoff.status
@@ -833,6 +874,11 @@ $(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURR
 
 $(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
 	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)/config.tcl)
+
+# The outline, rows and pins of release 1.1's final layout, which the current release's frozen check starts from
+.PHONY: abstract-1.1
+abstract-1.1:
+	python3 scripts/abstract_def.py $(ECO_BUILD)/6_final.def --release 1.1 --output signoff/$(BLOCK)_release_1_1_abstract.def
 
 # Release 1.0's frozen block and release 1.1's ECO, each to its views, their own checks and both sign-offs
 release-1.1: $(RELEASE_1_0_SRC)/design.json $(ECO_SRC)/design.json

@@ -38,8 +38,8 @@ if {[info exists ::env(ROUTE)] && $::env(ROUTE)} {
   set edges 0
   if {[file exists $report]} {
     set file [open $report]
-    foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
-      incr overflow [expr {$usage - $capacity}]
+    foreach {all capacity usage congestion} [regexp -all -inline {capacity:(\d+) usage:(\d+) congestion:(\d+)} [read $file]] {
+      incr overflow $congestion
       incr edges
     }
     close $file

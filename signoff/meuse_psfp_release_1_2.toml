@@ -13,6 +13,30 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# ABSTRACT OF RELEASE 1.1
+# The chip keeps the block's outline, ports, pin shapes and pin order. The start holds only those of release
+# 1.1's final layout (make abstract-1.1 writes it), so this sign-off needs no build of release 1.1.
+[frozen]
+start = "signoff/meuse_psfp_release_1_1_abstract.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays out release 1.1's function again inside the abstract that the chip holds"
+
+# RELEASE 1.2 TARGETS
+# Planned against release 1.1 (677,397 um2, 36.83 mW, +1.095 ns): area from the flops' and gates' weakest drives,
+# shared ties and delay cells for hold; power from a smaller clock tree and sweeps that write back only a change;
+# setup kept at 0.60 ns or more while synthesis and repair spend the rest for area.
+[[goal]]
+figure = "cell_area_um2"
+max = 630000
+
+[[goal]]
+figure = "power_mw"
+max = 35.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.60
+
 # MODES
 [[mode]]
 name = "func"
