@@ -62,7 +62,14 @@ if {[string match *floorplan $stage]} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
-  verdict core/utilization [near $utilization $rule_utilization $rule_utilization_tolerance] \
+  # A layout inside an earlier release's outline (pins from its abstract) keeps that outline, so its cells may
+  # fill less of it than the outline was sized for, never more.
+  if {[info exists pin_abstract]} {
+    set fits [expr {$utilization <= $rule_utilization + $rule_utilization_tolerance}]
+  } else {
+    set fits [near $utilization $rule_utilization $rule_utilization_tolerance]
+  }
+  verdict core/utilization $fits \
     [format "scan cells and macros fill %.1f%% of the core at the start of placement" [expr {100 * $utilization}]]
 }
 

@@ -45,7 +45,7 @@ set strip_gap 10.0                      ;# between back edges
 set gcell_size 7.2                      ;# um, 15 Metal2 tracks, from the die's origin
 set pin_edge_offset 0.5
 set mouth_width 100.0                   ;# um west of the column at each channel's mouth
-set mouth_density 0.35                  ;# most that cells may take of the rows there
+set mouth_density 0.30                  ;# most that cells may take of the rows there
 set column_side_density 0.35             ;# rows along the column between the mouths
 set east_corridor 14.4                  ;# um between the column and the core's east edge, kept for routes between channels
 set macro_halo 2.0                      ;# keep-out around each strip
@@ -89,6 +89,7 @@ set signal_layers {Metal1 Metal5}
 set supply_layer TopMetal1
 set strip_supply_layer Metal5
 set rail_via_columns 2                  ;# cuts across a strap in each via from a rail up to it
+set stack_keep_margin 30.0              ;# um from a strip's edges beyond which the stacks beside it stay
 
 # SCAN
 set scan_chains {clk 8 apb_clk 1}

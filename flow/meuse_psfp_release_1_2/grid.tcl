@@ -30,21 +30,36 @@ pdngen
 # VIAS BESIDE THE COLUMN
 # The nets that leave a channel turn north and south at its mouth and run along the column's west edge, and the
 # rails' via stacks under the straps there closed the vertical tracks of the gcells beside the strips, the
-# only places where the global route overflowed. Stacks within the mouth's width west of the column go, over
-# the column's whole height; each rail there still meets the straps further west every 50.4 um.
+# only places where the global route overflowed. Within the mouth's width west of the column the stacks go,
+# but for those beside the middle of each strip, more than stack_keep_margin from its edges, which keep the
+# straps there joined to the rails. Each rail still meets the straps further west every 50.4 um.
 set dropped 0
 lassign $channel_box([lindex $channels 0]) column_west
 set west [expr {$column_west - round($mouth_width * $dbu)}]
+set keep [expr {round($stack_keep_margin * $dbu)}]
+set kept_spans {}
+foreach {strip pattern} $strips {
+  set box [$strip_macro($strip) getBBox]
+  lappend kept_spans [list [expr {[$box yMin] + $keep}] [expr {[$box yMax] - $keep}]]
+}
+# The stacks' landing pads on Metal2 to Metal5 go with their vias, or they stay behind cut off.
+set pad_layers {Metal2 Metal3 Metal4 Metal5}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
+      if {![$box isVia] && [[$box getTechLayer] getName] ni $pad_layers} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$x >= $west && $x <= $column_west} {
-        odb::dbSBox_destroy $box
-        incr dropped
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $west || $x > $column_west} continue
+      set inside 0
+      foreach span $kept_spans {
+        lassign $span low high
+        if {$y >= $low && $y <= $high} { set inside 1 }
       }
+      if {$inside} continue
+      odb::dbSBox_destroy $box
+      incr dropped
     }
   }
 }
-puts "grid: $dropped vias of rail stacks dropped beside the column"
+puts "grid: $dropped vias and pads of rail stacks dropped beside the column"
