@@ -29,3 +29,18 @@ meuse_psfp_gate_open,setup_slack_ns,1.09529
 meuse_psfp_gate_open,synth_cells,28302
 meuse_psfp_gate_open,timed_endpoints,19637
 meuse_psfp_gate_open,wire_length_um,3.53373e+06
+meuse_psfp_release_1_2,bench_cycles_per_header,2
+meuse_psfp_release_1_2,bench_latency_cycles,16
+meuse_psfp_release_1_2,cell_area_um2,619079
+meuse_psfp_release_1_2,core_area_um2,3.19109e+06
+meuse_psfp_release_1_2,die_area_um2,3.26814e+06
+meuse_psfp_release_1_2,excepted_endpoints,848
+meuse_psfp_release_1_2,exceptions,12
+meuse_psfp_release_1_2,hold_slack_ns,0.063913
+meuse_psfp_release_1_2,max_delays_ns,48.695
+meuse_psfp_release_1_2,period_ns,8.695
+meuse_psfp_release_1_2,power_mw,32.4828
+meuse_psfp_release_1_2,setup_slack_ns,0.823055
+meuse_psfp_release_1_2,synth_cells,28616
+meuse_psfp_release_1_2,timed_endpoints,19645
+meuse_psfp_release_1_2,wire_length_um,3.593e+06
