@@ -430,3 +430,125 @@ row states the finding, what we changed and what covers it. Release 1.1 is the b
        capacitance and 90.8% in resistance), as in row P1. No further
        attempt, since no new estimate method has come up.
      - ``rc_fit`` in the pending list
+
+Review of the ECO and release 1.1
+---------------------------------
+
+What landed for the ECO and release 1.1 (the ECO's patches, script and configuration, the records ECO
+gate_open and Release 1.1, the README, this review, the cell table by class and the congestion picture) was
+read again; no flow was run for the review itself. Release 1.2 is the answer: a new layout of release 1.1's
+function inside release 1.1's abstract. Its figures are those of the record Release 1.2, and the trials that
+chose its settings are in the record Release 1.2 trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Ref
+     - Finding
+     - Severity
+     - Fix or state
+     - Covered by
+   * - S1
+     - Of 38,960 placed cells, 12,451 are clock tree, hold, repair and
+       ties, and the clock draws 4.8 of 36.8 mW.
+     - major
+     - Fixed in part, at the causes found first (record Release 1.2
+       trials). Placed cells fell from 38,960 to 36,401: clock
+       tree 1,951 to 1,603, hold 2,991 to 1,035, repair 5,647 to 5,014
+       (``rebuffer`` 4,429 to 1,699), ties 1,862 to 245 with a planned tree
+       of 621 buffers for the flops' reset pins. Cell area fell from 677,397
+       to 619,079 um2 and workload power from 36.83 to 32.48 mW, the clock's
+       share from 4.8 to 4.2 mW. The tree's leaves now drive 5.6 sinks on
+       average under the fanout limit of 8, which binds in the kit and the
+       sign-off; its balance buffers rose from 66 to 330. The count misses
+       the planned 34,000 and is listed (``placed_cells``).
+     - the cell table by class and the power table of the record
+       Release 1.2
+   * - S2
+     - The channel mouths have no routing room.
+     - major
+     - Fixed. The band of 100 um west of the column is
+       held to 30% at the mouths and 35% between them, and the rails' via
+       stacks under its straps are left out but beside the middle of each
+       strip. A global route of every net on the final layout with every
+       layer's adjustment 0.10 above the flow's has no overflow, where
+       release 1.1's layout has 2 tracks on 2 gcell edges measured the same
+       way. Metal2 and Metal4 still reach full gcells at the mouths with the
+       flow's adjustments, but no edge overflows with the cut.
+     - the routing-room route and the mouth tables in the record
+       Release 1.2 (``release-targets``)
+   * - S3
+     - Release 1.1's RTL and bench lived only in patches.
+     - major
+     - Fixed. The patches are folded into ``rtl/``, ``model/``, ``tb/`` and
+       ``design.json``, which equal the locked bench. Release 1.1's sources
+       are the committed ones with ``release/1_2/idle_reads.patch`` taken
+       out, release 1.0's those with the ECO patches taken out as well, each
+       by ``patch -R`` without fuzz into a copy. ``make release-1.1``
+       rebuilds both layouts from these copies and signs them off; the
+       views of release 1.0 came out byte-identical.
+     - ``signoff lock``, and the release-1.1 run in the record Release 1.2
+   * - S4
+     - 2,991 hold cells not broken down.
+     - minor
+     - Answered and reduced. By endpoint: 1,045 at SRAM inputs (``A_DIN``
+       861, ``A_ADDR`` 174), 1,199 at register data, 668 at scan inputs, 79
+       at logic; 2,762 were ``buf_2``, because the delay cells were kept
+       out of every step. Hold repair now uses the three delay cells alone.
+       Release 1.2 has 1,035 hold cells: 244 at SRAM
+       inputs (``A_DIN`` 199, ``A_ADDR`` 44, ``A_REN`` 1), 525 at register
+       data, 259 at scan inputs and 7 at logic and ports; 877 of them are
+       delay cells.
+     - ``reports/6_final_overhead.txt`` of every build, the record
+       Release 1.2
+   * - S5
+     - Idle draws 22.2 mW, 14.1 mW in the two SRAMs that the sweep takes.
+     - minor
+     - Changed. Each sweep read the entry and wrote it back, so an idle
+       slot made two accesses on each of the two SRAMs. The reads are
+       needed (the sweep tests ``LAST`` and ``ACCEPT_TIME``); the
+       write-back now happens only when the sweep sets ``FULL`` or
+       ``TAKE_ANY``, which is the only case where it changes the word.
+       Idle power of release 1.2 is 15.9 mW, 8.3 mW of
+       it in the SRAMs (``make power-figures``, window of the ``apb`` run),
+       against 22.2 and 14.1 mW; the integration notes give it.
+     - the locked bench (all 12 runs), the mutants, the power table of the
+       record Release 1.2, the review table's RTL row R1
+   * - S6
+     - The way 0 SRAM read-enable mutant survived.
+     - minor
+     - Answered by an own check outside the locked bench:
+       ``check-sram-enables`` asserts at the pins of all nine macros that
+       ``A_REN`` is low in every write cycle and that the enables are
+       known; ``check-sram-enables-bad`` applies the mutant and fails. The
+       sign-off's mutant check still lists it, since it runs only the
+       benches.
+     - the verification notes, Surviving mutants; CI
+   * - Q4
+     - 1,862 tie cells.
+     - minor
+     - Closed. Pins of one kind along one macro's pin edge share a tie, up
+       to 8 within 100 um (``flow/lib/tie_share.tcl``): 245 tie cells for
+       1,868 SRAM pins. The 4,296 reset pins of the flops without a reset
+       hang under one tie through a planned tree of 621 buffers, which in
+       release 1.1 was a tree of synthesis buffers counted as logic. Repair
+       would split every shared tie again, so their nets are
+       ``dont_touch``.
+     - ``tie_cells`` in ``release-targets``
+   * - Q5
+     - 4,429 ``rebuffer`` cells.
+     - minor
+     - Updated. 4,394 of them came from the timed global placement's own
+       repair, and only 433 sat on an SRAM pin's net tree. The placement
+       now only weights nets, and the repairs after it leave 1,699
+       ``rebuffer`` cells.
+     - the cell table by class
+   * - R1
+     - RTL change of release 1.2: the meter and recovery sweeps write back
+       only a changed entry.
+     - 
+     - ``rtl/psfp_meter.sv``, ``rtl/psfp_recovery.sv``; the same change is
+       ``release/1_2/idle_reads.patch``. No port and no table content
+       changes, and the bench, coverage and mutants pass.
+     - the verification notes, Release 1.2

@@ -353,6 +353,47 @@ The GDS is merged in KLayout from the final DEF with the kit's cell and SRAM lay
 The LEFs are named by their full paths, so the vias survive wherever the DEF lies, and pins are labelled on
 the kit's pin text layers.
 
+Release 1.2
+-----------
+
+Release 1.2 lays out release 1.1's function again inside release 1.1's abstract. Its settings are in
+``flow/meuse_psfp_release_1_2`` and its build in ``build/meuse_psfp_release_1_2``. The flow library's stages are
+the same, and each new step is off unless the block's settings turn it on, so release 1.0 builds unchanged.
+The outline, the column, the channels and the macros stay. The pins are placed from the abstract of release
+1.1's final layout (``signoff/meuse_psfp_release_1_1_abstract.def``), once at the floorplan and again after
+the first global placement, so they never move. Each change below follows a cause found on release 1.1's
+layout (record Release 1.2 trials).
+
+* **Cells kept out.** Release 1.0 kept the weakest drive of every function out of synthesis and repair, with
+  no timing need for it. Release 1.2 keeps out only the delay cells and ``buf_1``
+  (``cells_dont_use_buffer.txt``). The flops then take ``sdfrbpq_1`` (63.5 um2, against 72.6 um2 for
+  ``sdfrbpq_2``). ``buf_1`` stays out because repair chose it to drive 100 to 155 fF of wire, and those paths
+  lost 0.5 ns at the sign-off's slow RC.
+* **Placement.** The buffers that synthesis chose before any cell had a place are taken out before placement,
+  but for those at ports. Without these, a port's net joins other nets, and in one trial the scan chain ends,
+  stitched onto the ``scan_out`` nets, drove the SRAMs' BIST pins and ``res_data[63:56]``. The timed global
+  placement weights nets but keeps none of its own repair (``-keep_resize_below_overflow 0``), which had left
+  4,394 buffers. Placement aims at a density of 0.58.
+* **Slew.** Every repair keeps half of each slew limit in hand, so that weak drivers on long wires keep their
+  slack at the sign-off's slow RC, whose capacitance is 12% above the flow's extraction.
+* **Ties.** Pins of one kind along one macro's pin edge share a tie cell, up to 8 within 100 um, and the reset
+  pins of the flops that have no reset hang under one tie through a planned tree (``buf_1``, ``buf_2`` and
+  ``buf_4`` from the flops up). Their nets are ``dont_touch``, since repair gives every pin a tie again.
+* **Hold.** Repair uses the three delay cells alone. One gives the delay of several buffers in less area.
+* **Clock tree.** The fanout limit of 8 binds clock nets in the kit and in the sign-off, and the leaves now
+  fill up to it: a cluster may span 120 um, where 60 um held release 1.1's leaves to 3.6 sinks on average.
+* **Room beside the column.** The mouths are 100 um wide at 30% density, the rows between them within 100 um
+  of the column are held to 35% as well, and the rails' via stacks under the straps in that band are left
+  out but for those beside the middle of each strip, more than 30 um from its edges. On release 1.1's plan
+  the only overflow of the global route was in the gcells there, under the straps beside the strips' pin
+  edges, where the nets leaving a channel turn north and south.
+* **Overflow count.** The global-route stage counts the congestion field of the router's report. Its usage and
+  capacity fields are summed over layers and can read below capacity on a congested edge.
+
+The margins stay those of release 1.0. Margins derived again from release 1.2's own losses moved the losses
+of the next layout further (record Release 1.2 trials), and release 1.2's final layout keeps its losses
+within release 1.0's margins.
+
 Wire parasitics
 ---------------
 

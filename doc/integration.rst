@@ -14,6 +14,17 @@ but its timing models are not the frozen block's. In the typical model 673 table
 1% and 0.5 ps, the largest by 93 ps in the hold constraint of ``hdr_data[45]`` at the largest input
 transition. We did not trace that pin's change, so the chip must time release 1.1 with its own views.
 
+Release 1.2 is a new layout of release 1.1's function inside release 1.1's outline, with its ports, pin shapes
+and pin order (the sign-off's frozen check). Its views are made by ``make views`` in
+``build/meuse_psfp_release_1_2/views`` and committed in ``views/release_1_2``; the chip takes these for
+release 1.2. The LEF keeps every pin and strap as release 1.1 has them, and its obstructions follow the new
+routing. The clock's insertion at the slow corner is 2.233 ns at the latest sink, against 2.198 ns in release
+1.1, within the 2.7 ns that the chip's trees are built to, and its mean arrival, from which every port budget
+counts, is 1.851 ns against 1.858 ns (fast 0.796 against 0.794 ns). The boundary paths therefore keep their
+budgets within a few picoseconds; the later latest arrival lies at sinks inside the block. Idle power, with
+both clocks running and no header, is in the Power section. The figures below are those of release 1.0 unless
+a row names release 1.2.
+
 Views
 -----
 
@@ -477,6 +488,40 @@ same figure within 0.5%.
 At idle the two clocks still run, and the sweep takes every idle slot to read the meter state and the recovery
 table and update the entries that are due. Those two SRAMs draw about 7 mW each at idle, more than during the
 workload, and make up 14.1 mW of the 22.2 mW. The block has no idle mode that stops them.
+
+In release 1.2 a sweep writes an entry back only when it changes it, so an idle slot makes one access on each
+of the two SRAMs instead of two. ``make power-figures`` on release 1.2's layout, with the same windows, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, release 1.2
+     - Total (mW)
+     - Clock (mW)
+     - SRAM (mW)
+     - Run
+   * - Workload as signed off
+     - 32.48
+     - 4.22
+     - 16.65
+     - ``power/workload``
+   * - Sustained, back to back
+     - 58.62
+     - 6.17
+     - 29.19
+     - ``power/sustained``
+   * - Idle
+     - 15.92
+     - 3.18
+     - 8.28
+     - ``power/idle``
+   * - Idle, second window
+     - 15.84
+     - 3.18
+     - 8.26
+     - ``power/idle_check``
+
+The chip should budget release 1.2's supply for 58.6 mW, and can take 15.9 mW when no header comes.
 
 Reset and clearing
 ------------------

@@ -388,7 +388,10 @@ A background sweep visits one meter in each idle slot, in turn. It sets
 ``FULL`` on a meter whose ``LAST`` lies between 2^30 and 2^31 ns before the
 local time, and changes nothing else. The specification's limit on
 ``CBS / CIR`` and ``EBS / EIR`` means such a meter would be full anyway. The
-sweep reaches every meter within 1,024 idle slots.
+sweep reaches every meter within 1,024 idle slots. From release 1.2 the sweep
+writes the state back only when it sets ``FULL``, since otherwise it would
+store the word that the table already holds (the recovery sweep likewise
+writes back only when it sets ``TAKE_ANY``).
 
 The local time is a 32-bit ns count with 8 fraction bits. It advances by
 ``CYCLE_NS`` every ``clk`` cycle, and a header whose timestamp is later (as a
@@ -707,6 +710,14 @@ channels were resized with them, each within 20% of its first size, and M got
 the taller mouth because the most nets cross it. The rows within 80 um west of
 each mouth are held to half density, so that the nets crossing a mouth find
 free tracks there.
+
+Release 1.2 keeps the column, the channels and release 1.1's pins, and widens
+the room beside the column. The rows within 100 um west of the column are held
+to 30% at the mouths and 35% between them, and the rails' via stacks under the
+straps in that band are left out but beside the middle of each strip. The
+only overflow of
+the global route on release 1.1's plan was in the gcells there, where the nets
+leaving a channel turn north and south along the column.
 
 The west region holds the input stage, parser, hash, control and APB bridge,
 so the header bus reaches the parser without crossing a strip. Pins are on

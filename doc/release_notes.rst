@@ -1,6 +1,80 @@
 Meuse-PSFP release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function, laid out again from the RTL inside release 1.1's outline, with its
+ports, pin shapes and pin order unchanged, so the chip keeps the block's place and wiring. ``CTRL.GATE_OPEN``
+is now part of the RTL and the locked testbench. One RTL change was made for power: the meter and recovery
+sweeps write an entry back only when they set ``FULL`` or ``TAKE_ANY``, which is the only case in which the
+write changes the table (the plan, Flow meter). No port, register or verdict changes.
+
+The layout recovers area and power at their causes (the flow notes, Release 1.2): the flops and gates may take
+their weakest drives, the timed placement no longer keeps buffers of its own, constant pins share tie cells,
+hold is repaired with delay cells, the clock tree's leaves fill up to the fanout limit, and the rows and via
+stacks beside the column leave the mouths routing room.
+
+Its figures come from one ``make THREADS=8 signoff`` in a clean clone of commit @COMMIT@ with an empty build
+folder, followed in the same clone by ``make THREADS=8 release-1.1`` and ``signoff run --release`` on all
+three configurations (the record Release 1.2). Release 1.2 gave SIGNOFF PASS, with its frozen abstract and its
+goals, and so did both configurations of release 1.1 when rebuilt. Three of the project's own items miss after
+three attempts each and are listed in ``signoff/pending``: the RC fit, the stage margins and the count of
+placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, bench and model, GATE_OPEN folded in
+     - ``rtl/``, ``tb/``, ``model/``; the sweep change also as ``release/1_2/idle_reads.patch``
+   * - Layout settings
+     - ``flow/meuse_psfp_release_1_2``
+   * - Sign-off configuration, with the frozen abstract and the goals
+     - ``signoff/meuse_psfp_release_1_2.toml``, ``signoff/meuse_psfp_release_1_1_abstract.def``
+   * - LEF abstract, timing models at slow, typical and fast, SDC by mode, scan description
+     - ``views/release_1_2/``, checked by ``rebuilt``
+   * - Routed netlist, SPEF per corner, GDS
+     - ``build/meuse_psfp_release_1_2`` after ``make signoff``, not committed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Release 1.2
+   * - Setup, func, slow
+     - +1.095 ns
+     - +0.823 ns
+   * - Hold, every corner and mode
+     - +0.077 ns
+     - +0.064 ns
+   * - Cell area
+     - 677,397 um2
+     - 619,079 um2
+   * - Standard cells placed
+     - 38,960
+     - 36,401 (target 34,000, missed)
+   * - Tie cells
+     - 1,862
+     - 245
+   * - Power on the workload
+     - 36.83 mW
+     - 32.48 mW
+   * - Clock insertion and skew, ``clk``, slow
+     - 2.198 and 0.436 ns
+     - 2.233 and 0.450 ns
+   * - Global route with every adjustment 0.10 higher
+     - 2 tracks over
+     - none
+   * - Static IR drop
+     - 0.120%
+     - 0.089%
+
+The chip must time release 1.2 with its own views, and should note its idle power (the integration notes,
+Power).
+
 Release 1.1
 -----------
 

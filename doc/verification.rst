@@ -285,6 +285,18 @@ above are what cover it. Verilator ran both calls of an if-else that set one var
 so the run returns its result through an output argument. The older parts of the bench were not searched for
 the same construct.
 
+From release 1.2 the bench is locked as it stands after that run was added, and the RTL holds
+``GATE_OPEN`` itself.
+
+Release 1.2 changes one thing that the bench sees only through power: the meter and recovery sweeps write an
+entry back only when they set ``FULL`` or ``TAKE_ANY`` (the plan, Flow meter). A sweep that sets neither would
+store the word that the table already holds, since any older write-back to that entry has landed before the
+sweep's own, and nothing else writes those tables. The 12 bench runs pass on the changed RTL and in gate
+simulation of its synthesized and final netlists (the sign-off of the record Release 1.2). A probe around the
+bench, built once outside the project and not kept, compared each skipped write-back with the SRAM's word in
+all 12 runs and found no difference in 194,023 skipped sweeps of the ``apb`` run and none elsewhere. The
+default mutant draw on the changed RTL is in the record Release 1.2.
+
 Assertions
 ----------
 

@@ -22,3 +22,9 @@ margins_rc,final,38954,4547,677280,1566.24 x 2037.42,52.9,1.167,0.00,0.076,0,0,f
 signoff_clean2,whole sign-off,38954,4547,677280,1566.24 x 2037.42,56.4,1.095,0.00,0.077,0,0,SIGNOFF PASS from a clean clone at 4066090 in 1248 s; rc_fit own check fails and stands pending
 eco_gate_open,whole sign-off,38960,4548,677397,1566.24 x 2037.42,56.4,1.095,0.00,0.077,0,0,ECO CTRL.GATE_OPEN on the frozen final database: 6 cells in fill, 0 moved, 27 nets rerouted; SIGNOFF PASS on its configuration with the bench patch
 release_1_1,whole sign-off,38960,4548,677397,1566.24 x 2037.42,56.4,1.095,0.00,0.077,0,0,clean clone at aba71df in 3080 s: frozen block and ECO each SIGNOFF PASS and release run PASS; rc_fit own check pending
+release_1_2_trial_1,global route,34967,4548,645076,1566.24 x 2037.42,,,,,,,release 1.2 trial 1: no placer repair; ties shared; hold with delay cells; clusters up to 120 um
+release_1_2_trial_5,global route,35555,4550,600303,1566.24 x 2037.42,,,,,1,,weakest drives free; 245 tie cells; one track of overflow
+release_1_2_signoff_1,whole sign-off,36388,4550,612685,1566.24 x 2037.42,,0.127,0.00,0.055,0,,sign-off setup 0.54 ns below the flow's: buf_1 on long wires at the slow RC; tie net named like its cell
+release_1_2_trial_H,final,36646,4550,620200,1566.24 x 2037.42,,1.028,0.00,0.075,0,,half of each slew limit kept; pins from release 1.1's abstract; 6 tracks over at +0.10
+release_1_2_signoff_3,whole sign-off,36439,4550,617695,1566.24 x 2037.42,54.5,,,,0,,no overflow at +0.10; four straps cut off by the dropped via stacks (grid and LVS)
+release_1_2_signoff_4,whole sign-off,36401,4550,619079,1566.24 x 2037.42,54.6,0.823,0.00,0.064,0,0,all checks pass but rebuilt and record (views and figures not yet committed); power 32.48 mW
