@@ -749,10 +749,12 @@ ci: equiv-synth equiv-place equiv-bad
 .PHONY: mutant-proofs mutant-proofs-bad
 PROOF_DIR := $(BUILD_DIR)/mutant_proofs
 MUTANT_CASES := tests/cases/mutants
-MUTANT_PROOFS := request_sync_no_reset recovery_mid_gate_inverted_clock
-MUTANT_BAD := slot_phase_no_reset recovery_ver_gate_inverted_clock
+MUTANT_PROOFS := request_sync_no_reset recovery_mid_gate_inverted_clock parser_upper_leave_stuck
+MUTANT_BAD := slot_phase_no_reset recovery_ver_gate_inverted_clock parser_no_arrive
 PROOF_SCOPE_request_sync_no_reset := psfp_ctrl
 PROOF_SCOPE_recovery_mid_gate_inverted_clock := psfp_recovery
+PROOF_SCOPE_parser_upper_leave_stuck := psfp_parser
+PROOF_SCOPE_parser_no_arrive := psfp_parser
 PROOF_SCOPE_slot_phase_no_reset := psfp_ctrl
 PROOF_SCOPE_recovery_ver_gate_inverted_clock := psfp_recovery
 

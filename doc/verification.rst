@@ -770,3 +770,13 @@ sources with ``signoff run signoff/meuse_psfp_release_1_2.toml --only
 mutants``, catches 28 of 30 and 20 of 20 in control logic and still lists
 mutant 14 as a survivor, because it runs only the benches, and they see the
 ports alone. The own check ran on the RTL only, not on a netlist.
+
+On release 1.2's RTL the default draw (the sign-off of the record Release 1.2) catches 27 of 30 and 20 of 20
+in control logic. Its three survivors are the request synchronizer without its reset (proof
+``request_sync_no_reset``), the way 0 read enable (``check-sram-enables``), and the stuck
+``~upper_leave`` term of the parser's second-beat walk (``rtl/psfp_parser.sv``, ``upper_step``). The
+sign-off proved that last one equivalent on release 1.1's RTL and redrew it, but on release 1.2's its proof
+ran out of time, although the parser is unchanged. The proof ``parser_upper_leave_stuck`` (``make
+mutant-proofs``) compares the three outputs of ``psfp_parser`` with and without it from reset and passes, and
+``make mutant-proofs-bad`` now also runs the same proof on ``bad_parser_no_arrive``, which drops the arrival
+term of the same walk, and passes only because that proof fails. Both were run once on the committed RTL.
