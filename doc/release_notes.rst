@@ -15,7 +15,7 @@ their weakest drives, the timed placement no longer keeps buffers of its own, co
 hold is repaired with delay cells, the clock tree's leaves fill up to the fanout limit, and the rows and via
 stacks beside the column leave the mouths routing room.
 
-Its figures come from one ``make THREADS=8 signoff`` in a clean clone of commit @COMMIT@ with an empty build
+Its figures come from one ``make THREADS=8 signoff`` in a clean clone of commit b31e091 with an empty build
 folder, followed in the same clone by ``make THREADS=8 release-1.1`` and ``signoff run --release`` on all
 three configurations (the record Release 1.2). Release 1.2 gave SIGNOFF PASS, with its frozen abstract and its
 goals, and so did both configurations of release 1.1 when rebuilt. Three of the project's own items miss after

@@ -1,20 +1,42 @@
 Release 1.2
 ===========
 
-``make THREADS=8 signoff`` in a fresh clone of commit @COMMIT@, with ``build`` a link to an empty folder, then
+``make THREADS=8 signoff`` in a fresh clone of commit b31e091, with ``build`` a link to an empty folder, then
 ``make THREADS=8 release-1.1`` and ``signoff run --release`` on the three configurations in that clone, each
 with its own output folder. The first built release 1.2 from the RTL to its views, ran its own checks and its
-sign-off, in @T12@. The second built release 1.0's frozen block from its copy of the sources, release 1.1's
-ECO on it, their own checks and both sign-offs, in @T11@. Both make runs ended with an error, as planned,
+sign-off, in 1,483 s. The second built release 1.0's frozen block from its copy of the sources, release 1.1's
+ECO on it, their own checks and both sign-offs, in 2,789 s. Both make runs ended with an error, as planned,
 because own checks in ``signoff/pending`` fail. CI (``.ci/run`` with an empty HOME) ran on the same commit:
-@CIRESULT@.
+it passed in 511 s.
 
 Sign-off and release
 --------------------
 
 .. code-block:: text
 
-@EXCERPT@
+   make THREADS=8 signoff                                  (release 1.2, 1,483 s)
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 120 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meuse_psfp_release_1_2: 32 passed; not applicable: levels, faults
+   make THREADS=8 release-1.1                              (2,789 s)
+   SIGNOFF PASS meuse_psfp: 31 passed; not applicable: frozen, levels, faults
+   PASS  frozen       5 of 5 items passed, 179 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS meuse_psfp_gate_open: 32 passed; not applicable: levels, faults
+
+   signoff run signoff/meuse_psfp_release_1_2.toml --release    (610 s)
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  frozen       4 of 4 items passed, 130 s
+   PASS  drc          3 of 3 items passed, 607 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS meuse_psfp_release_1_2: 32 passed; not applicable: levels, faults
+   signoff run signoff/meuse_psfp.toml --release                (595 s)
+   SIGNOFF PASS meuse_psfp: 31 passed; not applicable: frozen, levels, faults
+   signoff run signoff/meuse_psfp_gate_open.toml --release      (722 s)
+   PASS  frozen       5 of 5 items passed, 180 s
+   SIGNOFF PASS meuse_psfp_gate_open: 32 passed; not applicable: levels, faults
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -135,7 +157,28 @@ of release 1.2 has no overflow. Mouth M has more full Metal2 gcells than before,
 Own checks
 ----------
 
-@OWN@
+Release 1.2's own checks in the same run, each with its bad input caught where it has one:
+
+.. code-block:: text
+
+   2_floorplan, 3_place, 6_final: 0 rules failed; gate func and shift: 0 rules failed
+   CHECK reset_x PASS views=rtl,rtl_unknown,synth,synth_unknown   (and rtl, final on the routed netlist)
+   CHECK sram_enables PASS macros=9 read_in_write=0 unknown_cycles=0
+   CHECK scan_shift PASS views=3_place chains=9 flops=4550 longest=558   (and views=6_final)
+   CHECK scan_capture PASS views=3_place ... judged=1085760 unknown=79040   (and views=6_final)
+   EQUIV synth PASS, EQUIV place PASS, EQUIV final PASS (equivalent)
+   CHECK clock_tree PASS clk.slow=2.233/0.450 clk.fast=0.974/0.197 apb_clk.slow=1.051/0.098
+   CHECK lef PASS pins=556 straps=72
+   CHECK timing_models PASS tolerance_ps=10 worst_ps=5.4
+   TARGET tie_cells PASS value=245 max=300
+   TARGET routing_room PASS value=0 extra=0.10 max_overflow=0
+   TARGET placed_cells FAIL value=36401 max=34000
+   CHECK rc_fit FAIL within_c=63.6% within_r=79.6%
+   CHECK stage_margins FAIL worst=1.139 loss_synthesis=1.415 loss_place=1.536 loss_cts=0.124 loss_route=0.138
+
+The mutant draw of the sign-off caught 27 of 30 (one more proved equivalent, one set aside by its rule) and
+20 of 20 in control logic; its survivor outside those is the request synchronizer without its reset, which
+the proof ``request_sync_no_reset`` answers. Coverage was 99.8% of lines and 99.4% of branches.
 
 Not run or not met: the own checks ``rc_fit``, ``stage_margins`` and the target ``placed_cells`` (pending),
 the kit's extra DRC rules and the density deck (not in the release run, no fill drawn), stuck-at coverage.

@@ -28,3 +28,4 @@ release_1_2_signoff_1,whole sign-off,36388,4550,612685,1566.24 x 2037.42,,0.127,
 release_1_2_trial_H,final,36646,4550,620200,1566.24 x 2037.42,,1.028,0.00,0.075,0,,half of each slew limit kept; pins from release 1.1's abstract; 6 tracks over at +0.10
 release_1_2_signoff_3,whole sign-off,36439,4550,617695,1566.24 x 2037.42,54.5,,,,0,,no overflow at +0.10; four straps cut off by the dropped via stacks (grid and LVS)
 release_1_2_signoff_4,whole sign-off,36401,4550,619079,1566.24 x 2037.42,54.6,0.823,0.00,0.064,0,0,all checks pass but rebuilt and record (views and figures not yet committed); power 32.48 mW
+release_1_2,whole sign-off,36401,4550,619079,1566.24 x 2037.42,54.6,0.823,0.00,0.064,0,0,clean clone at b31e091: release 1.2 SIGNOFF PASS (32) in 1483 s with frozen abstract and goals; release-1.1 rebuilt and both PASS in 2789 s; --release PASS on all three; rc_fit stage_margins placed_cells pending
