@@ -6,7 +6,7 @@ THREADS ?= 4
 # flow/meuse_psfp_release_1_2. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is
 # built from a copy of the sources with the patches of release 1.1 taken out again, and release 1.1 is the ECO of
 # eco/gate_open on that block. make release-1.1 builds and signs off both.
-CURRENT := $(BLOCK)_release_1_2
+CURRENT := $(BLOCK)_135
 LAYOUT ?= $(CURRENT)
 BUILD_DIR := build/$(LAYOUT)
 BLOCK_DIR := flow/$(LAYOUT)
@@ -39,7 +39,7 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl flow/lib/margins.t
 # The block's clock tree settings and ECO edits belong to their own stages alone.
 # The current release places its pins from release 1.1's abstract.
 BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl,$(wildcard $(BLOCK_DIR)/*.tcl)) \
-  $(if $(filter $(CURRENT),$(LAYOUT)),signoff/$(BLOCK)_release_1_1_abstract.def)
+  $(if $(filter $(CURRENT) $(BLOCK)_release_1_2,$(LAYOUT)),signoff/$(BLOCK)_release_1_1_abstract.def)
 FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl \

@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk", "period_ns": 7.407, "target_ns": 7.407},
     {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -40,7 +40,7 @@
   "model": "model/psfp_ref_pkg.sv",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/meuse_psfp_release_1_2/config.tcl", "sdc": ["constraints/meuse_psfp_func.sdc"]},
+  "flow": {"config": "flow/meuse_psfp_135/config.tcl", "sdc": ["constraints/meuse_psfp_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_header", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

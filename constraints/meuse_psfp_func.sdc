@@ -1,4 +1,11 @@
-set clk_period 8.695
+# SPEED GRADE
+# The period of clk and the header and result budgets are variables of the mode: the sign-off sets them by the
+# mode's vars and the flow by its block settings, as CLK_PERIOD_NS, HEADER_BUDGET_NS and RESULT_BUDGET_NS. Where
+# none is set they are those of the 115 MHz part (8.695, 3.8 and 3.3 ns), so its constraints stay as signed off.
+foreach {grade_name grade_default} {CLK_PERIOD_NS 8.695 HEADER_BUDGET_NS 3.8 RESULT_BUDGET_NS 3.3} {
+  if {![info exists ::$grade_name]} { set ::$grade_name $grade_default }
+}
+set clk_period $::CLK_PERIOD_NS
 set apb_clk_period 20.0
 source constraints/meuse_psfp_clocks.sdc
 
@@ -18,16 +25,16 @@ source /opt/signoff/sdc.tcl
 # CLK: HEADER BUS
 set outside [at_mean_arrival clk]
 set header_inputs [get_ports {hdr_valid hdr_last hdr_data[*] hdr_port[*] hdr_length[*] hdr_timestamp[*]}]
-set_input_delay {*}$outside -max 3.8 $header_inputs
+set_input_delay {*}$outside -max $::HEADER_BUDGET_NS $header_inputs
 set_input_delay {*}$outside -min 0 $header_inputs
-set_output_delay {*}$outside -max 3.8 [get_ports hdr_ready]
+set_output_delay {*}$outside -max $::HEADER_BUDGET_NS [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
 # CLK: RESULT DESCRIPTOR
-set_input_delay {*}$outside -max 3.3 [get_ports res_ready]
+set_input_delay {*}$outside -max $::RESULT_BUDGET_NS [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$outside -max 3.3 $result_outputs
+set_output_delay {*}$outside -max $::RESULT_BUDGET_NS $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # CLK: GATE VECTOR
