@@ -12,9 +12,10 @@ proc extract_for_timing {rules} { extract_parasitics -for_timing -ext_model_file
 proc extract_for_spef {rules} { extract_parasitics -ext_model_file $rules -allow_connection_faults }
 
 # REPAIR ON ROUTED WIRES
-# Repair on extracted wires, routing again as it goes, then finish_route on the markers left.
-proc repair_routed {} {
-  repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
-    -extract_args [list -ext_model_file $::kit_platform/rcx_patterns.rules]
+# Repair on extracted wires, routing again as it goes, then finish_route on the markers left. The rules may
+# be a corner's scaled copy.
+proc repair_routed {{rules {}}} {
+  if {$rules eq ""} { set rules $::kit_platform/rcx_patterns.rules }
+  repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin -extract_args [list -ext_model_file $rules]
   puts "route: [finish_route] violations left"
 }
