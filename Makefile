@@ -40,11 +40,12 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl flow/lib/margins.t
 # The current release places its pins from release 1.1's abstract.
 BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl,$(wildcard $(BLOCK_DIR)/*.tcl)) \
   $(if $(filter $(CURRENT) $(BLOCK)_release_1_2,$(LAYOUT)),signoff/$(BLOCK)_release_1_1_abstract.def)
-FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/tracks.tcl \
+RC_INPUTS := flow/lib/rc.tcl flow/lib/rc_corners.tcl flow/lib/extraction.tcl flow/lib/spef_scale.py flow/lib/rules_scale.py
+FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
-PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl \
+PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/margins.tcl \
   flow/lib/scan_stitch.tcl flow/lib/reset_tree.tcl flow/lib/region_join.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
-LATER_INPUTS := $(LAYOUT_HOOK) $(LAYOUT_STEPS) flow/lib/steps.tcl flow/lib/kit.tcl flow/lib/views.tcl flow/lib/rc.tcl flow/lib/margins.tcl flow/lib/region_join.tcl \
+LATER_INPUTS := $(LAYOUT_HOOK) $(LAYOUT_STEPS) flow/lib/steps.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/margins.tcl flow/lib/region_join.tcl \
   flow/lib/hold.tcl $(CELL_LISTS) $(CONSTRAINTS)
 CTS_INPUTS := flow/lib/cts.tcl flow/lib/clock_regions.tcl flow/lib/clock_balance.tcl $(BLOCK_DIR)/clock.tcl $(LATER_INPUTS)
 GRT_INPUTS := flow/lib/grt.tcl $(LATER_INPUTS)
@@ -346,6 +347,27 @@ check-margins: $(MARGIN_DIR)/stages $(BUILD_DIR)/1_synth.v scripts/margin_check.
 check-margins-bad: $(MARGIN_DIR)/stages $(BUILD_DIR)/1_synth.v scripts/margin_check.py $(MARGIN_CASE)
 	@python3 scripts/margin_check.py $(MARGIN_DIR)/6_final.txt $(MARGIN_FILES) --case $(MARGIN_CASE) \
 	  > $(MARGIN_DIR)/bad.log 2>&1; $(call expect_fail,stage_margins,$(MARGIN_CASE),$(MARGIN_DIR)/bad.log)
+
+# Flow against sign-off
+# The flow's slack at every endpoint of the final layout at both corners, on the sign-off's scaled RC, read
+# against the sign-off's own endpoint slacks from its last run of the layout. Setup at the slow corner and hold
+# at the fast one must agree to 0.05 ns in worst slack and at 95% of the 200 worst endpoints. The bad input is
+# the same layout timed on the nominal extraction, which the flow used before the grade.
+FLOW_SIGNOFF_DIR := $(BUILD_DIR)/flow_signoff
+SIGNOFF_TIMING ?= build/signoff/$(LAYOUT)/timing/func
+FLOW_SIGNOFF = python3 scripts/flow_signoff.py --signoff $(SIGNOFF_TIMING) --tolerance 0.05 --share 0.95 --count 200
+
+$(FLOW_SIGNOFF_DIR)/slacks_rc%.tsv: $(BUILD_DIR)/6_final.odb scripts/corner_slacks.tcl $(RC_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@STAGE=6_final SIGNOFF_RC=$* SLACKS=$@ $(RUN_LAYOUT) scripts/corner_slacks.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
+
+.PHONY: flow-signoff flow-signoff-bad
+flow-signoff: $(FLOW_SIGNOFF_DIR)/slacks_rc1.tsv scripts/flow_signoff.py
+	@$(FLOW_SIGNOFF) $< --label " layout=$(LAYOUT) rc=signoff" --table $(FLOW_SIGNOFF_DIR)/table.txt
+
+flow-signoff-bad: $(FLOW_SIGNOFF_DIR)/slacks_rc0.tsv scripts/flow_signoff.py
+	@$(FLOW_SIGNOFF) $< --label " layout=$(LAYOUT) rc=nominal" --table $(FLOW_SIGNOFF_DIR)/table_nominal.txt \
+	  > $(FLOW_SIGNOFF_DIR)/bad.log 2>&1; $(call expect_fail,flow_signoff,nominal extraction,$(FLOW_SIGNOFF_DIR)/bad.log)
 
 # REPORTS
 # Utilization at the start of placement and after it, and timing after it.

@@ -10,8 +10,9 @@ set ::scan_controls_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 set_propagated_clock [all_clocks]
-if {[[ord::get_db_block] designIsRouted]} { extract_for_timing $kit_platform/rcx_patterns.rules } else { estimate_parasitics -placement }
+if {[[ord::get_db_block] designIsRouted]} { extract_timing_parasitics } else { estimate_parasitics -placement }
 set block [ord::get_db_block]
 # BRANCHES
 # A register's branch is the nearest clock gate upstream of it, else the clock's root. Each branch gets one line

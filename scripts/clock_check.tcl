@@ -11,11 +11,12 @@ set ::scan_controls_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 
 # PARASITICS
 # A routed stage is extracted, an earlier one estimated from the placement.
 if {[[ord::get_db_block] designIsRouted]} {
-  extract_for_timing $kit_platform/rcx_patterns.rules
+  extract_timing_parasitics
 } else {
   estimate_parasitics -placement
 }

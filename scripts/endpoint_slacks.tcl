@@ -15,6 +15,7 @@ set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $sdc_func
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 switch -glob $stage {
   3_place - 4_cts { estimate_parasitics -placement }
   5_1_grt {
@@ -22,7 +23,7 @@ switch -glob $stage {
     global_route -allow_congestion
     estimate_parasitics -global_routing
   }
-  default { extract_for_timing $kit_platform/rcx_patterns.rules }
+  default { extract_timing_parasitics }
 }
 
 # ENDPOINT SLACKS

@@ -7,6 +7,7 @@ source $flow_lib/views.tcl
 read_db $build_dir/$stage.odb
 read_sdc $sdc_func
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 estimate_parasitics -placement
 
 set report [open $build_dir/reports/${stage}_timing.rpt w]

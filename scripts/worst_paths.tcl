@@ -5,12 +5,13 @@ source $::env(BLOCK_DIR)/config.tcl
 set view_corners {slow fast}
 source $flow_lib/views.tcl
 source $flow_lib/steps.tcl
+source $flow_lib/extraction.tcl
 read_db $build_dir/$::env(STAGE).odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-extract_for_timing $kit_platform/rcx_patterns.rules
+extract_timing_parasitics
 
 # WORST PATHS
 # Five worst setup paths at the slow corner and five worst hold paths at the fast one, one a endpoint, with the

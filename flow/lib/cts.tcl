@@ -12,6 +12,7 @@ read_db $build_dir/3_place.odb
 set ::scan_controls_free 1
 read_sdc $sdc_func
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # SCAN ENABLE TREE

@@ -18,9 +18,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set block [ord::get_db_block]
-extract_for_timing $kit_platform/rcx_patterns.rules
+extract_timing_parasitics
 foreach corner $view_corners {
   puts "eco, $pass, $corner: setup [format %.3f [worst_slack -max -scene $corner]] ns, hold [format %.3f [worst_slack -min -scene $corner]] ns"
 }
@@ -67,7 +68,7 @@ if {$pass eq "edit"} {
 }
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed
+repair_routed [corner_rules slow]
 check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
 
 # CHANGES

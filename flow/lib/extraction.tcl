@@ -16,3 +16,34 @@ proc write_corner_spef {corner path} {
     --capacitance $::capacitance_scale($corner) --corner $corner]
   file delete $path.nominal
 }
+
+# SIGN-OFF RC IN THE FLOW
+# With the block's signoff_rc set, timing on extracted wires reads the sign-off's scaled parasitics at each
+# corner, and repair on routed wires extracts with rules whose capacitance carries the slow corner's scale.
+# The flow's nominal extraction had read the slow corner 0.3 ns better than the sign-off.
+proc signoff_rc_on {} { expr {[info exists ::signoff_rc] && $::signoff_rc} }
+
+proc extract_timing_parasitics {} {
+  if {![signoff_rc_on]} {
+    extract_for_timing $::extraction_rules
+    return
+  }
+  set path [file join $::build_dir timing_rc_[pid]]
+  extract_for_spef $::extraction_rules
+  write_spef $path.nominal
+  foreach corner $::view_corners {
+    exec python3 $::extraction_dir/spef_scale.py $path.nominal $path.$corner \
+      --capacitance $::capacitance_scale($corner) --corner $corner
+    read_spef {*}[expr {[llength $::view_corners] > 1 ? [list -corner $corner] : {}}] $path.$corner
+    file delete $path.$corner
+  }
+  file delete $path.nominal
+}
+
+proc corner_rules {corner} {
+  if {![signoff_rc_on]} { return $::extraction_rules }
+  set path [file join $::build_dir rules $corner.rules]
+  file mkdir [file dirname $path]
+  exec python3 $::extraction_dir/rules_scale.py $::extraction_rules $path --capacitance $::capacitance_scale($corner)
+  return $path
+}

@@ -6,6 +6,7 @@ source $block_dir/config.tcl
 set view_corners {slow fast}
 source $flow_lib/views.tcl
 source $flow_lib/steps.tcl
+source $flow_lib/extraction.tcl
 
 read_db $build_dir/5_3_eco.odb
 set ::scan_controls_free 1
@@ -28,7 +29,7 @@ write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_power.v
 
 # TIMING ON EXTRACTED WIRES
-extract_for_timing $kit_platform/rcx_patterns.rules
+extract_timing_parasitics
 foreach corner $view_corners {
   puts "final $corner: setup [format %.3f [worst_slack -max -scene $corner]] ns, hold [format %.3f [worst_slack -min -scene $corner]] ns"
 }

@@ -11,6 +11,7 @@ link_design $design
 set ::scan_controls_free 1
 read_sdc $sdc_func
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # CORE SIZE

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # GLOBAL ROUTE

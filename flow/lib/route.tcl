@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
 # OVERFLOW
@@ -38,7 +39,7 @@ if {[check_antennas -report_file $build_dir/reports/5_2_route_antenna.rpt] > 0} 
 
 # REPAIR ON EXTRACTED WIRES
 # Slew at the SRAM inputs and a few long crossings of the channel mouths showed only on extracted wires.
-repair_routed
+repair_routed [corner_rules slow]
 check_antennas -report_file $build_dir/reports/5_2_route_antenna.rpt
 
 write_db $build_dir/5_2_route.odb

@@ -9,6 +9,9 @@ set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
 set ::CLK_PERIOD_NS 7.407
 set ::HEADER_BUDGET_NS 3.24
 set ::RESULT_BUDGET_NS 2.82
+# Timing after extraction, repair on routed wires and the estimates before routing take the sign-off's RC of
+# each corner, since at this period the 0.3 ns between the flow and the sign-off decides closure.
+set signoff_rc 1
 
 # SYNTHESIS
 set clock_gate_cell sg13g2_slgcp_1

@@ -1,0 +1,30 @@
+set flow_lib flow/lib
+set build_dir $::env(BUILD_DIR)
+source $flow_lib/kit.tcl
+source $::env(BLOCK_DIR)/config.tcl
+if {[info exists ::env(SIGNOFF_RC)]} { set signoff_rc $::env(SIGNOFF_RC) }
+set view_corners {slow fast}
+source $flow_lib/views.tcl
+source $flow_lib/steps.tcl
+source $flow_lib/extraction.tcl
+
+# FUNCTIONAL MODE AS SIGNED OFF
+# scan_en and scan_mode are held low as in the sign-off's func mode, not left free as the flow's stages leave them.
+read_db $build_dir/$::env(STAGE).odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+extract_timing_parasitics
+
+# SLACK AT EVERY ENDPOINT
+# Setup and recovery as max, hold and removal as min, at each corner.
+set output [open $::env(SLACKS) w]
+foreach corner $view_corners {
+  foreach side {max min} {
+    puts "$corner $side: worst [format %.4f [worst_slack -$side -scene $corner]] ns"
+    foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+      puts $output [format "%s\t%s\t%.6f\t%s" $corner $side [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
+    }
+  }
+}
+close $output
