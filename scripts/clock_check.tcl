@@ -111,6 +111,7 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
     if {$latency > $latency_limit} { lappend failures "$clock/$corner/latency" }
     if {$skew > $skew_limit} { lappend failures "$clock/$corner/skew" }
     lappend figures [format "%s.%s=%.3f/%.3f" $clock $corner $latency $skew]
+    set latest_sink($clock,$corner) $latency
     lappend rows [list $clock $corner $count $early_first [lindex $earliest 0] $latency [expr {$middle_sum / $count}]]
   }
 }
@@ -118,6 +119,39 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
 foreach name $unclaimed {
   lappend failures "$name/unclocked"
   puts "FAIL $name: an SRAM clock pin that no clock reaches"
+}
+
+# SRAM CLOCK OFFSETS
+# An SRAM that the block's settings clock ahead of its capture registers is the earliest sink of its clock. Its
+# offset ahead of the earliest capture register, the group's spread and the latest sink's lead over the group's
+# latest register add up to the skew seen from the SRAM, which must stay within the skew limit. At the slow
+# corner the offset must reach the planned one less half a balance buffer.
+source $flow_lib/clock_offset.tcl
+if {![info exists offset_tolerance]} { set offset_tolerance [expr {[info exists macro_offset_step] ? $macro_offset_step / 2 : 0}] }
+foreach group [offset_groups] {
+  lassign $group macro gate capture
+  set pin [sta::db_to_sta_pin [$macro findITerm $macro_clock_pin]]
+  foreach corner $view_corners {
+    set arrivals {}
+    foreach register $capture {
+      with_output_to_variable text { report_arrival -scene $corner -digits 4 $register }
+      if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { lappend arrivals $late }
+    }
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![llength $arrivals] || ![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> sram] || ![info exists latest_sink(clk,$corner)]} {
+      lappend failures "[$macro getName]/$corner/offset_untimed"
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - $earliest}]
+    set offset [expr {$earliest - $sram}]
+    set lead [expr {$latest_sink(clk,$corner) - $earliest - $spread}]
+    set budget [expr {$offset + $spread + $lead}]
+    puts [format "offset %s %s: %.3f ns + spread %.3f + lead %.3f = %.3f ns" [$macro getName] $corner $offset $spread $lead $budget]
+    if {$budget > $skew_limit} { lappend failures "[$macro getName]/$corner/offset_budget" }
+    if {$corner eq "slow" && $offset < $macro_clock_offset - $offset_tolerance} { lappend failures "[$macro getName]/slow/offset" }
+    lappend figures [format "offset.%s.%s=%.3f/%.3f" [lindex [split [$macro getName] /] 1] $corner $offset $budget]
+  }
 }
 
 # INSERTION TABLE

@@ -135,6 +135,20 @@ set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
 set clock_skew_target 0.30              ;# ns at the slow corner before routing
 set clock_balance_step 0.15             ;# ns, delay of one balance buffer at the slow corner
 set macro_clock_pin A_CLK
+# The 512x64 reads take 6.8 ns of the period, so these SRAMs are clocked ahead of their capture registers: each
+# clock pin hangs on the clock input net of its capture gate, the earliest point of the group's own branch, and
+# buffers beside it set the offset. doc/plan.rst derives it from the read paths and the Liberty.
+set macro_clock_offset 0.35             ;# ns at the slow corner, ahead of the earliest capture register
+set macro_group_skew 0.075              ;# ns, capture groups below the latest sink at the slow corner
+set macro_offset_cell sg13g2_buf_2      ;# ahead of an SRAM clock pin
+set macro_offset_step 0.10              ;# ns, delay of one at the slow corner
+set macro_offset_groups {
+  u_filter/g_bank[0].u_sram/u_macro u_filter/g_bank[0].u_capture_gate/u_cell u_filter/g_bank[0].captured*/CLK
+  u_filter/g_bank[1].u_sram/u_macro u_filter/g_bank[1].u_capture_gate/u_cell u_filter/g_bank[1].captured*/CLK
+  u_meter/u_config_sram/u_macro     u_meter/u_config_capture_gate/u_cell     u_meter/config_held*/CLK
+  u_meter/u_state_sram/u_macro      u_meter/u_state_capture_gate/u_cell      u_meter/state_held*/CLK
+  u_recovery/u_table_sram/u_macro   u_recovery/u_table_capture_gate/u_cell   u_recovery/table_held*/CLK
+}
 
 # ROUTING
 set route_adjustments {Metal2 0.20 Metal3 0.0 Metal4 0.0 Metal5 0.0}

@@ -1,0 +1,116 @@
+# SRAM CLOCK OFFSET
+# Where the block's settings list macro_offset_groups, each listed SRAM is clocked a planned time ahead of its
+# capture registers. Its clock pin leaves the net before the tree is built, so that the builder neither balances
+# it nor pads it, and is hung afterwards on the clock input net of its capture clock gate: the gate and the SRAM
+# then share the tree down to that net, and pessimism removal takes back the shared part. Buffers beside the pin
+# bring it to the planned offset ahead of the earliest capture register at the slow corner. The capture groups
+# are the latest sinks of the tree.
+proc offset_groups {} {
+  if {![info exists ::macro_offset_groups]} { return {} }
+  set block [ord::get_db_block]
+  set groups {}
+  foreach {macro gate registers} $::macro_offset_groups {
+    set macro_inst [$block findInst $macro]
+    set gate_inst [$block findInst $gate]
+    if {$macro_inst eq "NULL" || $gate_inst eq "NULL"} { error "clock offset: no instance $macro or $gate" }
+    set capture [get_pins -quiet $registers]
+    if {![llength $capture]} { error "clock offset: no capture register clock pins $registers" }
+    lappend groups [list $macro_inst $gate_inst $capture]
+  }
+  return $groups
+}
+
+proc offset_pin_names {} {
+  lmap group [offset_groups] { format "%s/%s" [[lindex $group 0] getName] $::macro_clock_pin }
+}
+
+proc detach_offset_macros {} {
+  foreach group [offset_groups] {
+    set iterm [[lindex $group 0] findITerm $::macro_clock_pin]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  }
+}
+
+proc slow_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "clock offset: no arrival at [get_full_name $pin]" }
+  return $late
+}
+
+# A buffer ahead of the SRAM's clock pin joins the gate's region, or the legalizer moves it out of the channel.
+proc offset_buffer {iterm gate} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [$iterm getAvgXY] located x y
+  set name clock_offset_[incr ::offset_buffers]
+  insert_buffer -buffer_cell $::macro_offset_cell -load_pins [list [sta::db_to_sta_pin $iterm]] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name $name
+  set buffer [[$iterm getNet] getFirstDriverInst]
+  if {[$gate getRegion] ne "NULL"} { [$gate getRegion] addInst $buffer }
+  return $buffer
+}
+
+# The first call hangs each detached pin on its gate's clock net behind one buffer; every call then adds a
+# buffer ahead of a pin that lies early of its target by more than half the delay of one.
+proc place_offset_macros {offset rounds update} {
+  if {![llength [offset_groups]]} { return {} }
+  set inserted {}
+
+  # CAPTURE GROUPS
+  # Each group is brought within macro_group_skew of the latest sink of the clock, as the tree stands before,
+  # so that the SRAM's lead over every sink of the tree is the offset and that spread alone. With the target at
+  # half a buffer's delay or more, no padded leaf passes that latest sink.
+  eval $update
+  set latest [tcl::mathfunc::max {*}[lmap pin [clock_sinks [get_clocks clk]] { slow_arrival $pin }]]
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {$round > 0} { eval $update }
+    set padded {}
+    foreach group [offset_groups] {
+      set arrivals [lmap register [lindex $group 2] { list $register [slow_arrival $register] }]
+      set group_padded [pad_early_leaves $arrivals $::macro_group_skew $latest]
+      set lates [lmap entry $arrivals { lindex $entry 1 }]
+      puts [format "clock offset, round %d: group of %s from %.3f to %.3f ns, latest sink %.3f, %d leaves padded" $round \
+        [[lindex $group 0] getName] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] $latest [llength $group_padded]]
+      set padded [concat $padded $group_padded]
+    }
+    if {![llength $padded]} break
+    set inserted [concat $inserted $padded]
+  }
+
+  # SRAM CLOCK PINS
+  foreach group [offset_groups] {
+    lassign $group macro gate capture
+    set iterm [$macro findITerm $::macro_clock_pin]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [[$gate findITerm CLK] getNet]
+      lappend inserted [offset_buffer $iterm $gate]
+    }
+  }
+  for {set round 0} {$round < 2 * $rounds} {incr round} {
+    eval $update
+    set changes 0
+    foreach group [offset_groups] {
+      lassign $group macro gate capture
+      set iterm [$macro findITerm $::macro_clock_pin]
+      set pin [sta::db_to_sta_pin $iterm]
+      set earliest [tcl::mathfunc::min {*}[lmap register $capture { slow_arrival $register }]]
+      set lead [expr {$earliest - [slow_arrival $pin]}]
+      puts [format "clock offset, round %d: %s %.3f ns ahead" $round [$macro getName] $lead]
+      if {$lead <= $offset + $::macro_offset_step / 2} continue
+      lappend inserted [offset_buffer $iterm $gate]
+      incr changes
+    }
+    if {$changes == 0} break
+  }
+  eval $update
+  foreach group [offset_groups] {
+    lassign $group macro gate capture
+    set pin [sta::db_to_sta_pin [$macro findITerm $::macro_clock_pin]]
+    set arrivals [lmap register $capture { slow_arrival $register }]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    puts [format "clock offset %s: %.3f ns ahead of the earliest of %d capture registers, which spread %.3f ns" \
+      [$macro getName] [expr {$earliest - [slow_arrival $pin]}] [llength $arrivals] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $earliest}]]
+  }
+  puts "clock offset: [llength $inserted] buffers"
+  return $inserted
+}
