@@ -617,6 +617,8 @@ check-sram-enables-bad: $(SRAM_ENABLES_BAD).f $(SRAM_ENABLES_BAD)/patched
 	@$(call simulate,sram_enables_tb,$<,+view=rtl_bad,$(SRAM_ENABLES_BAD).log)
 	@python3 scripts/check_summary.py sram_enables --expect-fail $(SRAM_ENABLES_CASE) $(SRAM_ENABLES_BAD).log
 
+include tests/cycle_ns.mk
+
 # Scan
 # The flow writes no Verilog after stitching, so the netlist is written from the stage's database. Chain lengths
 # are traced in it, and the bench must measure the same. The damaged copy is measured against the good lengths.
