@@ -539,6 +539,18 @@ Registers
 The APB register map, the staging rules for table writes and the table entry formats are in the Meuse-PSFP
 interface specification, sections APB register map and Table entries.
 
+Boot write of CYCLE_NS for the 135 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CYCLE_NS`` resets to 0x8B2, the 8.695 ns period of the 115 MHz part. On the 135 MHz grade, software must write
+0x768 (7.40625 ns) to it after every core reset, once the core is ready (APB transfers are no longer answered
+with ``apb_pslverr``) and before the first header. Without the write the local time runs 17.4% fast. The sweep
+then marks meters full whose ``LAST`` is not yet 2^30 ns old, and recovery timeouts fire about 15% early.
+Header timestamps do not correct a fast local time, because only a later timestamp loads it. With 0x768 it
+runs 0.01% slow, far inside the margins of the sweep and the timeouts, and headers with later timestamps pull
+it forward. The own check ``check-cycle-ns`` runs the write at 7.407 ns (see the verification notes, section
+Local time at 7.407 ns).
+
 Scan test
 ---------
 

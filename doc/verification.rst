@@ -582,6 +582,70 @@ The run has these limits:
   at a capture.
 * The simulation has no delays, so it says nothing about capture timing.
 
+Local time at 7.407 ns
+----------------------
+
+The bench runs in cycles, so it cannot tell whether ``CYCLE_NS`` matches the
+clock. The own check ``make check-cycle-ns`` runs the testbench
+``cycle_ns_tb`` on the RTL in the four-state simulator with ``clk`` at
+7.407 ns and ``apb_clk`` at 20 ns. Once the ID read is answered without
+``apb_pslverr``, it writes 0x768 to ``CYCLE_NS``, reads it back and loads 49
+streams, each with a recovery function of its own. It then watches the local
+time through the ports alone:
+
+* Every probe frame carries the first frame's timestamp, so the first launch
+  loads the local time and no later launch does. Real arrival times would
+  pull a slow local time forward but never a fast one, so the check measures
+  it free-running.
+* ``ACCEPT_TIME``, read back over APB after each frame, gives bits 29:16 of
+  the local time when the frame was accepted.
+* A first window of 48 back-to-back frames finds the edge at which these
+  bits step to 0x100. A second window is centred where simulation time puts
+  the step to 0x10E, 14 units (917,504 ns) later. A tracker frame every
+  microsecond between the windows finds a step that misses them.
+
+0x768 is 7.40625 ns, 0.00075 ns short of the period, so over N cycles the
+local time falls behind by 0.00075 N ns. It moves in steps of one
+``CYCLE_NS`` and the probes see it every second cycle, so the two edges add
+less than one probe spacing (14.8 ns). The run passes when both steps fall
+inside their windows and the 917,504 ns of local time differ from the
+simulation time between the two edges by at most 0.00075 N + 14.8 ns.
+``make check-cycle-ns-bad`` runs the same testbench with
+``+skip_cycle_write``, which leaves the reset value 0x8B2 (8.695 ns), and
+passes only where the run reached its verdict and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``CYCLE_NS``
+     - Cycles
+     - Simulation time
+     - Local time less simulation time
+     - Bound
+     - Result
+   * - ``check-cycle-ns``
+     - 0x768
+     - 123,883
+     - 917,601.4 ns
+     - -97.4 ns (-106 ppm), edges to 14.8 ns
+     - 107.7 ns
+     - PASS
+   * - ``check-cycle-ns-bad``
+     - 0x8B2
+     - 105,588
+     - 782,090.3 ns
+     - +135,414 ns (+17.3%), second edge found by the tracker to 1.0 us
+     - 94.0 ns
+     - caught
+
+We ran ``make THREADS=4 check-cycle-ns check-cycle-ns-bad``. The runs
+simulate 961 and 809 us and take about 3 s each. Of the -97.4 ns, 92.9 ns
+is the register's rounding and 4.5 ns the step of the local time past 0x10E.
+A run of the same testbench built with Verilator gave the same figures, and
+a copy that printed the RTL's local time at each step placed both edges at
+the clock edges that the probes found. The check ran on the RTL only.
+
 Not covered
 -----------
 
