@@ -6,6 +6,9 @@ OPEN_LAYOUT_TOOL := openroad
 # Synthesis reads its own script, which sources the flow's settings.
 RUN_SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth.tcl
 
+# Synthesis' own timing of its netlist, path by path, for the breakdown of the stage margins.
+RUN_SYNTH_PATHS = $(SYNTHESIS_TOOL) tools/synth_paths.tcl
+
 # Layout stages and the project's layout scripts.
 RUN_LAYOUT = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
 
