@@ -348,6 +348,32 @@ check-margins-bad: $(MARGIN_DIR)/stages $(BUILD_DIR)/1_synth.v scripts/margin_ch
 	@python3 scripts/margin_check.py $(MARGIN_DIR)/6_final.txt $(MARGIN_FILES) --case $(MARGIN_CASE) \
 	  > $(MARGIN_DIR)/bad.log 2>&1; $(call expect_fail,stage_margins,$(MARGIN_CASE),$(MARGIN_DIR)/bad.log)
 
+# Every endpoint of the check by stage and class, and the worst paths of the largest losses split into added
+# cells, wire, resizing and clock. The stages are read from BREAKDOWN_FROM, which may be another build's folder
+# with its margin files; nothing is written there. From the last stage back, each stage also times the paths
+# from the later stages' worst startpoints, so that every step compares like paths.
+.PHONY: margin-breakdown
+BREAKDOWN_FROM ?= $(BUILD_DIR)
+BREAKDOWN_DIR := $(MARGIN_DIR)/breakdown
+BREAKDOWN_FILES = $(subst $(BUILD_DIR)/,$(BREAKDOWN_FROM)/,$(MARGIN_FILES))
+BREAKDOWN_COUNT := 3
+
+margin-breakdown: scripts/margin_breakdown.py scripts/stage_paths.tcl tools/synth_paths.tcl
+	@mkdir -p $(BREAKDOWN_DIR)
+	@python3 scripts/margin_breakdown.py losses $(BREAKDOWN_FROM)/margins/6_final.txt $(BREAKDOWN_FILES) \
+	  --table $(BREAKDOWN_DIR)/losses.txt --endpoints $(BREAKDOWN_DIR)/endpoints.txt \
+	  --chosen $(BREAKDOWN_DIR)/chosen.txt --count $(BREAKDOWN_COUNT)
+	@cp $(BREAKDOWN_DIR)/endpoints.txt $(BREAKDOWN_DIR)/starts.txt
+	@for stage in 6_final 5_1_grt 4_cts 3_place; do \
+	  STAGE=$$stage STAGE_DIR=$(BREAKDOWN_FROM) ENDPOINTS=$(BREAKDOWN_DIR)/starts.txt PATHS=$(BREAKDOWN_DIR)/$$stage.txt \
+	    $(RUN_LAYOUT) scripts/stage_paths.tcl > $(BREAKDOWN_DIR)/$$stage.log 2>&1 || { tail -20 $(BREAKDOWN_DIR)/$$stage.log; exit 1; }; \
+	  done_stages="$$done_stages $(BREAKDOWN_DIR)/$$stage.txt"; \
+	  python3 scripts/margin_breakdown.py starts $(BREAKDOWN_DIR)/starts.txt $$done_stages || exit 1; done
+	@STAGE_DIR=$(BREAKDOWN_FROM) ENDPOINTS=$(BREAKDOWN_DIR)/starts.txt PATHS=$(BREAKDOWN_DIR)/1_synth.txt \
+	  $(RUN_SYNTH_PATHS) > $(BREAKDOWN_DIR)/1_synth.log 2>&1 || { tail -20 $(BREAKDOWN_DIR)/1_synth.log; exit 1; }
+	@python3 scripts/margin_breakdown.py paths $(BREAKDOWN_FROM) $(BREAKDOWN_DIR) $(BREAKDOWN_DIR)/endpoints.txt \
+	  $(BREAKDOWN_DIR)/chosen.txt --listing $(BREAKDOWN_DIR)/paths.txt
+
 # Flow against sign-off
 # The flow's slack at every endpoint of the final layout at both corners, on the sign-off's scaled RC, read
 # against the sign-off's own endpoint slacks from its last run of the layout. Setup at the slow corner and hold

@@ -258,6 +258,25 @@ The largest losses fall on the SRAM read paths into the capture and meter regist
 stages see least. ``check-margins`` fails where an endpoint passed a stage with its margin in hand and fails
 after extraction, where a loss exceeds its margin, and where an endpoint has no slack at some stage.
 
+``make margin-breakdown`` shows where the losses come from. It lists every endpoint of the check with its
+slack at each stage, groups them by class (the SRAM read of each table, clock gate enables, meter update,
+parser and the like) and gives each class's mean and worst loss. It then splits the loss of each endpoint on
+the final worst path, timed from the same startpoint at the earlier stage, into:
+
+* cells that the later stage added, less those that it removed (by instance name against the earlier netlist)
+* wire, the delay of the nets
+* load, the change of delay of the cells that both stages have as they were, which follows their wires' load
+  and their input slew
+* cells resized or swapped for their scan twins
+* clock, the launch arrival less the capture arrival and the pessimism removed
+* setup time of the endpoint
+* start, where the earlier stage's own worst path begins elsewhere
+
+The parts add up to the loss, and the script fails where they do not, where a stage file is missing, or where
+a stage lacks an endpoint. ``paths.txt`` in the breakdown's folder lists the paths of the largest losses cell by
+cell, with the cells that a later stage added marked. The record Stage margins of release 1.2 holds its
+figures.
+
 An earlier form of the check timed the synthesized netlist without any wires, a timing that no stage used.
 It read the meter's update paths 3.1 ns early, where synthesis itself saw them at 0.5 ns, and gave a synthesis
 loss of 1.98 ns. One layout, before the result's port buffers joined region R, lost 0.64 ns from the global
