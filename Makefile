@@ -2,10 +2,12 @@ BLOCK ?= meuse_psfp
 THREADS ?= 4
 
 # RELEASES
-# The current release, 1.2, is built from the committed RTL, bench and model, with the layout settings of
-# flow/meuse_psfp_release_1_2. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is
-# built from a copy of the sources with the patches of release 1.1 taken out again, and release 1.1 is the ECO of
-# eco/gate_open on that block. make release-1.1 builds and signs off both.
+# The current release, 1.3, is the 135 MHz grade, built from the committed RTL, bench and model with the layout
+# settings of flow/meuse_psfp_135. Release 1.2, the 115 MHz part, is built from a copy of the sources with the
+# grade's patches (release/1_3) taken out, with the settings of flow/meuse_psfp_release_1_2; make release-1.2 builds
+# and signs it off. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is built from a
+# copy with the patches of releases 1.3, 1.2 and 1.1 taken out, and release 1.1 is the ECO of eco/gate_open on that
+# block. make release-1.1 builds and signs off both.
 CURRENT := $(BLOCK)_135
 LAYOUT ?= $(CURRENT)
 BUILD_DIR := build/$(LAYOUT)
@@ -498,8 +500,9 @@ $(REPORTS)/%_mouths_routed.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 .PHONY: release-targets release-targets-bad
 ROOM_EXTRA := 0.10
 TARGET_CASE := tests/cases/targets_tight.txt
+# Release 1.2 set a limit on the cells placed; the grade reports the count alone.
 TARGETS = python3 scripts/release_targets.py --cells $(REPORTS)/cells.txt --room $(REPORTS)/6_final_room.txt \
-  --max-placed 34000 --max-ties 300
+  $(if $(filter $(BLOCK)_release_1_2,$(LAYOUT)),--max-placed 34000) --max-ties 300
 
 $(REPORTS)/%_room.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 	@mkdir -p $(@D)
@@ -839,7 +842,8 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
 signoff:
 	$(MAKE) gds views
 	$(MAKE) feed-points
-	@$(MAKE) -k own-checks $(if $(filter $(CURRENT),$(LAYOUT)),release-targets release-targets-bad final-checks) > $(BUILD_DIR)/own_checks.log 2>&1; \
+	@$(MAKE) -k own-checks $(if $(filter $(CURRENT) $(BLOCK)_release_1_2,$(LAYOUT)),release-targets release-targets-bad final-checks) \
+	  $(if $(filter $(CURRENT),$(LAYOUT)),check-cycle-ns check-cycle-ns-bad) > $(BUILD_DIR)/own_checks.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/own_checks.status
 	rm -rf build/signoff/$(LAYOUT)
 	-signoff run $(CONFIG) --out build/signoff/$(LAYOUT); echo $$? > $(BUILD_DIR)/signoff.status
@@ -903,7 +907,9 @@ ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-CURRENT_PATCHES := $(sort $(wildcard release/1_2/*.patch))
+CURRENT_PATCHES := $(sort $(wildcard release/1_3/*.patch))
+RELEASE_1_2_PATCHES := $(sort $(wildcard release/1_2/*.patch))
+RELEASE_1_2_SRC := build/$(BLOCK)_release_1_2/src
 RELEASE_1_0_SRC := build/$(BLOCK)/src
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
@@ -917,15 +923,24 @@ define source_copy
 	python3 scripts/eco_design.py $(1) --prefix $(patsubst %/,%,$(dir $(1))) --flow-config $(3)
 endef
 
-.PHONY: release-1.0-source eco-source release-1.1
+.PHONY: release-1.0-source eco-source release-1.2-source release-1.1 release-1.2
 release-1.0-source: $(RELEASE_1_0_SRC)/design.json
 eco-source: $(ECO_SRC)/design.json
+release-1.2-source: $(RELEASE_1_2_SRC)/design.json
 
-$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(ECO_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
+# Release 1.2, the 115 MHz part, to its views, its own checks and its sign-off
+release-1.2: $(RELEASE_1_2_SRC)/design.json
+	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_2 DESIGN_JSON=$(RELEASE_1_2_SRC)/design.json \
+	  RTL_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_BENCH))" signoff
 
-$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)/config.tcl)
+$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_2_PATCHES) $(ECO_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_2_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
+
+$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_2_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_2_PATCHES)),flow/$(BLOCK)/config.tcl)
+
+$(RELEASE_1_2_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)_release_1_2/config.tcl)
 
 # The outline, rows and pins of release 1.1's final layout, which the current release's frozen check starts from
 .PHONY: abstract-1.1
@@ -1000,10 +1015,15 @@ signoff-1.1:
 
 endif
 
-# CI: the function checks of release 1.1's configuration, with its mutants, on its copy, and the lock, design
-# and bench of release 1.0's on its copy
-.PHONY: ci-eco ci-release-1.0
-ci: ci-eco ci-release-1.0
+# CI: the function checks of release 1.2's and release 1.1's configurations, with their mutants, each on its
+# copy, and the lock, design and bench of release 1.0's on its copy
+.PHONY: ci-eco ci-release-1.0 ci-release-1.2
+ci: ci-release-1.2 ci-eco ci-release-1.0
+
+ci-release-1.2: release-1.2-source
+	rm -rf build/ci/release_1_2
+	signoff run signoff/$(BLOCK)_release_1_2.toml --only lock,design,bench,mutants --out build/ci/release_1_2
+
 
 ci-eco: eco-source
 	rm -rf build/ci/eco

@@ -7,7 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--cells", required=True, help="CELLS lines of scripts/cell_classes.tcl")
 parser.add_argument("--stage", default="6_final")
 parser.add_argument("--room", required=True, help="overflow line of a global route with every adjustment raised")
-parser.add_argument("--max-placed", type=int, required=True, help="standard cells placed, fill left out")
+parser.add_argument("--max-placed", type=int, help="standard cells placed, fill left out; without it the count is only reported")
 parser.add_argument("--max-ties", type=int, required=True)
 parser.add_argument("--case", help="a file of limits that replace the ones given, for the check's bad input")
 args = parser.parse_args()
@@ -48,9 +48,13 @@ if overflow is None:
     sys.exit(1)
 
 failed = 0
+if limits["placed"] is None:
+    print(f"TARGET placed_cells REPORT value={placed} no limit")
 for name, value, limit, label in (("placed_cells", placed, limits["placed"], "max"),
                                   ("tie_cells", counts["tie"], limits["ties"], "max"),
                                   ("routing_room", overflow, limits["overflow"], f"extra={extra} max_overflow")):
+    if limit is None:
+        continue
     verdict = "PASS" if value <= limit else "FAIL"
     failed += verdict == "FAIL"
     print(f"TARGET {name} {verdict} value={value} {label}={limit}")

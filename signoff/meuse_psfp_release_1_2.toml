@@ -1,5 +1,5 @@
 include = ["signoff/meuse_psfp.limits.toml", "signoff/meuse_psfp_release_1_2.power.toml"]
-design = "design.json"
+design = "build/meuse_psfp_release_1_2/src/design.json"
 patience = 3
 
 # RELEASE 1.2
