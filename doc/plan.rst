@@ -757,3 +757,105 @@ Full scan uses eight chains on ``clk`` and one on ``apb_clk``. ``scan_out`` is
 low while ``scan_en`` is 0. Flops are swapped to scan flops after the
 floorplan, and chains are stitched by location after global placement. No
 chain ends on a synchronizer's first stage.
+
+Speed grade 135 MHz
+-------------------
+
+The 135 MHz grade runs ``clk`` at 7.407 ns at the slow corner with the same
+function, bench, outline, pins and cycle limits. The header and result budgets
+keep their share of the period (3.24 and 2.82 ns) and the gate vector keeps
+4.6 ns. One set of constraints serves both grades, with the period and the two
+budgets as variables of the mode, and ``CYCLE_NS`` must be written to 0x768
+before traffic (see the integration notes).
+
+Where 7.407 ns fails
+~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.2's final layout with the grade's constraints in the
+sign-off's timing check alone (run ``t135_on_12``). Setup failed by 0.465 ns
+at 166 of 9,815 endpoints, with a total of -8.41 ns, while hold held at
++0.064 ns. The failing endpoints fall into four classes of the budget table.
+Every RTL change of the grade names its row here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Failing
+     - Worst (ns)
+     - Lever
+   * - 512x64 reads into their capture registers
+     - 154
+     - -0.130
+     - SRAM clock pins ahead of their capture registers (offset below)
+   * - 256x64 reads
+     - 0
+     - +1.139
+     - none needed
+   * - SRAM address and data
+     - 0
+     - +0.643
+     - none needed; the offset takes 0.35 ns of it
+   * - SRAM enables and MRD capture gates
+     - 7
+     - -0.465
+     - enables from registers, not through the CHK logic (RTL row E)
+   * - Meter update stages
+     - 0
+     - +0.039
+     - rebalance UPD1 to UPD3 (RTL row U)
+   * - Recovery loop
+     - 0
+     - +0.254
+     - rebalance with the meter (RTL row U)
+   * - Full-key compare and way select
+     - 0
+     - +1.070
+     - none needed
+   * - Parser and hash key
+     - 1
+     - -0.051
+     - repair on the sign-off's RC; the flow read this path 0.28 ns worse
+   * - Table access read-back into ``response_rdata``
+     - 4
+     - -0.157
+     - repair on the sign-off's RC, which the nominal extraction hid
+   * - Ports
+     - 0
+     - +0.803
+     - none needed
+   * - Local time
+     - 0
+     - +0.515
+     - none needed
+
+The worst enable path runs from a filter capture register, clocked at 2.28 ns
+behind its capture gate, through 22 levels of check logic to the meter's MRD
+clock gate, which is clocked 0.69 ns from the root, so the path loses 1.59 ns
+to the tree alone.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The worst 512x64 read (meter state, ``A_DOUT[3]``) took 6.815 ns of access
+derated, with 0.317 ns of setup at a capture register clocked 0.249 ns before
+the SRAM, and missed by 0.130 ns. Clocked together with its register the same
+path would have +0.119 ns. The read class must carry the spread of its capture
+group (up to 0.15 ns after balancing), the access spread between data bits at
+the real load (0.05 ns, from the Liberty at the measured slews) and about
+0.1 ns for the route and the ECO, so we clock each 512x64 SRAM 0.35 ns ahead
+of the earliest register of its capture group, which leaves about +0.47 ns on
+the read and 0.12 ns in hand.
+
+The offset is skew under the 0.6 ns limit. The SRAM pins are therefore the
+earliest sinks of the tree and the capture groups among the latest. Each SRAM's
+clock pin hangs on the clock input net of its capture gate, so that the gate
+and the SRAM share the tree down to there, and buf_2 stages beside the pin set
+the offset. The capture groups are padded to within 0.075 ns and half a
+balance buffer of the latest sink, and the flow's leaf balance leaves the SRAM
+pins alone. The budget is offset plus group spread plus the latest sink's lead
+over the group, at most 0.6 ns. A trial tree on release 1.2's placement with
+the grade's settings gave offsets of 0.301 to 0.364 ns and budgets of 0.447 to
+0.564 ns, with clk at 2.497 ns and 0.564 ns of skew at the slow corner
+(record Release 1.3 trials). The early SRAM clocks take 0.35 ns from every SRAM
+input path, which the address and data paths carry, and give it to their hold.
