@@ -535,6 +535,13 @@ nothing back, and a write commits at VER like a frame. Recovery keeps both its
 old and its new entry through VER, and ``meter_pass``, registered at the end of
 UPD3 and held for VER and the cycle after, selects which one is stored and
 forwarded. A frame without a sequence number leaves the recovery table alone.
+
+The meter and recovery reads of a frame are enabled at CHK from registers
+alone (the CHK frame valid, the hit and the enable bits of the selected filter
+bank), because the SDU, port and gate checks end too late in CHK for the SRAM
+enables and the MRD clock gates. A frame that these checks drop is therefore
+read and updated like any other, but its reason, registered with it, stops
+its write-back and keeps it out of the forwarding match of younger frames.
 The clamp to ``64 * CBS`` and the coupling spill apply even when ``d <= 0``,
 which matters after ``CBS`` was lowered.
 

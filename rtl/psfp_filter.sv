@@ -217,6 +217,9 @@ module psfp_filter
   // Meter and recovery handles leave straight from the capture registers
   // because they address their tables in this cycle. An idle slot carries no
   // hit and no enables, so a token merged into it starts clean.
+  // The read enables leave the checks out, so that the SRAM and MRD clock
+  // gate enables are a few gates from registers. A dropped frame is still
+  // read, and its reason keeps it from writing back.
   logic hit;
 
   assign hit = chk_valid & frd_hit;
@@ -233,9 +236,9 @@ module psfp_filter
     chk.timestamp      = chk_timestamp;
     chk.seq_valid      = chk_seq_valid;
     chk.seq            = chk_seq;
-    chk.meter_en       = hit & meter_en & (reason == REASON_NONE);
+    chk.meter_en       = hit & meter_en;
     chk.meter          = entry[47:39];
-    chk.recovery_en    = hit & recovery_en & (reason == REASON_NONE);
+    chk.recovery_en    = hit & recovery_en;
     chk.recovery       = entry[57:49];
   end
 

@@ -172,13 +172,16 @@ module psfp_meter
   logic       chk_valid;
   op_e        chk_op;
   logic [8:0] chk_handle;
+  logic       chk_kept;
   logic       chk_near;
   logic       chk_far;
 
   logic       mrd_valid;
   logic [8:0] mrd_handle;
+  logic       mrd_kept;
   logic       upd_valid;
   logic [8:0] upd_handle;
+  logic       upd_kept;
 
   assign chk_frame = phase & (work.work == WORK_FRAME) & work.meter_en;
   assign chk_read  = phase & (work.work == WORK_READ) & ~work.state_table;
@@ -200,10 +203,15 @@ module psfp_meter
 
   assign chk_handle = (work.work == WORK_FRAME) ? work.meter : work.index;
 
+  // A frame that the filter or gate checks dropped is updated like any other
+  // but writes nothing back, so it is no forwarding source either. Its reason
+  // arrives late in CHK and only goes into registers.
+  assign chk_kept = (work.work != WORK_FRAME) | (work.reason == REASON_NONE);
+
   // The ops one and two slots ahead sit in UPD1 and UPD3 now, so the
   // forwarding selects for this op are settled here and registered.
-  assign chk_near = mrd_valid & (mrd_handle == chk_handle);
-  assign chk_far  = upd_valid & (upd_handle == chk_handle);
+  assign chk_near = mrd_valid & mrd_kept & (mrd_handle == chk_handle);
+  assign chk_far  = upd_valid & upd_kept & (upd_handle == chk_handle);
 
   // METER CONFIGURATION TABLE
   // Frames read it at the end of CHK, accesses come in phase 0 cycles.
@@ -375,6 +383,7 @@ module psfp_meter
   always_ff @(posedge mrd_clk) begin
     mrd_op     <= chk_op;
     mrd_handle <= chk_handle;
+    mrd_kept   <= chk_kept;
     mrd_near   <= chk_near;
     mrd_far    <= chk_far;
     mrd_time   <= work.timestamp;
@@ -487,6 +496,7 @@ module psfp_meter
   always_ff @(posedge upd_clk) begin
     upd_op             <= mrd_op;
     upd_handle         <= mrd_handle;
+    upd_kept           <= mrd_kept;
     upd_near           <= mrd_near;
     upd_far            <= mrd_far;
     upd_last           <= next_last;
@@ -762,7 +772,7 @@ module psfp_meter
     ver_handle      <= upd_handle;
     ver_entry       <= next_entry;
     ver_frame       <= upd_op == OP_FRAME;
-    ver_store       <= (upd_op != OP_SWEEP) | (mid_full & ~upd_full_reference);
+    ver_store       <= upd_kept & ((upd_op != OP_SWEEP) | (mid_full & ~upd_full_reference));
     ver_drop_yellow <= upd_drop_yellow;
     ver_colour      <= next_colour;
   end

@@ -65,9 +65,9 @@ package psfp_pkg;
     logic [31:0] timestamp;
     logic        seq_valid;
     logic [15:0] seq;
-    logic        meter_en;     // the frame reaches the meter
+    logic        meter_en;     // the frame reads the meter tables
     logic [8:0]  meter;
-    logic        recovery_en;  // the frame reaches recovery if the meter passes it
+    logic        recovery_en;  // the frame reads the recovery table
     logic [8:0]  recovery;
   } work_t;
 

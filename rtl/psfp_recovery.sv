@@ -61,13 +61,16 @@ module psfp_recovery
   logic       chk_valid;
   op_e        chk_op;
   logic [8:0] chk_handle;
+  logic       chk_kept;
   logic       chk_near;
   logic       chk_far;
 
   logic       mrd_valid;
   logic [8:0] mrd_handle;
+  logic       mrd_kept;
   logic       upd_valid;
   logic [8:0] upd_handle;
+  logic       upd_kept;
 
   assign chk_frame = phase & (work.work == WORK_FRAME) & work.recovery_en & work.seq_valid;
   assign chk_read  = phase & (work.work == WORK_READ) & work.state_table;
@@ -89,9 +92,14 @@ module psfp_recovery
 
   assign chk_handle = (work.work == WORK_FRAME) ? work.recovery : work.index;
 
+  // A frame that the filter or gate checks dropped writes nothing back and
+  // is no forwarding source. Its reason arrives late in CHK and only goes
+  // into registers.
+  assign chk_kept = (work.work != WORK_FRAME) | (work.reason == REASON_NONE);
+
   // The ops one and two slots ahead sit in UPD1 and UPD3 now.
-  assign chk_near = mrd_valid & (mrd_handle == chk_handle);
-  assign chk_far  = upd_valid & (upd_handle == chk_handle);
+  assign chk_near = mrd_valid & mrd_kept & (mrd_handle == chk_handle);
+  assign chk_far  = upd_valid & upd_kept & (upd_handle == chk_handle);
 
   // RECOVERY TABLE
   // Read at the end of CHK (phase 1), written back from VER at the end of a
@@ -204,6 +212,7 @@ module psfp_recovery
   always_ff @(posedge mrd_clk) begin
     mrd_op     <= chk_op;
     mrd_handle <= chk_handle;
+    mrd_kept   <= chk_kept;
     mrd_near   <= chk_near;
     mrd_far    <= chk_far;
     mrd_seq    <= work.seq;
@@ -235,6 +244,7 @@ module psfp_recovery
   always_ff @(posedge upd_clk) begin
     upd_op     <= mrd_op;
     upd_handle <= mrd_handle;
+    upd_kept   <= mrd_kept;
     upd_near   <= mrd_near;
     upd_far    <= mrd_far;
     upd_seq    <= mrd_seq;
@@ -391,7 +401,7 @@ module psfp_recovery
     ver_new       <= next_entry;
     ver_old       <= mid_entry;
     ver_frame     <= upd_op == OP_FRAME;
-    ver_store     <= (upd_op != OP_SWEEP) | mid_timed_out;
+    ver_store     <= upd_kept & ((upd_op != OP_SWEEP) | mid_timed_out);
     ver_accept    <= next_accept;
     ver_duplicate <= next_duplicate;
     ver_rogue     <= next_rogue;
