@@ -152,6 +152,43 @@ module psfp_meter
     return result;
   endfunction
 
+  // The sum of two refills modulo 2^18 from their parts and wraps, by full
+  // adders and one carry chain at the end.
+  function automatic logic [17:0] refill_pair(input refill_parts_t first, input refill_parts_t second,
+                                              input logic [17:0] first_wrap, input logic [17:0] second_wrap);
+    logic [17:0] rows [7];
+    logic [17:0] a;
+    logic [17:0] b;
+    logic [17:0] c;
+    int          count;
+    int          kept;
+    rows[0] = first.sum[17:0];
+    rows[1] = first.carry[17:0];
+    rows[2] = second.sum[17:0];
+    rows[3] = second.carry[17:0];
+    rows[4] = first_wrap;
+    rows[5] = second_wrap;
+    rows[6] = 18'(first.now_carry) + 18'(second.now_carry) - 18'(first.then_carry) - 18'(second.then_carry) + 18'd4;
+    count = 7;
+    while (count > 2) begin
+      kept = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        a              = rows[i];
+        b              = rows[i + 1];
+        c              = rows[i + 2];
+        rows[kept]     = a ^ b ^ c;
+        rows[kept + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        kept           = kept + 2;
+      end
+      for (int i = count - (count % 3); i < count; i++) begin
+        rows[kept] = rows[i];
+        kept       = kept + 1;
+      end
+      count = kept;
+    end
+    return rows[0] + rows[1];
+  endfunction
+
   // SLOT PHASE
   // A copy of slot_phase, which also starts at 0 after reset: 1 in CHK cycles.
   logic phase;
@@ -527,8 +564,12 @@ module psfp_meter
   logic [32:0] excess_wrap;
   logic [32:0] committed_total;
   logic [32:0] excess_total;
+  logic [17:0] both_total;
+  logic        committed_saturated;
+  logic        excess_saturated;
   logic [15:0] committed_refill;
   logic [15:0] excess_refill;
+  logic [16:0] both_refill;
   logic [31:0] age;
   logic [14:0] committed_in;
   logic [14:0] excess_in;
@@ -541,14 +582,25 @@ module psfp_meter
   assign excess_total    = upd_excess_parts.sum + upd_excess_parts.carry + excess_wrap
                          + 33'(upd_excess_parts.now_carry) - 33'(upd_excess_parts.then_carry) + 33'd2;
 
+  // The coupled refill is summed from the parts of both products, because a
+  // sum of the saturated refills would put a second carry chain behind the
+  // first in this meter update stage.
+  assign both_total = refill_pair(upd_committed_parts, upd_excess_parts, committed_wrap[17:0], excess_wrap[17:0]);
+
+  assign committed_saturated = committed_total[32:16] != 17'd0;
+  assign excess_saturated    = excess_total[32:16] != 17'd0;
+
   // Refills saturate at 16 bits. Any refill that large fills both buckets
-  // even through the coupling, so the result is exact.
+  // even through the coupling, so the result is exact. For the same reason
+  // the coupled refill is held at 0x1FFFF when either one saturates.
   always_comb begin
     committed_refill = 16'd0;
     excess_refill    = 16'd0;
+    both_refill      = 17'd0;
     if (upd_refill) begin
-      committed_refill = (committed_total[32:16] != 17'd0) ? 16'hFFFF : committed_total[15:0];
-      excess_refill    = (excess_total[32:16] != 17'd0) ? 16'hFFFF : excess_total[15:0];
+      committed_refill = committed_saturated ? 16'hFFFF : committed_total[15:0];
+      excess_refill    = excess_saturated ? 16'hFFFF : excess_total[15:0];
+      both_refill      = (committed_saturated | excess_saturated) ? 17'h1FFFF : both_total[16:0];
     end
   end
 
@@ -581,10 +633,13 @@ module psfp_meter
   end
 
   // MID REGISTERS
-  // Loaded at the end of UPD2, the middle of the loop.
+  // Loaded at the end of UPD2, the middle of the loop. The two buckets are
+  // summed here, in the loop's first cycle, which takes an operand off the
+  // coupled sums of UPD3 in this meter update stage.
   logic        mid_clk;
   logic [14:0] mid_committed;
   logic [14:0] mid_excess;
+  logic [15:0] mid_buckets;
   logic [15:0] mid_committed_refill;
   logic [15:0] mid_excess_refill;
   logic [16:0] mid_both_refill;
@@ -603,9 +658,10 @@ module psfp_meter
   always_ff @(posedge mid_clk) begin
     mid_committed        <= committed_in;
     mid_excess           <= excess_in;
+    mid_buckets          <= {1'b0, committed_in} + {1'b0, excess_in};
     mid_committed_refill <= committed_refill;
     mid_excess_refill    <= excess_refill;
-    mid_both_refill      <= {1'b0, committed_refill} + {1'b0, excess_refill};
+    mid_both_refill      <= both_refill;
     mid_both_sizes       <= {2'd0, upd_cbs} + {2'd0, upd_ebs};
     mid_committed_length <= {2'd0, upd_cbs} + {3'd0, upd_length};
     mid_full             <= next_full;
@@ -618,6 +674,7 @@ module psfp_meter
   // of those terms are taken in UPD2.
   logic signed [19:0] committed_in_wide;
   logic signed [19:0] excess_in_wide;
+  logic signed [19:0] buckets_wide;
   logic signed [19:0] committed_refill_wide;
   logic signed [19:0] excess_refill_wide;
   logic signed [19:0] both_refill_wide;
@@ -656,6 +713,7 @@ module psfp_meter
   assign excess_in_wide        = 20'(mid_excess);
   assign committed_refill_wide = 20'(mid_committed_refill);
   assign excess_refill_wide    = 20'(mid_excess_refill);
+  assign buckets_wide          = 20'(mid_buckets);
   assign both_refill_wide      = 20'(mid_both_refill);
   assign both_sizes_wide       = 20'(mid_both_sizes);
   assign committed_length_wide = 20'(mid_committed_length);
@@ -666,9 +724,9 @@ module psfp_meter
   assign committed_sum  = committed_in_wide + committed_refill_wide;
   assign committed_over = committed_in_wide + committed_refill_wide - cbs_wide;
   assign committed_left = committed_in_wide + committed_refill_wide - length_wide;
-  assign coupled_sum    = excess_in_wide + committed_in_wide + both_refill_wide - cbs_wide;
-  assign coupled_over   = excess_in_wide + committed_in_wide + both_refill_wide - both_sizes_wide;
-  assign coupled_left   = excess_in_wide + committed_in_wide + both_refill_wide - committed_length_wide;
+  assign coupled_sum    = buckets_wide + both_refill_wide - cbs_wide;
+  assign coupled_over   = buckets_wide + both_refill_wide - both_sizes_wide;
+  assign coupled_left   = buckets_wide + both_refill_wide - committed_length_wide;
   assign excess_sum     = excess_in_wide + excess_refill_wide;
   assign excess_over    = excess_in_wide + excess_refill_wide - ebs_wide;
   assign excess_left    = excess_in_wide + excess_refill_wide - length_wide;

@@ -260,10 +260,6 @@ module psfp_recovery
   entry_t      entry_in;
   logic [15:0] offset;
   logic [15:0] offset_back;
-  logic        ahead;
-  logic        behind;
-  logic        seen;
-  logic [31:0] marked;
   logic [13:0] idle_time;
   logic        timed_out;
 
@@ -277,12 +273,11 @@ module psfp_recovery
     end
   end
 
+  // Only the offsets are taken in this half of the loop. The window tests
+  // and the history bit follow in UPD3, to even out the two cycles of the
+  // recovery loop.
   assign offset      = upd_seq - entry_in.seq;
   assign offset_back = entry_in.seq - upd_seq;
-  assign ahead       = ~offset[15] & (offset[14:5] == 10'd0) & (offset[4:0] != 5'd0);
-  assign behind      = (offset_back[15:5] == 11'd0);
-  assign seen        = entry_in.history[offset_back[4:0]];
-  assign marked      = entry_in.history | (32'd1 << offset_back[4:0]);
 
   // The sweep sets TAKE_ANY once REC_TIMEOUT units passed since the last
   // acceptance, counted modulo 2^14.
@@ -294,12 +289,9 @@ module psfp_recovery
   logic        mid_clk;
   entry_t      mid_entry;
   logic [15:0] mid_seq;
-  logic        mid_ahead;
-  logic        mid_behind;
-  logic        mid_seen;
   logic        mid_timed_out;
-  logic [4:0]  mid_offset;
-  logic [31:0] mid_marked;
+  logic [15:0] mid_offset;
+  logic [15:0] mid_offset_back;
 
   psfp_clock_gate u_mid_gate (
     .clk         (clk),
@@ -309,24 +301,29 @@ module psfp_recovery
   );
 
   always_ff @(posedge mid_clk) begin
-    mid_entry     <= entry_in;
-    mid_seq       <= upd_seq;
-    mid_ahead     <= ahead;
-    mid_behind    <= behind;
-    mid_seen      <= seen;
-    mid_timed_out <= timed_out;
-    mid_offset    <= offset[4:0];
-    mid_marked    <= marked;
+    mid_entry       <= entry_in;
+    mid_seq         <= upd_seq;
+    mid_timed_out   <= timed_out;
+    mid_offset      <= offset;
+    mid_offset_back <= offset_back;
   end
 
   // UPD3: RESULT
+  logic        ahead;
+  logic        behind;
+  logic        seen;
+  logic [31:0] marked;
   logic [31:0] shifted;
   entry_t      next_entry;
   logic        next_accept;
   logic        next_duplicate;
   logic        next_rogue;
 
-  assign shifted = mid_entry.history << mid_offset;
+  assign ahead   = ~mid_offset[15] & (mid_offset[14:5] == 10'd0) & (mid_offset[4:0] != 5'd0);
+  assign behind  = (mid_offset_back[15:5] == 11'd0);
+  assign seen    = mid_entry.history[mid_offset_back[4:0]];
+  assign marked  = mid_entry.history | (32'd1 << mid_offset_back[4:0]);
+  assign shifted = mid_entry.history << mid_offset[4:0];
 
   always_comb begin
     next_entry     = mid_entry;
@@ -340,15 +337,15 @@ module psfp_recovery
           next_entry.take_any = 1'b0;
           next_entry.seq      = mid_seq;
           next_entry.history  = 32'd1;
-        end else if (mid_ahead) begin
+        end else if (ahead) begin
           next_accept        = 1'b1;
           next_entry.seq     = mid_seq;
           next_entry.history = shifted | 32'd1;
-        end else if (mid_behind & mid_seen) begin
+        end else if (behind & seen) begin
           next_duplicate = 1'b1;
-        end else if (mid_behind) begin
+        end else if (behind) begin
           next_accept        = 1'b1;
-          next_entry.history = mid_marked;
+          next_entry.history = marked;
         end else begin
           next_rogue = 1'b1;
         end
