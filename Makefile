@@ -646,6 +646,26 @@ check-sram-enables-bad: $(SRAM_ENABLES_BAD).f $(SRAM_ENABLES_BAD)/patched
 	@$(call simulate,sram_enables_tb,$<,+view=rtl_bad,$(SRAM_ENABLES_BAD).log)
 	@python3 scripts/check_summary.py sram_enables --expect-fail $(SRAM_ENABLES_CASE) $(SRAM_ENABLES_BAD).log
 
+# APB ready
+# Transfers refused at once, answered through the core and dropped by a core reset, back to back and with idle
+# cycles between. apb_pready may be high only in the last cycle of an access phase, once per transfer. The bad
+# input is the control mutant of the default draw on the grade's RTL that the bench misses.
+.PHONY: check-apb-ready check-apb-ready-bad
+APB_READY_CASE := tests/cases/mutants/apb_ready_ignored.patch
+
+$(CHECK_DIR)/apb_ready.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) tests/apb_ready_tb.sv
+$(CHECK_DIR)/apb_ready_bad.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v \
+  $(addprefix $(CHECK_DIR)/apb_ready_bad/,$(SOURCE_RTL)) tests/apb_ready_tb.sv
+$(CHECK_DIR)/apb_ready_bad/patched: $(APB_READY_CASE)
+
+check-apb-ready: $(CHECK_DIR)/apb_ready.f
+	@$(call simulate,apb_ready_tb,$<,+view=rtl,$(CHECK_DIR)/apb_ready.log)
+	@python3 scripts/check_summary.py apb_ready $(CHECK_DIR)/apb_ready.log
+
+check-apb-ready-bad: $(CHECK_DIR)/apb_ready_bad.f $(CHECK_DIR)/apb_ready_bad/patched
+	@$(call simulate,apb_ready_tb,$<,+view=rtl_bad,$(CHECK_DIR)/apb_ready_bad.log)
+	@python3 scripts/check_summary.py apb_ready --expect-fail $(APB_READY_CASE) $(CHECK_DIR)/apb_ready_bad.log
+
 include tests/cycle_ns.mk
 
 # Scan
@@ -750,7 +770,8 @@ gate-cases: $(BUILD_DIR)/3_place.odb scripts/ci_gate.tcl
 # early sign-off, and the project's own checks with their damaged cases.
 .PHONY: ci ci-function gate gate-cases
 ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-reset-assertion-bad \
-  check-sram-enables check-sram-enables-bad check-scan check-scan-bad check-scan-capture check-scan-capture-bad
+  check-sram-enables check-sram-enables-bad check-apb-ready check-apb-ready-bad check-scan check-scan-bad \
+  check-scan-capture check-scan-capture-bad
 
 ci-function:
 	rm -rf build/ci/function
@@ -832,9 +853,9 @@ feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(LAYOUT).power.toml
 
 own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad \
-  check-sram-enables check-sram-enables-bad check-scan check-scan-bad check-scan-capture check-scan-capture-bad \
-  equiv-synth equiv-place equiv-bad check-clock check-clock-bad check-rc check-rc-bad check-margins check-margins-bad \
-  check-lef check-lef-bad check-models check-models-bad
+  check-sram-enables check-sram-enables-bad check-apb-ready check-apb-ready-bad check-scan check-scan-bad \
+  check-scan-capture check-scan-capture-bad equiv-synth equiv-place equiv-bad check-clock check-clock-bad \
+  check-rc check-rc-bad check-margins check-margins-bad check-lef check-lef-bad check-models check-models-bad
 
 # The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
 # own check or the sign-off failed. In the current release the own checks include the targets of its

@@ -338,6 +338,9 @@ Every transfer with ``apb_pstrb`` other than 4'b1111 on a write is refused with
 ``apb_pslverr`` and no effect. While the core is in reset or clearing, every
 transfer is answered at once with ``apb_pslverr`` and no effect.
 
+``apb_pready`` is high in the last cycle of each transfer's access phase and
+low in every other cycle, and ``apb_pslverr`` is never high without it.
+
 Where requests meet
 -------------------
 

@@ -844,3 +844,32 @@ ran out of time, although the parser is unchanged. The proof ``parser_upper_leav
 mutant-proofs``) compares the three outputs of ``psfp_parser`` with and without it from reset and passes, and
 ``make mutant-proofs-bad`` now also runs the same proof on ``bad_parser_no_arrive``, which drops the arrival
 term of the same walk, and passes only because that proof fails. Both were run once on the committed RTL.
+
+On the 135 MHz grade's RTL (read enables from registers, rebalanced update stages) the default draw catches
+27 of 30 and 19 of 20 in control logic. The first three survivors are release 1.2's, with the same answers.
+The draw in control logic moved with the new registers, and its fourth survivor, mutant 105, holds
+``~apb_pready`` at 1 in ``access`` (``rtl/psfp_apb.sv``). The transfer's completing cycle then counts as its
+access phase again, so a transfer that is refused at once or dropped by a core reset raises ``apb_pready`` and
+``apb_pslverr`` for one more cycle, while the master is already idle or in the next setup phase. A master
+never samples them there, so the bench does not see it, but the interface fixes both outputs in every cycle.
+The own check ``make check-apb-ready`` runs ``apb_ready_tb`` on the RTL in the four-state simulator. It
+makes 60 transfers: reads, writes, refused strobes and register errors while the core is in reset, in
+clearing and ready, back to back and with idle cycles between, and a meter state read during which the core
+reset is asserted.
+At every falling ``apb_clk`` edge after the APB reset it checks that ``apb_pready`` and ``apb_pslverr`` are
+known and that ``apb_pready`` is high only in an access phase, and at the end that it was high once per
+transfer. ``make check-apb-ready-bad`` applies ``tests/cases/mutants/apb_ready_ignored.patch`` to a copy of
+the RTL and passes only where that run failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``check-apb-ready``
+     - committed
+     - PASS, 60 transfers, 52 answered with ``apb_pslverr`` and 8 without
+   * - ``check-apb-ready-bad``
+     - mutant 105
+     - caught, ``apb_pready`` high outside the access phase after 50 transfers
