@@ -139,7 +139,7 @@ foreach group [offset_groups] {
     }
     with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
     if {![llength $arrivals] || ![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> sram] || ![info exists latest_sink(clk,$corner)]} {
-      lappend failures "[$macro getName]/$corner/offset_untimed"
+      lappend failures "[get_full_name [sta::db_to_sta_inst $macro]]/$corner/offset_untimed"
       continue
     }
     set earliest [tcl::mathfunc::min {*}$arrivals]
@@ -147,10 +147,11 @@ foreach group [offset_groups] {
     set offset [expr {$earliest - $sram}]
     set lead [expr {$latest_sink(clk,$corner) - $earliest - $spread}]
     set budget [expr {$offset + $spread + $lead}]
-    puts [format "offset %s %s: %.3f ns + spread %.3f + lead %.3f = %.3f ns" [$macro getName] $corner $offset $spread $lead $budget]
-    if {$budget > $skew_limit} { lappend failures "[$macro getName]/$corner/offset_budget" }
-    if {$corner eq "slow" && $offset < $macro_clock_offset - $offset_tolerance} { lappend failures "[$macro getName]/slow/offset" }
-    lappend figures [format "offset.%s.%s=%.3f/%.3f" [lindex [split [$macro getName] /] 1] $corner $offset $budget]
+    set macro_name [get_full_name [sta::db_to_sta_inst $macro]]
+    puts [format "offset %s %s: %.3f ns + spread %.3f + lead %.3f = %.3f ns" $macro_name $corner $offset $spread $lead $budget]
+    if {$budget > $skew_limit} { lappend failures "$macro_name/$corner/offset_budget" }
+    if {$corner eq "slow" && $offset < $macro_clock_offset - $offset_tolerance} { lappend failures "$macro_name/slow/offset" }
+    lappend figures [format "offset.%s.%s=%.3f/%.3f" [lindex [split $macro_name /] 1] $corner $offset $budget]
   }
 }
 

@@ -20,8 +20,9 @@ proc offset_groups {} {
   return $groups
 }
 
+# The timer's names, since the database escapes the hierarchy dividers of flat names.
 proc offset_pin_names {} {
-  lmap group [offset_groups] { format "%s/%s" [[lindex $group 0] getName] $::macro_clock_pin }
+  lmap group [offset_groups] { get_full_name [sta::db_to_sta_pin [[lindex $group 0] findITerm $::macro_clock_pin]] }
 }
 
 proc detach_offset_macros {} {
@@ -69,7 +70,7 @@ proc place_offset_macros {offset rounds update} {
       set group_padded [pad_early_leaves $arrivals $::macro_group_skew $latest]
       set lates [lmap entry $arrivals { lindex $entry 1 }]
       puts [format "clock offset, round %d: group of %s from %.3f to %.3f ns, latest sink %.3f, %d leaves padded" $round \
-        [[lindex $group 0] getName] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] $latest [llength $group_padded]]
+        [get_full_name [sta::db_to_sta_inst [lindex $group 0]]] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] $latest [llength $group_padded]]
       set padded [concat $padded $group_padded]
     }
     if {![llength $padded]} break
@@ -94,7 +95,7 @@ proc place_offset_macros {offset rounds update} {
       set pin [sta::db_to_sta_pin $iterm]
       set earliest [tcl::mathfunc::min {*}[lmap register $capture { slow_arrival $register }]]
       set lead [expr {$earliest - [slow_arrival $pin]}]
-      puts [format "clock offset, round %d: %s %.3f ns ahead" $round [$macro getName] $lead]
+      puts [format "clock offset, round %d: %s %.3f ns ahead" $round [get_full_name [sta::db_to_sta_inst $macro]] $lead]
       if {$lead <= $offset + $::macro_offset_step / 2} continue
       lappend inserted [offset_buffer $iterm $gate]
       incr changes
@@ -108,7 +109,7 @@ proc place_offset_macros {offset rounds update} {
     set arrivals [lmap register $capture { slow_arrival $register }]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     puts [format "clock offset %s: %.3f ns ahead of the earliest of %d capture registers, which spread %.3f ns" \
-      [$macro getName] [expr {$earliest - [slow_arrival $pin]}] [llength $arrivals] \
+      [get_full_name [sta::db_to_sta_inst $macro]] [expr {$earliest - [slow_arrival $pin]}] [llength $arrivals] \
       [expr {[tcl::mathfunc::max {*}$arrivals] - $earliest}]]
   }
   puts "clock offset: [llength $inserted] buffers"
