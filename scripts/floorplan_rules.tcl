@@ -13,7 +13,8 @@ set rule_channels {S01 64 S23 64 F 64 M 194 R 180}
 set rule_channel_tolerance 0.2
 set rule_back_gap 10.0
 set rule_back_gap_tolerance 3.6          ;# um, half a gcell: pin edges stand on the gcell grid
-set rule_east_corridor 14.4
+# The 135 MHz grade keeps 21.6 um, where repair's compare key nets overflowed the 14.4 um of release 1.2.
+set rule_east_corridor [expr {[info exists ::CLK_PERIOD_NS] && $::CLK_PERIOD_NS < 8.0 ? 21.6 : 14.4}]
 
 # PINS
 set rule_pins {

@@ -17,7 +17,8 @@ proc clock_sinks {clock} {
       if {[string first "([get_name $clock] ^)" $text] >= 0} { lappend pins $pin }
     }
   }
-  return $pins
+  if {![llength $offset_pins]} { return $pins }
+  return [lmap pin $pins { if {[get_full_name $pin] in $offset_pins} continue; set pin }]
 }
 
 # Leaves whose pins lie early of the latest arrival, theirs or the one given, by more than the target and half

@@ -1,9 +1,10 @@
-# CLOCK LEAF BALANCE AND SRAM OFFSETS
+# CLOCK LEAF BALANCE
 # Estimates at the clock tree stage put some branches up to 0.3 ns later than extraction finds them, so the leaf
-# balance runs once more on the extracted tree. Its buffers change the leaf nets, which are routed again.
+# balance runs once more on the extracted tree. Its buffers change the leaf nets, which are routed again. The
+# offset SRAMs keep the stages of the clock tree stage: trimmed here, on timing that had not seen the new
+# buffers' wires, they ended up to 0.6 ns after their capture registers.
 set balance_buffers 100000                ;# names clear of the clock tree stage's
-set offset_buffers 100000
-foreach inst [concat [balance_clock_leaves $eco_skew_target 1 {}] [place_offset_macros $macro_clock_offset 1 {}]] {
+foreach inst [balance_clock_leaves $eco_skew_target 1 {}] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { lappend touched_nets [[$iterm getNet] getName] }
   }
