@@ -858,7 +858,7 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
   check-rc check-rc-bad check-margins check-margins-bad check-lef check-lef-bad check-models check-models-bad
 
 # The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
-# own check or the sign-off failed. In the current release the own checks include the targets of its
+# own check or the sign-off failed. The grade's table of the flow against the sign-off reads that sign-off run. In the current release the own checks include the targets of its
 # layout (release-targets). Release 1.0's frozen block is signed off with release 1.1's ECO (release-1.1).
 signoff:
 	$(MAKE) gds views
@@ -868,6 +868,7 @@ signoff:
 	  echo $$? > $(BUILD_DIR)/own_checks.status
 	rm -rf build/signoff/$(LAYOUT)
 	-signoff run $(CONFIG) --out build/signoff/$(LAYOUT); echo $$? > $(BUILD_DIR)/signoff.status
+	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) -k flow-signoff flow-signoff-bad >> $(BUILD_DIR)/own_checks.log 2>&1 || echo 1 > $(BUILD_DIR)/own_checks.status,true)
 	@echo "own checks:"; grep -h "^CHECK\|^EQUIV\|^TARGET" $(BUILD_DIR)/own_checks.log
 	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks: some failed, see $(BUILD_DIR)/own_checks.log"; exit 1; }
 	@test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 || { echo "sign-off of $(LAYOUT) failed"; exit 1; }

@@ -552,3 +552,96 @@ chose its settings are in the record Release 1.2 trials.
        ``release/1_2/idle_reads.patch``. No port and no table content
        changes, and the bench, coverage and mutants pass.
      - the verification notes, Release 1.2
+
+Review of release 1.2 and of the 135 MHz grade plan
+---------------------------------------------------
+
+The findings of the review of release 1.2 (T1 to T3) and of the review of the
+grade's plan (G1 to G5), with what the grade does about each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - The flow timed routed wires at nominal RC while the sign-off takes
+       the capacitance times 1.12 at slow; release 1.2 read +1.139 ns in
+       the flow against +0.823 ns at sign-off.
+     - serious
+     - Fixed behind the block setting ``signoff_rc`` (on in the grade, off
+       in release 1.2): timing after extraction reads the nominal
+       extraction scaled per corner as the sign-off scales it, repair on
+       routed wires extracts with rules scaled to the slow corner, and the
+       estimates before routing are scaled alike. On release 1.2's layout
+       the flow then reads +0.783 ns at slow and +0.060 ns of hold at
+       fast, against the sign-off's +0.823 and +0.064 ns.
+     - ``make flow-signoff`` and ``flow-signoff-bad`` in the grade's
+       sign-off run; the record Release 1.3 trials
+   * - T2
+     - The stage margins lost 1.415 ns from synthesis and 1.536 ns from
+       placement, cause not found by endpoint.
+     - serious
+     - Found: both losses sit at the MRD clock gates' enable, whose gate
+       is clocked near the root while the launching register sits behind
+       a capture gate, 1.488 ns of clock that no stage before the tree
+       sees (``make margin-breakdown``, the record Stage margins of
+       release 1.2). The grade takes the enables from registers (G3).
+     - ``check-margins`` on the grade's layout
+   * - T3
+     - Placed cells, RC fit and stage margins listed after three attempts.
+     - minor
+     - Accepted. The grade reports the cells placed without a limit, and
+       lists the RC fit and the stage margins with its own figures where
+       they miss.
+     - ``signoff/pending``
+   * - G1
+     - An offset of 0.1 to 0.3 ns on the 512x64 reads leaves them at or
+       below zero at 7.407 ns.
+     - serious
+     - The offset is derived from the measured read (plan, Speed grade
+       135 MHz): 0.35 ns ahead of the earliest capture register, which
+       leaves about +0.47 ns on the worst read.
+     - the grade's setup at sign-off; the clock check's offset figures
+   * - G2
+     - An offset on top of a capture group's spread passes the 0.6 ns
+       skew limit.
+     - serious
+     - The SRAM pins hang on their capture gate's clock input net, the
+       groups are padded to the late end of the tree and the leaf balance
+       leaves the SRAM pins alone. The clock check adds offset, group
+       spread and the latest sink's lead for each SRAM and fails a sum
+       over 0.6 ns or an unmet offset.
+     - ``check-clock`` and ``check-clock-bad`` (case
+       ``offset_unmet.tcl``); the trial tree of the record Release 1.3
+       trials
+   * - G3
+     - The meter and recovery SRAM enables came from the CHK logic
+       through 24 levels, -0.465 ns at 7.407 ns on release 1.2's layout.
+     - serious
+     - The reads are enabled by the registered CHK frame valid, hit and
+       bank enable, and the check result travels with the frame, so a
+       filtered frame's update writes nothing back and forwards nothing
+       (``release/1_3/enables_from_registers.patch``).
+     - the locked bench, coverage and mutants; the path report on every
+       SRAM enable
+   * - G4
+     - The update stages UPD1 to UPD3 cannot take a half-slot stage.
+     - serious
+     - Rebalanced without a new stage: the coupled refill is summed from
+       both rates' product parts, UPD2 also sums the two buckets, and the
+       recovery window tests moved to UPD3
+       (``release/1_3/update_balance.patch``). Forwarding stays two slots
+       deep and the latency 16 cycles, so the pipeline model needed no
+       new run.
+     - the locked bench's back-to-back runs, the latency figure
+   * - G5
+     - ``CYCLE_NS`` resets to the 115 MHz period, so at 7.407 ns the local
+       time runs 17.4% fast.
+     - serious
+     - The reset value stays. The interface and integration notes give
+       the boot write of 0x768 before traffic.
+     - ``check-cycle-ns`` and ``check-cycle-ns-bad``

@@ -55,7 +55,7 @@ set gcell_size 7.2                      ;# um, 15 Metal2 tracks, from the die's 
 set pin_edge_offset 0.5
 set mouth_width 100.0                   ;# um west of the column at each channel's mouth
 set mouth_density 0.25                  ;# most that cells may take of the rows there
-set column_side_density 0.30             ;# rows along the column between the mouths
+set column_side_density 0.25             ;# rows along the column between the mouths
 # At 7.407 ns repair splits the way compare key's nets, and their routes between channels S01 and S23 overflowed
 # the 14.4 um corridor by up to 3 tracks a gcell; the column moves 7.2 um west to widen it.
 set east_corridor 21.6                  ;# um between the column and the core's east edge, kept for routes between channels
