@@ -38,6 +38,22 @@ proc slow_arrival {pin} {
   return $late
 }
 
+# The tap is the gate's clock net. Where that net with the SRAMs planned on it would pass the fanout limit of 8, a buffer beside the gate takes the gate's clock pin and the SRAM hangs on its output. A tap
+# one level up instead brought a clock wire from the west region through the mouth's band and overflowed it.
+proc offset_tap {gate {planned 0}} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  if {[llength [lmap sink [$net getITerms] { if {![$sink isInputSignal]} continue; set sink }]] + $planned < 8} { return $net }
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [$gate getLocation] x y
+  set name clock_tap_[incr ::offset_buffers]
+  insert_buffer -buffer_cell $::clock_balance_cell -load_pins [list [sta::db_to_sta_pin $clock_pin]] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name $name
+  set buffer [[$clock_pin getNet] getFirstDriverInst]
+  if {[$gate getRegion] ne "NULL"} { [$gate getRegion] addInst $buffer }
+  return [$clock_pin getNet]
+}
+
 # A buffer ahead of the SRAM's clock pin joins the gate's region, or the legalizer moves it out of the channel.
 proc offset_buffer {iterm gate} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -55,6 +71,18 @@ proc offset_buffer {iterm gate} {
 proc place_offset_macros {offset rounds update} {
   if {![llength [offset_groups]]} { return {} }
   set inserted {}
+  array unset planned
+  foreach group [offset_groups] {
+    set gate [lindex $group 1]
+    set before [[$gate findITerm CLK] getNet]
+    if {![info exists planned($before)]} { set planned($before) 0 }
+    set tap [offset_tap $gate $planned($before)]
+    if {$tap ne $before} {
+      lappend inserted [$tap getFirstDriverInst]
+    } else {
+      incr planned($before)
+    }
+  }
 
   # CAPTURE GROUPS
   # Each group is brought within macro_group_skew of the latest sink of the clock, as the tree stands before,

@@ -21,7 +21,8 @@ if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set file [open $build_dir/reports/5_1_grt_overflow.txt]
 lassign [read $file] overflow edges
 close $file
-if {$overflow > 0} {
+# A block's settings may let a few tracks pass where the detailed router was seen to clear them.
+if {$overflow > ([info exists route_overflow_allowed] ? $route_overflow_allowed : 0)} {
   error "global route left an overflow of $overflow tracks on $edges gcell edges"
 }
 
