@@ -53,10 +53,14 @@ if {$view eq "block"} {
 set file [open $sdc_func]
 set text [read $file]
 close $file
-foreach clock {clk apb_clk} {
-  if {![regexp "set ${clock}_period\\s+(\[0-9.\]+)" $text -> period($clock)]} { error "$sdc_func: no period for $clock" }
-  create_clock -name $clock -period $period($clock) [get_ports $clock]
+# The clk period is the grade's where the block's settings give one, else the constraints' default.
+if {[info exists ::CLK_PERIOD_NS]} {
+  set period(clk) $::CLK_PERIOD_NS
+} elseif {![regexp {CLK_PERIOD_NS\s+([0-9.]+)} $text -> period(clk)]} {
+  error "$sdc_func: no period for clk"
 }
+if {![regexp {set apb_clk_period\s+([0-9.]+)} $text -> period(apb_clk)]} { error "$sdc_func: no period for apb_clk" }
+foreach clock {clk apb_clk} { create_clock -name $clock -period $period($clock) [get_ports $clock] }
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group apb_clk
 set_case_analysis 0 [get_ports scan_en]
