@@ -413,6 +413,32 @@ The margins stay those of release 1.0. Margins derived again from release 1.2's 
 of the next layout further (record Release 1.2 trials), and release 1.2's final layout keeps its losses
 within release 1.0's margins.
 
+Release 1.3, the 135 MHz grade
+------------------------------
+
+The grade's settings are in ``flow/meuse_psfp_135`` and its build in ``build/meuse_psfp_135``. They start from
+release 1.2's and add what 7.407 ns needs. Each new step of the flow library is off unless the block's settings
+turn it on, so release 1.2 and release 1.0 build unchanged.
+
+* **Period and budgets.** The settings give the constraints the grade's period and budgets
+  (``CLK_PERIOD_NS``, ``HEADER_BUDGET_NS``, ``RESULT_BUDGET_NS``), as the sign-off's mode does.
+* **Sign-off RC.** With ``signoff_rc`` the flow's timing after extraction reads the nominal extraction scaled as
+  the sign-off scales it (capacitance times 1.12 at slow and 0.88 at fast, ``flow/lib/extraction.tcl``),
+  repair on routed wires extracts with a copy of the rules whose capacitance carries the slow corner's scale
+  (``flow/lib/rules_scale.py``, made in the build folder at run time), and every estimate before routing
+  takes the same scale per corner (``flow/lib/rc_corners.tcl``). ``make flow-signoff`` holds the final layout
+  to the sign-off's own endpoint slacks.
+* **SRAM clock offset.** The five 512x64 SRAMs are clocked 0.35 ns ahead of their capture registers
+  (``flow/lib/clock_offset.tcl``, derived in the plan). Their clock pins leave the clock net before the tree
+  is built, the capture groups are padded to the late end of the tree, and each pin then hangs on its capture
+  gate's clock input net behind ``buf_2`` stages. The leaf balance of the clock tree and ECO stages leaves
+  these pins alone.
+* **Tree.** The tree is built from ``buf_8`` and ``buf_16``. On the estimates at the sign-off's slow RC the
+  ``buf_4`` leaves made it up to 10 deep and 3.04 ns late after routing.
+* **Floorplan.** The east corridor is 21.6 um wide (the column moves 7.2 um west), because repair split the way
+  compare key's nets at 7.407 ns and their routes between channels S01 and S23 overflowed the 14.4 um
+  corridor. The mouths are held to 25% and the rows along the column to 25%.
+
 Wire parasitics
 ---------------
 

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz (release 1.2) or 135 MHz (release 1.3)
    * - ``rst_n``
      - in
      - 1
@@ -257,7 +257,8 @@ idle slot.
      - ``CYCLE_NS``
      - RW
      - 0x8B2
-     - bits 11:0, ``clk`` period in ns with 8 fraction bits
+     - bits 11:0, ``clk`` period in ns with 8 fraction bits; the 135 MHz grade needs
+       0x768 written before traffic
    * - 0x0010
      - ``REC_TIMEOUT``
      - RW
