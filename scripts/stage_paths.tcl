@@ -1,6 +1,7 @@
 set flow_lib flow/lib
 set stage $::env(STAGE)
 set stage_dir $::env(STAGE_DIR)
+set build_dir $::env(BUILD_DIR)
 source $flow_lib/kit.tcl
 source $::env(BLOCK_DIR)/config.tcl
 source $flow_lib/views.tcl
@@ -16,6 +17,7 @@ set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $sdc_func
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 switch -glob $stage {
   3_place - 4_cts { estimate_parasitics -placement }
   5_1_grt {
@@ -23,7 +25,7 @@ switch -glob $stage {
     global_route -allow_congestion
     estimate_parasitics -global_routing
   }
-  default { extract_for_timing $kit_platform/rcx_patterns.rules }
+  default { extract_timing_parasitics }
 }
 
 # PATH TABLE
