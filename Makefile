@@ -350,6 +350,15 @@ check-margins-bad: $(MARGIN_DIR)/stages $(BUILD_DIR)/1_synth.v scripts/margin_ch
 	@python3 scripts/margin_check.py $(MARGIN_DIR)/6_final.txt $(MARGIN_FILES) --case $(MARGIN_CASE) \
 	  > $(MARGIN_DIR)/bad.log 2>&1; $(call expect_fail,stage_margins,$(MARGIN_CASE),$(MARGIN_DIR)/bad.log)
 
+# How far each clock gate's CLK pin leads the registers that launch its enable, on the tree at the slow corner,
+# for the block's CLOCK_GATE_LEAD_NS.
+.PHONY: gate-lead
+gate-lead: $(BUILD_DIR)/4_cts.odb scripts/gate_lead.tcl
+	@mkdir -p $(MARGIN_DIR)
+	@STAGE=4_cts LEADS=$(MARGIN_DIR)/gate_lead.txt $(RUN_LAYOUT) scripts/gate_lead.tcl > $(MARGIN_DIR)/gate_lead.log 2>&1 || \
+	  { tail -20 $(MARGIN_DIR)/gate_lead.log; exit 1; }
+	@grep "^gate lead" $(MARGIN_DIR)/gate_lead.log
+
 # Every endpoint of the check by stage and class, and the worst paths of the largest losses split into added
 # cells, wire, resizing and clock. The stages are read from BREAKDOWN_FROM, which may be another build's folder
 # with its margin files; nothing is written there. From the last stage back, each stage also times the paths
