@@ -19,6 +19,23 @@ if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# CLOCK GATES BEFORE THE TREE
+# A clock gate's CLK pin hangs near the root of the tree, well ahead of the registers that launch its enable, and
+# ideal clocks hide that lead from synthesis and placement. Where the block sets CLOCK_GATE_LEAD_NS, each gate's
+# CLK pin gets it as a negative latency until the tree is built. The gate's GCLK pin gets a latency of 0, because
+# the registers behind the gate would otherwise inherit the lead. The latency goes on the gate's own pins rather
+# than on every register clock pin, since synthesis keeps every register that a constraint names, unread ones too.
+if {[info exists ::CLOCK_GATE_LEAD_NS] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set gate_inputs {}
+  set gate_outputs {}
+  foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    lappend gate_inputs [get_pins [get_full_name $gate]/CLK]
+    lappend gate_outputs [get_pins [get_full_name $gate]/GCLK]
+  }
+  set_clock_latency [expr {-$::CLOCK_GATE_LEAD_NS}] $gate_inputs
+  set_clock_latency 0 $gate_outputs
+}
+
 source constraints/meuse_psfp_boundary.sdc
 source /opt/signoff/sdc.tcl
 

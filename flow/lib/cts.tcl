@@ -37,6 +37,15 @@ for {set index 0} {$index < [llength $enable_nets]} {incr index} {
 set_dont_touch [get_cells $enable_cells]
 puts "scan enable: [llength $enable_cells] buffers kept"
 
+# CLOCK GATE LEAD
+# Where the block sets a lead, the constraints give the clock gates' pins latencies for ideal clocks. A pin's
+# latency outranks the propagated tree and stays when the constraints are read again, so they come off before
+# the tree is built and measured.
+if {[info exists ::CLOCK_GATE_LEAD_NS]} {
+  unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] \
+    -filter "name == CLK || name == GCLK"]
+}
+
 # CLOCK TREES
 source $flow_lib/clock_regions.tcl
 source $flow_lib/clock_offset.tcl
