@@ -63,10 +63,17 @@ proc write_path {output kind endpoint from} {
     }
   }
 
+  # gatesyn's report leaves out the capture clock's latency. Where the block sets a lead, a clock gate's enable is
+  # captured that much early, as the constraints say, and the rest of the required time is setup.
+  set capture 0.0
+  if {[info exists ::CLOCK_GATE_LEAD_NS] && [file tail $endpoint] eq "GATE"
+      && [get_property [get_cells [file dirname $endpoint]] ref_name] eq $::clock_gate_cell} {
+    set capture [expr {-$::CLOCK_GATE_LEAD_NS}]
+  }
   set edge [get_property [get_clocks $clock] period]
-  set setup [expr {$required - $edge + $uncertainty}]
-  puts $output [format "path 1_synth %s %s %s slack %.4f arrival %.4f required %.4f edge %.4f launch %.4f capture 0.0000 crpr 0.0000 uncertainty %.4f setup %.4f" \
-    $kind $endpoint $startpoint $slack $arrival $required $edge $launch -$uncertainty $setup]
+  set setup [expr {$required - $edge - $capture + $uncertainty}]
+  puts $output [format "path 1_synth %s %s %s slack %.4f arrival %.4f required %.4f edge %.4f launch %.4f capture %.4f crpr 0.0000 uncertainty %.4f setup %.4f" \
+    $kind $endpoint $startpoint $slack $arrival $required $edge $launch $capture -$uncertainty $setup]
   foreach row $rows { puts $output "row [join $row { }]" }
   file delete $::env(PATHS).report
   return $startpoint
