@@ -9,6 +9,10 @@ set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
 set ::CLK_PERIOD_NS 7.407
 set ::HEADER_BUDGET_NS 3.24
 set ::RESULT_BUDGET_NS 2.82
+# Until the tree is built, the clock gates' CLK pins are timed this far ahead of the registers. On the grade's
+# tree at the slow corner the MRD gates lead the registers that launch their enables by 0.84 ns on the mean,
+# and the setup check there counts 0.88 ns with the derates and pessimism removal.
+set ::CLOCK_GATE_LEAD_NS 0.9
 # Timing after extraction, repair on routed wires and the estimates before routing take the sign-off's RC of
 # each corner, since at this period the 0.3 ns between the flow and the sign-off decides closure.
 set signoff_rc 1
