@@ -277,6 +277,11 @@ a stage lacks an endpoint. ``paths.txt`` in the breakdown's folder lists the pat
 cell, with the cells that a later stage added marked. The record Stage margins of release 1.2 holds its
 figures.
 
+The clock gate enables lost most, because their capture clock is early on the tree and ideal before it. The
+grade therefore times the gates' clock pins ahead by its measured lead in synthesis and placement (see the
+grade's settings below), which took its losses at the gates out of the 200 worst endpoints (record Stage
+margins of the grade).
+
 An earlier form of the check timed the synthesized netlist without any wires, a timing that no stage used.
 It read the meter's update paths 3.1 ns early, where synthesis itself saw them at 0.5 ns, and gave a synthesis
 loss of 1.98 ns. One layout, before the result's port buffers joined region R, lost 0.64 ns from the global
@@ -433,6 +438,12 @@ turn it on, so release 1.2 and release 1.0 build unchanged.
   is built, the capture groups are padded to the late end of the tree, and each pin then hangs on its capture
   gate's clock input net behind ``buf_2`` stages. The leaf balance of the clock tree and ECO stages leaves
   these pins alone.
+* **Clock gate lead.** Before the tree every clock is ideal, so synthesis and placement time a clock gate's
+  enable as if the gate's ``CLK`` pin saw the edge with the registers. On the tree the gates hang near the root,
+  0.5 to 1.1 ns ahead of the registers that launch their enables (``make gate-lead``). With
+  ``CLOCK_GATE_LEAD_NS`` set (0.9 ns in the grade), the functional constraints give each gate's ``CLK`` pin
+  that lead as a negative latency and its ``GCLK`` pin a latency of 0 until ``clock_tree_built`` is set, and
+  the tree stage takes both off before it builds the tree. The sign-off never sees them.
 * **Tree.** The tree is built from ``buf_8`` and ``buf_16``. On the estimates at the sign-off's slow RC the
   ``buf_4`` leaves made it up to 10 deep and 3.04 ns late after routing.
 * **Floorplan.** The east corridor is 21.6 um wide (the column moves 7.2 um west), because repair split the way
