@@ -16,19 +16,19 @@ meuse_psfp,timed_endpoints,19631
 meuse_psfp,wire_length_um,3.53123e+06
 meuse_psfp_135,bench_cycles_per_header,2
 meuse_psfp_135,bench_latency_cycles,16
-meuse_psfp_135,cell_area_um2,654552
+meuse_psfp_135,cell_area_um2,636798
 meuse_psfp_135,core_area_um2,3.19109e+06
 meuse_psfp_135,die_area_um2,3.26814e+06
 meuse_psfp_135,excepted_endpoints,848
 meuse_psfp_135,exceptions,12
-meuse_psfp_135,hold_slack_ns,0.046859
+meuse_psfp_135,hold_slack_ns,0.028961
 meuse_psfp_135,max_delays_ns,47.407
 meuse_psfp_135,period_ns,7.407
-meuse_psfp_135,power_mw,41.1166
-meuse_psfp_135,setup_slack_ns,0.102908
-meuse_psfp_135,synth_cells,29070
+meuse_psfp_135,power_mw,39.6252
+meuse_psfp_135,setup_slack_ns,0.111293
+meuse_psfp_135,synth_cells,28935
 meuse_psfp_135,timed_endpoints,19693
-meuse_psfp_135,wire_length_um,3.79038e+06
+meuse_psfp_135,wire_length_um,3.65088e+06
 meuse_psfp_gate_open,bench_cycles_per_header,2
 meuse_psfp_gate_open,bench_latency_cycles,16
 meuse_psfp_gate_open,cell_area_um2,677397
