@@ -95,3 +95,64 @@ to the committed scheme:
 
 One of the scratch runs lost the layout tool's hook (its environment was not exported) and built the tree
 without the skew bound; those figures were thrown away.
+
+First layouts of the grade
+--------------------------
+
+Each row is one flow run of the grade to the global route or to the final layout, judged at the global route
+(overflow, setup) and on the final layout with the clock check and the flow's timing on the sign-off's RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and change
+     - Global route
+     - Final (flow, slow setup / fast hold)
+     - Finding
+   * - baseline
+     - release 1.2's RTL, grade settings as release 1.2's
+     - 274 tracks over, east corridor
+     - not routed
+     - repair split the way compare key's nets, whose routes between S01 and S23 filled the 14.4 um corridor
+   * - G3 only
+     - enables from registers
+     - 11 tracks, channel M's mouth
+     - not routed
+     - the G3 nets cross channel M's mouth
+   * - G3, corridor 21.6 um, rows beside the column at 30%
+     - 
+     - 0, +0.141 ns
+     - -0.451 / -0.013 ns
+     - the ECO's leaf balance padded the offset SRAMs, since it had missed them by name, and they ended 0.06
+       to 0.23 ns after their capture registers
+   * - G3 and G4, mouths at 25%
+     - 
+     - 0, +0.191 ns
+     - +0.203 / +0.050 ns; sign-off alone (timing): +0.210 / +0.047 ns
+     - clk reached 3.038 ns at slow, over the 2.7 ns limit: on estimates at the sign-off's slow RC the
+       ``buf_4`` tree was up to 10 deep
+   * - ``buf_8`` and ``buf_16`` tree, rows beside the column at 25%
+     - 
+     - 0, +0.002 ns
+     - +0.077 / +0.039 ns; sign-off (whole): +0.103 / +0.047 ns
+     - clk 2.405/0.599 ns; the sign-off failed only on a clock leaf driving 9 (two SRAM taps on one leaf)
+       and on the power and area goals (41.12 mW, 654,550 um2)
+   * - taps one level up
+     - 
+     - 4 tracks, top of channel M's mouth
+     - not routed
+     - the tap brought a clock wire from the west region through the mouth's band
+   * - taps behind a buffer beside the gate
+     - 
+     - 1 track, same gcell row
+     - +0.015 / +0.043 ns, after the detailed route was let start on up to 4 tracks
+     - the meter configuration SRAM 0.296 ns ahead, 0.004 ns short of the check's floor
+   * - clock gate lead 0.9 ns before the tree
+     - 
+     - 0
+     - +0.131 / +0.044 ns (6 threads, the helper's build)
+     - the gate enables leave the 200 worst endpoints
+
+A trim of the SRAM offsets after the ECO's routed edits was tried once and taken out: its stage was placed
+500 um from the pin and the state SRAM ended 0.56 ns late.
