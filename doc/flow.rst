@@ -449,6 +449,10 @@ turn it on, so release 1.2 and release 1.0 build unchanged.
 * **Floorplan.** The east corridor is 21.6 um wide (the column moves 7.2 um west), because repair split the way
   compare key's nets at 7.407 ns and their routes between channels S01 and S23 overflowed the 14.4 um
   corridor. The mouths are held to 25% and the rows along the column to 25%.
+* **Route start.** One gcell row at the top of channel M's mouth, beside the meter configuration strip's pin
+  edge, was left with 0 to 4 tracks over by small changes elsewhere. The grade lets the detailed route start on
+  up to 4 tracks (``route_overflow_allowed``), which the router cleared in the run that tried it; the release
+  run's global route had none.
 
 Wire parasitics
 ---------------

@@ -25,6 +25,94 @@ budgets within a few picoseconds; the later latest arrival lies at sinks inside 
 both clocks running and no header, is in the Power section. The figures below are those of release 1.0 unless
 a row names release 1.2.
 
+The 135 MHz grade
+-----------------
+
+Release 1.3 is the same block at 135 MHz (7.407 ns at the slow corner), with the same function, outline, ports,
+pin shapes, pin order and straps (the sign-off's frozen check against release 1.1's abstract). Its views are
+made by ``make views`` in ``build/meuse_psfp_135/views`` and committed in ``views/grade_135``; the chip takes
+these for the grade. Release 1.2 stays the 115 MHz part with the views in ``views/release_1_2``.
+
+What the chip must change to take the grade:
+
+* Clock ``clk`` at 7.407 ns at the slow corner, with the same 0.25 ns of setup uncertainty.
+* The header and result budgets shrink with the period, and the gate vector keeps its 4.6 ns because its
+  route across the die does not get shorter (table below). The APB and scan budgets stay.
+* Software writes 0x768 to ``CYCLE_NS`` after every core reset, before traffic (below).
+* An APB access to the meter state or recovery table can wait longer at full load (below).
+* Power rises with the clock (below), and the chip's supply straps and IR budget should take the grade's
+  figures.
+
+.. list-table:: Port budgets of the grade, from the mean clock arrival
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``hdr_*`` (header bus, west)
+     - ``clk``
+     - 3.24
+     - 3.24 (``hdr_ready``)
+   * - ``res_*`` (result descriptor, east)
+     - ``clk``
+     - 2.82 (``res_ready``)
+     - 2.82
+   * - ``gate_state`` (north)
+     - ``clk``
+     - 4.6
+     -
+   * - ``apb_*`` (south)
+     - ``apb_clk``, 20 ns
+     - 8.0
+     - 8.0
+
+Clock insertion and the early SRAM clocks. ``make clock-insertion`` on the grade's final layout (run
+``integration/clock``, the build of the release run) gives ``clk`` at 1.631 to 2.151 ns at the slow corner
+(late arrivals, 0.520 ns of skew) and 0.648 to 0.880 ns at fast, within the 2.7 ns that the chip's trees are
+built to. The mean arrival, from which every port budget counts, is 1.697 ns at slow and 0.681 ns at fast,
+against 1.851 and 0.796 ns in release 1.2, so a chip that balances its registers to the block's mean must
+clock the grade's boundary about 0.15 ns earlier at slow than release 1.2's. The five 512x64 SRAMs are clocked
+0.30 to 0.40 ns ahead of their capture registers inside the block (the plan, Speed grade 135 MHz). None of them
+lies on a boundary path, so the chip sees the offset only as the block's internal skew.
+
+APB access at full load. At 45 Gb/s of minimum frames (66.96 Mframes/s) against the grade's 67.5 M slots/s,
+about one slot in 125 is idle. A read or write of the meter state or recovery table waits for an idle slot,
+so it can hold ``apb_pready`` low for about 125 slots, 250 ``clk`` cycles or 1.85 us, about 93 ``apb_clk``
+cycles. The other tables are reached in the free phase of their port and do not wait. At the 115 MHz part's
+load of 54 Mframes/s one slot in sixteen is idle.
+
+Power of the grade. ``make power-figures`` on the grade's final layout (the build of the release run; the
+sign-off's power check at the typical corner, the kit's SRAM models at typical, so these are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2, 115 MHz (mW)
+     - Grade, 135 MHz (mW)
+     - Grade: clock, SRAM (mW)
+   * - Workload as signed off
+     - 32.48
+     - 39.63
+     - 6.59, 19.56
+   * - Sustained, back to back
+     - 58.62
+     - 73.75
+     - 9.86, 35.82
+   * - Idle, every input still
+     - 15.92
+     - 19.98
+     - 5.00, 9.72
+
+The plan scaled release 1.2's 32.48 mW by 135/115 to 38.1 mW and set a goal of 40.0 mW, which the grade
+meets with 0.4 mW to spare. The clock takes 6.59 mW against 4.22 mW, 2.4 mW more where scaling gives 0.7: its
+tree is built from ``buf_8`` and ``buf_16`` to keep insertion within 2.7 ns, and the SRAM offsets and the padded
+capture groups add about 90 buffers. The SRAMs take 19.56 mW, what scaling gives, so the reads of filtered
+frames add little.
+
+Boot write of ``CYCLE_NS``: see the subsection of that name under Registers.
+
 Views
 -----
 

@@ -866,3 +866,41 @@ the grade's settings gave offsets of 0.301 to 0.364 ns and budgets of 0.447 to
 0.564 ns, with clk at 2.497 ns and 0.564 ns of skew at the slow corner
 (record Release 1.3 trials). The early SRAM clocks take 0.35 ns from every SRAM
 input path, which the address and data paths carry, and give it to their hold.
+
+RTL changes of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is a patch in ``release/1_3`` against release 1.2's RTL, and release 1.2's sources are the
+committed ones with these patches taken out. The locked bench passes unchanged, with latency 16 cycles and 2.0
+cycles per header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Class of the table above
+     - Change
+     - Patch
+   * - E
+     - SRAM enables and MRD capture gates
+     - the meter and recovery reads are enabled at CHK by the registered frame valid, hit and bank enable;
+       the check result is registered with the frame and stops its write-back and its forwarding
+     - ``enables_from_registers.patch``
+   * - U
+     - meter update stages, recovery loop
+     - the coupled refill is summed from both rates' product parts, UPD2 also sums the two buckets, and the
+       recovery window tests move from UPD2 to UPD3; no stage is added, so forwarding stays two slots deep
+     - ``update_balance.patch``
+   * - C
+     - all (the period)
+     - ``design.json`` names the grade's clock of 7.407 ns and layout settings
+     - ``clock_period.patch``
+
+Clock gates before the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate's clock pin hangs near the root of the tree, about 0.9 ns ahead of the registers that launch its
+enable, so stages timed on ideal clocks saw the gate enables up to 1.9 ns too well, and the stage margins failed
+there (record Stage margins of release 1.2). The grade's constraints give every gate's clock pin a lead of
+0.9 ns until the tree is built, measured on the grade's tree (0.50 to 1.09 ns, 0.86 ns on the mean). The
+sign-off reads the constraints with the tree built and never sees the lead.
