@@ -89,11 +89,13 @@ set_propagated_clock [all_clocks]
 set balance_buffers 0
 balance_clock_leaves $clock_skew_target 4 {estimate_parasitics -placement}
 # The offsets are measured on legal positions, since the balance buffers' own moved branches by up to 0.1 ns.
-set offset_buffers 0
-place_offset_macros $macro_clock_offset 6 {
-  uplevel #0 { source $flow_lib/region_join.tcl }
-  detailed_placement
-  estimate_parasitics -placement
+if {[llength [offset_groups]]} {
+  set offset_buffers 0
+  place_offset_macros $macro_clock_offset 6 {
+    uplevel #0 { source $flow_lib/region_join.tcl }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 source $flow_lib/region_join.tcl
 detailed_placement
