@@ -273,7 +273,9 @@ check-models-bad: $(VIEW_CHECKS)/slow_block.txt $(VIEWS_DIR)/$(BLOCK)_slow.lib s
 .PHONY: check-clock check-clock-bad rc-fit check-rc check-rc-bad check-margins check-margins-bad
 LAYOUT_CHECKS := $(BUILD_DIR)/layout_checks
 CLOCK_STAGE ?= 6_final
-CLOCK_CASES := $(wildcard tests/cases/clock/*.tcl)
+# The offset case damages the planned SRAM offset, so only a layout that plans offsets gets it.
+CLOCK_CASES := $(filter-out $(if $(shell grep -l '^set macro_offset_groups' $(BLOCK_DIR)/config.tcl 2>/dev/null),,%/offset_unmet.tcl),\
+  $(wildcard tests/cases/clock/*.tcl))
 
 # $(call expect_fail,NAME,CASE,LOG): the check's verdict on a bad input must be FAIL.
 expect_fail = if grep -q "^CHECK $(1) FAIL" $(3); then echo "CHECK $(1)_bad PASS caught case=$(2)"; \
