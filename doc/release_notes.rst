@@ -1,6 +1,73 @@
 Meuse-PSFP release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the 135 MHz grade of the block: ``clk`` at 7.407 ns at the slow corner, with the function, the
+locked testbench, release 1.1's outline, ports, pin shapes and pin order, and the cycle limits of release 1.2.
+At one header every two cycles it takes 67.5 Mframes/s, above the 66.96 Mframes/s of minimum frames at
+45 Gb/s. The header and result budgets shrink with the period to 3.24 and 2.82 ns. Software must write 0x768 to
+``CYCLE_NS`` after every core reset and before traffic, since the register resets to the 115 MHz period. Release
+1.2 stays the 115 MHz part, built by ``make release-1.2`` from the committed sources with the grade's patches
+taken out.
+
+Two RTL changes, each a patch in ``release/1_3``: the meter and recovery SRAM enables and MRD clock gates come
+from registers instead of the CHK logic, with the check result carried with the frame (review row G3), and the
+meter's update stages and the recovery loop are rebalanced without a new stage (G4). No port, register or
+verdict changes, and latency stays 16 cycles. The flow now times routed wires on the sign-off's RC in the grade
+(T1), clocks the five 512x64 SRAMs 0.35 ns ahead of their capture registers (G1, G2), builds the tree from
+``buf_8`` and ``buf_16``, gives the clock gates their lead before the tree, and widens the east corridor to
+21.6 um inside the same outline (the flow notes, Release 1.3).
+
+Its figures come from one clean clone of commit 4add0ca with an empty build folder (the record Release 1.3).
+``make THREADS=8 signoff`` gave SIGNOFF PASS (32 checks) for the grade, with its frozen abstract and its two
+planned goals (cell area at most 650,000 um2, power at most 40.0 mW) met, ``make THREADS=8 release-1.2`` gave
+SIGNOFF PASS for release 1.2 with the figures of its record, and ``signoff run --release`` passed on both. Three
+of the project's own items miss on the grade and are listed in ``signoff/pending``: the routing room at +0.10,
+the stage margins (at one SRAM address that hold repair delays) and the RC fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2, 115 MHz
+     - Release 1.3, 135 MHz
+   * - Setup, func, slow / hold, fast
+     - +0.823 / +0.064 ns
+     - +0.111 / +0.029 ns
+   * - Cell area
+     - 619,079 um2
+     - 636,798 um2
+   * - Power on the workload, back to back, idle
+     - 32.48, 58.62, 15.92 mW
+     - 39.63, 73.75, 19.98 mW
+   * - ``clk`` insertion and skew, slow
+     - 2.233 / 0.450 ns
+     - 2.151 / 0.520 ns
+   * - Routing room at +0.10
+     - none
+     - 544 tracks, missed
+   * - Throughput, latency
+     - 2.0 cycles per header, 16 cycles
+     - 2.0 cycles per header, 16 cycles (118.5 ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, bench and model of the grade
+     - ``rtl/``, ``tb/``, ``model/``; the changes against release 1.2 in ``release/1_3``
+   * - Layout settings
+     - ``flow/meuse_psfp_135``
+   * - Sign-off configuration, with the frozen abstract, the grade's limits and its goals
+     - ``signoff/meuse_psfp_135.toml``, ``signoff/meuse_psfp_135.limits.toml``
+   * - LEF abstract, timing models at slow, typical and fast, SDC by mode, scan description
+     - ``views/grade_135/``, checked by ``rebuilt``
+   * - Routed netlist, SPEF per corner, GDS
+     - ``build/meuse_psfp_135`` after ``make signoff``, not committed
+
 Release 1.2
 -----------
 

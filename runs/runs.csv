@@ -29,3 +29,7 @@ release_1_2_trial_H,final,36646,4550,620200,1566.24 x 2037.42,,1.028,0.00,0.075,
 release_1_2_signoff_3,whole sign-off,36439,4550,617695,1566.24 x 2037.42,54.5,,,,0,,no overflow at +0.10; four straps cut off by the dropped via stacks (grid and LVS)
 release_1_2_signoff_4,whole sign-off,36401,4550,619079,1566.24 x 2037.42,54.6,0.823,0.00,0.064,0,0,all checks pass but rebuilt and record (views and figures not yet committed); power 32.48 mW
 release_1_2,whole sign-off,36401,4550,619079,1566.24 x 2037.42,54.6,0.823,0.00,0.064,0,0,clean clone at b31e091: release 1.2 SIGNOFF PASS (32) in 1483 s with frozen abstract and goals; release-1.1 rebuilt and both PASS in 2789 s; --release PASS on all three; rc_fit stage_margins placed_cells pending
+release_1_3_trial_base,global route,,,,1566.24 x 2037.42,,-0.381,,0.059,274,,release 1.2's RTL at 7.407 ns with the sign-off's RC: the east corridor overflowed
+release_1_3_trial_g3g4,whole flow,,4562,,1566.24 x 2037.42,,0.203,0.00,0.050,0,,enables from registers and rebalanced updates; sign-off timing alone +0.210/+0.047; clk 3.038 ns over the 2.7 ns limit
+release_1_3_trial_tree,whole sign-off,,4562,654552,1566.24 x 2037.42,,0.103,0.00,0.047,0,0,buf_8/buf_16 tree: clk 2.405 ns; failed a clock leaf of fanout 9 and the power and area goals (41.12 mW)
+release_1_3,whole sign-off,37219,4562,636798,1566.24 x 2037.42,,0.111,0.00,0.029,0,0,clean clone at 4add0ca: grade SIGNOFF PASS (32) in 1445 s with clock gate lead 0.9 ns; release 1.2 rebuilt SIGNOFF PASS; routing_room stage_margins rc_fit pending
