@@ -589,8 +589,12 @@ grade's plan (G1 to G5), with what the grade does about each.
        is clocked near the root while the launching register sits behind
        a capture gate, 1.488 ns of clock that no stage before the tree
        sees (``make margin-breakdown``, the record Stage margins of
-       release 1.2). The grade takes the enables from registers (G3).
-     - ``check-margins`` on the grade's layout
+       release 1.2). The grade takes the enables from registers (G3) and
+       gives every clock gate's pin its measured lead of 0.9 ns before the
+       tree, which takes the gate enables out of the 200 worst endpoints.
+       The check still fails at one SRAM address that hold repair delays
+       by 1.455 ns at the tree stage; listed.
+     - ``check-margins`` on the grade's layout; ``signoff/pending``
    * - T3
      - Placed cells, RC fit and stage margins listed after three attempts.
      - minor
