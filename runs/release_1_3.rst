@@ -4,7 +4,7 @@ Release 1.3
 One clean clone of commit 4add0ca with ``build`` a link to an empty folder ran, in order: ``make THREADS=8
 signoff`` (the grade, 1,445 s), ``make THREADS=8 release-1.2`` (1,387 s), ``signoff run --release`` on the
 grade's and release 1.2's configurations, each with its own output folder (659 and 653 s), and ``make THREADS=8
-release-1.1``. Both make runs of the grades ended with an error, as planned, because own checks in
+release-1.1`` (2,672 s; release 1.0 and release 1.1 SIGNOFF PASS). Both make runs of the grades ended with an error, as planned, because own checks in
 ``signoff/pending`` fail. Release 1.2's run also reported ``clock_tree_bad`` missed on the grade's new offset
 case, which does not apply to a layout without SRAM offsets; commit 19dd618 gives that case only to layouts
 with offsets, and ``check-clock-bad`` then passed on release 1.2's layout in the main build (not in the clean
@@ -48,7 +48,11 @@ Sign-off and release
    SIGNOFF PASS meuse_psfp_release_1_2: 32 passed; not applicable: levels, faults
 
    make THREADS=8 release-1.1
-   (still running when this record first landed)
+   SIGNOFF PASS meuse_psfp: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS meuse_psfp_gate_open: 32 passed; not applicable: levels, faults
+   CHECK clock_tree_bad FAIL missed case=tests/cases/clock/offset_unmet.tcl   (release 1.0 and the ECO)
+   CHECK rc_fit FAIL nets=500 limit=10.0% within_c=72.4% within_r=90.8%    (release 1.0, listed)
+   release-1.1: 2,672 s
 
 Release 1.2 at 115 MHz against release 1.3 at 135 MHz
 ------------------------------------------------------
