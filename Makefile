@@ -2,13 +2,17 @@ BLOCK ?= meuse_psfp
 THREADS ?= 4
 
 # RELEASES
-# The current release, 1.3, is the 135 MHz grade, built from the committed RTL, bench and model with the layout
-# settings of flow/meuse_psfp_135. Release 1.2, the 115 MHz part, is built from a copy of the sources with the
-# grade's patches (release/1_3) taken out, with the settings of flow/meuse_psfp_release_1_2; make release-1.2 builds
-# and signs it off. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is built from a
+# The current release, 1.4, is the 135 MHz grade's tape-out base, built from the committed RTL, bench and model
+# with the layout settings of flow/meuse_psfp_135. Release 1.3, the grade as first released, is built from a copy
+# of the sources with release 1.4's patches (release/1_4) taken out, with the settings of
+# flow/meuse_psfp_release_1_3. Release 1.2, the 115 MHz part, is built from a copy with the grade's patches
+# (release/1_3) taken out as well, with the settings of flow/meuse_psfp_release_1_2. make release-1.3 and make
+# release-1.2 build and sign them off. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is built from a
 # copy with the patches of releases 1.3, 1.2 and 1.1 taken out, and release 1.1 is the ECO of eco/gate_open on that
 # block. make release-1.1 builds and signs off both.
 CURRENT := $(BLOCK)_135
+# Layouts of the 135 MHz grade
+GRADES := $(CURRENT) $(BLOCK)_release_1_3
 LAYOUT ?= $(CURRENT)
 BUILD_DIR := build/$(LAYOUT)
 BLOCK_DIR := flow/$(LAYOUT)
@@ -41,7 +45,7 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl flow/lib/margins.t
 # The block's clock tree settings and ECO edits belong to their own stages alone.
 # The current release places its pins from release 1.1's abstract.
 BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl,$(wildcard $(BLOCK_DIR)/*.tcl)) \
-  $(if $(filter $(CURRENT) $(BLOCK)_release_1_2,$(LAYOUT)),signoff/$(BLOCK)_release_1_1_abstract.def)
+  $(if $(filter $(GRADES) $(BLOCK)_release_1_2,$(LAYOUT)),signoff/$(BLOCK)_release_1_1_abstract.def)
 RC_INPUTS := flow/lib/rc.tcl flow/lib/rc_corners.tcl flow/lib/extraction.tcl flow/lib/spef_scale.py flow/lib/rules_scale.py
 FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
@@ -874,12 +878,12 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
 signoff:
 	$(MAKE) gds views
 	$(MAKE) feed-points
-	@$(MAKE) -k own-checks $(if $(filter $(CURRENT) $(BLOCK)_release_1_2,$(LAYOUT)),release-targets release-targets-bad final-checks) \
-	  $(if $(filter $(CURRENT),$(LAYOUT)),check-cycle-ns check-cycle-ns-bad) > $(BUILD_DIR)/own_checks.log 2>&1; \
+	@$(MAKE) -k own-checks $(if $(filter $(GRADES) $(BLOCK)_release_1_2,$(LAYOUT)),release-targets release-targets-bad final-checks) \
+	  $(if $(filter $(GRADES),$(LAYOUT)),check-cycle-ns check-cycle-ns-bad) > $(BUILD_DIR)/own_checks.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/own_checks.status
 	rm -rf build/signoff/$(LAYOUT)
 	-signoff run $(CONFIG) --out build/signoff/$(LAYOUT); echo $$? > $(BUILD_DIR)/signoff.status
-	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) -k flow-signoff flow-signoff-bad >> $(BUILD_DIR)/own_checks.log 2>&1 || echo 1 > $(BUILD_DIR)/own_checks.status,true)
+	@$(if $(filter $(GRADES),$(LAYOUT)),$(MAKE) -k flow-signoff flow-signoff-bad >> $(BUILD_DIR)/own_checks.log 2>&1 || echo 1 > $(BUILD_DIR)/own_checks.status,true)
 	@echo "own checks:"; grep -h "^CHECK\|^EQUIV\|^TARGET" $(BUILD_DIR)/own_checks.log
 	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks: some failed, see $(BUILD_DIR)/own_checks.log"; exit 1; }
 	@test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 || { echo "sign-off of $(LAYOUT) failed"; exit 1; }
@@ -940,8 +944,10 @@ ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-CURRENT_PATCHES := $(sort $(wildcard release/1_3/*.patch))
+CURRENT_PATCHES := $(sort $(wildcard release/1_4/*.patch))
+RELEASE_1_3_PATCHES := $(sort $(wildcard release/1_3/*.patch))
 RELEASE_1_2_PATCHES := $(sort $(wildcard release/1_2/*.patch))
+RELEASE_1_3_SRC := build/$(BLOCK)_release_1_3/src
 RELEASE_1_2_SRC := build/$(BLOCK)_release_1_2/src
 RELEASE_1_0_SRC := build/$(BLOCK)/src
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
@@ -956,24 +962,36 @@ define source_copy
 	python3 scripts/eco_design.py $(1) --prefix $(patsubst %/,%,$(dir $(1))) --flow-config $(3)
 endef
 
-.PHONY: release-1.0-source eco-source release-1.2-source release-1.1 release-1.2
+.PHONY: release-1.0-source eco-source release-1.2-source release-1.3-source release-1.1 release-1.2 release-1.3
 release-1.0-source: $(RELEASE_1_0_SRC)/design.json
 eco-source: $(ECO_SRC)/design.json
 release-1.2-source: $(RELEASE_1_2_SRC)/design.json
+release-1.3-source: $(RELEASE_1_3_SRC)/design.json
+
+# Release 1.3, the grade as first released, to its views, its own checks and its sign-off
+release-1.3: $(RELEASE_1_3_SRC)/design.json
+	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_3 DESIGN_JSON=$(RELEASE_1_3_SRC)/design.json \
+	  RTL_FILES="$(addprefix $(RELEASE_1_3_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_3_SRC)/,$(SOURCE_BENCH))" signoff
 
 # Release 1.2, the 115 MHz part, to its views, its own checks and its sign-off
 release-1.2: $(RELEASE_1_2_SRC)/design.json
 	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_2 DESIGN_JSON=$(RELEASE_1_2_SRC)/design.json \
 	  RTL_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_BENCH))" signoff
 
-$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_2_PATCHES) $(ECO_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_2_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
+GRADE_PATCHES := $(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_3_PATCHES))
 
-$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_2_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_2_PATCHES)),flow/$(BLOCK)/config.tcl)
+$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) $(RELEASE_1_2_PATCHES) \
+  $(ECO_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(GRADE_PATCHES) $(call reverse,$(RELEASE_1_2_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
 
-$(RELEASE_1_2_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)_release_1_2/config.tcl)
+$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) $(RELEASE_1_2_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(GRADE_PATCHES) $(call reverse,$(RELEASE_1_2_PATCHES)),flow/$(BLOCK)/config.tcl)
+
+$(RELEASE_1_2_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(GRADE_PATCHES),flow/$(BLOCK)_release_1_2/config.tcl)
+
+$(RELEASE_1_3_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)_release_1_3/config.tcl)
 
 # The outline, rows and pins of release 1.1's final layout, which the current release's frozen check starts from
 .PHONY: abstract-1.1
@@ -1048,10 +1066,14 @@ signoff-1.1:
 
 endif
 
-# CI: the function checks of release 1.2's and release 1.1's configurations, with their mutants, each on its
+# CI: the function checks of release 1.3's, 1.2's and 1.1's configurations, with their mutants, each on its
 # copy, and the lock, design and bench of release 1.0's on its copy
-.PHONY: ci-eco ci-release-1.0 ci-release-1.2
-ci: ci-release-1.2 ci-eco ci-release-1.0
+.PHONY: ci-eco ci-release-1.0 ci-release-1.2 ci-release-1.3
+ci: ci-release-1.3 ci-release-1.2 ci-eco ci-release-1.0
+
+ci-release-1.3: release-1.3-source
+	rm -rf build/ci/release_1_3
+	signoff run signoff/$(BLOCK)_release_1_3.toml --only lock,design,bench,mutants --out build/ci/release_1_3
 
 ci-release-1.2: release-1.2-source
 	rm -rf build/ci/release_1_2
