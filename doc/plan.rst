@@ -904,3 +904,117 @@ enable, so stages timed on ideal clocks saw the gate enables up to 1.9 ns too we
 there (record Stage margins of release 1.2). The grade's constraints give every gate's clock pin a lead of
 0.9 ns until the tree is built, measured on the grade's tree (0.50 to 1.09 ns, 0.86 ns on the mean). The
 sign-off reads the constraints with the tree built and never sees the lead.
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 is the grade's layout again with spare cells in its base layers, so that a fix after tape-out
+can be made on metal alone. Function, bench, limits, outline, pins and pin order stay as in release 1.3.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+The late fixes that this RTL is likely to need are small: a decode term or an enable of a table access, a
+select between two captured words, a compare bit of a key or a field, a polarity or a drive change on a long
+net, and a state bit such as a sticky flag or a delayed valid. A cluster holds one set of cells for those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - West cluster
+     - Channel cluster
+     - Used for
+   * - inv_2
+     - 2
+     - 1
+     - polarity, drive
+   * - nand2_2, nor2_2
+     - 2 each
+     - 1 each
+     - decode terms, enables
+   * - a21oi_2, o21ai_1
+     - 1 each
+     -
+     - and-or terms
+   * - mux2_2
+     - 1
+     - 1
+     - select
+   * - xor2_1
+     - 1
+     -
+     - compare, parity
+   * - buf_4
+     - 1
+     - 1
+     - drive on a long net
+   * - sdfrbp_1
+     - 1
+     -
+     - state bit
+   * - antennanp
+     - 1
+     - 1
+     - a diode for a long new route
+   * - tielo
+     - 3
+     - 2
+     - ties of the inputs above
+
+Every register in the channels is clocked by a gated capture clock whose leaves already drive 8 sinks, the
+Liberty fanout limit. A spare flop there would be clocked only when its table is read and would need a new
+leaf or a ninth sink, so channel clusters hold no flop. A fix in a channel that needs a state bit takes the
+flop of the nearest west cluster at the mouth.
+
+Placement and count
+~~~~~~~~~~~~~~~~~~~
+
+Every standard-cell register must have a cluster within 150 um (Manhattan), so that a fix never routes
+further than a channel's half length. The release 1.3 layout has 3,094 registers in the west region
+(x 10 to 653 um, y 11 to 2,045 um) and 1,468 in the channels, each channel's capture registers spread along
+its 785 um. The count of each region follows its register span:
+
+* West region: clusters on a staggered grid of about 150 um over the placed logic, about 45.
+* Channels S01, S23 and F: 4 each, at about 100, 300, 490 and 690 um from the column's west edge. Two
+  clusters at mid-channel would leave the end registers about 220 um away.
+* Channel M: at least 2. Channel R, whose registers fill most of its 190 um height: 7.
+
+No cluster sits in a mouth band (the rows held at 25% within 100 um of the column at each channel's mouth),
+because those tracks belong to the nets that cross the mouth. The flow places the clusters after the
+timing-driven global placement, on free rows nearest each centre, FIRM so that detailed placement works
+around them. ``scripts/spare_report.tcl`` reports the clusters and fails a register beyond 150 um.
+
+Connections
+~~~~~~~~~~~
+
+* Combinational inputs and the flop's ``D`` are tied low by the cluster's own tielo cells, at most 8 pins
+  each: 23 pins on 3 ties in a west cluster and 9 on 2 in a channel cluster. Tie sharing and the tie trees
+  leave these nets alone. Outputs are left open. Each spare is dont_touch.
+* The spare flop is a full member of the base. Its ``CLK`` is a sink of ungated ``clk`` and lands on the
+  nearest ungated leaf of the tree, its ``RESET_B`` is a load of the core reset tree, its ``SCE`` a load of
+  the scan-enable tree, and ``SCD`` and ``Q`` are stitched into a scan chain like any scan flop. The clusters
+  are therefore placed before those trees and the chains are built. The scan, reset and floorplan checks count
+  the spare flops as they count every flop.
+
+A metal-only change uses a spare as follows:
+
+* A gate: cut the used inputs from the tie net, join them and the output to the nets of the fix.
+* The flop: move ``D`` from the tie net to the new next state and take ``Q`` to its loads. ``Q`` keeps its
+  chain load, so the chain, the clock, the reset and the scan enable stay as they are.
+* A new route longer than the antenna rule allows lands on the cluster's diode.
+
+Budget
+~~~~~~
+
+From the kit's LEF, a west cluster is 205.1 um2 of spares and 21.8 um2 of ties, 226.8 um2, and a channel
+cluster 69.0 and 14.5 um2, 83.5 um2. With 45 west and 21 channel clusters the spares take 888 cells and
+11,960 um2 (2.4% of release 1.3's 37,219 cells placed and 1.9% of its 636,798 um2). They add 177 tie cells,
+which the cell table counts in the class of the spares, not with the logic's ties.
+
+From the typical Liberty, a spare flop's clock pin takes 0.021 pJ a cycle and its load on the leaf about
+0.4 uW, so each flop draws about 3.3 uW at 135 MHz and the 45 flops 0.15 mW. The leakage of a west cluster is
+about 3 nW. The spare gates switch never. The tree gains 45 sinks, about 1% of its 4,562 registers, at most
+6 leaf buffers.
+
+Release 1.4's goals are derived from these and from release 1.3 (signoff/meuse_psfp_135.toml).

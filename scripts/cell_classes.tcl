@@ -30,6 +30,7 @@ proc class_of {inst} {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} { return macro }
   if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} { return fill }
+  if {[string match spare* $name]} { return spare }
   if {[string match *tie* $master]} { return tie }
   if {[string match tie_tree_* $name]} { return "tie tree" }
   if {[string match reset_tree_* $name]} { return "reset tree" }
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
   incr count($class)
   set area($class) [expr {([info exists area($class)] ? $area($class) : 0.0) + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
-foreach class {logic register scan "clock tree" "reset tree" hold repair tie "tie tree" fill macro} {
+foreach class {logic register scan "clock tree" "reset tree" hold repair tie "tie tree" spare fill macro} {
   if {![info exists count($class)]} { set count($class) 0; set area($class) 0.0 }
   puts [format "CELLS %s %-10s %7d %12.1f" $stage [string map {" " _} $class] $count($class) $area($class)]
 }

@@ -2,9 +2,9 @@ include = ["signoff/meuse_psfp_135.limits.toml", "signoff/meuse_psfp_135.power.t
 design = "design.json"
 patience = 3
 
-# RELEASE 1.3: THE 135 MHZ GRADE
-# The grade's layout of the committed RTL, built with the settings of flow/meuse_psfp_135. A run on a copy of a
-# build: -D layout=FOLDER
+# RELEASE 1.4: THE GRADE'S TAPE-OUT BASE
+# The grade's layout of the committed RTL with spare cells, built with the settings of flow/meuse_psfp_135.
+# A run on a copy of a build: -D layout=FOLDER
 [vars]
 layout = "build/meuse_psfp_135"
 
@@ -21,21 +21,19 @@ start = "signoff/meuse_psfp_release_1_1_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 135 MHz grade lays out the block again inside the abstract that the chip holds for release 1.1"
 
-# GOALS OF THE GRADE, PLANNED BEFORE ITS FIRST LAYOUT
-# Power: release 1.2 drew 32.48 mW at 115 MHz on the workload (clock 4.22, SRAM 16.65, logic and wires 11.61),
-# nearly all of it switching, which scales with the clock: x135/115 = 1.174 gives 38.1 mW. The enable and update
-# registers of the grade's RTL and the stronger drives that 7.407 ns takes add about 1.5 mW to the logic
-# (13% of its 11.61 mW x1.174), so 39.6 mW; the goal is 40.0.
-# Cell area: release 1.2 has 619,079 um2, of which about 58% is the nine macros' and the rest cells. Upsizing and
-# buffering on paths that lose 1.3 ns add about 8% to the cells' 260,000 um2 (21,000 um2), the added registers
-# and their scan about 3,000 um2, so 643,000 um2; the goal is 650,000.
+# GOALS OF RELEASE 1.4, PLANNED BEFORE ITS FIRST LAYOUT
+# From release 1.3's layout (636,798 um2, 39.63 mW on the workload) and the spare budget of the plan: 45 west and
+# 21 channel clusters take 11,960 um2 from the LEF, and the 45 spare flops about 0.15 mW on the clock at
+# 135 MHz, the spare gates nothing. The bank select in channel F moves 64 muxes and adds a select register
+# (about 70 um2 and 0.01 mW). Estimates: 648,830 um2 and 39.79 mW. Release 1.3's goals stood about 1% above
+# its estimates for the spread of a new layout, so the goals are 655,000 um2 and 40.2 mW.
 [[goal]]
 figure = "power_mw"
-max = 40.0
+max = 40.2
 
 [[goal]]
 figure = "cell_area_um2"
-max = 650000
+max = 655000
 
 # MODES
 [[mode]]
