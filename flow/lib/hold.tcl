@@ -22,7 +22,12 @@ if {[info exists hold_delay_cells]} {
   set_dont_use $hold_other_buffers
   unset_dont_use $hold_delay_cells
 }
-repair_timing -hold -hold_margin $hold_margin
+# Where the block's settings give a floor, hold repair leaves at least that much setup slack on every path it
+# pads. The repair then puts its cells on the branch that only the short path takes, not on a register output
+# or an SRAM pin that a long path shares.
+set hold_options {}
+if {[info exists hold_setup_floor]} { lappend hold_options -setup_margin $hold_setup_floor }
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 if {[info exists hold_delay_cells]} {
   set_dont_use $hold_delay_cells
   unset_dont_use $hold_other_buffers

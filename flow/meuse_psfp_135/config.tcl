@@ -136,6 +136,9 @@ set region_reach 200.0                  ;# um over a strip from which repair cel
 set hold_margin 0.05                    ;# ns, kept at every hold check
 set macro_hold_margin 0.10              ;# ns, kept at the SRAM inputs
 set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Without a floor, hold repair padded u_ctrl/clear_valid and the state SRAM's A_ADDR[5] with 1.46 ns of cells at
+# the slow corner, on the clear select path of 2.2 ns slack. 0.5 ns left them there; 1.0 ns moved them.
+set hold_setup_floor 1.0                ;# ns of setup slack that hold repair leaves on a padded path
 set gate_drive_cell sg13g2_buf_8        ;# beside each clock gate
 set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
 set clock_skew_target 0.30              ;# ns at the slow corner before routing
