@@ -438,6 +438,10 @@ turn it on, so release 1.2 and release 1.0 build unchanged.
   is built, the capture groups are padded to the late end of the tree, and each pin then hangs on its capture
   gate's clock input net behind ``buf_2`` stages. The leaf balance of the clock tree and ECO stages leaves
   these pins alone.
+* **Hold floor.** Hold repair leaves at least ``hold_setup_floor`` of setup slack (1.0 ns in the grade) on
+  every path that it pads, so its cells go on the branch that only the short path takes. Without the floor it
+  put 1.46 ns of delay cells on the clear select path into the state SRAM's ``A_ADDR[5]`` (record Stage margins
+  of release 1.4).
 * **Clock gate lead.** Before the tree every clock is ideal, so synthesis and placement time a clock gate's
   enable as if the gate's ``CLK`` pin saw the edge with the registers. On the tree the gates hang near the root,
   0.5 to 1.1 ns ahead of the registers that launch their enables (``make gate-lead``). With
