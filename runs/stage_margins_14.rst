@@ -76,8 +76,9 @@ Fix
 ``flow/lib/hold.tcl`` gives ``repair_timing -hold`` a setup margin where the block's settings set
 ``hold_setup_floor``. The repair then pads a path only as far as it keeps that much setup slack, and it finds
 room for the delay on the branch of the short path alone. Without the setting the command is the same as
-before. The tree stage, run with the new library and release 1.3's settings on the grade's placement, wrote a
-DEF and a netlist with the same SHA-256 sums as release 1.3's tree stage.
+before. With release 1.3's settings the tree stage, run with the new library on the grade's placement, wrote a
+DEF and a netlist with the same SHA-256 sums as release 1.3's tree stage. The global route stage, run on that
+tree with release 1.3's library and with the new one, wrote the same DEF, netlist and route guides.
 
 We chose the floor by running hold repair alone on the tree stage's database before hold repair. That session
 inserts more cells than the stage itself does (404 against 349 without a floor), so only the comparison
@@ -196,8 +197,8 @@ Not run
 
 * The grade's whole sign-off, the equivalence checks, the power figures and the views. The committed views
   are release 1.3's and will differ from this layout's.
-* Release 1.2 and release 1.0 were not rebuilt. Only the tree stage was shown unchanged without the setting,
-  although the global route stage runs the same hold repair.
+* Release 1.2 and release 1.0 were not rebuilt. Without the setting, only the two stages that run hold repair
+  were shown unchanged, on the grade's own database.
 * Each build ran once, so the spread between layouts is unknown.
 * A copy of ``clear_valid`` in a register of its own could drive the write data zeroing alone, with the same
   function at the ports. Hold cells for the ``A_DIN`` pins would then never share a net with the clear
