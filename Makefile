@@ -46,7 +46,8 @@ RC_INPUTS := flow/lib/rc.tcl flow/lib/rc_corners.tcl flow/lib/extraction.tcl flo
 FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/margins.tcl \
-  flow/lib/scan_stitch.tcl flow/lib/reset_tree.tcl flow/lib/region_join.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
+  flow/lib/spares.tcl flow/lib/scan_stitch.tcl flow/lib/reset_tree.tcl flow/lib/tie_share.tcl flow/lib/region_join.tcl \
+  $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 LATER_INPUTS := $(LAYOUT_HOOK) $(LAYOUT_STEPS) flow/lib/steps.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/margins.tcl flow/lib/region_join.tcl \
   flow/lib/hold.tcl $(CELL_LISTS) $(CONSTRAINTS)
 CTS_INPUTS := flow/lib/cts.tcl flow/lib/clock_regions.tcl flow/lib/clock_balance.tcl flow/lib/clock_offset.tcl $(BLOCK_DIR)/clock.tcl $(LATER_INPUTS)

@@ -47,9 +47,13 @@ proc pad_early_leaves {arrivals target {latest ""} {cell ""} {step ""}} {
       set y [expr {$y + $pin_y / $dbu / [llength $leaf($net)]}]
       lappend regions [expr {[$inst getRegion] eq "NULL" ? "" : [[$inst getRegion] getName]}]
     }
+    # A sink under dont_touch, such as a spare flop, refuses a buffer, so its mark is lifted for the insertion.
+    set frozen [lmap pin $leaf($net) { set inst [get_cells -of_objects $pin]; expr {[[sta::sta_to_db_inst $inst] isDoNotTouch] ? $inst : [continue]} }]
+    if {[llength $frozen]} { unset_dont_touch $frozen }
     set name clock_balance_[incr ::balance_buffers]
     insert_buffer -buffer_cell $cell -load_pins $leaf($net) -buffer_name $name -net_name $name \
       -location [list $x $y]
+    if {[llength $frozen]} { set_dont_touch $frozen }
     set driver [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects [lindex $leaf($net) 0]] \
       -filter "direction == output"] instance]]
     set regions [lsort -unique $regions]

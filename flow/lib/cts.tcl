@@ -53,6 +53,10 @@ detach_offset_macros
 source $block_dir/clock.tcl
 join_clock_cells
 
+# SPARE FLOPS
+# The tree builder refuses a sink under dont_touch, so the spare flops are frozen only once the trees stand.
+if {[info exists spare_cells]} { set_dont_touch [get_cells -quiet spare_*] }
+
 # CLOCK GATE DRIVE
 # A clock gate has a single drive, and the builder roots the tree behind it among its registers, up to 300 um
 # away. A buffer beside each gate drives that wire instead.

@@ -45,6 +45,11 @@ if {[info exists place_timing_repair] && !$place_timing_repair} {
   global_placement -timing_driven -density $place_density
 }
 
+# SPARE CELLS
+# The spare flops join the chains, the reset tree and the scan enable like any flop, so their clusters are placed
+# ahead of those steps, where the block's settings list them.
+if {[info exists spare_cells]} { source $flow_lib/spares.tcl }
+
 # SCAN CHAINS
 source $flow_lib/scan_stitch.tcl
 

@@ -16,6 +16,8 @@ set old_ties {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match *tiehi* $master] && ![string match *tielo* $master]} continue
+  # Spare clusters keep their own ties.
+  if {[$inst isDoNotTouch]} continue
   lappend old_ties $inst
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
