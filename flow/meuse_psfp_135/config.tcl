@@ -132,6 +132,18 @@ set tie_group_span 100.0                ;# um between the first and last pin of 
 set tie_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}   ;# by level from the flops up
 set region_reach 200.0                  ;# um over a strip from which repair cells join a channel
 
+# SPARE CELLS
+# Clusters of unused cells for metal-only changes after tape-out. Every register in the channels is on a capture
+# gate whose leaves are full at 8, so the channel clusters hold no flop.
+set spare_cells {
+  west    {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1
+           sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbp_1 1 sg13g2_antennanp 1}
+  channel {sg13g2_inv_2 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_antennanp 1}
+}
+set spare_tie_cell sg13g2_tielo         ;# inputs tied low, tie_group_size pins a tie
+set spare_reach 150.0                   ;# um from every register to its nearest cluster
+set spare_margin 10.0                   ;# um of the reach kept for legalization
+
 # CLOCK TREE
 set hold_margin 0.05                    ;# ns, kept at every hold check
 set macro_hold_margin 0.10              ;# ns, kept at the SRAM inputs
