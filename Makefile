@@ -278,6 +278,9 @@ CLOCK_STAGE ?= 6_final
 CLOCK_CASES := $(filter-out $(if $(shell grep -l '^set macro_offset_groups' $(BLOCK_DIR)/config.tcl 2>/dev/null),,%/offset_unmet.tcl),\
   $(wildcard tests/cases/clock/*.tcl))
 
+# Only a layout whose settings list spare cells gets the spare report and its bad case.
+SPARE_CHECKS := $(if $(shell grep -l '^set spare_cells' $(BLOCK_DIR)/config.tcl 2>/dev/null),spare-report spare-report-bad)
+
 # $(call expect_fail,NAME,CASE,LOG): the check's verdict on a bad input must be FAIL.
 expect_fail = if grep -q "^CHECK $(1) FAIL" $(3); then echo "CHECK $(1)_bad PASS caught case=$(2)"; \
   else tail -3 $(3); echo "CHECK $(1)_bad FAIL missed case=$(2)"; exit 1; fi
@@ -528,7 +531,7 @@ $(REPORTS)/%_overhead.txt: $(BUILD_DIR)/%.odb scripts/overhead_cells.tcl
 # The own checks that the current release also runs on its final layout: floorplan rules, scan shift and
 # capture through the final netlist's chains, the four-state reset run on that netlist, its proof against the
 # RTL, utilization, and the table of cells that do no logic.
-FINAL_CHECKS := check-final check-scan check-scan-bad check-scan-capture check-scan-capture-bad check-reset equiv-final \
+FINAL_CHECKS := check-final check-scan check-scan-bad check-scan-capture check-scan-capture-bad check-reset equiv-final $(SPARE_CHECKS) \
   $(REPORTS)/6_final_utilization.rpt $(REPORTS)/6_final_overhead.txt
 
 .PHONY: final-checks
@@ -749,6 +752,30 @@ $(SCAN_CAPTURE_BAD): check-scan-capture-bad-%: $(SCAN_CAPTURE_DIR)/%.f $(SCAN_CA
 	@$(call simulate,scan_capture_tb,$<,+view=$(SCAN_STAGE)_$* +min_judged=$(SCAN_CAPTURE_MIN_JUDGED),$(SCAN_CAPTURE_DIR)/$*.log)
 	@python3 scripts/check_summary.py scan_capture --expect-fail tests/cases/scan_capture_$*.txt $(SCAN_CAPTURE_DIR)/$*.log
 
+# Spare clusters
+# Clusters by region, cells by type, ties with their pins, each spare flop's clock, reset, scan enable and chain,
+# and the largest distance from a register to its nearest cluster, on the stage that the scan checks read. The
+# bad input leaves out of the measure the clusters and cells that its case lists, and the report must name both
+# the reach and the missing cell.
+.PHONY: spare-report spare-report-bad
+SPARE_STAGE ?= $(SCAN_STAGE)
+SPARE_CASE := tests/cases/spares/clusters_left_out.txt
+SPARE_LOG := $(LAYOUT_CHECKS)/spares_$(SPARE_STAGE)
+
+spare-report: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl
+	@mkdir -p $(LAYOUT_CHECKS)
+	@STAGE=$(SPARE_STAGE) $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG).log 2>&1; status=$$?; \
+	  grep "^clusters\|^cells\|^ties\|^flops\|^reach\|^FAIL" $(SPARE_LOG).log; \
+	  grep "^CHECK spares" $(SPARE_LOG).log || { tail -5 $(SPARE_LOG).log; echo "CHECK spares FAIL no verdict on $(SPARE_STAGE)"; exit 1; }; \
+	  exit $$status
+
+spare-report-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPARE_CASE)
+	@mkdir -p $(LAYOUT_CHECKS)
+	@STAGE=$(SPARE_STAGE) CASE=$(SPARE_CASE) $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG)_bad.log 2>&1; \
+	  if ! grep -q "^FAIL reach" $(SPARE_LOG)_bad.log || ! grep -q "^FAIL cells" $(SPARE_LOG)_bad.log; then \
+	    grep "^FAIL" $(SPARE_LOG)_bad.log | head -5; echo "CHECK spares_bad FAIL missed case=$(SPARE_CASE)"; exit 1; fi; \
+	  $(call expect_fail,spares,$(SPARE_CASE),$(SPARE_LOG)_bad.log)
+
 # PLACEMENT GATE
 # The placed design must have no unconstrained endpoint, no constraint that matches nothing, no illegal macro and
 # no unconnected supply pin, in either mode. Each case in tests/cases/gate damages the design or its constraints
@@ -867,7 +894,8 @@ feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad \
   check-sram-enables check-sram-enables-bad check-apb-ready check-apb-ready-bad check-scan check-scan-bad \
   check-scan-capture check-scan-capture-bad equiv-synth equiv-place equiv-bad check-clock check-clock-bad \
-  check-rc check-rc-bad check-margins check-margins-bad check-lef check-lef-bad check-models check-models-bad
+  check-rc check-rc-bad check-margins check-margins-bad check-lef check-lef-bad check-models check-models-bad \
+  $(SPARE_CHECKS)
 
 # The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
 # own check or the sign-off failed. The grade's table of the flow against the sign-off reads that sign-off run. In the current release the own checks include the targets of its

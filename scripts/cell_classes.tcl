@@ -29,6 +29,7 @@ proc class_of {inst} {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} { return macro }
+  if {[string match spare_* $name]} { return spare }
   if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} { return fill }
   if {[string match *tie* $master]} { return tie }
   if {[string match tie_tree_* $name]} { return "tie tree" }
@@ -52,7 +53,9 @@ foreach inst [$block getInsts] {
   incr count($class)
   set area($class) [expr {([info exists area($class)] ? $area($class) : 0.0) + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
-foreach class {logic register scan "clock tree" "reset tree" hold repair tie "tie tree" fill macro} {
+# Spare clusters have a line only where the layout has them, so the tie target counts the block's own ties.
+foreach class {logic register scan "clock tree" "reset tree" hold repair tie "tie tree" spare fill macro} {
+  if {$class eq "spare" && ![info exists count($class)]} continue
   if {![info exists count($class)]} { set count($class) 0; set area($class) 0.0 }
   puts [format "CELLS %s %-10s %7d %12.1f" $stage [string map {" " _} $class] $count($class) $area($class)]
 }

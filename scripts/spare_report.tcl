@@ -1,0 +1,320 @@
+set flow_lib flow/lib
+set stage $::env(STAGE)
+set build_dir $::env(BUILD_DIR)
+set block_dir $::env(BLOCK_DIR)
+source $flow_lib/kit.tcl
+source $block_dir/config.tcl
+source $flow_lib/views.tcl
+read_db $build_dir/$stage.odb
+set ::scan_controls_free 1
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+source $block_dir/strips.tcl
+set failures {}
+proc fail {text} {
+  puts "FAIL $text"
+  lappend ::failures $text
+}
+proc um {value} { format %.1f [expr {$value / $::dbu}] }
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc liberty_of {inst} { lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0 }
+proc is_buffer {inst} {
+  set liberty [liberty_of $inst]
+  expr {$liberty ne "" && [get_property $liberty is_buffer]}
+}
+proc is_inverter {inst} {
+  set liberty [liberty_of $inst]
+  expr {$liberty ne "" && [get_property $liberty is_inverter]}
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] } }
+  return NULL
+}
+# The net behind buffers, and inverters where asked, with the number of inverters passed
+proc source_net {net {through_inverters 0}} {
+  set inverted 0
+  while {[set driver [$net getFirstDriverInst]] ne "NULL"} {
+    if {[is_inverter $driver] && $through_inverters} {
+      incr inverted
+    } elseif {![is_buffer $driver]} {
+      break
+    }
+    set next [input_net $driver]
+    if {$next eq "NULL"} break
+    set net $next
+  }
+  list $net $inverted
+}
+
+if {![info exists spare_cells]} {
+  fail "the settings of $block_dir list no spare cells"
+}
+set case_lines {}
+if {[info exists ::env(CASE)]} {
+  set file [open $::env(CASE)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} { lappend case_lines [string trim $line] }
+  }
+  close $file
+  puts "case $::env(CASE): [llength $case_lines] changes"
+}
+
+# SPARE CELLS BY CLUSTER
+set scan_cells [dict create]
+dict for {plain twin} $scan_twins { dict set scan_cells [lindex $twin 0] [lrange $twin 1 end] }
+set channel_tags {}
+foreach {channel members nominal} $channels { dict set channel_tags [string tolower $channel] $channel }
+array unset cluster_cells
+array unset kind
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(.+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> cluster word index]} continue
+  lappend cluster_cells($cluster) $inst
+}
+foreach line $case_lines {
+  lassign $line what pattern
+  set matched 0
+  foreach cluster [array names cluster_cells] {
+    if {$what eq "cluster" && [string match $pattern $cluster]} {
+      unset cluster_cells($cluster)
+      incr matched
+    } elseif {$what eq "cell"} {
+      set kept [lmap inst $cluster_cells($cluster) { if {[string match $pattern [$inst getName]]} { incr matched; continue }; set inst }]
+      set cluster_cells($cluster) $kept
+    }
+  }
+  if {!$matched} { fail "case: $line matches nothing" }
+}
+if {![array size cluster_cells]} { fail "no spare cells in $stage" }
+
+set expected [dict create]
+foreach {cluster_kind content} [expr {[info exists spare_cells] ? $spare_cells : {}}] {
+  foreach {master number} $content { dict set expected $cluster_kind $master $number }
+}
+array unset totals
+set centres {}
+set flops {}
+set clusters_by_kind [dict create]
+foreach cluster [lsort -dictionary [array names cluster_cells]] {
+  if {[regexp {^w[0-9]+$} $cluster]} {
+    set kind($cluster) west
+  } elseif {[regexp {^([a-z]+[0-9]*?)_?[0-9]+$} $cluster -> tag] && [dict exists $channel_tags $tag]} {
+    set kind($cluster) channel
+  } else {
+    fail "cluster $cluster: its name gives no region"
+    continue
+  }
+  dict lappend clusters_by_kind $kind($cluster) $cluster
+  set count [dict create]
+  foreach inst $cluster_cells($cluster) {
+    set master [[$inst getMaster] getName]
+    dict incr count $master
+    incr totals($master)
+    if {[dict exists $scan_cells $master]} { lappend flops [list $cluster $inst] }
+  }
+  set missing {}
+  if {[dict exists $expected $kind($cluster)]} {
+    dict for {master number} [dict get $expected $kind($cluster)] {
+      set have [expr {[dict exists $count $master] ? [dict get $count $master] : 0}]
+      if {$have < $number} { lappend missing "[expr {$number - $have}] $master" }
+    }
+  }
+  if {[llength $missing]} { fail "cells: cluster $cluster misses [join $missing {, }]" }
+  if {[llength $cluster_cells($cluster)]} {
+    set x 0.0
+    set y 0.0
+    foreach inst $cluster_cells($cluster) {
+      lassign [box_centre [$inst getBBox]] cx cy
+      set x [expr {$x + $cx / [llength $cluster_cells($cluster)]}]
+      set y [expr {$y + $cy / [llength $cluster_cells($cluster)]}]
+    }
+    lappend centres [list $cluster $x $y]
+    puts "cluster $cluster ($kind($cluster)) at [um $x] [um $y] um: [llength $cluster_cells($cluster)] cells"
+  }
+}
+dict for {cluster_kind names} $clusters_by_kind { puts "clusters, $cluster_kind: [llength $names]" }
+foreach master [lsort [array names totals]] { puts "cells: $master $totals($master)" }
+
+# PLACEMENT
+# Every spare is FIRM and under dont_touch. The flops are frozen only once the clock trees stand, because the
+# tree builder leaves a sink under dont_touch out.
+set mouths {}
+foreach {channel channel_members nominal} $channels {
+  lassign $channel_box($channel) x0 y0 x1 y1
+  lappend mouths [list $channel [expr {$x0 - round($mouth_width * $dbu)}] $y0 $x0 $y1]
+}
+foreach cluster [lsort -dictionary [array names cluster_cells]] {
+  if {![info exists kind($cluster)]} continue
+  foreach inst $cluster_cells($cluster) {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM"} { fail "placement: [$inst getName] is [$inst getPlacementStatus], not FIRM" }
+    set flop [dict exists $scan_cells [[$inst getMaster] getName]]
+    if {![$inst isDoNotTouch] && (!$flop || $stage ne "3_place")} { fail "placement: [$inst getName] is not under dont_touch" }
+    foreach mouth $mouths {
+      lassign $mouth channel x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        fail "placement: [$inst getName] lies in the mouth band of channel $channel"
+      }
+    }
+    if {$kind($cluster) eq "channel"} {
+      regexp {^([a-z]+[0-9]*?)_?[0-9]+$} $cluster -> tag
+      lassign $channel_box([dict get $channel_tags $tag]) x0 y0 x1 y1
+      if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+        fail "placement: [$inst getName] lies outside channel [dict get $channel_tags $tag]"
+      }
+    }
+  }
+}
+
+# TIES
+# Every input of a cell with an output, and the flop's data input, hangs on one of its own cluster's ties.
+set tie_pins {}
+foreach cluster [lsort -dictionary [array names cluster_cells]] {
+  set ties 0
+  foreach inst $cluster_cells($cluster) {
+    set flop [dict exists $scan_cells [[$inst getMaster] getName]]
+    if {$flop} { lassign [dict get $scan_cells [[$inst getMaster] getName]] scan_input scan_enable scan_output clock_pin }
+    set has_output 0
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set has_output 1 } }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || ![string match *tie* [[$inst getMaster] getName]]} continue
+      incr ties
+      set loads [expr {[$iterm getNet] eq "NULL" ? 0 : [llength [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? 1 : [continue]} }]]}]
+      lappend tie_pins $loads
+      if {$loads > $tie_group_size} { fail "ties: [$inst getName] drives $loads pins, more than $tie_group_size" }
+    }
+    if {!$has_output} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$flop && $pin in [list $scan_input $scan_enable $clock_pin {*}$reset_pins]} continue
+      set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstDriverInst]}]
+      if {$driver eq "NULL" || ![string match spare_${cluster}_tie_* [$driver getName]]} {
+        fail "ties: [$inst getName]/$pin is not tied by its own cluster"
+      }
+    }
+  }
+  set tie_count($cluster) $ties
+}
+set histogram [dict create]
+foreach loads $tie_pins { dict incr histogram $loads }
+puts "ties: [llength $tie_pins], pins per tie [join [lmap {loads number} [lsort -stride 2 -integer -index 0 $histogram] { set text "$loads:$number" }] { }]"
+
+# SPARE FLOPS
+# Each is a sink of the ungated core clock, a load of the core reset tree and of the scan enable tree, and a
+# link of a scan chain.
+set core_reset_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scan_cells $master] || [string match spare_* [$inst getName]]} continue
+  set clock [$inst findITerm [lindex [dict get $scan_cells $master] 3]]
+  if {[$clock getNet] eq "NULL"} continue
+  if {[lmap entry [get_property [sta::db_to_sta_pin $clock] clocks] { get_name $entry }] ne [list $clock_root]} continue
+  foreach pin $reset_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set root [lindex [source_net [$iterm getNet]] 0]
+    set driver [$root getFirstDriverInst]
+    if {$driver ne "NULL" && [string match *tie* [[$driver getMaster] getName]]} continue
+    dict incr core_reset_pins [$root getName]
+  }
+}
+set core_reset ""
+dict for {name count} $core_reset_pins {
+  if {$core_reset eq "" || $count > [dict get $core_reset_pins $core_reset]} { set core_reset $name }
+}
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set clock_net [[$block findBTerm $clock_root] getNet]
+foreach entry $flops {
+  lassign $entry cluster inst
+  lassign [dict get $scan_cells [[$inst getMaster] getName]] scan_input scan_enable scan_output clock_pin
+  set name [$inst getName]
+
+  set clock [$inst findITerm $clock_pin]
+  set clocks [lmap entry [get_property [sta::db_to_sta_pin $clock] clocks] { get_name $entry }]
+  set leaf [expr {[$clock getNet] eq "NULL" ? "NULL" : [$clock getNet]}]
+  set root [expr {$leaf eq "NULL" ? "NULL" : [lindex [source_net $leaf 1] 0]}]
+  set leaf_driver [expr {$leaf eq "NULL" || [$leaf getFirstDriverInst] eq "NULL" ? "none" : [[$leaf getFirstDriverInst] getName]}]
+  set ungated [expr {$root ne "NULL" && $root eq $clock_net}]
+  if {$clocks ne [list $clock_root] || !$ungated} { fail "flops: $name is clocked by [join $clocks {, }] [expr {$ungated ? "" : "through a gate"}]" }
+
+  set reset [lmap pin $reset_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    [lindex [source_net [$iterm getNet]] 0] getName
+  }]
+  if {$reset ne [list $core_reset]} { fail "flops: $name has its reset on [join $reset {, }], the core reset is $core_reset" }
+
+  set enable [$inst findITerm $scan_enable]
+  set enable_ok 0
+  if {[$enable getNet] ne "NULL"} {
+    lassign [source_net [$enable getNet] 1] enable_root inverted
+    set enable_ok [expr {$enable_root eq $enable_net && $inverted % 2 == 0}]
+  }
+  if {!$enable_ok} { fail "flops: $name has its scan enable off $scan_enable_port" }
+
+  # The chain goes on at the next flop's scan input, or at the gate before scan_out.
+  set next ""
+  set output [$inst findITerm $scan_output]
+  set nets [expr {[$output getNet] eq "NULL" ? {} : [list [$output getNet]]}]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [[lindex $nets $index] getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      set master [[$other getMaster] getName]
+      if {[dict exists $scan_cells $master] && [[$load getMTerm] getName] eq [lindex [dict get $scan_cells $master] 0]} {
+        set next [get_full_name [sta::db_to_sta_inst $other]]
+      } elseif {$master eq $scan_out_gate} {
+        set next "[get_full_name [sta::db_to_sta_inst $other]] (chain end)"
+      } elseif {[is_buffer $other]} {
+        foreach iterm [$other getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] } }
+      }
+    }
+  }
+  if {$next eq ""} { fail "flops: $name is in no scan chain" }
+  puts "flop $name: clock $clocks from leaf $leaf_driver, reset [join $reset {, }], scan enable [expr {$enable_ok ? $scan_enable_port : "off"}], chain to $next"
+}
+puts "flops: [llength $flops] spare flops, core reset $core_reset"
+
+# REACH
+# From every standard-cell register to the centre of the nearest cluster, Manhattan.
+set worst {}
+set beyond {}
+set registers 0
+foreach cell [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} continue
+  incr registers
+  lassign [box_centre [$inst getBBox]] x y
+  set nearest {}
+  foreach centre $centres {
+    lassign $centre cluster cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} { set nearest [list $distance $cluster] }
+  }
+  if {![llength $nearest]} break
+  if {![llength $worst] || [lindex $nearest 0] > [lindex $worst 0]} { set worst [list {*}$nearest [get_full_name $cell]] }
+  if {[lindex $nearest 0] > $spare_reach * $dbu} {
+    lappend beyond "[get_full_name $cell] lies [um [lindex $nearest 0]] um from cluster [lindex $nearest 1]"
+  }
+}
+foreach text [lrange $beyond 0 9] { fail "reach: $text" }
+if {[llength $beyond] > 10} { fail "reach: [expr {[llength $beyond] - 10}] more registers beyond $spare_reach um" }
+if {![llength $worst]} {
+  fail "reach: no register or no cluster to measure"
+} else {
+  lassign $worst distance cluster register
+  puts "reach: worst [um $distance] um, from $register to cluster $cluster, over $registers registers and [llength $centres] clusters"
+}
+
+set summary "stage=$stage clusters=[llength $centres] flops=[llength $flops] ties=[llength $tie_pins]"
+if {[llength $worst]} { append summary " worst_reach=[um [lindex $worst 0]]um" }
+if {[llength $failures]} {
+  puts "CHECK spares FAIL $summary failures=[llength $failures]"
+  exit 1
+}
+puts "CHECK spares PASS $summary"
