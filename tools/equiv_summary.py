@@ -35,6 +35,8 @@ def figures(report):
             words.append("constants=" + held.group(1).replace(" ", ""))
     if report.get("mode", {}).get("control_rule") is False:
         words.append("control_rule=off")
+    if counted.get("sinks_let_off"):
+        words.append(f"sinks_let_off={counted['sinks_let_off']}")
     return " ".join(words)
 
 
