@@ -54,7 +54,8 @@ source $block_dir/clock.tcl
 join_clock_cells
 
 # SPARE FLOPS
-# The tree builder refuses a sink under dont_touch, so the spare flops are frozen only once the trees stand.
+# The spare flops are frozen only once the trees stand, so that the tree builder is free to reconnect their
+# clock pins. Later buffers ahead of them lift the mark for the insertion (flow/lib/clock_balance.tcl).
 if {[info exists spare_cells]} { set_dont_touch [get_cells -quiet spare_*] }
 
 # CLOCK GATE DRIVE
