@@ -329,6 +329,36 @@ drives each group from its middle, and so on up to the driver. The trees are kep
 reset's 238 pins sit two buffers deep, where repair had left a chain 20 buffers deep. Flops without a reset
 keep their tie cells.
 
+Spare cells
+-----------
+
+Where a block's settings list spare cells (the grade from release 1.4), the placement stage puts clusters of
+them after the timed global placement and ahead of the scan chains, the reset trees and the tie repair
+(``flow/lib/spares.tcl``). A west cluster holds 13 cells with a ``sdfrbp_1``, a channel cluster 6 without a
+flop. Every input, and the flop's data input, is tied low by the cluster's own ``tielo`` cells, at most 8 pins
+on each. The cells are placed FIRM and kept under dont_touch with their tie nets, their outputs open, so tie
+sharing and repair leave them alone and detailed placement works around them.
+
+The spare flop is clocked by ``clk`` ahead of any gate, its reset pin joins the core reset and its scan enable
+``scan_en``, so the chains, the reset tree and the clock tree take it like any other flop. It is frozen once
+the trees stand, and a leaf balance buffer ahead of it lifts the mark for its insertion. A metal-only change
+that uses it moves only its data input and output.
+
+Every standard-cell register must lie within 150 um (Manhattan) of a cluster's centre. We plan with 10 um of
+that in hand:
+
+* West clusters stand on every other point of a square grid with a pitch of 140 um, which leaves no spot more
+  than 140 um from a point. A point without registers near it gets no cluster.
+* A channel's clusters stand on the line midway between its lowest and highest register, as few as cover its
+  registers: 4 in S01, S23 and F, 7 in M and 8 in R, where the registers fill the height of the channel.
+* No cluster stands under a placement blockage, so none is in a mouth band or in the thin rows along the
+  column. A centre there moves west or along the column out of it.
+* After the cells are placed, a register more than 145 um from every cluster gets a cluster of its own.
+
+``make spare-report`` lists the clusters, cells by type, ties, the spare flops' connections and the largest
+reach, on the placed or (``SPARE_STAGE=6_final``) the final layout, and fails on a register beyond 150 um or a
+cluster short of a cell.
+
 Routing
 -------
 
