@@ -765,7 +765,7 @@ SPARE_LOG := $(LAYOUT_CHECKS)/spares_$(SPARE_STAGE)
 spare-report: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl
 	@mkdir -p $(LAYOUT_CHECKS)
 	@STAGE=$(SPARE_STAGE) $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG).log 2>&1; status=$$?; \
-	  grep "^clusters\|^cells\|^ties\|^flops\|^reach\|^FAIL" $(SPARE_LOG).log; \
+	  grep "^clusters\|^cells\|^ties\|^outputs\|^flops\|^reach\|^FAIL" $(SPARE_LOG).log; \
 	  grep "^CHECK spares" $(SPARE_LOG).log || { tail -5 $(SPARE_LOG).log; echo "CHECK spares FAIL no verdict on $(SPARE_STAGE)"; exit 1; }; \
 	  exit $$status
 

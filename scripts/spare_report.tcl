@@ -170,6 +170,23 @@ foreach cluster [lsort -dictionary [array names cluster_cells]] {
   }
 }
 
+# OUTPUTS IN USE
+# A spare that a metal-only change has taken drives a net, and its inputs may have left the ties. The flops'
+# chain outputs don't count.
+set in_use {}
+foreach cluster [lsort -dictionary [array names cluster_cells]] {
+  foreach inst $cluster_cells($cluster) {
+    set master [[$inst getMaster] getName]
+    if {[string match *tie* $master]} continue
+    set chain_output [expr {[dict exists $scan_cells $master] ? [lindex [dict get $scan_cells $master] 2] : ""}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq $chain_output || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} { lappend in_use [$inst getName] }
+    }
+  }
+}
+puts "outputs: [llength $in_use] spare cells drive a net [lrange $in_use 0 9]"
+
 # TIES
 # Every input of a cell with an output, and the flop's data input, hangs on one of its own cluster's ties.
 set tie_pins {}
@@ -177,6 +194,7 @@ foreach cluster [lsort -dictionary [array names cluster_cells]] {
   set ties 0
   foreach inst $cluster_cells($cluster) {
     set flop [dict exists $scan_cells [[$inst getMaster] getName]]
+    set used [expr {[$inst getName] in $in_use}]
     if {$flop} { lassign [dict get $scan_cells [[$inst getMaster] getName]] scan_input scan_enable scan_output clock_pin }
     set has_output 0
     foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set has_output 1 } }
@@ -187,7 +205,7 @@ foreach cluster [lsort -dictionary [array names cluster_cells]] {
       lappend tie_pins $loads
       if {$loads > $tie_group_size} { fail "ties: [$inst getName] drives $loads pins, more than $tie_group_size" }
     }
-    if {!$has_output} continue
+    if {!$has_output || $used} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [[$iterm getMTerm] getName]
@@ -198,7 +216,6 @@ foreach cluster [lsort -dictionary [array names cluster_cells]] {
       }
     }
   }
-  set tie_count($cluster) $ties
 }
 set histogram [dict create]
 foreach loads $tie_pins { dict incr histogram $loads }
