@@ -91,6 +91,11 @@ All passed on the layout with spares: ``make check`` (floorplan, placement), ``c
 ``spare-report`` at both stages and ``spare-report-bad``. No check needed a change to count the spare flops.
 The cell table gained a spare class, so that the tie target still counts the block's 245 ties.
 
+The report's other rules were seen to fail once, on a copy of the final database damaged by hand: a spare
+flop's reset moved to ``rst_n`` and its scan enable to ``scan_mode``, another flop clocked from a clock gate, a
+tie input cut, and a cell moved into channel M's mouth band and left PLACED without dont_touch. Each gave its
+FAIL line. The copy is not a committed case.
+
 The equivalence checker proves the spare flops as free registers that nothing reads with ``scan_en`` low, and
 lets off the 75 antenna cells, which only load a net. The job stays as it was, and the EQUIV line now gives
 that count (tools/README.rst).
