@@ -567,6 +567,11 @@ from ``tests/cases`` and passes only where the check failed.
      - none of the 200 worst endpoints after extraction passed an earlier stage with that stage's margin
        in hand and then fails, no loss exceeds its margin, and every endpoint has a slack at every stage
      - ``margins_late_extraction.txt``: every final slack 1.5 ns lower
+   * - ``spare-report``
+     - every standard-cell register within 150 um of a spare cluster, every cluster complete, FIRM and under
+       dont_touch, out of the mouth bands, its inputs on its own ties of at most 8 pins, and each spare flop on
+       ungated ``clk``, the core reset, ``scan_en`` and a chain (layouts with spare cells only)
+     - ``spares/clusters_left_out.txt``: clusters w2 and w20 to w29 and one XOR left out
 
 Rules check
 -----------
