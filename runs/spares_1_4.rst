@@ -44,9 +44,12 @@ frozen, and each is on the core reset, on ``scan_en`` and in a chain.
    * - Placement: cells, area (um2)
      - 33,985, 577,656
      - 35,022, 591,186
-   * - Placement: setup and hold at slow, ideal clocks (ns)
+   * - Placement, slow: setup, hold (ns, ideal clocks)
      - -0.138, -0.224
      - -0.138, -0.187
+   * - Placement, fast: setup, hold (ns, ideal clocks)
+     - +2.350, -0.119
+     - +2.352, -0.111
    * - Tree stage: setup, hold (ns)
      - +0.091, +0.050
      - -0.002, +0.050
@@ -75,7 +78,9 @@ frozen, and each is on the core reset, on ``scan_en`` and in a chain.
      - 544
      - 448
 
-The final slacks are those of ``scripts/corner_slacks.tcl`` (functional mode as signed off, the sign-off's RC).
+The placement slacks are estimates on the placed database with ideal clocks, read at both corners by hand in
+the layout tool as the stages read them; hold is repaired only once the trees stand. The final slacks are those
+of ``scripts/corner_slacks.tcl`` (functional mode as signed off, the sign-off's RC).
 The worst setup path at slow is the meter's ``upd_committed_parts[63]``. The sign-off's own groups on the
 layout (``--only structure,equiv,rtl``, ``--only slack,electrical,placement`` and ``--only
 routing,antenna,grid,clocks,frozen``) all passed, with setup +0.159 ns and hold +0.060 ns, against +0.111 and
