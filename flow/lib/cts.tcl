@@ -53,6 +53,11 @@ detach_offset_macros
 source $block_dir/clock.tcl
 join_clock_cells
 
+# SPARE FLOPS
+# The spare flops are frozen only once the trees stand, so that the tree builder is free to reconnect their
+# clock pins. Later buffers ahead of them lift the mark for the insertion (flow/lib/clock_balance.tcl).
+if {[info exists spare_cells]} { set_dont_touch [get_cells -quiet spare_*] }
+
 # CLOCK GATE DRIVE
 # A clock gate has a single drive, and the builder roots the tree behind it among its registers, up to 300 um
 # away. A buffer beside each gate drives that wire instead.
