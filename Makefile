@@ -1049,6 +1049,31 @@ signoff-1.1:
 
 endif
 
+# SPARE TRIAL
+# A metal-only change on spare cells, made on a copy of the release's routed final database in a folder of its
+# own: a register copied into a west cluster's spare flop and read through the cluster's mux by one of its loads.
+TRIAL_DIR := eco/spare_trial
+TRIAL_BUILD := build/$(LAYOUT)_spare_trial
+TRIAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(TRIAL_BUILD) -o $(TRIAL_BUILD)/6_final.odb
+
+ifeq ($(BUILD_DIR),build/$(LAYOUT))
+.PHONY: spare-trial
+spare-trial: $(TRIAL_BUILD)/6_final.odb
+	@$(TRIAL_MAKE) gds
+
+$(TRIAL_BUILD)/sums/trial.sum: $(BUILD_DIR)/6_final.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/6_final.odb $(TRIAL_DIR)/trial.tcl $(LAYOUT_HOOK) flow/lib/kit.tcl flow/lib/views.tcl,END)
+
+# The RTL is unchanged, so the release's synthesis stands for the trial's.
+$(TRIAL_BUILD)/6_final.odb: $(TRIAL_BUILD)/sums/trial.sum
+	@mkdir -p $(TRIAL_BUILD)/reports
+	cp $(BUILD_DIR)/1_synth.v $(TRIAL_BUILD)/1_synth.v
+	START_DIR=$(BUILD_DIR) BUILD_DIR=$(TRIAL_BUILD) $(RUN_LAYOUT) -log $(TRIAL_BUILD)/spare_trial.log $(TRIAL_DIR)/trial.tcl \
+	  > /dev/null || { tail -20 $(TRIAL_BUILD)/spare_trial.log; exit 1; }
+	@grep "^spare trial" $(TRIAL_BUILD)/spare_trial.log
+
+endif
+
 # CI: the function checks of release 1.2's and release 1.1's configurations, with their mutants, each on its
 # copy, and the lock, design and bench of release 1.0's on its copy
 .PHONY: ci-eco ci-release-1.0 ci-release-1.2
