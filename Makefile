@@ -1052,25 +1052,36 @@ endif
 # SPARE TRIAL
 # A metal-only change on spare cells, made on a copy of the release's routed final database in a folder of its
 # own: a register copied into a west cluster's spare flop and read through the cluster's mux by one of its loads.
+# Its sign-off runs the frozen check alone, which reads only the two DEFs, and the scan shift check follows on
+# the changed netlist.
 TRIAL_DIR := eco/spare_trial
 TRIAL_BUILD := build/$(LAYOUT)_spare_trial
+TRIAL_CONFIG := $(TRIAL_DIR)/spare_trial.toml
+TRIAL_SIGNOFF := build/signoff_spare_trial
 TRIAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(TRIAL_BUILD) -o $(TRIAL_BUILD)/6_final.odb
 
 ifeq ($(BUILD_DIR),build/$(LAYOUT))
-.PHONY: spare-trial
+.PHONY: spare-trial spare-trial-signoff
 spare-trial: $(TRIAL_BUILD)/6_final.odb
 	@$(TRIAL_MAKE) gds
 
 $(TRIAL_BUILD)/sums/trial.sum: $(BUILD_DIR)/6_final.odb FORCE
 	$(call input_sum,$(BUILD_DIR)/6_final.odb $(TRIAL_DIR)/trial.tcl $(LAYOUT_HOOK) flow/lib/kit.tcl flow/lib/views.tcl,END)
 
-# The RTL is unchanged, so the release's synthesis stands for the trial's.
+# The RTL is unchanged, so the release's synthesis stands for the trial's. Later targets take the database as
+# old (-o), so what they made from an earlier one goes first.
 $(TRIAL_BUILD)/6_final.odb: $(TRIAL_BUILD)/sums/trial.sum
+	@rm -rf $(TRIAL_BUILD)/checks $(TRIAL_BUILD)/6_final.gds
 	@mkdir -p $(TRIAL_BUILD)/reports
 	cp $(BUILD_DIR)/1_synth.v $(TRIAL_BUILD)/1_synth.v
 	START_DIR=$(BUILD_DIR) BUILD_DIR=$(TRIAL_BUILD) $(RUN_LAYOUT) -log $(TRIAL_BUILD)/spare_trial.log $(TRIAL_DIR)/trial.tcl \
 	  > /dev/null || { tail -20 $(TRIAL_BUILD)/spare_trial.log; exit 1; }
 	@grep "^spare trial" $(TRIAL_BUILD)/spare_trial.log
+
+spare-trial-signoff: spare-trial
+	rm -rf $(TRIAL_SIGNOFF)
+	signoff run $(TRIAL_CONFIG) --only frozen --out $(TRIAL_SIGNOFF)
+	@$(TRIAL_MAKE) SCAN_STAGE=6_final check-scan check-scan-bad
 
 endif
 
