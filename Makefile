@@ -1061,7 +1061,7 @@ TRIAL_SIGNOFF := build/signoff_spare_trial
 TRIAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(TRIAL_BUILD) -o $(TRIAL_BUILD)/6_final.odb
 
 ifeq ($(BUILD_DIR),build/$(LAYOUT))
-.PHONY: spare-trial spare-trial-signoff
+.PHONY: spare-trial spare-trial-signoff spare-trial-timing
 spare-trial: $(TRIAL_BUILD)/6_final.odb
 	@$(TRIAL_MAKE) gds
 
@@ -1077,6 +1077,16 @@ $(TRIAL_BUILD)/6_final.odb: $(TRIAL_BUILD)/sums/trial.sum
 	START_DIR=$(BUILD_DIR) BUILD_DIR=$(TRIAL_BUILD) $(RUN_LAYOUT) -log $(TRIAL_BUILD)/spare_trial.log $(TRIAL_DIR)/trial.tcl \
 	  > /dev/null || { tail -20 $(TRIAL_BUILD)/spare_trial.log; exit 1; }
 	@grep "^spare trial" $(TRIAL_BUILD)/spare_trial.log
+
+# Slack at the change's pins on the release's layout and on the trial's, each in a session of its own
+TRIAL_TIMING = BUILD_DIR=$(TRIAL_BUILD) TRIAL_REPORT=$(TRIAL_BUILD)/reports/spare_trial.txt $(RUN_LAYOUT) $(TRIAL_DIR)/timing.tcl
+spare-trial-timing: spare-trial
+	@LAYOUT_DB=$(BUILD_DIR)/6_final.odb TIMING=$(TRIAL_BUILD)/reports/timing_release.txt $(TRIAL_TIMING) \
+	  > $(TRIAL_BUILD)/timing_release.log 2>&1 || { tail -20 $(TRIAL_BUILD)/timing_release.log; exit 1; }
+	@LAYOUT_DB=$(TRIAL_BUILD)/6_final.odb TIMING=$(TRIAL_BUILD)/reports/timing_trial.txt $(TRIAL_TIMING) \
+	  > $(TRIAL_BUILD)/timing_trial.log 2>&1 || { tail -20 $(TRIAL_BUILD)/timing_trial.log; exit 1; }
+	@printf 'point\trelease setup slow\thold fast\ttrial setup slow\thold fast\n'
+	@paste $(TRIAL_BUILD)/reports/timing_release.txt $(TRIAL_BUILD)/reports/timing_trial.txt | cut -f1,2,3,5,6
 
 spare-trial-signoff: spare-trial
 	rm -rf $(TRIAL_SIGNOFF)
