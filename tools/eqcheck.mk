@@ -18,12 +18,21 @@ comma := ,
 space := $(subst ,, )
 listed = $(subst $(space),$(comma)$(space),$(strip $(1)))
 
+# From reset
+# Where EQUIV_RESETS names the resets (rst_n=0 ...), the claim holds from reset rather than from any power-up:
+# mode reset, with the resets held for EQUIV_RESET_CYCLES ticks. A layout with a register copied into a spare
+# flop needs it, because the two flops may power up apart.
+EQUIV_RESETS ?=
+EQUIV_RESET_CYCLES := 4
+from_reset = $(if $(EQUIV_RESETS),-e 's|^mode: replace$$|mode: reset|' \
+  -e 's|^constants: .*|&\nreset: {$(subst =,: ,$(call listed,$(EQUIV_RESETS)))}\nreset_cycles: $(EQUIV_RESET_CYCLES)|')
+
 # The checker refuses a path through a link, so the libraries are resolved.
 job_file = sed -e 's|@TOP@|$(BLOCK)|' \
   -e "s|@LIBERTY@|$(call listed,$(foreach lib,$(realpath $(EQUIV_LIBERTY)),'$(lib)'))|" \
   -e 's|@CLOCKS@|$(call listed,$(EQUIV_CLOCKS))|' \
   -e 's|@CONSTANTS@|$(subst =,: ,$(call listed,$(EQUIV_CONSTANTS)))|' \
-  -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/eqcheck_job.yaml
+  -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' $(from_reset) tools/eqcheck_job.yaml
 
 # Proof
 # The checker also refuses inputs beside its job. Each run gets a folder of its own under the real build folder,
