@@ -33,6 +33,9 @@ def figures(report):
         held = re.match(r"inputs held at constants: (.*)", assumption)
         if held:
             words.append("constants=" + held.group(1).replace(" ", ""))
+        reset = re.match(r"the run starts from a reset.*: (.*)", assumption)
+        if reset:
+            words.append("from_reset=" + reset.group(1).replace(" ", "").replace(",allatonce", ""))
     if report.get("mode", {}).get("control_rule") is False:
         words.append("control_rule=off")
     return " ".join(words)
