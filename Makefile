@@ -1052,12 +1052,13 @@ endif
 # SPARE TRIAL
 # A metal-only change on spare cells, made on a copy of the release's routed final database in a folder of its
 # own: a register copied into a west cluster's spare flop and read through the cluster's mux by one of its loads.
-# Its sign-off runs the frozen check alone, which reads only the two DEFs, and the scan shift check follows on
-# the changed netlist.
+# Its sign-off runs the frozen check alone, which reads only the two DEFs. The scan shift check and the proof
+# against the RTL follow on the changed netlist, the proof from reset, since the copy may power up apart from R.
 TRIAL_DIR := eco/spare_trial
 TRIAL_BUILD := build/$(LAYOUT)_spare_trial
 TRIAL_CONFIG := $(TRIAL_DIR)/spare_trial.toml
 TRIAL_SIGNOFF := build/signoff_spare_trial
+TRIAL_RESETS = $(call design_list,design.json,[r["port"] + ("=0" if r["active"] == "low" else "=1") for r in [d["reset"]] + d.get("more_resets", [])])
 TRIAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(TRIAL_BUILD) -o $(TRIAL_BUILD)/6_final.odb
 
 ifeq ($(BUILD_DIR),build/$(LAYOUT))
@@ -1074,6 +1075,7 @@ $(TRIAL_BUILD)/6_final.odb: $(TRIAL_BUILD)/sums/trial.sum
 	@rm -rf $(TRIAL_BUILD)/checks $(TRIAL_BUILD)/6_final.gds
 	@mkdir -p $(TRIAL_BUILD)/reports
 	cp $(BUILD_DIR)/1_synth.v $(TRIAL_BUILD)/1_synth.v
+	rm -rf $(TRIAL_BUILD)/1_synth_stages && cp -r $(BUILD_DIR)/1_synth_stages $(TRIAL_BUILD)/
 	START_DIR=$(BUILD_DIR) BUILD_DIR=$(TRIAL_BUILD) $(RUN_LAYOUT) -log $(TRIAL_BUILD)/spare_trial.log $(TRIAL_DIR)/trial.tcl \
 	  > /dev/null || { tail -20 $(TRIAL_BUILD)/spare_trial.log; exit 1; }
 	@grep "^spare trial" $(TRIAL_BUILD)/spare_trial.log
@@ -1091,7 +1093,7 @@ spare-trial-timing: spare-trial
 spare-trial-signoff: spare-trial
 	rm -rf $(TRIAL_SIGNOFF)
 	signoff run $(TRIAL_CONFIG) --only frozen --out $(TRIAL_SIGNOFF)
-	@$(TRIAL_MAKE) SCAN_STAGE=6_final check-scan check-scan-bad
+	@$(TRIAL_MAKE) SCAN_STAGE=6_final EQUIV_RESETS="$(TRIAL_RESETS)" check-scan check-scan-bad equiv-final
 
 endif
 
