@@ -45,8 +45,9 @@ layout of release 1.4. It stops with an error where it finds no usable structure
   buffers and are no macro, clock gate or spare.
 - The spares and their tie nets carry dont_touch, which refuses new connections, so it is lifted for the edit
   and set again. The edit runs inside ``global_route -start_incremental`` and ``-end_incremental``, the touched
-  nets lose their wires, and ``detailed_route`` routes them. A stop with DRT-1231 would clear the nets that the
-  message names and route again, up to four times; it did not occur here.
+  nets lose their wires, and ``detailed_route`` routes them. On a stop with DRT-1231 the script clears the nets
+  that the message names and routes again, in at most four attempts. That did not occur here, so this path is
+  untested.
 - The session reads no constraints, so that the router times nothing and adds no cell. The script compares
   every cell's master, place, orientation and status before and after, checks that every net that had wires
   still has them, and fails on any violation in the router's report.
@@ -76,7 +77,7 @@ layout of release 1.4. It stops with an error where it finds no usable structure
      - B from ``_2334_`` (R's Q, 6 loads) to ``spare_w47_mux2_0_x``
 
 R lies 8.52 um from the spare flop, and cluster ``w47`` is centred at 655.70, 471.08 um. The moved NAND feeds
-the AND-OR that makes R's own D, so R now holds its value through the copy. Five nets were touched
+the OR-AND-invert (``u_meter/_28217_``) that makes R's own D, so R now holds its value through the copy. Five nets were touched
 (``_2334_``, ``u_meter/_14103_``, ``spare_w47_low_2``, ``net35670``, ``spare_w47_mux2_0_x``). The router also
 moved two neighbours, the reset leaf ``net44812`` that both flops share and ``u_meter/_13639_``, so 7 nets
 were rerouted. The detailed route left 3 shorts on Metal2 after its first pass and none after the second, and
