@@ -83,6 +83,11 @@ moved two neighbours, the reset leaf ``net44812`` that both flops share and ``u_
 were rerouted. The detailed route left 3 shorts on Metal2 after its first pass and none after the second, and
 ``check_antennas`` found none.
 
+To see that a used cluster is left alone, we ran the script once more by hand on the trial's own layout. It
+passed over ``w47`` (flop D not tied, mux A0 not tied, mux X in use, flop Q not on its chain alone) and made
+the same change on cluster ``w18`` with ``u_ctrl/state[2]``, again with no cell changed. That layout was not
+kept.
+
 Sign-off and own checks
 -----------------------
 
