@@ -1095,6 +1095,54 @@ signoff-1.1:
 
 endif
 
+# SPARE TRIAL
+# A metal-only change on spare cells, made on a copy of the release's routed final database in a folder of its
+# own: a register copied into a west cluster's spare flop and read through the cluster's mux by one of its loads.
+# Its sign-off runs the frozen check alone, which reads only the two DEFs. The scan shift check and the proof
+# against the RTL follow on the changed netlist, the proof from reset, since the copy may power up apart from R.
+TRIAL_DIR := eco/spare_trial
+TRIAL_BUILD := build/$(LAYOUT)_spare_trial
+TRIAL_CONFIG := $(TRIAL_DIR)/spare_trial.toml
+TRIAL_SIGNOFF := build/signoff_spare_trial
+TRIAL_RESETS = $(call design_list,design.json,[r["port"] + ("=0" if r["active"] == "low" else "=1") for r in [d["reset"]] + d.get("more_resets", [])])
+TRIAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(TRIAL_BUILD) -o $(TRIAL_BUILD)/6_final.odb
+
+ifeq ($(BUILD_DIR),build/$(LAYOUT))
+.PHONY: spare-trial spare-trial-signoff spare-trial-timing
+spare-trial: $(TRIAL_BUILD)/6_final.odb
+	@$(TRIAL_MAKE) gds
+
+$(TRIAL_BUILD)/sums/trial.sum: $(BUILD_DIR)/6_final.odb FORCE
+	$(call input_sum,$(BUILD_DIR)/6_final.odb $(TRIAL_DIR)/trial.tcl $(LAYOUT_HOOK) flow/lib/kit.tcl flow/lib/views.tcl,END)
+
+# The RTL is unchanged, so the release's synthesis stands for the trial's. Later targets take the database as
+# old (-o), so what they made from an earlier one goes first.
+$(TRIAL_BUILD)/6_final.odb: $(TRIAL_BUILD)/sums/trial.sum
+	@rm -rf $(TRIAL_BUILD)/checks $(TRIAL_BUILD)/6_final.gds
+	@mkdir -p $(TRIAL_BUILD)/reports
+	cp $(BUILD_DIR)/1_synth.v $(TRIAL_BUILD)/1_synth.v
+	rm -rf $(TRIAL_BUILD)/1_synth_stages && cp -r $(BUILD_DIR)/1_synth_stages $(TRIAL_BUILD)/
+	START_DIR=$(BUILD_DIR) BUILD_DIR=$(TRIAL_BUILD) $(RUN_LAYOUT) -log $(TRIAL_BUILD)/spare_trial.log $(TRIAL_DIR)/trial.tcl \
+	  > /dev/null || { tail -20 $(TRIAL_BUILD)/spare_trial.log; exit 1; }
+	@grep "^spare trial" $(TRIAL_BUILD)/spare_trial.log
+
+# Slack at the change's pins on the release's layout and on the trial's, each in a session of its own
+TRIAL_TIMING = BUILD_DIR=$(TRIAL_BUILD) TRIAL_REPORT=$(TRIAL_BUILD)/reports/spare_trial.txt $(RUN_LAYOUT) $(TRIAL_DIR)/timing.tcl
+spare-trial-timing: spare-trial
+	@LAYOUT_DB=$(BUILD_DIR)/6_final.odb TIMING=$(TRIAL_BUILD)/reports/timing_release.txt $(TRIAL_TIMING) \
+	  > $(TRIAL_BUILD)/timing_release.log 2>&1 || { tail -20 $(TRIAL_BUILD)/timing_release.log; exit 1; }
+	@LAYOUT_DB=$(TRIAL_BUILD)/6_final.odb TIMING=$(TRIAL_BUILD)/reports/timing_trial.txt $(TRIAL_TIMING) \
+	  > $(TRIAL_BUILD)/timing_trial.log 2>&1 || { tail -20 $(TRIAL_BUILD)/timing_trial.log; exit 1; }
+	@printf 'point\trelease setup slow\thold fast\ttrial setup slow\thold fast\n'
+	@paste $(TRIAL_BUILD)/reports/timing_release.txt $(TRIAL_BUILD)/reports/timing_trial.txt | cut -f1,2,3,5,6
+
+spare-trial-signoff: spare-trial
+	rm -rf $(TRIAL_SIGNOFF)
+	signoff run $(TRIAL_CONFIG) --only frozen --out $(TRIAL_SIGNOFF)
+	@$(TRIAL_MAKE) SCAN_STAGE=6_final EQUIV_RESETS="$(TRIAL_RESETS)" check-scan check-scan-bad equiv-final
+
+endif
+
 # CI: the function checks of release 1.3's, 1.2's and 1.1's configurations, with their mutants, each on its
 # copy, and the lock, design and bench of release 1.0's on its copy
 .PHONY: ci-eco ci-release-1.0 ci-release-1.2 ci-release-1.3
