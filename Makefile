@@ -503,6 +503,17 @@ $(REPORTS)/%_mouths_routed.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 	@mkdir -p $(@D)
 	@STAGE=$* USAGE=$@ ROUTE=1 $(RUN_LAYOUT) scripts/mouth_usage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
+# Nets across each channel's mouth by group, against the horizontal tracks that the mouth offers, from the
+# placement and the global route of DEMAND_STAGE.
+.PHONY: mouth-demand
+DEMAND_STAGE ?= 6_final
+mouth-demand: $(REPORTS)/$(DEMAND_STAGE)_demand.txt
+	@cat $<
+
+$(REPORTS)/%_demand.txt: $(BUILD_DIR)/%.odb scripts/mouth_demand.tcl
+	@mkdir -p $(@D)
+	@STAGE=$* DEMAND=$@ $(RUN_LAYOUT) scripts/mouth_demand.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
+
 # RELEASE TARGETS
 # The targets of the current release that the sign-off does not compute: standard cells placed and tie cells
 # from the cell table, and a global route of every net on the final layout with each layer's adjustment raised
