@@ -2,12 +2,13 @@ BLOCK ?= meuse_psfp
 THREADS ?= 4
 
 # RELEASES
-# The current release, 1.3, is the 135 MHz grade, built from the committed RTL, bench and model with the layout
-# settings of flow/meuse_psfp_135. Release 1.2, the 115 MHz part, is built from a copy of the sources with the
-# grade's patches (release/1_3) taken out, with the settings of flow/meuse_psfp_release_1_2; make release-1.2 builds
-# and signs it off. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is built from a
-# copy with the patches of releases 1.3, 1.2 and 1.1 taken out, and release 1.1 is the ECO of eco/gate_open on that
-# block. make release-1.1 builds and signs off both.
+# The current release, 1.4, is the 135 MHz grade, built from the committed RTL, bench and model with the layout
+# settings of flow/meuse_psfp_135. Release 1.3's sources are a copy with the patches of release/1_4 taken out
+# (make release-1.3-source). Release 1.2, the 115 MHz part, is built from a copy with the patches of releases 1.4
+# and 1.3 taken out, with the settings of flow/meuse_psfp_release_1_2; make release-1.2 builds and signs it off.
+# Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is built from a copy with the
+# patches of releases 1.4, 1.3, 1.2 and 1.1 taken out, and release 1.1 is the ECO of eco/gate_open on that block.
+# make release-1.1 builds and signs off both.
 CURRENT := $(BLOCK)_135
 LAYOUT ?= $(CURRENT)
 BUILD_DIR := build/$(LAYOUT)
@@ -951,8 +952,10 @@ ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-CURRENT_PATCHES := $(sort $(wildcard release/1_3/*.patch))
+CURRENT_PATCHES := $(sort $(wildcard release/1_4/*.patch))
+RELEASE_1_3_PATCHES := $(sort $(wildcard release/1_3/*.patch))
 RELEASE_1_2_PATCHES := $(sort $(wildcard release/1_2/*.patch))
+RELEASE_1_3_SRC := build/$(BLOCK)_release_1_3/src
 RELEASE_1_2_SRC := build/$(BLOCK)_release_1_2/src
 RELEASE_1_0_SRC := build/$(BLOCK)/src
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
@@ -967,24 +970,31 @@ define source_copy
 	python3 scripts/eco_design.py $(1) --prefix $(patsubst %/,%,$(dir $(1))) --flow-config $(3)
 endef
 
-.PHONY: release-1.0-source eco-source release-1.2-source release-1.1 release-1.2
+.PHONY: release-1.0-source eco-source release-1.2-source release-1.3-source release-1.1 release-1.2
 release-1.0-source: $(RELEASE_1_0_SRC)/design.json
 eco-source: $(ECO_SRC)/design.json
 release-1.2-source: $(RELEASE_1_2_SRC)/design.json
+release-1.3-source: $(RELEASE_1_3_SRC)/design.json
 
 # Release 1.2, the 115 MHz part, to its views, its own checks and its sign-off
 release-1.2: $(RELEASE_1_2_SRC)/design.json
 	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_2 DESIGN_JSON=$(RELEASE_1_2_SRC)/design.json \
 	  RTL_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_BENCH))" signoff
 
-$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_2_PATCHES) $(ECO_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_2_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
+# Patches of the releases after 1.2, newest first
+LATER_PATCHES = $(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_3_PATCHES))
 
-$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_2_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_2_PATCHES)),flow/$(BLOCK)/config.tcl)
+$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) $(RELEASE_1_2_PATCHES) $(ECO_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(LATER_PATCHES) $(call reverse,$(RELEASE_1_2_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
 
-$(RELEASE_1_2_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)_release_1_2/config.tcl)
+$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) $(RELEASE_1_2_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(LATER_PATCHES) $(call reverse,$(RELEASE_1_2_PATCHES)),flow/$(BLOCK)/config.tcl)
+
+$(RELEASE_1_2_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(LATER_PATCHES),flow/$(BLOCK)_release_1_2/config.tcl)
+
+$(RELEASE_1_3_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(CURRENT)/config.tcl)
 
 # The outline, rows and pins of release 1.1's final layout, which the current release's frozen check starts from
 .PHONY: abstract-1.1

@@ -31,7 +31,6 @@ module psfp_filter
   logic        frame_read;
   logic        access_filter;
   logic [1:0]  access_read_done;
-  logic        access_bank_held;
   logic        frd_valid;
   logic        frd_hit;
   logic        frd_bank;
@@ -100,13 +99,26 @@ module psfp_filter
     assign bank_data[b] = captured;
   end
 
-  always_ff @(posedge clk) begin
-    if (access_filter) begin
-      access_bank_held <= access.index[0];
-    end
-  end
+  // BANK SELECT
+  // One word leaves the filter channel for both readers. Each reads it in the
+  // cycle after its capture: a frame in CHK, a read-back two cycles after its
+  // address cycle. The select is registered beside the mux, from the bank of
+  // the read-back captured last, else from frd_bank, which holds from SEL
+  // through CHK.
+  logic        select_next;
+  logic [63:0] bank_word;
 
-  assign filter_access_rdata = bank_data[access_bank_held];
+  assign select_next = access_read_done[1] | (~access_read_done[0] & frd_bank);
+
+  psfp_bank_select u_bank_select (
+    .clk         (clk),
+    .select_next (select_next),
+    .bank0       (bank_data[0]),
+    .bank1       (bank_data[1]),
+    .word        (bank_word)
+  );
+
+  assign filter_access_rdata = bank_word;
 
   // CHK REGISTER
   // Taken at the end of SEL and held through CHK.
@@ -183,7 +195,7 @@ module psfp_filter
   logic        gate_closed;
   reason_e     reason;
 
-  assign entry       = frd_bank ? bank_data[1] : bank_data[0];
+  assign entry       = bank_word;
   assign max_sdu     = entry[13:0];
   assign port_mask   = {14'd0, entry[31:14]};
   assign gate        = entry[37:32];
@@ -254,10 +266,32 @@ module psfp_filter
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     !(sel_valid && (access_filter || clear_valid)));
 
+  // No read-back is captured in FRD, in either bank, so the select in CHK is
+  // frd_bank.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
-    !(frd_valid && frd_hit && access_read_done[frd_bank]));
+    frd_valid |-> access_read_done == 2'b00);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(reset_seen))
     sel_valid |=> !sel_valid);
+
+endmodule
+
+// Filter bank select and read mux, kept whole so that it is placed in the channel.
+(* keep_hierarchy *)
+module psfp_bank_select (
+  input  logic        clk,
+  input  logic        select_next,
+  input  logic [63:0] bank0,
+  input  logic [63:0] bank1,
+  output logic [63:0] word
+);
+
+  logic select;
+
+  always_ff @(posedge clk) begin
+    select <= select_next;
+  end
+
+  assign word = select ? bank1 : bank0;
 
 endmodule
