@@ -32,6 +32,8 @@ proc region_of {inst} {
   expr {$region eq "NULL" ? "" : [$region getName]}
 }
 
+# Channels whose registers are read only in the west region take no logic.
+set closed_regions [expr {[info exists closed_channels] ? $closed_channels : {}}]
 array unset joined
 array unset grown
 for {set round 0} {$round < 40} {incr round} {
@@ -61,7 +63,7 @@ for {set round 0} {$round < 40} {incr round} {
       set regions [lsort -unique $side]
       if {[llength $regions] == 1 && [lindex $regions 0] ni {"" -}} { set target [lindex $regions 0] }
     }
-    if {$target eq "" || $room($target) < [cell_area $inst]} continue
+    if {$target eq "" || $target in $closed_regions || $room($target) < [cell_area $inst]} continue
     [$block findRegion $target] addInst $inst
     set grown([$inst getName]) 1
     set room($target) [expr {$room($target) - [cell_area $inst]}]

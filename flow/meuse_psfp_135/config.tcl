@@ -70,18 +70,23 @@ set strip_row_halo 2.5
 
 # CHANNEL LOGIC
 # Registers that each channel region holds, by name pattern: the capture registers at the macro pins, the way
-# compares, the write data and the output FIFO. Logic that only members drive or only members load joins them.
+# compares, the filter banks' select and read mux, the write data of the recovery table and the output FIFO.
+# Logic that only members drive or only members load joins them.
 # The meter and recovery loops stay in the west region at the channel mouths, because spread along a channel
-# their wires crowded its mouth far past what routing could carry.
+# their wires crowded its mouth far past what routing could carry. The meter's token write data stays there
+# too: it feeds the update stages alone, and in channel M each of its bits crossed the mouth twice.
 set channel_cells {
   S01 {u_stream_lookup/g_way?0?.captured* u_stream_lookup/g_way?1?.captured*
        u_stream_lookup/sel_match?0?* u_stream_lookup/sel_match?1?*}
   S23 {u_stream_lookup/g_way?2?.captured* u_stream_lookup/g_way?3?.captured*
        u_stream_lookup/sel_match?2?* u_stream_lookup/sel_match?3?*}
-  F   {u_filter/g_bank?0?.captured* u_filter/g_bank?1?.captured*}
-  M   {u_meter/config_held* u_meter/state_held* u_meter/write_data*}
+  F   {u_filter/g_bank?0?.captured* u_filter/g_bank?1?.captured* u_filter/u_bank_select/*}
+  M   {u_meter/config_held* u_meter/state_held*}
   R   {u_recovery/table_held* u_recovery/write_data* u_verdict/*}
 }
+# Every reader of channel M's registers is in the west region, so logic that joined them there only put its
+# outputs on the mouth beside the registers' own nets.
+set closed_channels {M}
 set read_data_weight 8                  ;# global placement weight of the SRAM read data nets
 set region_fill 0.50                    ;# share of a channel that its logic may take
 
