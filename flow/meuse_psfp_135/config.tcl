@@ -163,9 +163,6 @@ set macro_offset_groups {
 
 # ROUTING
 set route_adjustments {Metal2 0.20 Metal3 0.0 Metal4 0.0 Metal5 0.0}
-# One gcell row at the top of channel M's mouth, beside the meter configuration strip's pin edge, is left with 0
-# to 4 tracks over by small changes elsewhere (record Release 1.3 trials); the detailed route clears them.
-set route_overflow_allowed 4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
