@@ -33,6 +33,19 @@ if {[info exists ::env(ROUTE)] && $::env(ROUTE)} {
   }
   set report [file rootname $::env(USAGE)]_congestion.rpt
   file delete $report
+  # The global route leaves nets that have wires as they are, so on a routed stage every signal net's wires
+  # are taken out first, in this session only. A route without congestion stores no markers, and its report
+  # then repeats those of the stage's last route (the ECO's incremental one on 5_3_eco and later), so those are
+  # cleared too.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  puts "wires of $unwired nets taken out"
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
   global_route -congestion_report_file $report -allow_congestion
   set overflow 0
   set edges 0
