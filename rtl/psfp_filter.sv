@@ -102,9 +102,9 @@ module psfp_filter
   // BANK SELECT
   // One word leaves the filter channel for both readers. Each reads it in the
   // cycle after its capture: a frame in CHK, a read-back two cycles after its
-  // address cycle. The select is registered beside the mux, from the bank of
-  // the read-back captured last, else from frd_bank, which holds from SEL
-  // through CHK.
+  // address cycle. The select beside the mux loads in FRD and in each
+  // read-back's capture cycle, with the read-back's bank or else frd_bank,
+  // which holds from SEL through CHK.
   logic        select_next;
   logic [63:0] bank_word;
 
@@ -112,6 +112,8 @@ module psfp_filter
 
   psfp_bank_select u_bank_select (
     .clk         (clk),
+    .scan_en     (scan_en),
+    .select_load (frd_valid | access_read_done[0] | access_read_done[1]),
     .select_next (select_next),
     .bank0       (bank_data[0]),
     .bank1       (bank_data[1]),
@@ -280,15 +282,25 @@ endmodule
 (* keep_hierarchy *)
 module psfp_bank_select (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        select_load,
   input  logic        select_next,
   input  logic [63:0] bank0,
   input  logic [63:0] bank1,
   output logic [63:0] word
 );
 
+  logic select_clk;
   logic select;
 
-  always_ff @(posedge clk) begin
+  psfp_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select <= select_next;
   end
 

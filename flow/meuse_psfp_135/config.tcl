@@ -71,7 +71,8 @@ set strip_row_halo 2.5
 # CHANNEL LOGIC
 # Registers that each channel region holds, by name pattern: the capture registers at the macro pins, the way
 # compares, the filter banks' select and read mux, the write data of the recovery table and the output FIFO.
-# Logic that only members drive or only members load joins them.
+# Logic that only members drive or only members load joins them. The filter select's clock gate is left out, so
+# that clk itself needs no branch into channel F.
 # The meter and recovery loops stay in the west region at the channel mouths, because spread along a channel
 # their wires crowded its mouth far past what routing could carry. The meter's token write data stays there
 # too: it feeds the update stages alone, and in channel M each of its bits crossed the mouth twice.
@@ -80,7 +81,7 @@ set channel_cells {
        u_stream_lookup/sel_match?0?* u_stream_lookup/sel_match?1?*}
   S23 {u_stream_lookup/g_way?2?.captured* u_stream_lookup/g_way?3?.captured*
        u_stream_lookup/sel_match?2?* u_stream_lookup/sel_match?3?*}
-  F   {u_filter/g_bank?0?.captured* u_filter/g_bank?1?.captured* u_filter/u_bank_select/*}
+  F   {u_filter/g_bank?0?.captured* u_filter/g_bank?1?.captured* u_filter/u_bank_select/_* u_filter/u_bank_select/select*}
   M   {u_meter/config_held* u_meter/state_held*}
   R   {u_recovery/table_held* u_recovery/write_data* u_verdict/*}
 }
