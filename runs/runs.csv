@@ -33,3 +33,4 @@ release_1_3_trial_base,global route,,,,1566.24 x 2037.42,,-0.381,,0.059,274,,rel
 release_1_3_trial_g3g4,whole flow,,4562,,1566.24 x 2037.42,,0.203,0.00,0.050,0,,enables from registers and rebalanced updates; sign-off timing alone +0.210/+0.047; clk 3.038 ns over the 2.7 ns limit
 release_1_3_trial_tree,whole sign-off,,4562,654552,1566.24 x 2037.42,,0.103,0.00,0.047,0,0,buf_8/buf_16 tree: clk 2.405 ns; failed a clock leaf of fanout 9 and the power and area goals (41.12 mW)
 release_1_3,whole sign-off,37219,4562,636798,1566.24 x 2037.42,,0.111,0.00,0.029,0,0,clean clone at 4add0ca: grade SIGNOFF PASS (32) in 1445 s with clock gate lead 0.9 ns; release 1.2 rebuilt SIGNOFF PASS; routing_room stage_margins rc_fit pending
+release_1_4_mouths,whole flow,36896,4562,634869,1566.24 x 2037.42,,0.301,0.00,0.033,0,,bank select in channel F and channel M closed: nets across F 270 to 224 and M 774 to 348; no overflow allowed; room at +0.10 14 (S23); sign-off slack electrical power groups only (39.94 mW); clk 2.645 ns
