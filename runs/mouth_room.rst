@@ -107,8 +107,8 @@ Routing room
 
 The release target routes every net again with each layer's adjustment raised by 0.10. On a routed stage
 the router kept every wired net as it was and stored no markers of its own, so ``scripts/mouth_usage.tcl``
-reported the congestion markers that the ECO's incremental route had left (``GRT-1276`` in
-``5_3_eco.log``: 544 tracks on release 1.3). The script now takes the wires out and clears the markers before
+reported the congestion markers that the ECO's incremental route had left. The ECO's repair log gives the
+same figure for its global routes in memory, 544 tracks on release 1.3. The script now takes the wires out and clears the markers before
 its route. At +0.30 it reads 1,229 tracks on release 1.4's global route stage and 968 on its final layout, so
 the route on a routed stage does count.
 
