@@ -7,9 +7,9 @@ THREADS ?= 4
 # of the sources with release 1.4's patches (release/1_4) taken out, with the settings of
 # flow/meuse_psfp_release_1_3. Release 1.2, the 115 MHz part, is built from a copy with the grade's patches
 # (release/1_3) taken out as well, with the settings of flow/meuse_psfp_release_1_2. make release-1.3 and make
-# release-1.2 build and sign them off. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is built from a
-# copy with the patches of releases 1.3, 1.2 and 1.1 taken out, and release 1.1 is the ECO of eco/gate_open on that
-# block. make release-1.1 builds and signs off both.
+# release-1.2 build and sign them off. Release 1.0's frozen block (LAYOUT=meuse_psfp, the settings of
+# flow/meuse_psfp) is built from a copy with the patches of releases 1.4, 1.3, 1.2 and 1.1 taken out, and release
+# 1.1 is the ECO of eco/gate_open on that block. make release-1.1 builds and signs off both.
 CURRENT := $(BLOCK)_135
 # Layouts of the 135 MHz grade
 GRADES := $(CURRENT) $(BLOCK)_release_1_3
@@ -510,6 +510,17 @@ $(REPORTS)/%_mouths.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 $(REPORTS)/%_mouths_routed.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 	@mkdir -p $(@D)
 	@STAGE=$* USAGE=$@ ROUTE=1 $(RUN_LAYOUT) scripts/mouth_usage.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Nets across each channel's mouth by group, against the horizontal tracks that the mouth offers, from the
+# placement and the global route of DEMAND_STAGE.
+.PHONY: mouth-demand
+DEMAND_STAGE ?= 6_final
+mouth-demand: $(REPORTS)/$(DEMAND_STAGE)_demand.txt
+	@cat $<
+
+$(REPORTS)/%_demand.txt: $(BUILD_DIR)/%.odb scripts/mouth_demand.tcl
+	@mkdir -p $(@D)
+	@STAGE=$* DEMAND=$@ $(RUN_LAYOUT) scripts/mouth_demand.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
 
 # RELEASE TARGETS
 # The targets of the current release that the sign-off does not compute: standard cells placed and tie cells
