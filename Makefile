@@ -454,7 +454,9 @@ $(REPORTS)/cells.txt: $(foreach stage,$(CELL_STAGES),$(BUILD_DIR)/$(stage).odb) 
 	@for stage in $(CELL_STAGES); do STAGE=$$stage $(RUN_LAYOUT) scripts/cell_classes.tcl 2>&1 | grep "^CELLS" || exit 1; done > $@
 	@cat $@
 
-picture: $(foreach view,place congestion clock routed,doc/$(LAYOUT)_$(view).png)
+# Layouts with spare cells get a picture with their clusters marked.
+PICTURE_VIEWS := place congestion clock routed $(if $(SPARE_CHECKS),spares)
+picture: $(foreach view,$(PICTURE_VIEWS),doc/$(LAYOUT)_$(view).png)
 
 # Placement, the congestion map of the global route, the clock nets and the routed block, each named by strip
 # and channel. The pictures start from DEF, since the picture tool can't read the layout tool's databases.
@@ -462,6 +464,7 @@ PICTURE_STAGE_place := 3_place
 PICTURE_STAGE_congestion := 5_1_grt
 PICTURE_STAGE_clock := 6_final
 PICTURE_STAGE_routed := 6_final
+PICTURE_STAGE_spares := 6_final
 .SECONDEXPANSION:
 doc/$(LAYOUT)_%.png: $(BUILD_DIR)/$$(PICTURE_STAGE_$$*).odb scripts/picture.tcl scripts/annotate.py
 	@mkdir -p $(REPORTS)

@@ -649,3 +649,99 @@ grade's plan (G1 to G5), with what the grade does about each.
      - The reset value stays. The interface and integration notes give
        the boot write of 0x768 before traffic.
      - ``check-cycle-ns`` and ``check-cycle-ns-bad``
+
+Review of release 1.3 and of the release 1.4 plan
+-------------------------------------------------
+
+The findings of the review of release 1.3 (U1 to U4) and of the review of the
+release 1.4 plan (V1 to V5), with what release 1.4 does about each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - U1
+     - Routing room at +0.10 lost at the mouths of channels F and M, and
+       the detailed route allowed to start on 4 tracks of overflow.
+     - serious
+     - The demand at each mouth is counted net by net against its
+       horizontal tracks (``make mouth-demand``). One registered bank
+       select and one 64-bit read mux sit in channel F and serve both
+       the lookup and the table read-back
+       (``release/1_4/bank_select.patch``), so 64 bits cross F's mouth in
+       place of 128. Channel M keeps its capture registers alone, without
+       the meter's write data and joined logic (``closed_channels``).
+       ``route_overflow_allowed`` is gone. The 544 tracks of release 1.3
+       were congestion markers left by the ECO's incremental route, which
+       the room script reported; it now takes the wires out and clears
+       the markers before its route, and reads 15 tracks on release 1.3.
+     - the routing-room target (``make release-targets``) and the mouth
+       demand table of the record Release 1.4
+   * - U2
+     - One SRAM address breaks the stage margins.
+     - serious
+     - A delay cell that hold repair put on ``u_ctrl/clear_valid``'s
+       output for the write-data zeroing of two SRAMs also sat on the
+       clear select into every address mux, and a second delay served
+       ``A_ADDR[5]``'s own short path from ``ver_handle[5]``. Repair kept
+       only zero setup slack on a padded path. The grade's settings give
+       hold repair a setup floor of 1.0 ns (``hold_setup_floor``), so its
+       cells land on the branches that only the short paths take.
+     - ``check-margins`` (record Stage margins of release 1.4)
+   * - U3
+     - The release figures came from more than one commit.
+     - serious
+     - CI, every build, every own check with its bad input and every
+       sign-off of the release ran in one clean clone of one commit.
+     - the record Release 1.4
+   * - U4
+     - No spare cells in the base layers.
+     - serious
+     - Spare clusters by plan (plan, Release 1.4: spare cells), and a
+       scripted metal-only change on a copy of the routed layout.
+     - ``make spare-report``, ``make spare-trial-signoff`` (record Spare
+       trial)
+   * - V1
+     - Spare flops off the chains and the reset fail the project's
+       checks and cannot be freed on metal alone.
+     - serious
+     - The clusters are placed after global placement, before the scan
+       chains, the reset and scan-enable trees and tie repair. Each spare
+       flop is a sink of ungated ``clk``, a load of the core reset and
+       scan-enable trees and a link of a chain, with ``D`` tied.
+     - ``check-scan``, ``check-scan-capture``, ``check-reset`` and the
+       floorplan rules on release 1.4; the spare report's flop lines; the
+       spare trial, which uses a spare flop
+   * - V2
+     - One or two clusters cannot cover a channel.
+     - serious
+     - Each region's count follows its register span: a staggered grid of
+       140 um over the west registers, and along each channel as many
+       clusters as cover its registers, with a cluster added for any
+       register still beyond the reach.
+     - ``make spare-report`` (fails a register beyond 150 um) and
+       ``spare-report-bad``
+   * - V3
+     - Spare area and power understated.
+     - serious
+     - The budget is derived from the LEF and the typical Liberty in the
+       plan, and release 1.4's goals were derived again before its first
+       layout (655,000 um2, 40.2 mW).
+     - the goals of release 1.4's configuration
+   * - V4
+     - Spare flops in the channels have no free-running leaf.
+     - serious
+     - Channel clusters hold no flop.
+     - ``check-clock`` and the sign-off's fanout check on release 1.4
+   * - V5
+     - The routing fix reached channel F only.
+     - serious
+     - M's mouth is counted and planned as F's (U1), no overflow is
+       allowed to the detailed route, and the spare report fails a
+       cluster in a mouth band.
+     - the mouth demand table, the routing-room target, ``make
+       spare-report``

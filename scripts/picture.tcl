@@ -38,6 +38,22 @@ foreach {channel members nominal} $channels {
   lassign $channel_box($channel) x0 y0 x1 y1
   puts $labels "[pixel [expr {$x0 + ($x1 - $x0) / 8}] [expr {($y0 + $y1) / 2}]] channel $channel"
 }
+
+# SPARE CLUSTERS
+# A ring at the middle of each cluster's cells
+if {$view eq "spares"} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> cluster]} continue
+    lassign [$inst getLocation] x y
+    lappend spare_x($cluster) $x
+    lappend spare_y($cluster) $y
+  }
+  foreach cluster [array names spare_x] {
+    set x [expr {[tcl::mathop::+ {*}$spare_x($cluster)] / [llength $spare_x($cluster)]}]
+    set y [expr {[tcl::mathop::+ {*}$spare_y($cluster)] / [llength $spare_y($cluster)]}]
+    puts $labels "[pixel $x $y] @"
+  }
+}
 close $labels
 
 # PICTURE
@@ -59,6 +75,9 @@ switch $view {
     lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock true}
   }
   routed {}
+  spares {
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  }
 }
 save_image -width $width -area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] \
   [expr {[$die yMax] / $dbu}]] {*}$options $::env(PICTURE)
