@@ -84,6 +84,20 @@ proc place_offset_macros {offset rounds update} {
     }
   }
 
+  # Where the block sets macro_offset_pins_first, each SRAM hangs on its tap behind one buffer before the groups
+  # are padded. Its first stage lies beside the SRAM, up to 500 um from the gate, and that wire on the tap made
+  # the state group 0.25 ns later once it was hung only after the padding.
+  if {[info exists ::macro_offset_pins_first] && $::macro_offset_pins_first} {
+    foreach group [offset_groups] {
+      lassign $group macro gate capture
+      set iterm [$macro findITerm $::macro_clock_pin]
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [[$gate findITerm CLK] getNet]
+        lappend inserted [offset_buffer $iterm $gate]
+      }
+    }
+  }
+
   # CAPTURE GROUPS
   # Each group is brought within macro_group_skew of the latest sink of the clock, as the tree stands before,
   # so that the SRAM's lead over every sink of the tree is the offset and that spread alone. With the target at
@@ -142,4 +156,43 @@ proc place_offset_macros {offset rounds update} {
   }
   puts "clock offset: [llength $inserted] buffers"
   return $inserted
+}
+
+# One stage more or less ahead of each SRAM whose offset at the slow corner lies outside the planned one by more
+# than half a stage, on the timing as it stands. A stage goes only where the pin's driver is an offset buffer of
+# its own. Returns the nets whose wires no longer fit their pins.
+proc trim_offset_macros {offset} {
+  set changed {}
+  foreach group [offset_groups] {
+    lassign $group macro gate capture
+    set iterm [$macro findITerm $::macro_clock_pin]
+    set pin [sta::db_to_sta_pin $iterm]
+    set earliest [tcl::mathfunc::min {*}[lmap register $capture { slow_arrival $register }]]
+    set lead [expr {$earliest - [slow_arrival $pin]}]
+    set name [get_full_name [sta::db_to_sta_inst $macro]]
+    set net [$iterm getNet]
+    if {$lead > $offset + $::macro_offset_step / 2} {
+      set buffer [offset_buffer $iterm $gate]
+      lappend changed [$net getName] [[$iterm getNet] getName]
+      puts [format "clock offset trim: %s %.3f ns ahead, %s added" $name $lead [$buffer getName]]
+    } elseif {$lead < $offset - $::macro_offset_step / 2} {
+      set buffer [$net getFirstDriverInst]
+      set loads [lmap sink [$net getITerms] { if {![$sink isInputSignal]} continue; set sink }]
+      if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $::macro_offset_cell || [llength $loads] != 1} {
+        puts [format "clock offset trim: %s %.3f ns ahead, no stage of its own to take out" $name $lead]
+        continue
+      }
+      set input [$buffer findITerm A]
+      set upstream [$input getNet]
+      set buffer_name [$buffer getName]
+      $iterm disconnect
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $iterm connect $upstream
+      lappend changed [$upstream getName]
+      puts [format "clock offset trim: %s %.3f ns ahead, %s taken out" $name $lead $buffer_name]
+    }
+  }
+  return $changed
 }

@@ -1,8 +1,14 @@
+# SRAM CLOCK OFFSETS
+# Routing moved bank 1's SRAM 0.1 ns later against its capture group, below the planned offset less half a
+# stage, so each offset SRAM gains or loses one stage here on the extracted route. That runs once and ahead of the
+# leaf balance, because offsets trimmed on timing that had not seen the balance buffers' wires ended up to 0.6 ns
+# after their capture registers.
+set offset_buffers 100000                 ;# names clear of the clock tree stage's
+set touched_nets [concat $touched_nets [trim_offset_macros $macro_clock_offset]]
+
 # CLOCK LEAF BALANCE
 # Estimates at the clock tree stage put some branches up to 0.3 ns later than extraction finds them, so the leaf
-# balance runs once more on the extracted tree. Its buffers change the leaf nets, which are routed again. The
-# offset SRAMs keep the stages of the clock tree stage: trimmed here, on timing that had not seen the new
-# buffers' wires, they ended up to 0.6 ns after their capture registers.
+# balance runs once more on the extracted tree. Its buffers change the leaf nets, which are routed again.
 set balance_buffers 100000                ;# names clear of the clock tree stage's
 foreach inst [balance_clock_leaves $eco_skew_target 1 {}] {
   foreach iterm [$inst getITerms] {
