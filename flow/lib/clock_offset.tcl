@@ -159,24 +159,52 @@ proc place_offset_macros {offset rounds update} {
 }
 
 # One stage more or less ahead of each SRAM whose offset at the slow corner lies outside the planned one by more
-# than half a stage, on the timing as it stands. A stage goes only where the pin's driver is an offset buffer of
-# its own. Returns the nets whose wires no longer fit their pins.
-proc trim_offset_macros {offset} {
+# than half a stage, on the timing as it stands. With a group skew given, each capture group is first padded to
+# within it of the latest sink, and a padded register counts one balance step later. A stage goes only where the
+# pin's driver is an offset buffer of its own. Returns the nets whose wires no longer fit their pins.
+proc trim_offset_macros {offset {group_skew ""}} {
   set changed {}
+  set latest [tcl::mathfunc::max {*}[lmap pin [clock_sinks [get_clocks clk]] { slow_arrival $pin }]]
   foreach group [offset_groups] {
     lassign $group macro gate capture
     set iterm [$macro findITerm $::macro_clock_pin]
     set pin [sta::db_to_sta_pin $iterm]
-    set earliest [tcl::mathfunc::min {*}[lmap register $capture { slow_arrival $register }]]
-    set lead [expr {$earliest - [slow_arrival $pin]}]
+    set sram [slow_arrival $pin]
     set name [get_full_name [sta::db_to_sta_inst $macro]]
+    set arrivals [lmap register $capture { list $register [slow_arrival $register] }]
+    set lates [lmap entry $arrivals { lindex $entry 1 }]
+    if {$group_skew ne ""} {
+      set early [expr {$latest - $group_skew - $::clock_balance_step / 2}]
+      set padded [pad_early_leaves $arrivals $group_skew $latest]
+      foreach buffer $padded {
+        foreach buffer_pin [$buffer getITerms] {
+          if {[$buffer_pin getNet] ne "NULL" && [[$buffer_pin getNet] getSigType] ni {POWER GROUND}} { lappend changed [[$buffer_pin getNet] getName] }
+        }
+      }
+      set lates [lmap late $lates { expr {$late < $early ? $late + $::clock_balance_step : $late} }]
+      puts [format "clock offset trim: group of %s %.3f to %.3f ns, latest sink %.3f, %d leaves padded" $name \
+        [tcl::mathfunc::min {*}[lmap entry $arrivals { lindex $entry 1 }]] [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]] $latest [llength $padded]]
+    }
+    set lead [expr {[tcl::mathfunc::min {*}$lates] - $sram}]
     set net [$iterm getNet]
-    if {$lead > $offset + $::macro_offset_step / 2} {
+    set floor [expr {$offset - $::macro_offset_step / 2}]
+
+    # A stage is added only where the offset stays at the planned one or above with it. The padded leaves and
+    # the new stage are known here to about 0.02 ns, and one added at 0.418 ns left the config SRAM at 0.298.
+    set driver [$net getFirstDriverInst]
+    set stage $::macro_offset_step
+    if {$driver ne "NULL" && [[$driver getMaster] getName] eq $::macro_offset_cell} {
+      set stage [expr {$sram - [slow_arrival [sta::db_to_sta_pin [$driver findITerm A]]]}]
+    }
+    if {$lead > $offset + $::macro_offset_step / 2 && $lead - $stage >= $offset} {
+      # The stage joins the region of the one it follows, since a gate outside the channels has none to give.
+      set region [$driver getRegion]
       set buffer [offset_buffer $iterm $gate]
+      if {[$buffer getRegion] eq "NULL" && $region ne "NULL"} { $region addInst $buffer }
       lappend changed [$net getName] [[$iterm getNet] getName]
       puts [format "clock offset trim: %s %.3f ns ahead, %s added" $name $lead [$buffer getName]]
-    } elseif {$lead < $offset - $::macro_offset_step / 2} {
-      set buffer [$net getFirstDriverInst]
+    } elseif {$lead < $floor} {
+      set buffer $driver
       set loads [lmap sink [$net getITerms] { if {![$sink isInputSignal]} continue; set sink }]
       if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $::macro_offset_cell || [llength $loads] != 1} {
         puts [format "clock offset trim: %s %.3f ns ahead, no stage of its own to take out" $name $lead]
@@ -192,6 +220,8 @@ proc trim_offset_macros {offset} {
       $iterm connect $upstream
       lappend changed [$upstream getName]
       puts [format "clock offset trim: %s %.3f ns ahead, %s taken out" $name $lead $buffer_name]
+    } else {
+      puts [format "clock offset trim: %s %.3f ns ahead" $name $lead]
     }
   }
   return $changed

@@ -1,10 +1,12 @@
 # SRAM CLOCK OFFSETS
 # Routing moved bank 1's SRAM 0.1 ns later against its capture group, below the planned offset less half a
-# stage, so each offset SRAM gains or loses one stage here on the extracted route. That runs once and ahead of the
-# leaf balance, because offsets trimmed on timing that had not seen the balance buffers' wires ended up to 0.6 ns
-# after their capture registers.
+# stage, and left the config group 0.19 ns under the latest sink. Here on the extracted route each capture group
+# is padded again as at the clock tree stage, and each offset SRAM then gains or loses one stage. That runs once
+# and ahead of the leaf balance, because offsets trimmed on timing that had not seen the balance buffers' wires
+# ended up to 0.6 ns after their capture registers.
 set offset_buffers 100000                 ;# names clear of the clock tree stage's
-set touched_nets [concat $touched_nets [trim_offset_macros $macro_clock_offset]]
+set balance_buffers 200000
+set touched_nets [concat $touched_nets [trim_offset_macros $macro_clock_offset $macro_group_skew]]
 
 # CLOCK LEAF BALANCE
 # Estimates at the clock tree stage put some branches up to 0.3 ns later than extraction finds them, so the leaf
