@@ -861,7 +861,11 @@ and the SRAM share the tree down to there, and buf_2 stages beside the pin set
 the offset. The capture groups are padded to within 0.075 ns and half a
 balance buffer of the latest sink, and the flow's leaf balance leaves the SRAM
 pins alone. The budget is offset plus group spread plus the latest sink's lead
-over the group, at most 0.6 ns. A trial tree on release 1.2's placement with
+over the group, at most 0.6 ns. Each SRAM is hung on its tap before the groups
+are padded, so that the padding sees the wire to its first stage. On the
+extracted route the ECO pads the groups again and gives each SRAM one stage
+more or less, adding one only where the offset stays at 0.35 ns or above
+(record Clock check on release 1.4). A trial tree on release 1.2's placement with
 the grade's settings gave offsets of 0.301 to 0.364 ns and budgets of 0.447 to
 0.564 ns, with clk at 2.497 ns and 0.564 ns of skew at the slow corner
 (record Release 1.3 trials). The early SRAM clocks take 0.35 ns from every SRAM
