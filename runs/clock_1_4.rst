@@ -135,12 +135,19 @@ Checks run on the rebuild
 * ``check-margins``: FAIL at the route stage, where a loss of 0.100 ns exceeds the margin of 0.10 ns by less
   than the report's rounding. The seeded build lost 0.109 ns there. The worst endpoint is +0.256 ns.
 * ``spare-report``: PASS at 3_place and at 6_final (73 clusters, 45 flops, worst reach 146.4 um).
+* The sign-off's ``slack``, ``electrical`` and ``clocks`` groups on the final layout:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 68 s
+   PASS  electrical   19 of 19 items passed, 68 s
+   PASS  clocks       16 of 16 items passed, 161 s
+   figures: period_ns=7.407 setup_slack_ns=0.29489 hold_slack_ns=0.040603
 
 Not run
 -------
 
-* The sign-off, its ``slack``, ``electrical`` and ``clocks`` groups and the equivalence proofs were not run on
-  the rebuild.
+* The rest of the sign-off and the equivalence proofs were not run on the rebuild.
 * Power was not measured, and the 164 extra clock tree cells will cost some of it.
 * Release 1.3 and older were not rebuilt. We expect their layouts to stay byte-identical, because they set no
   ``macro_offset_pins_first`` and only the grade's ECO calls the trim, but no build has shown it.

@@ -35,4 +35,4 @@ release_1_3_trial_tree,whole sign-off,,4562,654552,1566.24 x 2037.42,,0.103,0.00
 release_1_3,whole sign-off,37219,4562,636798,1566.24 x 2037.42,,0.111,0.00,0.029,0,0,clean clone at 4add0ca: grade SIGNOFF PASS (32) in 1445 s with clock gate lead 0.9 ns; release 1.2 rebuilt SIGNOFF PASS; routing_room stage_margins rc_fit pending
 spares_1_4,final layout,38329,4610,653257,1566.24 x 2037.42,,0.159,0.00,0.060,0,,75 spare clusters (48 west with a flop and 27 in the channels) and worst reach 145.0 um; sign-off slack electrical placement routing clocks logic groups only; area goal 650000 missed
 release_1_4_mouths,whole flow,36896,4562,634869,1566.24 x 2037.42,,0.301,0.00,0.033,0,,bank select in channel F and channel M closed: nets across F 270 to 224 and M 774 to 348; no overflow allowed; room at +0.10 14 (S23); sign-off slack electrical power groups only (39.94 mW); clk 2.645 ns
-clock_1_4,final layout,38776,4562,654763,1566.24 x 2037.42,,0.256,0.00,0.042,0,0,SRAMs hung before the capture groups are padded and an offset trim in the ECO: clk 2.303/0.554 ns and every SRAM budget 0.554 ns or less; check-margins still fails at route by 0.100 ns; no sign-off run
+clock_1_4,final layout,38776,4562,654763,1566.24 x 2037.42,,0.256,0.00,0.042,0,0,SRAMs hung before the capture groups are padded and an offset trim in the ECO: clk 2.303/0.554 ns and every SRAM budget 0.554 ns or less; check-margins still fails at route by 0.100 ns; sign-off slack electrical clocks groups only (+0.295/+0.041 ns)
