@@ -8,7 +8,48 @@ set boxes {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] { lappend boxes [list $region $box] }
 }
+
+# GUARDED MOUTHS
+# In a channel that the block's settings list in mouth_guarded_channels, a cell joins only if it takes at least as
+# many nets off the mouth as it puts on. A macro counts with the channel that its pin edge faces, and a cell on a
+# port net always joins, so that port buffers east of a region keep to it.
+set guarded_regions [expr {[info exists mouth_guarded_channels] ? $mouth_guarded_channels : {}}]
+array unset macro_region
+if {[llength $guarded_regions]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach entry $boxes {
+      lassign $entry region box
+      if {[$macro yMin] == [$box yMax] || [$macro yMax] == [$box yMin]} { set macro_region([$inst getName]) [$region getName] }
+    }
+  }
+}
+proc join_side {inst} {
+  if {[info exists ::macro_region([$inst getName])]} { return $::macro_region([$inst getName]) }
+  set region [$inst getRegion]
+  expr {$region eq "NULL" ? "" : [$region getName]}
+}
+proc mouth_gain {inst region} {
+  set inside 0
+  set outside 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} { return 1 }
+    set sides {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lappend sides [join_side [$other getInst]]
+    }
+    if {$region in $sides} { incr inside }
+    if {[llength [lsearch -all -exact -not $sides $region]]} { incr outside }
+  }
+  expr {$inside >= $outside}
+}
+
 array unset joined
+array unset kept_out
 foreach inst [$block getInsts] {
   if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
   set bbox [$inst getBBox]
@@ -24,9 +65,14 @@ foreach inst [$block getInsts] {
       set distance $away
     }
   }
+  if {$nearest ne "" && [$nearest getName] in $guarded_regions && ![mouth_gain $inst [$nearest getName]]} {
+    incr kept_out([$nearest getName])
+    continue
+  }
   if {$nearest ne ""} {
     $nearest addInst $inst
     incr joined([$nearest getName])
   }
 }
 foreach name [lsort [array names joined]] { puts "region $name: $joined($name) repair cells joined" }
+foreach name [lsort [array names kept_out]] { puts "region $name: $kept_out($name) cells kept out at the mouth" }
