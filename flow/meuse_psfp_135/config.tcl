@@ -88,9 +88,10 @@ set channel_cells {
 # Every reader of channel M's registers is in the west region, so logic that joined them there only put its
 # outputs on the mouth beside the registers' own nets.
 set closed_channels {M}
-# Global placement pulls some west logic over the column, and region_join then adopted it into the channel beside
-# it: the control unit's way read-back mux into S23, parser and filter registers into R. In these channels a cell
-# joins only if it takes at least as many nets off the mouth as it puts on.
+# Cells that global placement and repair leave over the column were adopted by the channel beside them: the
+# control unit's way read-back mux, which takes captures of both S01 and S23, in S23, and in both channels
+# repair buffers on nets whose loads are mostly west. In these channels a cell joins only if it takes at least
+# as many nets off the mouth as it puts on.
 set mouth_guarded_channels {S23 R}
 set read_data_weight 8                  ;# global placement weight of the SRAM read data nets
 set region_fill 0.50                    ;# share of a channel that its logic may take
