@@ -162,7 +162,7 @@ proc place_offset_macros {offset rounds update} {
 # than half a stage, on the timing as it stands. With a group skew given, each capture group is first padded to
 # within it of the latest sink, and a padded register counts one balance step later. A stage goes only where the
 # pin's driver is an offset buffer of its own. Returns the nets whose wires no longer fit their pins.
-proc trim_offset_macros {offset {group_skew ""}} {
+proc trim_offset_macros {offset {group_skew ""} {budget ""}} {
   set changed {}
   set latest [tcl::mathfunc::max {*}[lmap pin [clock_sinks [get_clocks clk]] { slow_arrival $pin }]]
   foreach group [offset_groups] {
@@ -191,12 +191,16 @@ proc trim_offset_macros {offset {group_skew ""}} {
 
     # A stage is added only where the offset stays at the planned one or above with it. The padded leaves and
     # the new stage are known here to about 0.02 ns, and one added at 0.418 ns left the config SRAM at 0.298.
+    # With a budget given, a stage is added only where the SRAM leads the latest sink by more than the budget,
+    # because a stage added after the global route costs its reads up to 0.15 ns that no margin of that stage
+    # covers (the recovery table's captures, record Release 1.4).
     set driver [$net getFirstDriverInst]
     set stage $::macro_offset_step
     if {$driver ne "NULL" && [[$driver getMaster] getName] eq $::macro_offset_cell} {
       set stage [expr {$sram - [slow_arrival [sta::db_to_sta_pin [$driver findITerm A]]]}]
     }
-    if {$lead > $offset + $::macro_offset_step / 2 && $lead - $stage >= $offset} {
+    set over_budget [expr {$budget eq "" || $latest - $sram > $budget}]
+    if {$over_budget && $lead > $offset + $::macro_offset_step / 2 && $lead - $stage >= $offset} {
       # The stage joins the region of the one it follows, since a gate outside the channels has none to give.
       set region [$driver getRegion]
       set buffer [offset_buffer $iterm $gate]

@@ -175,6 +175,7 @@ set macro_group_skew 0.075              ;# ns, capture groups below the latest s
 set macro_offset_cell sg13g2_buf_2      ;# ahead of an SRAM clock pin
 set macro_offset_step 0.10              ;# ns, delay of one at the slow corner
 set macro_offset_pins_first 1           ;# SRAMs hang on their taps before the groups are padded
+set macro_offset_budget 0.57            ;# ns from an SRAM to the latest sink above which the ECO adds a stage
 set macro_offset_groups {
   u_filter/g_bank[0].u_sram/u_macro u_filter/g_bank[0].u_capture_gate/u_cell u_filter/g_bank[0].captured*/CLK
   u_filter/g_bank[1].u_sram/u_macro u_filter/g_bank[1].u_capture_gate/u_cell u_filter/g_bank[1].captured*/CLK

@@ -6,7 +6,7 @@
 # ended up to 0.6 ns after their capture registers.
 set offset_buffers 100000                 ;# names clear of the clock tree stage's
 set balance_buffers 200000
-set touched_nets [concat $touched_nets [trim_offset_macros $macro_clock_offset $macro_group_skew]]
+set touched_nets [concat $touched_nets [trim_offset_macros $macro_clock_offset $macro_group_skew $macro_offset_budget]]
 
 # CLOCK LEAF BALANCE
 # Estimates at the clock tree stage put some branches up to 0.3 ns later than extraction finds them, so the leaf
