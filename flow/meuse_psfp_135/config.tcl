@@ -164,7 +164,10 @@ set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 set hold_setup_floor 1.0                ;# ns of setup slack that hold repair leaves on a padded path
 set gate_drive_cell sg13g2_buf_8        ;# beside each clock gate
 set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
-set clock_skew_target 0.30              ;# ns at the slow corner before routing
+# With the spare flops the tree drew 0.54 mW more than release 1.3's, 1.08 mW of it in 326 balance buffers, and
+# 0.30 ns left the block at 40.33 mW over its goal of 40.2. At 0.35 ns it has 1,381 tree cells and 40.0 mW, with
+# 0.528 ns of skew at sign-off's slow corner.
+set clock_skew_target 0.35              ;# ns at the slow corner before routing
 set clock_balance_step 0.15             ;# ns, delay of one balance buffer at the slow corner
 set macro_clock_pin A_CLK
 # The 512x64 reads take 6.8 ns of the period, so these SRAMs are clocked ahead of their capture registers: each
