@@ -16,19 +16,19 @@ meuse_psfp,timed_endpoints,19631
 meuse_psfp,wire_length_um,3.53123e+06
 meuse_psfp_135,bench_cycles_per_header,2
 meuse_psfp_135,bench_latency_cycles,16
-meuse_psfp_135,cell_area_um2,636798
+meuse_psfp_135,cell_area_um2,644640
 meuse_psfp_135,core_area_um2,3.19109e+06
 meuse_psfp_135,die_area_um2,3.26814e+06
-meuse_psfp_135,excepted_endpoints,848
+meuse_psfp_135,excepted_endpoints,938
 meuse_psfp_135,exceptions,12
-meuse_psfp_135,hold_slack_ns,0.028961
+meuse_psfp_135,hold_slack_ns,0.057387
 meuse_psfp_135,max_delays_ns,47.407
 meuse_psfp_135,period_ns,7.407
-meuse_psfp_135,power_mw,39.6252
-meuse_psfp_135,setup_slack_ns,0.111293
-meuse_psfp_135,synth_cells,28935
-meuse_psfp_135,timed_endpoints,19693
-meuse_psfp_135,wire_length_um,3.65088e+06
+meuse_psfp_135,power_mw,40.005387
+meuse_psfp_135,setup_slack_ns,0.321669
+meuse_psfp_135,synth_cells,28843
+meuse_psfp_135,timed_endpoints,19875
+meuse_psfp_135,wire_length_um,3.52243e+06
 meuse_psfp_gate_open,bench_cycles_per_header,2
 meuse_psfp_gate_open,bench_latency_cycles,16
 meuse_psfp_gate_open,cell_area_um2,677397
@@ -59,3 +59,18 @@ meuse_psfp_release_1_2,setup_slack_ns,0.823055
 meuse_psfp_release_1_2,synth_cells,28616
 meuse_psfp_release_1_2,timed_endpoints,19645
 meuse_psfp_release_1_2,wire_length_um,3.593e+06
+meuse_psfp_release_1_3,bench_cycles_per_header,2
+meuse_psfp_release_1_3,bench_latency_cycles,16
+meuse_psfp_release_1_3,cell_area_um2,636798
+meuse_psfp_release_1_3,core_area_um2,3.19109e+06
+meuse_psfp_release_1_3,die_area_um2,3.26814e+06
+meuse_psfp_release_1_3,excepted_endpoints,848
+meuse_psfp_release_1_3,exceptions,12
+meuse_psfp_release_1_3,hold_slack_ns,0.028961
+meuse_psfp_release_1_3,max_delays_ns,47.407
+meuse_psfp_release_1_3,period_ns,7.407
+meuse_psfp_release_1_3,power_mw,39.6252
+meuse_psfp_release_1_3,setup_slack_ns,0.111293
+meuse_psfp_release_1_3,synth_cells,28935
+meuse_psfp_release_1_3,timed_endpoints,19693
+meuse_psfp_release_1_3,wire_length_um,3.65088e+06
