@@ -690,8 +690,14 @@ release 1.4 plan (V1 to V5), with what release 1.4 does about each.
        ``A_ADDR[5]``'s own short path from ``ver_handle[5]``. Repair kept
        only zero setup slack on a padded path. The grade's settings give
        hold repair a setup floor of 1.0 ns (``hold_setup_floor``), so its
-       cells land on the branches that only the short paths take.
-     - ``check-margins`` (record Stage margins of release 1.4)
+       cells land on the branches that only the short paths take. The
+       worst SRAM address path of the release run is at +1.272 ns. On
+       release 1.4's final layout one other endpoint
+       (``u_meter/mid_buckets[14]``) misses the tree
+       stage's margin by 0.064 ns since the tree's skew target was
+       raised for the power goal; listed.
+     - ``check-margins`` (records Stage margins of release 1.4 and
+       Release 1.4); ``signoff/pending``
    * - U3
      - The release figures came from more than one commit.
      - serious

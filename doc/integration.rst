@@ -76,6 +76,35 @@ clock the grade's boundary about 0.15 ns earlier at slow than release 1.2's. The
 0.30 to 0.40 ns ahead of their capture registers inside the block (the plan, Speed grade 135 MHz). None of them
 lies on a boundary path, so the chip sees the offset only as the block's internal skew.
 
+Release 1.4, the grade's tape-out base. Release 1.4 keeps release 1.3's function, outline, ports, pin
+shapes, pin order, straps, port budgets and boot write. Its views are committed in ``views/release_1_4``, and
+the chip must take these, not ``views/grade_135``, for the following:
+
+* The timing models change with the new layout (clock arrivals below).
+* The scan description changes. The nine chains hold 4,607 flops in place of 4,562, the 45 spare flops
+  included, so chain lengths and order differ and test patterns must be made again from release 1.4's
+  netlist.
+* Power changes slightly (below).
+
+``make clock-insertion`` on release 1.4's final layout in the release run (run ``integration/clock``) gives
+``clk`` at 1.600 to 2.129 ns at the slow corner (late arrivals, 0.528 ns of skew) and 0.670 to 0.897 ns at fast,
+with a mean of 1.715 ns at slow and 0.706 ns at fast, against 1.697 and 0.681 ns in release 1.3. A chip that
+balances to the block's mean clocks release 1.4's boundary about 0.02 ns later than release 1.3's. The five
+512x64 SRAMs are clocked 0.346 to 0.483 ns ahead of their capture registers, inside the block only.
+
+``make power-figures`` in the same run (typical corner, the kit's typical SRAM models): 40.01 mW on the workload
+(clock 6.81, SRAM 19.56), 73.99 mW back to back (clock 9.89, SRAM 35.82) and 20.44 mW idle (clock 5.30, SRAM
+9.72), against 39.63, 73.75 and 19.98 mW for release 1.3. The 45 spare flops and their clock leaves take about
+0.7 mW of it. Static IR drop is 0.098% (sign-off, chip straps every 100 um).
+
+Spare cells for metal-only changes. The spares are named ``spare_<cluster>_<cell>_<n>`` (clusters ``w0`` to
+``w44`` in the west region, ``s01_*``, ``s23_*``, ``f*``, ``m*`` and ``r*`` in the channels), their ties
+``spare_<cluster>_low_<n>``. A change must lift the dont_touch mark of each spare and tie net that it edits,
+because the layout database refuses pin changes under it. A gate is used by moving its inputs off the tie net
+and joining its output. A spare flop is used by moving ``D`` off its tie and taking ``Q`` to its loads, its
+clock, reset, scan enable and chain link staying as they are. Every change that uses a flop changes what the
+chain captures, so the test patterns must be made again.
+
 APB access at full load. At 45 Gb/s of minimum frames (66.96 Mframes/s) against the grade's 67.5 M slots/s,
 about one slot in 125 is idle. A read or write of the meter state or recovery table waits for an idle slot,
 so it can hold ``apb_pready`` low for about 125 slots, 250 ``clk`` cycles or 1.85 us, about 93 ``apb_clk``

@@ -1,6 +1,65 @@
 Meuse-PSFP release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the 135 MHz grade's tape-out base. Function, locked testbench, limits, outline, ports, pin shapes
+and pin order are those of release 1.3, and software still writes 0x768 to ``CYCLE_NS`` after every core reset.
+After tape-out a change to the block must be made on metal alone, so the base layers now hold 73 spare clusters
+(45 in the west region with a scan flop, 28 in the channels without one), every standard-cell register within
+150 um of one (plan, Release 1.4: spare cells). The spare flops are clocked by ``clk``, reset by the core reset
+and stitched into the scan chains, which now hold 4,607 flops. A scripted metal-only change on a copy of the
+routed layout, a register copied into a spare flop and read through a spare mux, passed the sign-off's frozen
+check with the base layers kept (record Spare trial).
+
+One RTL change, ``release/1_4/bank_select.patch``: one registered bank select and one 64-bit read mux in
+channel F serve both the filter lookup and the table read-back, so one filter word leaves the channel in place
+of two (review row U1). No port, register map or verdict changes, and latency stays 16 cycles. The flow keeps
+channel M and the mouths of S23 and R to their own cells, starts the detailed route only from a global route
+without overflow, gives hold repair a setup floor of 1.0 ns (U2), hangs the SRAM clock pins on their taps
+before the capture groups are padded and trims the offsets on the extracted route, and builds the tree to a
+skew target of 0.35 ns before routing (the flow notes, records of release 1.4).
+
+Its figures come from one clean clone of commit 4eaef81 with an empty build folder (the record Release 1.4).
+CI passed there first. ``make THREADS=8 signoff`` gave SIGNOFF PASS (32 checks) with the frozen abstract and both
+planned goals (cell area at most 655,000 um2, power at most 40.2 mW) met, and ``make release-1.3`` rebuilt
+release 1.3 with SIGNOFF PASS and the figures of its record. ``signoff run --release`` passed on release 1.4, and release 1.2, 1.0 and 1.1 were rebuilt with SIGNOFF PASS. The routing room is met. Three of the
+project's own items miss and are listed in ``signoff/pending``: one stage margin (an endpoint at the tree
+stage, after the tree's skew target was raised for power), the flow against the sign-off at the slow corner's
+setup (84.5% of endpoints within 0.05 ns) and the RC fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.3
+     - Release 1.4
+   * - Setup, func, slow / hold, fast
+     - +0.111 / +0.029 ns
+     - +0.322 / +0.057 ns
+   * - Cell area
+     - 636,798 um2
+     - 644,640 um2
+   * - Power on the workload, back to back, idle
+     - 39.63, 73.75, 19.98 mW
+     - 40.01, 73.99, 20.44 mW
+   * - ``clk`` insertion and skew, slow
+     - 2.151 / 0.520 ns
+     - 2.129 / 0.528 ns
+   * - Routing room at +0.10
+     - 15 tracks (measured again)
+     - none
+   * - Spare clusters
+     - none
+     - 73, worst reach 146.1 um
+   * - Throughput, latency
+     - 2.0 cycles per header, 16 cycles
+     - 2.0 cycles per header, 16 cycles
+
+The chip takes the views in ``views/release_1_4``. The scan chains hold the 45 spare flops, so test patterns
+must be made again (the integration notes).
+
 Release 1.3
 -----------
 

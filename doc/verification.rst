@@ -646,6 +646,23 @@ A run of the same testbench built with Verilator gave the same figures, and
 a copy that printed the RTL's local time at each step placed both edges at
 the clock edges that the probes found. The check ran on the RTL only.
 
+Filter bank select of release 1.4
+---------------------------------
+
+Release 1.4 takes the filter bank select into channel F. One select register loads in each frame's FRD cycle
+and in each read-back's capture cycle, and one 64-bit mux serves the lookup in CHK and the read-back two cycles
+after its address cycle. In every cycle where a reader takes the word the select equals the one of release 1.3,
+provided no read-back is captured while ``frd_valid`` is high. The assertion
+``frd_valid |-> access_read_done == 2'b00`` in ``psfp_filter`` states that, in place of the weaker one before
+(no read-back of the frame's own bank).
+
+The locked bench passes 16 of 16 runs with the coverage goals, and the mutants are caught as in release 1.3
+(27 of 30 and 19 of 20, the same four survivors), in CI. The one drawn mutant on the new mux is caught. Two
+mutants of the select made by hand (the read-back's bank dropped, the read-back's load dropped) each failed
+the ``apb`` run. The assertion held in the ``apb_load``, ``workload`` and ``apb`` runs of a bench build with
+assertions on, and failed on a copy whose read-backs are captured one cycle late. Those three runs and the two
+hand mutants used scripts that are not committed, so they are not repeated by any target.
+
 Not covered
 -----------
 

@@ -36,3 +36,7 @@ release_1_3,whole sign-off,37219,4562,636798,1566.24 x 2037.42,,0.111,0.00,0.029
 spares_1_4,final layout,38329,4610,653257,1566.24 x 2037.42,,0.159,0.00,0.060,0,,75 spare clusters (48 west with a flop and 27 in the channels) and worst reach 145.0 um; sign-off slack electrical placement routing clocks logic groups only; area goal 650000 missed
 release_1_4_mouths,whole flow,36896,4562,634869,1566.24 x 2037.42,,0.301,0.00,0.033,0,,bank select in channel F and channel M closed: nets across F 270 to 224 and M 774 to 348; no overflow allowed; room at +0.10 14 (S23); sign-off slack electrical power groups only (39.94 mW); clk 2.645 ns
 clock_1_4,final layout,38776,4562,654763,1566.24 x 2037.42,,0.256,0.00,0.042,0,0,SRAMs hung before the capture groups are padded and an offset trim in the ECO: clk 2.303/0.554 ns and every SRAM budget 0.554 ns or less; check-margins still fails at route by 0.100 ns; sign-off slack electrical clocks groups only (+0.295/+0.041 ns)
+release_1_4_integrated_1,final layout,38837,4562,664555,1566.24 x 2037.42,,0.170,0.00,0.046,0,,spares + bank select + M closed + hold floor at 60ff13e: clk skew 0.661 (offset budget of filter bank 0 over 0.6); room at +0.10 10 tracks; route-stage margin 0.109; 1364 hold cells; 41.23 mW
+release_1_4_integrated_3,final layout,37676,4562,643357,1566.24 x 2037.42,,0.311,0.00,0.065,0,,with the offset fix and guarded mouths of S23 and R and the ECO trim's budget at 265914d: clock room and stage margins pass; 40.33 mW over the 40.2 goal
+release_1_4_balance_buf2,final layout,37720,4562,,1566.24 x 2037.42,,0.063,0.00,0.030,0,,buf_2 as the balance cell: setup down and stage margins fail (placement loss 0.586); rejected
+release_1_4,whole sign-off,37576,4562,644640,1566.24 x 2037.42,,0.322,0.00,0.057,0,0,clean clone at 4eaef81: SIGNOFF PASS (32) in 1719 s and --release PASS; 40.005 mW; releases 1.3 1.2 1.0 1.1 rebuilt SIGNOFF PASS; stage_margins flow_signoff rc_fit pending
