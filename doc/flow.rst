@@ -486,7 +486,8 @@ turn it on, so release 1.2 and release 1.0 build unchanged.
 * **Route start.** One gcell row at the top of channel M's mouth, beside the meter configuration strip's pin
   edge, was left with 0 to 4 tracks over by small changes elsewhere. The grade lets the detailed route start on
   up to 4 tracks (``route_overflow_allowed``), which the router cleared in the run that tried it; the release
-  run's global route had none.
+  run's global route had none. Release 1.3 keeps that setting. Release 1.4 drops it, so its detailed route starts only
+  from a global route without overflow.
 
 Wire parasitics
 ---------------
