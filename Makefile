@@ -312,7 +312,7 @@ RC_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 RC_CHECK = python3 scripts/rc_fit.py --def $(BUILD_DIR)/6_final.def --lef $(RC_LEFS) --extracted $(RC_DIR)/extracted.spef \
   --faults $(RC_DIR)/data.log
 
-$(RC_DIR)/extracted.spef: $(BUILD_DIR)/6_final.odb scripts/rc_data.tcl flow/lib/rc.tcl flow/lib/kit.tcl
+$(RC_DIR)/extracted.spef: $(BUILD_DIR)/6_final.odb scripts/rc_data.tcl flow/lib/rc.tcl flow/lib/kit.tcl $(RC_INPUTS) $(BLOCK_DIR)/config.tcl
 	@mkdir -p $(RC_DIR)/units
 	STAGE=6_final RC_TABLE=flow/lib/rc.tcl ESTIMATE_SPEF=$(RC_DIR)/estimated.spef EXTRACT_SPEF=$@ \
 	  PLACEMENT_SPEF=$(RC_DIR)/placement.spef UNIT_DIR=$(RC_DIR)/units \
@@ -406,11 +406,29 @@ FLOW_SIGNOFF = python3 scripts/flow_signoff.py --signoff $(SIGNOFF_TIMING) --tol
 
 $(FLOW_SIGNOFF_DIR)/slacks_rc%.tsv: $(BUILD_DIR)/6_final.odb scripts/corner_slacks.tcl $(RC_INPUTS) $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	@STAGE=6_final SIGNOFF_RC=$* SLACKS=$@ $(RUN_LAYOUT) scripts/corner_slacks.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
+	@for corner in slow fast; do \
+	  CORNER=$$corner STAGE=6_final SIGNOFF_RC=$* SLACKS=$@.$$corner $(RUN_LAYOUT) scripts/corner_slacks.tcl > $@.$$corner.log 2>&1 || \
+	    { tail -20 $@.$$corner.log; rm -f $@; exit 1; }; \
+	done
+	@cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
 
 .PHONY: flow-signoff flow-signoff-bad
 flow-signoff: $(FLOW_SIGNOFF_DIR)/slacks_rc1.tsv scripts/flow_signoff.py
-	@$(FLOW_SIGNOFF) $< --label " layout=$(LAYOUT) rc=signoff" --table $(FLOW_SIGNOFF_DIR)/table.txt
+	@$(FLOW_SIGNOFF) $< --label " layout=$(LAYOUT) rc=signoff" --table $(FLOW_SIGNOFF_DIR)/table.txt \
+	  --endpoints $(FLOW_SIGNOFF_DIR)/endpoints.txt
+
+# Launch clock, capture clock, cell and wire delay of the slow setup paths that differ, or of the ten worst, in
+# the flow's timing against the same timing on the sign-off's slow parasitics from its last run of the layout.
+SIGNOFF_SLOW_SPEF ?= build/signoff/$(LAYOUT)/parasitics/slow_1p08V_125C.spef
+PATH_SPLIT = CORNER=slow SIDE=max STAGE=6_final ENDPOINTS=$(FLOW_SIGNOFF_DIR)/endpoints.txt $(RUN_LAYOUT) scripts/path_split.tcl
+.PHONY: flow-signoff-split
+flow-signoff-split: scripts/path_split.tcl scripts/path_split.py
+	@test -s $(FLOW_SIGNOFF_DIR)/endpoints.txt || { echo "no endpoint list: make flow-signoff first"; exit 1; }
+	@test -s $(SIGNOFF_SLOW_SPEF) || { echo "no sign-off parasitics at $(SIGNOFF_SLOW_SPEF)"; exit 1; }
+	@$(PATH_SPLIT) > $(FLOW_SIGNOFF_DIR)/paths_flow.txt 2>&1
+	@SPEF=$(SIGNOFF_SLOW_SPEF) $(PATH_SPLIT) > $(FLOW_SIGNOFF_DIR)/paths_signoff_rc.txt 2>&1
+	@python3 scripts/path_split.py $(FLOW_SIGNOFF_DIR)/paths_flow.txt $(FLOW_SIGNOFF_DIR)/paths_signoff_rc.txt \
+	  --labels flow,signoff_rc | tee $(FLOW_SIGNOFF_DIR)/split.txt
 
 flow-signoff-bad: $(FLOW_SIGNOFF_DIR)/slacks_rc0.tsv scripts/flow_signoff.py
 	@$(FLOW_SIGNOFF) $< --label " layout=$(LAYOUT) rc=nominal" --table $(FLOW_SIGNOFF_DIR)/table_nominal.txt \

@@ -3,7 +3,9 @@ set build_dir $::env(BUILD_DIR)
 source $flow_lib/kit.tcl
 source $::env(BLOCK_DIR)/config.tcl
 if {[info exists ::env(SIGNOFF_RC)]} { set signoff_rc $::env(SIGNOFF_RC) }
-set view_corners {slow fast}
+# One corner a session, as the sign-off times them: with both loaded, fast hold read up to 0.046 ns off against
+# 0.038 ns alone on release 1.4's layout.
+set view_corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
 source $flow_lib/views.tcl
 source $flow_lib/steps.tcl
 source $flow_lib/extraction.tcl
@@ -21,8 +23,10 @@ extract_timing_parasitics
 set output [open $::env(SLACKS) w]
 foreach corner $view_corners {
   foreach side {max min} {
-    puts "$corner $side: worst [format %.4f [worst_slack -$side -scene $corner]] ns"
-    foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+    set scene [expr {[llength $view_corners] > 1 ? [list -scene $corner] : {}}]
+    set scenes [expr {[llength $view_corners] > 1 ? [list -scenes $corner] : {}}]
+    puts "$corner $side: worst [format %.4f [worst_slack -$side {*}$scene]] ns"
+    foreach path_end [find_timing_paths -path_delay $side {*}$scenes -group_path_count 1000000 -endpoint_path_count 1] {
       puts $output [format "%s\t%s\t%.6f\t%s" $corner $side [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
     }
   }

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--share", type=float, default=0.95, help="least share of the endpoints within the tolerance")
     parser.add_argument("--label", default="")
     parser.add_argument("--table", required=True)
+    parser.add_argument("--endpoints", help="writes the slow setup endpoints beyond the tolerance, or the ten worst")
     arguments = parser.parse_args()
 
     flow = flow_slacks(arguments.flow)
@@ -63,6 +64,9 @@ def main():
                 raise SystemExit(f"{len(worst) - len(matched)} of the sign-off's worst {side} endpoints at {corner} are not in the flow's list, e.g. {[p for p in worst if p not in ours][0]}")
             differences = [ours[pin] - theirs[pin] for pin in matched]
             beyond = sum(abs(value) > arguments.tolerance for value in differences)
+            if arguments.endpoints and (corner, side) == ("slow", "max"):
+                listed = [pin for pin, value in zip(matched, differences) if abs(value) > arguments.tolerance] or matched[:10]
+                open(arguments.endpoints, "w").write("\n".join(listed) + "\n")
             worst_difference = min(ours.values()) - min(theirs.values())
             met = abs(worst_difference) <= arguments.tolerance and beyond <= (1 - arguments.share) * len(worst)
             if (corner, side) in judged and not met:

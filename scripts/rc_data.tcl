@@ -47,6 +47,8 @@ if {[info exists ::env(UNIT_DIR)]} {
 # use again, since the unit values would otherwise set its vias' resistance.
 if {[info exists ::env(EXTRACT_SPEF)]} {
   source $::env(RC_TABLE)
+  source $flow_lib/extraction.tcl
+  set_extraction_cuts
   extract_for_spef $kit_platform/rcx_patterns.rules
   write_spef $::env(EXTRACT_SPEF)
 }

@@ -10,6 +10,7 @@ set capacitance_scale(fast) 0.88
 
 # Extracts the routed block and writes the corner's SPEF.
 proc write_corner_spef {corner path} {
+  set_extraction_cuts
   extract_for_spef $::extraction_rules
   write_spef $path.nominal
   puts [exec python3 $::extraction_dir/spef_scale.py $path.nominal $path \
@@ -23,7 +24,45 @@ proc write_corner_spef {corner path} {
 # The flow's nominal extraction had read the slow corner 0.3 ns better than the sign-off.
 proc signoff_rc_on {} { expr {[info exists ::signoff_rc] && $::signoff_rc} }
 
+# CUT RESISTANCE
+# The RC settings give Via1 to Via4 2 ohm a cut and TopVia1 0.4 ohm, a tenth of the kit's technology LEF, and
+# set_layer_rc writes them into the database's cut layers, which extraction reads. The sign-off extracts with
+# the LEF's values. Where the block sets extraction_cut_resistance, every extraction of the flow takes the LEF's
+# values again first: on release 1.4 the clock branches of the meter's config SRAM read up to 0.054 ns apart.
+proc lef_cut_resistances {} {
+  set file [open $::kit_tech_lef]
+  set resistances {}
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    }
+  }
+  close $file
+  if {![dict size $resistances]} { error "no cut resistance in $::kit_tech_lef" }
+  return $resistances
+}
+
+proc set_extraction_cuts {} {
+  if {![info exists ::extraction_cut_resistance] || !$::extraction_cut_resistance} return
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [lef_cut_resistances] {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} { error "cut layer $layer of the LEF is not in the database" }
+    $tech_layer setResistance $ohms
+  }
+}
+
 proc extract_timing_parasitics {} {
+  set_extraction_cuts
   if {![signoff_rc_on]} {
     extract_for_timing $::extraction_rules
     return
@@ -40,7 +79,9 @@ proc extract_timing_parasitics {} {
   file delete $path.nominal
 }
 
+# Repair on routed wires extracts with these rules.
 proc corner_rules {corner} {
+  set_extraction_cuts
   if {![signoff_rc_on]} { return $::extraction_rules }
   set path [file join $::build_dir rules $corner.rules]
   file mkdir [file dirname $path]

@@ -188,6 +188,10 @@ set macro_offset_groups {
 }
 
 # ROUTING
+# The RC settings give the cuts a tenth of the LEF's resistance. Release 1.4's flow timing read the meter's
+# config SRAM reads 0.054 ns worse than the sign-off, which extracts with the LEF's values, and so does the
+# flow's extraction from here on.
+set extraction_cut_resistance 1
 set route_adjustments {Metal2 0.20 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
