@@ -33,6 +33,31 @@ def patched_files(case):
         return [line.split()[1].split("/", 1)[1] for line in file if line.startswith("+++ ")]
 
 
+def assertion_places(logs, files, text):
+    places = set()
+    for path in logs:
+        with open(path, errors="replace") as file:
+            for line in file:
+                failed = re.match(r"simulation assertion failed at (\S+):(\d+) ", line)
+                if not failed or not failed.group(1).endswith(tuple(files)):
+                    continue
+                try:
+                    with open(failed.group(1)) as source:
+                        lines = source.read().splitlines()
+                except OSError:
+                    continue
+                # The simulator names the line where the assertion statement starts.
+                number = int(failed.group(2))
+                statement = ""
+                for source_line in lines[number - 1:]:
+                    statement += " " + source_line.strip()
+                    if ";" in source_line:
+                        break
+                if text in statement:
+                    places.add(f"{failed.group(1)}:{number}")
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description="Join the results of a check's simulation logs in one CHECK line.")
     parser.add_argument("name")
@@ -41,6 +66,9 @@ def main():
     parser.add_argument("--expect-assertion", metavar="CASE",
                         help="the logs come from this bad input, and an assertion in a file that it patches must "
                              "fail after the first reset, with none failing before it")
+    parser.add_argument("--assertion-line", metavar="TEXT",
+                        help="with --expect-assertion: the failed assertion must be the one in a patched file "
+                             "whose statement holds TEXT")
     arguments = parser.parse_args()
 
     verdicts, views, merged, details = [], [], {}, []
@@ -76,6 +104,18 @@ def main():
         for ran, assertions, early in assertion_runs:
             in_case = any(where.rsplit(":", 1)[0].endswith(tuple(files)) for where, _ in assertions)
             caught = caught and ran and early == 0 and in_case
+        if arguments.assertion_line:
+            places = assertion_places(arguments.logs, files, arguments.assertion_line)
+            hits = [sum(where in places for where, _ in assertions) for _, assertions, _ in assertion_runs]
+            others = [len(assertions) - hit for (_, assertions, _), hit in zip(assertion_runs, hits)]
+            caught = caught and bool(places) and all(hits)
+            figures += f" at_line={'/'.join(map(str, hits))} elsewhere={'/'.join(map(str, others))}"
+            if places:
+                details.insert(0, f"{arguments.name}: {'/'.join(map(str, hits))} failures of the assertion at "
+                                  f"{' '.join(sorted(places))}, {'/'.join(map(str, others))} elsewhere")
+            else:
+                details.insert(0, f"{arguments.name}: no failed assertion of {' '.join(files)} holds "
+                                  f"{arguments.assertion_line}")
         for line in details[:5]:
             print(line)
         word = "PASS caught" if caught else "FAIL missed"
