@@ -699,6 +699,31 @@ check-apb-ready-bad: $(CHECK_DIR)/apb_ready_bad.f $(CHECK_DIR)/apb_ready_bad/pat
 	@$(call simulate,apb_ready_tb,$<,+view=rtl_bad,$(CHECK_DIR)/apb_ready_bad.log)
 	@python3 scripts/check_summary.py apb_ready --expect-fail $(APB_READY_CASE) $(CHECK_DIR)/apb_ready_bad.log
 
+# Bank select
+# Back-to-back headers of streams in both filter banks, with read-backs of their filter entries over APB all
+# the while, on the RTL with its assertions. The run counts the cycles in which the filter's assertion that no
+# read-back is captured in FRD is judged, and fails where there are none. The bad input captures each read-back
+# one cycle late, in the FRD cycle of the next frame, and the target passes only where that assertion failed.
+.PHONY: check-bank-select check-bank-select-bad
+# Release 1.3 and earlier have no bank select, so their own checks leave these out.
+BANK_SELECT_CHECKS := $(if $(shell grep -l '^module psfp_bank_select' $(RTL_FILES) 2>/dev/null),check-bank-select check-bank-select-bad)
+BANK_SELECT_CASE := tests/cases/bank_select_late_capture.patch
+BANK_SELECT_ASSERTION := frd_valid |-> access_read_done == 2'b00
+
+$(CHECK_DIR)/bank_select.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) tests/bank_select_tb.sv
+$(CHECK_DIR)/bank_select_bad.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v \
+  $(addprefix $(CHECK_DIR)/bank_select_bad/,$(SOURCE_RTL)) tests/bank_select_tb.sv
+$(CHECK_DIR)/bank_select_bad/patched: $(BANK_SELECT_CASE)
+
+check-bank-select: $(CHECK_DIR)/bank_select.f
+	@$(call simulate,bank_select_tb,$<,+view=rtl,$(CHECK_DIR)/bank_select.log)
+	@python3 scripts/check_summary.py bank_select $(CHECK_DIR)/bank_select.log
+
+check-bank-select-bad: $(CHECK_DIR)/bank_select_bad.f $(CHECK_DIR)/bank_select_bad/patched
+	@$(call simulate,bank_select_tb,$<,+view=rtl_bad,$(CHECK_DIR)/bank_select_bad.log)
+	@python3 scripts/check_summary.py bank_select --expect-assertion $(BANK_SELECT_CASE) \
+	  --assertion-line "$(BANK_SELECT_ASSERTION)" $(CHECK_DIR)/bank_select_bad.log
+
 include tests/cycle_ns.mk
 
 # Scan
@@ -827,8 +852,8 @@ gate-cases: $(BUILD_DIR)/3_place.odb scripts/ci_gate.tcl
 # early sign-off, and the project's own checks with their damaged cases.
 .PHONY: ci ci-function gate gate-cases
 ci: ci-function gate gate-cases check check-cases early check-reset check-reset-bad check-reset-assertion-bad \
-  check-sram-enables check-sram-enables-bad check-apb-ready check-apb-ready-bad check-scan check-scan-bad \
-  check-scan-capture check-scan-capture-bad
+  check-sram-enables check-sram-enables-bad check-apb-ready check-apb-ready-bad $(BANK_SELECT_CHECKS) \
+  check-scan check-scan-bad check-scan-capture check-scan-capture-bad
 
 ci-function:
 	rm -rf build/ci/function
@@ -910,9 +935,9 @@ feed-points: $(BUILD_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(BUILD_DIR)/6_final.def --pitch 100 --offset 50 --output signoff/$(LAYOUT).power.toml
 
 own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-reset-assertion-bad \
-  check-sram-enables check-sram-enables-bad check-apb-ready check-apb-ready-bad check-scan check-scan-bad \
-  check-scan-capture check-scan-capture-bad equiv-synth equiv-place equiv-bad check-clock check-clock-bad \
-  check-rc check-rc-bad check-margins check-margins-bad check-lef check-lef-bad check-models check-models-bad \
+  check-sram-enables check-sram-enables-bad check-apb-ready check-apb-ready-bad $(BANK_SELECT_CHECKS) \
+  check-scan check-scan-bad check-scan-capture check-scan-capture-bad equiv-synth equiv-place equiv-bad check-clock \
+  check-clock-bad check-rc check-rc-bad check-margins check-margins-bad check-lef check-lef-bad check-models check-models-bad \
   $(SPARE_CHECKS)
 
 # The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
