@@ -661,7 +661,53 @@ The locked bench passes 16 of 16 runs with the coverage goals, and the mutants a
 mutants of the select made by hand (the read-back's bank dropped, the read-back's load dropped) each failed
 the ``apb`` run. The assertion held in the ``apb_load``, ``workload`` and ``apb`` runs of a bench build with
 assertions on, and failed on a copy whose read-backs are captured one cycle late. Those three runs and the two
-hand mutants used scripts that are not committed, so they are not repeated by any target.
+hand mutants used scripts that are not committed. The late-capture copy is repeated by
+``check-bank-select-bad`` below.
+
+The RTL assertions are compiled in two kinds of run. The sign-off's bench build has them, because Verilator
+5.046 turns assertions on unless told otherwise (its generated bench stops on this one), and runs them
+two-state from time 0. Its logs give no count of attempts, so they do not show how often a read-back falls
+beside a lookup. The own checks that run the RTL in the four-state simulator have them as well
+(``check-reset``, ``check-sram-enables``, ``check-apb-ready`` and their bad twins in CI, ``check-cycle-ns``
+in ``make signoff``). In those runs ``frd_valid`` is high in 24 cycles of each ``reset_x`` run, 54 of
+``sram_enables``, 993 of ``cycle_ns`` and none of ``apb_ready``, but no read-back is captured next to an FRD
+cycle. We counted this by hand, with a probe bound into ``psfp_filter`` that is not committed. The mutant
+check reads the RTL without assertion code.
+
+The own check ``make check-bank-select`` runs ``bank_select_tb`` on the RTL in the four-state simulator, with
+the RTL assertions compiled. It loads 16 streams, four in each way, whose filter entries lie in both banks and
+give each stream its own IPV, maximum SDU and port mask. It then sends 6,000 headers back to back while APB
+reads filter entries of random streams without a pause, and compares every descriptor (reason, priority and
+the other fields) and every read-back word with what was written. Cover statements in the testbench count the
+cycles in which the assertion is judged with ``frd_valid`` high, under its own disable condition, and the
+read-back captures in each bank and those in the cycle before and after an FRD cycle. The run fails where no
+cycle judged the assertion, where a bank has no capture or no capture lies next to an FRD cycle, where an
+assertion fails, or where the log ends without its verdict. ``make check-bank-select-bad`` applies
+``tests/cases/bank_select_late_capture.patch``, which delays each read-back's capture and select load by one
+cycle, into the next frame's FRD cycle. It passes only where the failed assertion is this one, found by its
+statement in the patched file, and none failed before the first reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``check-bank-select``
+     - committed
+     - PASS, the assertion judged in 6,000 cycles, 276 read-backs (119 captures in bank 0, 157 in bank 1),
+       260 captures in the cycle after an FRD cycle and 260 in the cycle before, 3,083 of 6,000 frames dropped
+       by their filter entry, 113.7 us simulated
+   * - ``check-bank-select-bad``
+     - read-back captured one cycle late
+     - caught, 260 failures of this assertion and none of another, the first at 24,050.072 ns. The run's own
+       compares fail as well.
+
+We ran ``make THREADS=4 check-bank-select check-bank-select-bad`` with ``SEED=1``, and the first again with
+``SEED=2`` and ``SEED=3``, which gave the same counts of cycles and captures next to FRD. Each target takes
+about 2 s. The assertion guards the timing of the read-backs, not the select's logic. On a copy whose
+``select_next`` drops the read-back of bank 0 (a run by hand), no assertion failed, and the run failed on its
+own compares of the read-back words.
 
 Not covered
 -----------
