@@ -724,14 +724,19 @@ check-apb-ready-bad: $(CHECK_DIR)/apb_ready_bad.f $(CHECK_DIR)/apb_ready_bad/pat
 # one cycle late, in the FRD cycle of the next frame, and the target passes only where that assertion failed.
 .PHONY: check-bank-select check-bank-select-bad
 # Release 1.3 and earlier have no bank select, so their own checks leave these out.
-BANK_SELECT_CHECKS := $(if $(shell grep -l '^module psfp_bank_select' $(RTL_FILES) 2>/dev/null),check-bank-select check-bank-select-bad)
+BANK_SELECT_CHECKS := $(if $(shell grep -l '^module psfp_bank_select' $(RTL_FILES) 2>/dev/null),check-bank-select check-bank-select-bad \
+  check-bank-select-next-bad)
 BANK_SELECT_CASE := tests/cases/bank_select_late_capture.patch
+BANK_SELECT_NEXT_CASE := tests/cases/bank_select_wrong_next.patch
 BANK_SELECT_ASSERTION := frd_valid |-> access_read_done == 2'b00
 
 $(CHECK_DIR)/bank_select.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v $(RTL_FILES) tests/bank_select_tb.sv
 $(CHECK_DIR)/bank_select_bad.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v \
   $(addprefix $(CHECK_DIR)/bank_select_bad/,$(SOURCE_RTL)) tests/bank_select_tb.sv
 $(CHECK_DIR)/bank_select_bad/patched: $(BANK_SELECT_CASE)
+$(CHECK_DIR)/bank_select_next_bad.f: SOURCES = $(SRAM_MODELS) tests/sg13g2_slgcp_1.v \
+  $(addprefix $(CHECK_DIR)/bank_select_next_bad/,$(SOURCE_RTL)) tests/bank_select_tb.sv
+$(CHECK_DIR)/bank_select_next_bad/patched: $(BANK_SELECT_NEXT_CASE)
 
 check-bank-select: $(CHECK_DIR)/bank_select.f
 	@$(call simulate,bank_select_tb,$<,+view=rtl,$(CHECK_DIR)/bank_select.log)
@@ -741,6 +746,12 @@ check-bank-select-bad: $(CHECK_DIR)/bank_select_bad.f $(CHECK_DIR)/bank_select_b
 	@$(call simulate,bank_select_tb,$<,+view=rtl_bad,$(CHECK_DIR)/bank_select_bad.log)
 	@python3 scripts/check_summary.py bank_select --expect-assertion $(BANK_SELECT_CASE) \
 	  --assertion-line "$(BANK_SELECT_ASSERTION)" $(CHECK_DIR)/bank_select_bad.log
+
+# A damaged select, which the run's read-back compares must catch.
+.PHONY: check-bank-select-next-bad
+check-bank-select-next-bad: $(CHECK_DIR)/bank_select_next_bad.f $(CHECK_DIR)/bank_select_next_bad/patched
+	@$(call simulate,bank_select_tb,$<,+view=rtl_bad,$(CHECK_DIR)/bank_select_next_bad.log)
+	@python3 scripts/check_summary.py bank_select --expect-fail $(BANK_SELECT_NEXT_CASE) $(CHECK_DIR)/bank_select_next_bad.log
 
 include tests/cycle_ns.mk
 
