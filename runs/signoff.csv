@@ -74,3 +74,18 @@ meuse_psfp_release_1_3,setup_slack_ns,0.111293
 meuse_psfp_release_1_3,synth_cells,28935
 meuse_psfp_release_1_3,timed_endpoints,19693
 meuse_psfp_release_1_3,wire_length_um,3.65088e+06
+meuse_psfp_release_1_4,bench_cycles_per_header,2
+meuse_psfp_release_1_4,bench_latency_cycles,16
+meuse_psfp_release_1_4,cell_area_um2,644640
+meuse_psfp_release_1_4,core_area_um2,3.19109e+06
+meuse_psfp_release_1_4,die_area_um2,3.26814e+06
+meuse_psfp_release_1_4,excepted_endpoints,938
+meuse_psfp_release_1_4,exceptions,12
+meuse_psfp_release_1_4,hold_slack_ns,0.057387
+meuse_psfp_release_1_4,max_delays_ns,47.407
+meuse_psfp_release_1_4,period_ns,7.407
+meuse_psfp_release_1_4,power_mw,40.005387
+meuse_psfp_release_1_4,setup_slack_ns,0.321669
+meuse_psfp_release_1_4,synth_cells,28843
+meuse_psfp_release_1_4,timed_endpoints,19875
+meuse_psfp_release_1_4,wire_length_um,3.52243e+06
