@@ -1158,7 +1158,7 @@ spare-trial-timing: spare-trial
 
 spare-trial-signoff: spare-trial
 	rm -rf $(TRIAL_SIGNOFF)
-	signoff run $(TRIAL_CONFIG) --only frozen --out $(TRIAL_SIGNOFF)
+	signoff run $(TRIAL_CONFIG) -D layout=$(TRIAL_BUILD) -D release=$(BUILD_DIR) --only frozen --out $(TRIAL_SIGNOFF)
 	@$(TRIAL_MAKE) SCAN_STAGE=6_final EQUIV_RESETS="$(TRIAL_RESETS)" check-scan check-scan-bad equiv-final
 
 endif

@@ -4,9 +4,11 @@ design = "design.json"
 # SPARE TRIAL ON THE BASE OF RELEASE 1.4
 # A copy of the grade's routed final layout in which one register is copied into a west cluster's spare flop
 # and one of its loads reads it through the cluster's spare mux. make spare-trial writes the folder; the RTL is
-# unchanged, so its synthesized netlist is the release's.
+# unchanged, so its synthesized netlist is the release's. make spare-trial-signoff names both folders of the
+# layout that it was given (-D layout=... -D release=...).
 [vars]
 layout = "build/meuse_psfp_135_spare_trial"
+release = "build/meuse_psfp_135"
 
 [files]
 synth = "$layout/1_synth.v"
@@ -14,7 +16,7 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 [frozen]
-start = "build/meuse_psfp_135/6_final.def"
+start = "$release/6_final.def"
 keep = ["base_layers"]
 reason = "after tape-out every change of the block is metal-only, so the trial keeps every cell, fill included, where the release placed it and changes only connections and routing"
 
