@@ -489,6 +489,10 @@ turn it on, so release 1.2 and release 1.0 build unchanged.
   run's global route had none. Release 1.3 keeps that setting. Release 1.4 drops it, so its detailed route starts only
   from a global route without overflow.
 
+Release 1.4's settings are kept as released in ``flow/meuse_psfp_release_1_4`` and its build in
+``build/meuse_psfp_release_1_4``. ``make release-1.4`` rebuilds it from the committed sources, and its final DEF
+is the same file as the one of release 1.4's record.
+
 Wire parasitics
 ---------------
 
