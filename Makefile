@@ -54,7 +54,8 @@ PLACE_INPUTS := $(LAYOUT_HOOK) flow/lib/place.tcl flow/lib/kit.tcl flow/lib/view
   $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
 LATER_INPUTS := $(LAYOUT_HOOK) $(LAYOUT_STEPS) flow/lib/steps.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/margins.tcl flow/lib/region_join.tcl \
   flow/lib/hold.tcl $(CELL_LISTS) $(CONSTRAINTS)
-CTS_INPUTS := flow/lib/cts.tcl flow/lib/clock_regions.tcl flow/lib/clock_balance.tcl flow/lib/clock_offset.tcl $(BLOCK_DIR)/clock.tcl $(LATER_INPUTS)
+CTS_INPUTS := flow/lib/cts.tcl flow/lib/clock_regions.tcl flow/lib/clock_balance.tcl flow/lib/clock_offset.tcl flow/lib/spare_clock.tcl \
+  $(BLOCK_DIR)/clock.tcl $(LATER_INPUTS)
 GRT_INPUTS := flow/lib/grt.tcl $(LATER_INPUTS)
 ROUTE_INPUTS := flow/lib/route.tcl $(LATER_INPUTS)
 ECO_INPUTS := flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/clock_offset.tcl $(BLOCK_DIR)/eco.tcl $(LATER_INPUTS)

@@ -36,6 +36,20 @@ proc pad_early_leaves {arrivals target {latest ""} {cell ""} {step ""}} {
       lappend leaf([get_full_name [get_nets -of_objects $pin]]) $pin
     }
   }
+  # Where the block joins its spare flops to existing leaves, a spare flop moves with its leaf and is never
+  # padded on its own, so that no buffer serves a spare flop alone and no leaf keeps a buffer among its loads.
+  if {[info exists ::spare_clock_join] && $::spare_clock_join} {
+    foreach net [array names leaf] {
+      set own [lmap pin $leaf($net) { expr {[string match spare_* [get_name [get_cells -of_objects $pin]]] ? [continue] : $pin} }]
+      if {![llength $own]} {
+        unset leaf($net)
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $own 0]] -filter "direction == input"] {
+        if {[string match spare_* [get_name [get_cells -of_objects $pin]]] && $pin ni $leaf($net)} { lappend leaf($net) $pin }
+      }
+    }
+  }
   foreach net [array names leaf] {
     set x 0.0
     set y 0.0

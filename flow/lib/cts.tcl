@@ -49,7 +49,9 @@ if {[info exists ::CLOCK_GATE_LEAD_NS]} {
 # CLOCK TREES
 source $flow_lib/clock_regions.tcl
 source $flow_lib/clock_offset.tcl
+source $flow_lib/spare_clock.tcl
 detach_offset_macros
+detach_spare_flops
 source $block_dir/clock.tcl
 join_clock_cells
 
@@ -104,6 +106,7 @@ if {[llength [offset_groups]]} {
 }
 source $flow_lib/region_join.tcl
 detailed_placement
+join_spare_flops
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which the constraints can only find once the tree stands.

@@ -164,10 +164,9 @@ set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 set hold_setup_floor 1.0                ;# ns of setup slack that hold repair leaves on a padded path
 set gate_drive_cell sg13g2_buf_8        ;# beside each clock gate
 set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
-# With the spare flops the tree drew 0.54 mW more than release 1.3's, 1.08 mW of it in 326 balance buffers, and
-# 0.30 ns left the block at 40.33 mW over its goal of 40.2. At 0.35 ns it has 1,381 tree cells and 40.0 mW, with
-# 0.528 ns of skew at sign-off's slow corner.
-set clock_skew_target 0.35              ;# ns at the slow corner before routing
+# The spare flops no longer get leaves and balance buffers of their own, so 0.30 ns holds the stage margins
+# within the power goal.
+set clock_skew_target 0.30              ;# ns at the slow corner before routing
 set clock_balance_step 0.15             ;# ns, delay of one balance buffer at the slow corner
 set macro_clock_pin A_CLK
 # The 512x64 reads take 6.8 ns of the period, so these SRAMs are clocked ahead of their capture registers: each
@@ -186,6 +185,12 @@ set macro_offset_groups {
   u_meter/u_state_sram/u_macro      u_meter/u_state_capture_gate/u_cell      u_meter/state_held*/CLK
   u_recovery/u_table_sram/u_macro   u_recovery/u_table_capture_gate/u_cell   u_recovery/table_held*/CLK
 }
+# The spare flops stay out of the tree builder's sinks and join existing leaves of ungated clk afterwards, each
+# within the window of the latest sink and Liberty's fanout limit.
+set spare_clock_join 1
+set spare_clock_window 0.30             ;# ns at the slow corner, a leaf's earliest sink below the latest sink
+set spare_clock_reach 150.0             ;# um to the leaf's nearest sink, past which a farther join is reported
+set spare_clock_fanout 8                ;# Liberty's fanout limit
 
 # ROUTING
 set route_adjustments {Metal2 0.20 Metal3 0.0 Metal4 0.0 Metal5 0.0}
