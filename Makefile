@@ -283,8 +283,8 @@ CLOCK_STAGE ?= 6_final
 CLOCK_CASES := $(filter-out $(if $(shell grep -l '^set macro_offset_groups' $(BLOCK_DIR)/config.tcl 2>/dev/null),,%/offset_unmet.tcl),\
   $(wildcard tests/cases/clock/*.tcl))
 
-# Only a layout whose settings list spare cells gets the spare report and its bad case.
-SPARE_CHECKS := $(if $(shell grep -l '^set spare_cells' $(BLOCK_DIR)/config.tcl 2>/dev/null),spare-report spare-report-bad)
+# Only a layout whose settings list spare cells gets the spare report, the scan hops and their bad cases.
+SPARE_CHECKS := $(if $(shell grep -l '^set spare_cells' $(BLOCK_DIR)/config.tcl 2>/dev/null),spare-report spare-report-bad spare-hops spare-hops-bad)
 
 # $(call expect_fail,NAME,CASE,LOG): the check's verdict on a bad input must be FAIL.
 expect_fail = if grep -q "^CHECK $(1) FAIL" $(3); then echo "CHECK $(1)_bad PASS caught case=$(2)"; \
@@ -773,27 +773,55 @@ $(SCAN_CAPTURE_BAD): check-scan-capture-bad-%: $(SCAN_CAPTURE_DIR)/%.f $(SCAN_CA
 
 # Spare clusters
 # Clusters by region, cells by type, ties with their pins, each spare flop's clock, reset, scan enable and chain,
-# and the largest distance from a register to its nearest cluster, on the stage that the scan checks read. The
-# bad input leaves out of the measure the clusters and cells that its case lists, and the report must name both
-# the reach and the missing cell.
-.PHONY: spare-report spare-report-bad
+# and the largest distance from a register to its nearest cluster, on the stage that the scan checks read. Where
+# the settings join the spare flops to existing leaves, each flop's leaf, wire and clock arrival at slow and fast
+# are judged too. The timing runs one corner a session: a first session at fast in shift mode gives the arrivals
+# and the hold slack of the scan hops into and out of each spare flop (spare-hops). The first bad input leaves
+# out of the measure the clusters and cells that its case lists, and the report must name both the reach and the
+# missing cell. Each flop case damages one spare flop's clock, and the report must fail on that flop for the
+# reason that the case expects.
+.PHONY: spare-report spare-report-bad spare-hops spare-hops-bad
 SPARE_STAGE ?= $(SCAN_STAGE)
 SPARE_CASE := tests/cases/spares/clusters_left_out.txt
+SPARE_FLOP_CASES := $(wildcard tests/cases/spares/flop_*.txt)
+SPARE_HOP_CASE := tests/cases/spares/hop_late_clock.txt
 SPARE_LOG := $(LAYOUT_CHECKS)/spares_$(SPARE_STAGE)
+SPARE_FAST := $(SPARE_LOG)_fast.txt
 
-spare-report: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl
-	@mkdir -p $(LAYOUT_CHECKS)
-	@STAGE=$(SPARE_STAGE) $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG).log 2>&1; status=$$?; \
-	  grep "^clusters\|^cells\|^ties\|^outputs\|^flops\|^reach\|^FAIL" $(SPARE_LOG).log; \
+$(SPARE_FAST): $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(RC_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@STAGE=$(SPARE_STAGE) CORNER=fast TABLE=$@ $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG)_fast.log 2>&1 || \
+	  { tail -5 $(SPARE_LOG)_fast.log; rm -f $@; echo "CHECK spare_hops FAIL no table on $(SPARE_STAGE)"; exit 1; }
+
+spare-report: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPARE_FAST)
+	@STAGE=$(SPARE_STAGE) FAST_TABLE=$(SPARE_FAST) $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG).log 2>&1; status=$$?; \
+	  grep "^clusters\|^cells\|^ties\|^outputs\|^flops\|^leaf\|^reach\|^FAIL" $(SPARE_LOG).log; \
 	  grep "^CHECK spares" $(SPARE_LOG).log || { tail -5 $(SPARE_LOG).log; echo "CHECK spares FAIL no verdict on $(SPARE_STAGE)"; exit 1; }; \
 	  exit $$status
 
-spare-report-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPARE_CASE)
-	@mkdir -p $(LAYOUT_CHECKS)
-	@STAGE=$(SPARE_STAGE) CASE=$(SPARE_CASE) $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG)_bad.log 2>&1; \
+spare-report-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPARE_CASE) $(SPARE_FLOP_CASES) $(SPARE_FAST)
+	@STAGE=$(SPARE_STAGE) CASE=$(SPARE_CASE) FAST_TABLE=$(SPARE_FAST) $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG)_bad.log 2>&1; \
 	  if ! grep -q "^FAIL reach" $(SPARE_LOG)_bad.log || ! grep -q "^FAIL cells" $(SPARE_LOG)_bad.log; then \
 	    grep "^FAIL" $(SPARE_LOG)_bad.log | head -5; echo "CHECK spares_bad FAIL missed case=$(SPARE_CASE)"; exit 1; fi; \
 	  $(call expect_fail,spares,$(SPARE_CASE),$(SPARE_LOG)_bad.log)
+	@for case in $(SPARE_FLOP_CASES); do log=$(SPARE_LOG)_bad_$$(basename $$case .txt).log; \
+	  reason=$$(sed -n 's/^expect //p' $$case); flop=$$(awk '$$1 != "expect" && $$1 !~ /^#/ { print $$2; exit }' $$case); \
+	  STAGE=$(SPARE_STAGE) CASE=$$case FAST_TABLE=$(SPARE_FAST) $(RUN_LAYOUT) scripts/spare_report.tcl > $$log 2>&1; \
+	  if ! grep -q "^FAIL $$reason: $$flop " $$log; then grep "^FAIL" $$log | grep "$$flop" | head -3; \
+	    echo "CHECK spares_bad FAIL missed case=$$case"; exit 1; fi; \
+	  $(call expect_fail,spares,$$case,$$log); done
+
+spare-hops: $(SPARE_FAST)
+	@grep "^hop\|^FAIL" $(SPARE_LOG)_fast.log; grep "^CHECK spare_hops" $(SPARE_LOG)_fast.log || \
+	  { echo "CHECK spare_hops FAIL no verdict on $(SPARE_STAGE)"; exit 1; }; grep -q "^CHECK spare_hops PASS" $(SPARE_LOG)_fast.log
+
+spare-hops-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPARE_HOP_CASE)
+	@mkdir -p $(LAYOUT_CHECKS)
+	@STAGE=$(SPARE_STAGE) CORNER=fast CASE=$(SPARE_HOP_CASE) TABLE=$(SPARE_LOG)_hops_bad.txt $(RUN_LAYOUT) scripts/spare_report.tcl \
+	  > $(SPARE_LOG)_hops_bad.log 2>&1; \
+	  if ! grep -q "^FAIL hop: .* spare_w4_sdfrbp_0" $(SPARE_LOG)_hops_bad.log; then \
+	    echo "CHECK spare_hops_bad FAIL missed case=$(SPARE_HOP_CASE)"; exit 1; fi; \
+	  $(call expect_fail,spare_hops,$(SPARE_HOP_CASE),$(SPARE_LOG)_hops_bad.log)
 
 # PLACEMENT GATE
 # The placed design must have no unconstrained endpoint, no constraint that matches nothing, no illegal macro and

@@ -2,13 +2,19 @@ set flow_lib flow/lib
 set stage $::env(STAGE)
 set build_dir $::env(BUILD_DIR)
 set block_dir $::env(BLOCK_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 source $flow_lib/kit.tcl
 source $block_dir/config.tcl
+set view_corners [list $corner]
 source $flow_lib/views.tcl
+source $flow_lib/steps.tcl
 read_db $build_dir/$stage.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc [expr {$corner eq "fast" ? $sdc_shift : $sdc_func}]
+set_propagated_clock [all_clocks]
+source $flow_lib/rc.tcl
+source $flow_lib/rc_corners.tcl
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -64,9 +70,169 @@ if {[info exists ::env(CASE)]} {
   puts "case $::env(CASE): [llength $case_lines] changes"
 }
 
-# SPARE CELLS BY CLUSTER
+# PARASITICS
+# A routed stage is extracted at the sign-off's RC, an earlier one estimated from the placement. A case damages
+# the layout only after that, because a pin moved off its routed wire left other sinks of its new net 0.07 ns late.
+if {[$block designIsRouted]} {
+  extract_timing_parasitics
+} else {
+  estimate_parasitics -placement
+}
+proc late_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 4 $pin }
+  if {[regexp "\\($::clock_root \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} { return $late }
+  return ""
+}
+
+# DAMAGE BY CASE
+# Besides leaving clusters and cells out of the measure, a case may cut a spare flop's clock, hang it on the
+# nearest gated leaf or on the nearest full leaf of clk, or give its clock pin a latency of its own.
+proc clock_pin_of {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { return NULL }
+  return [$inst findITerm CLK]
+}
+proc leaf_root {net} {
+  while {[set driver [$net getFirstDriverInst]] ne "NULL"} {
+    if {![is_buffer $driver]} break
+    set next [input_net $driver]
+    if {$next eq "NULL"} break
+    set net $next
+  }
+  return $net
+}
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock] || [[[$iterm getInst] getMaster] getName] in $::clock_cells ||
+        ![get_property [sta::db_to_sta_pin $iterm] is_register_clock]} { return {} }
+    lappend loads $iterm
+  }
+  return $loads
+}
+proc move_clock {name kind} {
+  set clock [clock_pin_of $name]
+  if {$clock eq "NULL"} { return 0 }
+  set clock_net [[$::block findBTerm $::clock_root] getNet]
+  lassign [$clock getAvgXY] located x y
+  set best {}
+  foreach net [$::block getNets] {
+    if {$net eq [$clock getNet]} continue
+    set loads [register_loads $net]
+    if {![llength $loads]} continue
+    set gated [expr {[leaf_root $net] ne $clock_net}]
+    if {$kind eq "gated" && (!$gated || [llength $loads] >= 8)} continue
+    if {$kind eq "full" && ($gated || [llength $loads] != $::spare_clock_fanout)} continue
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] located load_x load_y
+      set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      if {![llength $best] || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+  }
+  if {![llength $best]} { return 0 }
+  [$clock getInst] setDoNotTouch 0
+  if {[$clock getNet] ne "NULL"} { $clock disconnect }
+  $clock connect [lindex $best 0]
+  [$clock getInst] setDoNotTouch 1
+  return 1
+}
+set kept {}
+foreach line $case_lines {
+  lassign $line what name value
+  switch $what {
+    unclock {
+      set clock [clock_pin_of $name]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { fail "case: $line matches nothing"; continue }
+      [$clock getInst] setDoNotTouch 0
+      $clock disconnect
+      [$clock getInst] setDoNotTouch 1
+    }
+    gated_leaf { if {![move_clock $name gated]} { fail "case: $line matches nothing" } }
+    full_leaf { if {![move_clock $name full]} { fail "case: $line matches nothing" } }
+    clock_latency {
+      if {[clock_pin_of $name] eq "NULL"} { fail "case: $line matches nothing"; continue }
+      set_clock_latency $value [get_pins $name/CLK]
+    }
+    expect {}
+    default { lappend kept $line }
+  }
+}
+set case_lines $kept
+
+# The chain goes on at the next flop's scan input, or at the gate before scan_out.
+proc chain_next {inst} {
+  set scan_output [lindex [dict get $::scan_cells [[$inst getMaster] getName]] 2]
+  set output [$inst findITerm $scan_output]
+  set nets [expr {[$output getNet] eq "NULL" ? {} : [list [$output getNet]]}]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [[lindex $nets $index] getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      set master [[$other getMaster] getName]
+      if {[dict exists $::scan_cells $master] && [[$load getMTerm] getName] eq [lindex [dict get $::scan_cells $master] 0]} {
+        return [list flop $load]
+      } elseif {$master eq $::scan_out_gate} {
+        return [list end $load]
+      } elseif {[is_buffer $other]} {
+        foreach iterm [$other getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] } }
+      }
+    }
+  }
+  return {}
+}
 set scan_cells [dict create]
 dict for {plain twin} $scan_twins { dict set scan_cells [lindex $twin 0] [lrange $twin 1 end] }
+
+# SCAN HOPS AT FAST
+# In shift mode at the fast corner, the hold slack of the hop into each spare flop's scan input and of the hop
+# from its output to the next scan input, with the flop's clock arrival for the report at slow.
+if {$corner eq "fast"} {
+  set table [open $::env(TABLE) w]
+  set hops 0
+  set worst ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match spare_* [$inst getName]] || ![dict exists $scan_cells $master]} continue
+    lassign [dict get $scan_cells $master] scan_input scan_enable scan_output clock_pin
+    set name [get_full_name [sta::db_to_sta_inst $inst]]
+    set arrival [late_arrival [sta::db_to_sta_pin [$inst findITerm $clock_pin]]]
+    set into [find_timing_paths -path_delay min -to [sta::db_to_sta_pin [$inst findITerm $scan_input]]]
+    set next [chain_next $inst]
+    set out {}
+    if {[llength $next]} {
+      lassign $next what load
+      set target [sta::db_to_sta_pin $load]
+      set out [find_timing_paths -path_delay min -through [sta::db_to_sta_pin [$inst findITerm $scan_output]] -to $target]
+    }
+    set slacks {}
+    foreach {hop ends} [list into $into out $out] {
+      if {![llength $ends]} {
+        fail "hop: no shift path $hop $name"
+        lappend slacks ""
+        continue
+      }
+      set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+      lappend slacks $slack
+      incr hops
+      if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack "$hop $name"] }
+      if {$slack < 0} { fail [format "hop: hold slack %.3f ns on the shift path %s %s" $slack $hop $name] }
+    }
+    puts $table [format "%s %s %s %s" $name [expr {$arrival eq "" ? "none" : $arrival}] {*}[lmap slack $slacks { expr {$slack eq "" ? "none" : $slack} }]]
+    puts "hop $name: clock at fast $arrival ns, hold slack into [join [lmap slack $slacks { expr {$slack eq "" ? "none" : [format %.3f $slack]} }] { ns, out }] ns"
+  }
+  close $table
+  set summary "stage=$stage mode=shift corner=fast hops=$hops"
+  if {$worst ne ""} { append summary [format " worst=%.3f (%s)" {*}$worst] }
+  if {$hops == 0 || [llength $failures]} {
+    puts "CHECK spare_hops FAIL $summary failures=[llength $failures]"
+  } else {
+    puts "CHECK spare_hops PASS $summary"
+  }
+  exit 0
+}
+
+# SPARE CELLS BY CLUSTER
 set channel_tags {}
 foreach {channel members nominal} $channels { dict set channel_tags [string tolower $channel] $channel }
 array unset cluster_cells
@@ -246,18 +412,100 @@ dict for {name count} $core_reset_pins {
 }
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set clock_net [[$block findBTerm $clock_root] getNet]
+
+# SPARE FLOP LEAVES
+# Each spare flop's leaf of ungated clk must have register clock pins alone for loads, keep the fanout limit,
+# the clock slew limit of the tree stage and Liberty's limits, and bring the flop within the window of the
+# latest sink of clk at slow. The fast arrivals come from the shift session at fast.
+set file [open $block_dir/clock.tcl]
+if {![regexp {set clock_max_slew ([0-9.]+)} [read $file] -> clock_max_slew]} { fail "leaf: $block_dir/clock.tcl sets no clock slew limit" }
+close $file
+set fast_arrival [dict create]
+if {![info exists ::env(FAST_TABLE)] || ![file exists $::env(FAST_TABLE)]} {
+  fail "timing: no table of fast arrivals"
+} else {
+  set file [open $::env(FAST_TABLE)]
+  foreach line [split [string trim [read $file]] "\n"] { dict set fast_arrival [lindex $line 0] [lindex $line 1] }
+  close $file
+}
+set latest_sink ""
+set sinks [all_registers -clock [get_clocks $clock_root] -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm $macro_clock_pin] ne "NULL"} { lappend sinks [sta::db_to_sta_pin [$inst findITerm $macro_clock_pin]] }
+}
+foreach sink $sinks {
+  set late [late_arrival $sink]
+  if {$late ne "" && ($latest_sink eq "" || $late > $latest_sink)} { set latest_sink $late }
+}
+if {$latest_sink eq ""} { fail "window: no arrival of $clock_root at any sink" }
+
+proc leaf_line {name clock} {
+  set leaf [$clock getNet]
+  set problems {}
+  set loads [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master getName] in $::clock_cells || ![get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+      lappend problems "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is no register clock pin"
+    }
+  }
+  if {[llength $loads] > $::spare_clock_fanout} { lappend problems "fanout [llength $loads] over $::spare_clock_fanout" }
+  set slew 0.0
+  foreach iterm [$leaf getITerms] { set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}] }
+  if {$slew > $::clock_max_slew} { lappend problems [format "slew %.3f ns over %.3f" $slew $::clock_max_slew] }
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -net [sta::db_to_sta_net $leaf] }
+  if {[string first VIOLATED $text] >= 0} { lappend problems "a Liberty limit broken" }
+
+  set wire ""
+  set others [lmap iterm $loads { expr {$iterm eq $clock ? [continue] : $iterm} }]
+  if {![llength $others] && [$leaf getFirstDriverInst] ne "NULL"} {
+    set others [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  }
+  lassign [$clock getAvgXY] located x y
+  foreach iterm $others {
+    lassign [$iterm getAvgXY] located other_x other_y
+    set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / $::dbu}]
+    if {$wire eq "" || $distance < $wire} { set wire $distance }
+  }
+
+  set slow [late_arrival [sta::db_to_sta_pin $clock]]
+  set fast [expr {[dict exists $::fast_arrival $name] ? [dict get $::fast_arrival $name] : "none"}]
+  if {![string is double -strict $fast]} { fail "timing: no fast arrival at $name" }
+  set within 0
+  if {$slow eq ""} {
+    fail "window: no arrival of $::clock_root at $name at slow"
+  } elseif {$::latest_sink ne "" && $::latest_sink - $slow > $::spare_clock_window} {
+    fail [format "window: %s at %.3f ns, %.3f ns below the latest sink at %.3f" $name $slow [expr {$::latest_sink - $slow}] $::latest_sink]
+  } elseif {$::latest_sink ne ""} {
+    set within 1
+  }
+  if {[llength $problems]} { fail "leaf: $name on [$leaf getName]: [join $problems {, }]" }
+  set driver [$leaf getFirstDriverInst]
+  puts [format "leaf %s: %s from %s, %d loads, wire %s um, clock at slow %s ns and at fast %s ns, latest sink %s ns, %s" \
+    $name [$leaf getName] [expr {$driver eq "NULL" ? "none" : "[$driver getName] ([[$driver getMaster] getName])"}] [llength $loads] \
+    [expr {$wire eq "" ? "none" : [format %.1f $wire]}] $slow $fast $::latest_sink \
+    [expr {![llength $problems] && $within ? "qualifies" : "does not qualify"}]]
+}
+
 foreach entry $flops {
   lassign $entry cluster inst
   lassign [dict get $scan_cells [[$inst getMaster] getName]] scan_input scan_enable scan_output clock_pin
   set name [$inst getName]
 
   set clock [$inst findITerm $clock_pin]
-  set clocks [lmap entry [get_property [sta::db_to_sta_pin $clock] clocks] { get_name $entry }]
-  set leaf [expr {[$clock getNet] eq "NULL" ? "NULL" : [$clock getNet]}]
-  set root [expr {$leaf eq "NULL" ? "NULL" : [lindex [source_net $leaf 1] 0]}]
-  set leaf_driver [expr {$leaf eq "NULL" || [$leaf getFirstDriverInst] eq "NULL" ? "none" : [[$leaf getFirstDriverInst] getName]}]
-  set ungated [expr {$root ne "NULL" && $root eq $clock_net}]
-  if {$clocks ne [list $clock_root] || !$ungated} { fail "flops: $name is clocked by [join $clocks {, }] [expr {$ungated ? "" : "through a gate"}]" }
+  set pin [sta::db_to_sta_pin $clock]
+  set clocks [lmap entry [get_property $pin clocks] { get_name $entry }]
+  set leaf [$clock getNet]
+  set leaf_text "none"
+  if {$leaf eq "NULL" || ![llength $clocks]} {
+    fail "unclocked: $name has no clock at $clock_pin"
+  } elseif {$clocks ne [list $clock_root] || [lindex [source_net $leaf 1] 0] ne $clock_net} {
+    fail "gated: $name is clocked by [join $clocks {, }] through a gate, on [$leaf getName]"
+    set leaf_text "[$leaf getName] (gated)"
+  } else {
+    if {[info exists spare_clock_join] && $spare_clock_join} { leaf_line $name $clock }
+    set leaf_text [$leaf getName]
+  }
 
   set reset [lmap pin $reset_pins {
     set iterm [$inst findITerm $pin]
@@ -274,26 +522,13 @@ foreach entry $flops {
   }
   if {!$enable_ok} { fail "flops: $name has its scan enable off $scan_enable_port" }
 
-  # The chain goes on at the next flop's scan input, or at the gate before scan_out.
   set next ""
-  set output [$inst findITerm $scan_output]
-  set nets [expr {[$output getNet] eq "NULL" ? {} : [list [$output getNet]]}]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach load [[lindex $nets $index] getITerms] {
-      if {![$load isInputSignal]} continue
-      set other [$load getInst]
-      set master [[$other getMaster] getName]
-      if {[dict exists $scan_cells $master] && [[$load getMTerm] getName] eq [lindex [dict get $scan_cells $master] 0]} {
-        set next [get_full_name [sta::db_to_sta_inst $other]]
-      } elseif {$master eq $scan_out_gate} {
-        set next "[get_full_name [sta::db_to_sta_inst $other]] (chain end)"
-      } elseif {[is_buffer $other]} {
-        foreach iterm [$other getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] } }
-      }
-    }
+  lassign [chain_next $inst] what load
+  if {$what ne ""} {
+    set next [get_full_name [sta::db_to_sta_inst [$load getInst]]][expr {$what eq "end" ? " (chain end)" : ""}]
   }
   if {$next eq ""} { fail "flops: $name is in no scan chain" }
-  puts "flop $name: clock $clocks from leaf $leaf_driver, reset [join $reset {, }], scan enable [expr {$enable_ok ? $scan_enable_port : "off"}], chain to $next"
+  puts "flop $name: clock $clocks from leaf $leaf_text, reset [join $reset {, }], scan enable [expr {$enable_ok ? $scan_enable_port : "off"}], chain to $next"
 }
 puts "flops: [llength $flops] spare flops, core reset $core_reset"
 
