@@ -1022,6 +1022,15 @@ signoff:
 # TopMetal2 straps, THREADS runs at a time, searches for the coarsest pitch that keeps the limit, and judges the
 # finest and the coarsest again at the back-to-back power. clock-insertion runs the clock check with a table of
 # insertion and port budgets.
+# The clock tree's power at a stage before routing, on the estimates at the typical corner, to compare trees.
+.PHONY: stage-power
+POWER_STAGE ?= 4_cts
+stage-power: $(BUILD_DIR)/$(POWER_STAGE).odb scripts/stage_power.tcl
+	@mkdir -p $(REPORTS)
+	@STAGE=$(POWER_STAGE) $(RUN_LAYOUT) scripts/stage_power.tcl > $(REPORTS)/stage_power_$(POWER_STAGE).log 2>&1 || \
+	  { tail -5 $(REPORTS)/stage_power_$(POWER_STAGE).log; exit 1; }
+	@grep "^STAGE_POWER" $(REPORTS)/stage_power_$(POWER_STAGE).log
+
 .PHONY: power-figures ir-pitch clock-insertion
 POWER_DIR := $(BUILD_DIR)/power
 IR_DIR := $(BUILD_DIR)/ir_pitch

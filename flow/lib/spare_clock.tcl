@@ -71,11 +71,37 @@ proc spare_leaf_electrical {net} {
   list $slew [expr {[string first VIOLATED $text] < 0}]
 }
 
+# A leaf whose slew a join breaks first takes a stronger driver of the clock buffers, as long as its own
+# registers stay inside the window; only then does its farthest new flop try another leaf.
+proc stronger_leaf_driver {net loads latest} {
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL"} { return 0 }
+  set cell [sta::db_to_sta_inst $driver]
+  set original [[$driver getMaster] getName]
+  set index [lsearch -exact $::spare_clock_drivers $original]
+  if {$index < 0} { return 0 }
+  foreach stronger [lrange $::spare_clock_drivers [expr {$index + 1}] end] {
+    replace_cell $cell [lindex [get_lib_cells $stronger] 0]
+    estimate_parasitics -placement
+    lassign [spare_leaf_electrical $net] slew within
+    set early [tcl::mathfunc::min {*}[lmap iterm $loads { slow_arrival [sta::db_to_sta_pin $iterm] }]]
+    if {$within && $slew <= $::clock_max_slew && $latest - $early <= $::spare_clock_window} {
+      puts [format "spare clock: %s driven by %s for %s, %.3f ns of slew, leaf at %.3f ns" [$net getName] $stronger $original $slew $early]
+      incr ::spare_clock_resized
+      return 1
+    }
+  }
+  replace_cell $cell [lindex [get_lib_cells $original] 0]
+  estimate_parasitics -placement
+  return 0
+}
+
 proc join_spare_flops {} {
   if {![spare_clock_join_on]} return
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set clock_net [[$block findBTerm $::clock_root] getNet]
+  set ::spare_clock_resized 0
   estimate_parasitics -placement
 
   # LEAVES
@@ -154,6 +180,7 @@ proc join_spare_flops {} {
       set net [lindex [dict get $leaves $name] 0]
       lassign [spare_leaf_electrical $net] slew within
       if {$within && $slew <= $::clock_max_slew} continue
+      if {[stronger_leaf_driver $net [lindex [dict get $leaves $name] 1] $latest]} continue
       set farthest {}
       dict for {flop entry} $joined {
         if {[lindex $entry 0] eq $name && (![llength $farthest] || [lindex $entry 1] > [lindex $farthest 1])} {
@@ -200,7 +227,7 @@ proc join_spare_flops {} {
     set worst [expr {max($worst, $distance)}]
   }
   set unjoined [expr {[llength $flops] - $within - $beyond}]
-  puts [format "spare clock: %d joined within %.0f um, %d beyond, %d unjoined, wire %.1f um, worst %.1f um" \
-    $within $::spare_clock_reach $beyond $unjoined $wire $worst]
+  puts [format "spare clock: %d joined within %.0f um, %d beyond, %d unjoined, wire %.1f um, worst %.1f um, %d leaf drivers stronger" \
+    $within $::spare_clock_reach $beyond $unjoined $wire $worst $::spare_clock_resized]
   if {$unjoined} { error "spare clock: $unjoined spare flops join no leaf" }
 }

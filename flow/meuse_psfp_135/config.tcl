@@ -191,6 +191,9 @@ set spare_clock_join 1
 set spare_clock_window 0.30             ;# ns at the slow corner, a leaf's earliest sink below the latest sink
 set spare_clock_reach 150.0             ;# um to the leaf's nearest sink, past which a farther join is reported
 set spare_clock_fanout 8                ;# Liberty's fanout limit
+# Most leaves that qualify are the balance buffers' buf_4, which a join of 300 um or more takes past the slew
+# limit, so such a leaf's driver may grow before its flop looks further.
+set spare_clock_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # ROUTING
 # The RC settings give the cuts a tenth of the LEF's resistance. Release 1.4's flow timing read the meter's
