@@ -59,7 +59,7 @@ CTS_INPUTS := flow/lib/cts.tcl flow/lib/clock_regions.tcl flow/lib/clock_balance
   $(BLOCK_DIR)/clock.tcl $(LATER_INPUTS)
 GRT_INPUTS := flow/lib/grt.tcl $(LATER_INPUTS)
 ROUTE_INPUTS := flow/lib/route.tcl $(LATER_INPUTS)
-ECO_INPUTS := flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/clock_offset.tcl $(BLOCK_DIR)/eco.tcl $(LATER_INPUTS)
+ECO_INPUTS := flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/clock_offset.tcl flow/lib/spare_clock.tcl $(BLOCK_DIR)/eco.tcl $(LATER_INPUTS)
 FINAL_INPUTS := flow/lib/final.tcl $(LATER_INPUTS)
 
 # CONTENT SUMS
@@ -841,9 +841,13 @@ SPARE_CASE := tests/cases/spares/clusters_left_out.txt
 SPARE_FLOP_CASES := $(wildcard tests/cases/spares/flop_*.txt)
 SPARE_HOP_CASE := tests/cases/spares/hop_late_clock.txt
 SPARE_LOG := $(LAYOUT_CHECKS)/spares_$(SPARE_STAGE)
-SPARE_FAST := $(SPARE_LOG)_fast.txt
+# Before the tree stage there are no leaves, so the leaf rules, their flop cases and the scan hops are judged
+# on the final layout's report alone.
+SPARE_TREE := $(filter-out 1_synth 2_floorplan 3_place,$(SPARE_STAGE))
+SPARE_FAST := $(if $(SPARE_TREE),$(SPARE_LOG)_fast.txt)
+SPARE_SKIP = echo "$(1): not judged at $(SPARE_STAGE), which has no clock tree; the final layout's own checks judge it"
 
-$(SPARE_FAST): $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(RC_INPUTS) $(CONSTRAINTS)
+$(SPARE_LOG)_fast.txt: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(RC_INPUTS) $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	@STAGE=$(SPARE_STAGE) CORNER=fast TABLE=$@ $(RUN_LAYOUT) scripts/spare_report.tcl > $(SPARE_LOG)_fast.log 2>&1 || \
 	  { tail -5 $(SPARE_LOG)_fast.log; rm -f $@; echo "CHECK spare_hops FAIL no table on $(SPARE_STAGE)"; exit 1; }
@@ -859,7 +863,8 @@ spare-report-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPA
 	  if ! grep -q "^FAIL reach" $(SPARE_LOG)_bad.log || ! grep -q "^FAIL cells" $(SPARE_LOG)_bad.log; then \
 	    grep "^FAIL" $(SPARE_LOG)_bad.log | head -5; echo "CHECK spares_bad FAIL missed case=$(SPARE_CASE)"; exit 1; fi; \
 	  $(call expect_fail,spares,$(SPARE_CASE),$(SPARE_LOG)_bad.log)
-	@for case in $(SPARE_FLOP_CASES); do log=$(SPARE_LOG)_bad_$$(basename $$case .txt).log; \
+	@$(if $(SPARE_TREE),true,$(call SPARE_SKIP,spare flop cases))
+	@for case in $(if $(SPARE_TREE),$(SPARE_FLOP_CASES)); do log=$(SPARE_LOG)_bad_$$(basename $$case .txt).log; \
 	  reason=$$(sed -n 's/^expect //p' $$case); flop=$$(awk '$$1 != "expect" && $$1 !~ /^#/ { print $$2; exit }' $$case); \
 	  STAGE=$(SPARE_STAGE) CASE=$$case FAST_TABLE=$(SPARE_FAST) $(RUN_LAYOUT) scripts/spare_report.tcl > $$log 2>&1; \
 	  if ! grep -q "^FAIL $$reason: $$flop " $$log; then grep "^FAIL" $$log | grep "$$flop" | head -3; \
@@ -867,12 +872,12 @@ spare-report-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPA
 	  $(call expect_fail,spares,$$case,$$log); done
 
 spare-hops: $(SPARE_FAST)
-	@grep "^hop\|^FAIL" $(SPARE_LOG)_fast.log; grep "^CHECK spare_hops" $(SPARE_LOG)_fast.log || \
+	@$(if $(SPARE_TREE),,$(call SPARE_SKIP,spare_hops); exit 0;) grep "^hop\|^FAIL" $(SPARE_LOG)_fast.log; grep "^CHECK spare_hops" $(SPARE_LOG)_fast.log || \
 	  { echo "CHECK spare_hops FAIL no verdict on $(SPARE_STAGE)"; exit 1; }; grep -q "^CHECK spare_hops PASS" $(SPARE_LOG)_fast.log
 
 spare-hops-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPARE_HOP_CASE)
 	@mkdir -p $(LAYOUT_CHECKS)
-	@STAGE=$(SPARE_STAGE) CORNER=fast CASE=$(SPARE_HOP_CASE) TABLE=$(SPARE_LOG)_hops_bad.txt $(RUN_LAYOUT) scripts/spare_report.tcl \
+	@$(if $(SPARE_TREE),,$(call SPARE_SKIP,spare_hops_bad); exit 0;) STAGE=$(SPARE_STAGE) CORNER=fast CASE=$(SPARE_HOP_CASE) TABLE=$(SPARE_LOG)_hops_bad.txt $(RUN_LAYOUT) scripts/spare_report.tcl \
 	  > $(SPARE_LOG)_hops_bad.log 2>&1; \
 	  if ! grep -q "^FAIL hop: .* spare_w4_sdfrbp_0" $(SPARE_LOG)_hops_bad.log; then \
 	    echo "CHECK spare_hops_bad FAIL missed case=$(SPARE_HOP_CASE)"; exit 1; fi; \

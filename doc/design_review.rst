@@ -751,3 +751,76 @@ release 1.4 plan (V1 to V5), with what release 1.4 does about each.
        cluster in a mouth band.
      - the mouth demand table, the routing-room target, ``make
        spare-report``
+
+Review of release 1.4 and of the release 1.5 plan
+-------------------------------------------------
+
+The findings of the review of release 1.4 (W1 to W4) and of the review of the
+release 1.5 plan (X1 to X3), with what release 1.5 does about each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - The stage margins were given up at one meter endpoint to meet the
+       planned power goal.
+     - serious
+     - The spare flops join existing qualifying leaves after the leaf
+       balance (flow/lib/spare_clock.tcl), and the skew target is back at
+       0.30 ns. Where the stage margins and the power goal can't both be
+       met, the margins are kept and the goal is listed.
+     - ``check-margins`` and the goals of release 1.5's configuration, the
+       spare report's leaf lines
+   * - W2
+     - The flow missed the sign-off at 31 of the 200 worst slow setup
+       endpoints, untraced.
+     - serious
+     - Traced to the flow's cut resistance, a tenth of the LEF's. The
+       flow's extraction takes the LEF's values (``extraction_cut_resistance``),
+       and the slacks are timed one corner a session.
+     - ``make flow-signoff`` and ``flow-signoff-split`` on release 1.5, the
+       record Flow against sign-off on release 1.4
+   * - W3
+     - The bank select's invariant was asserted only in bench builds that no
+       target repeats.
+     - serious
+     - ``check-bank-select`` in CI judges the assertion on 6,000 cycles of
+       lookups with read-backs. ``check-bank-select-bad`` makes it fail by a
+       late capture, and ``check-bank-select-next-bad`` damages the select
+       itself, which the run's compares catch.
+     - the CI log
+   * - W4
+     - The pictures were made in the main build, not in the release clone.
+     - minor
+     - The release run makes the pictures in its own clone.
+     - the record Release 1.5
+   * - X1
+     - The join rule accepted leaves far ahead of the registers, such as a
+       clock gate's input leaf.
+     - serious
+     - A leaf qualifies only if all its loads are register clock pins and its
+       earliest register lies within 0.30 ns of the latest sink at slow. The
+       spare report prints each spare flop's arrival at slow and fast and
+       fails one outside the window.
+     - ``make spare-report`` and its cases ``flop_gated_leaf``,
+       ``flop_full_leaf``, ``flop_early``, ``flop_unclocked``;
+       ``check-clock``
+   * - X2
+     - The cluster move was decided before any leaf exists.
+     - serious
+     - No cluster moves. The leaf is chosen in the tree stage, the nearest
+       qualifying one within 150 um where one exists and else the nearest
+       that keeps its limits, with its wire reported. A leaf's driver may
+       grow where a join breaks its slew.
+     - the tree stage's join lines and the spare report's wire lengths
+   * - X3
+     - The power estimate assumed that every spare shares a leaf.
+     - minor
+     - The estimate is given against the number joined and their wire, and
+       the tree's clock power is measured at the tree stage before the route.
+     - ``make stage-power`` and the record Release 1.5

@@ -1022,3 +1022,49 @@ about 3 nW. The spare gates switch never. The tree gains 45 sinks, about 1% of i
 6 leaf buffers.
 
 Release 1.4's goals are derived from these and from release 1.3 (signoff/meuse_psfp_135.toml).
+
+Release 1.5: the tape-out base closed
+-------------------------------------
+
+Release 1.5 is release 1.4's RTL, locked bench, limits, outline, pins, pin order, spare plan and goals
+(655,000 um2 and 40.2 mW, not derived again), laid out again. Two own checks that release 1.4 missed are to
+close at their cause. A target of the specification comes before a goal: where both can't be met, the goal is
+listed as missed and the target kept.
+
+Spare flop clocks
+~~~~~~~~~~~~~~~~~
+
+In release 1.4 the tree builder took the 45 spare flops as ordinary sinks and gave 33 of them a leaf and a
+balance buffer of their own, about 12 uW each. To win that power back the skew target went to 0.35 ns, and one
+meter endpoint then lost its stage margin. In release 1.5 the spare flops are no sinks of the tree builder.
+After the leaf balance and the SRAM offsets, and before repair and hold repair, each joins a leaf net of
+ungated ``clk`` that qualifies:
+
+* every load of the leaf is a register clock pin (no clock gate, SRAM, offset stage or balance buffer), and
+  the leaf hangs on ``clk`` through buffers alone;
+* the leaf's earliest register lies within 0.30 ns of the latest sink at the slow corner;
+* the fanout stays at 8 or below;
+* slew and capacitance stay inside their limits on the estimates at the sign-off's RC, with the tree's slew
+  bound of 0.2 ns at slow.
+
+The nearest qualifying leaf is taken, measured to its nearest register, within 150 um where one exists and
+else further, with the wire reported. No buffer is added for a spare flop, and no cluster moves. Where a join
+breaks a leaf's slew, the leaf's own driver may grow (buf_4 to buf_8 or buf_16) as long as its registers stay
+inside the window; only then does the flop look further. The clusters were placed for reach over every
+register, and most registers sit behind clock gates, so few leaves qualify.
+
+On release 1.5's placement 25 leaves qualified (773 leaves of ``clk`` had a gate among their loads or lay
+behind one, 8 lay 0.30 to 0.375 ns early). 18 spare flops joined within 150 um and 27 beyond, 12,573 um in all
+and 857.5 um at most, and 10 leaf drivers grew. At the plan's 0.03 uW per um of clock wire the joins cost
+about 0.38 mW, as much as the 33 leaves of release 1.4 that they replace, so the skew target of 0.30 ns is
+expected to come out near 40.3 mW, over the goal. The tree stage's clock power on the estimates at typical
+(``make stage-power``) was 5.800 mW against release 1.4's 5.660 mW. The record Release 1.5 gives the sign-off's
+figure.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The 31 slow setup endpoints that release 1.4's flow read more than 0.05 ns from the sign-off were traced to the
+flow's cut resistance (the record Flow against sign-off on release 1.4). Release 1.5's extraction takes the
+cuts' resistance from the kit's technology LEF, as the sign-off does, through the block setting
+``extraction_cut_resistance``.

@@ -417,11 +417,15 @@ set clock_net [[$block findBTerm $clock_root] getNet]
 # Each spare flop's leaf of ungated clk must have register clock pins alone for loads, keep the fanout limit,
 # the clock slew limit of the tree stage and Liberty's limits, and bring the flop within the window of the
 # latest sink of clk at slow. The fast arrivals come from the shift session at fast.
+set tree_stage [expr {$stage ni {1_synth 2_floorplan 3_place}}]
+set join_leaves [expr {[info exists spare_clock_join] && $spare_clock_join && $tree_stage}]
+if {!$tree_stage} { puts "leaf: not judged at $stage, which has no clock tree; the final layout's report judges the leaves" }
 set file [open $block_dir/clock.tcl]
 if {![regexp {set clock_max_slew ([0-9.]+)} [read $file] -> clock_max_slew]} { fail "leaf: $block_dir/clock.tcl sets no clock slew limit" }
 close $file
 set fast_arrival [dict create]
-if {![info exists ::env(FAST_TABLE)] || ![file exists $::env(FAST_TABLE)]} {
+if {!$join_leaves} {
+} elseif {![info exists ::env(FAST_TABLE)] || ![file exists $::env(FAST_TABLE)]} {
   fail "timing: no table of fast arrivals"
 } else {
   set file [open $::env(FAST_TABLE)]
@@ -503,7 +507,7 @@ foreach entry $flops {
     fail "gated: $name is clocked by [join $clocks {, }] through a gate, on [$leaf getName]"
     set leaf_text "[$leaf getName] (gated)"
   } else {
-    if {[info exists spare_clock_join] && $spare_clock_join} { leaf_line $name $clock }
+    if {$join_leaves} { leaf_line $name $clock }
     set leaf_text [$leaf getName]
   }
 

@@ -187,7 +187,7 @@ proc trim_offset_macros {offset {group_skew ""} {budget ""}} {
     }
     set lead [expr {[tcl::mathfunc::min {*}$lates] - $sram}]
     set net [$iterm getNet]
-    set floor [expr {$offset - $::macro_offset_step / 2}]
+    set floor [expr {$offset - $::macro_offset_step / 2 + ([info exists ::macro_offset_trim_margin] ? $::macro_offset_trim_margin : 0)}]
 
     # A stage is added only where the offset stays at the planned one or above with it. The padded leaves and
     # the new stage are known here to about 0.02 ns, and one added at 0.418 ns left the config SRAM at 0.298.

@@ -231,3 +231,29 @@ proc join_spare_flops {} {
     $within $::spare_clock_reach $beyond $unjoined $wire $worst $::spare_clock_resized]
   if {$unjoined} { error "spare clock: $unjoined spare flops join no leaf" }
 }
+
+# SPARE LEAVES ON THE EXTRACTED TREE
+# Routing moves the latest sink later than the tree stage's estimates did, and a leaf that took a spare flop can
+# then lie more than the window early. Such a leaf gets a balance buffer ahead of it, registers and spare flops
+# together; no spare flop is padded alone. One pass, on the extraction that the caller has loaded, since one
+# buffer's delay is more than the 0.1 ns by which routing moved the latest sink.
+proc pad_spare_leaves {window} {
+  if {![spare_clock_join_on]} { return {} }
+  set latest [tcl::mathfunc::max {*}[lmap pin [clock_sinks [get_clocks $::clock_root]] { slow_arrival $pin }]]
+  set arrivals {}
+  set seen [dict create]
+  foreach flop [spare_flops] {
+    set net [[lindex $flop 1] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::db_to_sta_pin $iterm]
+      lappend arrivals [list $pin [slow_arrival $pin]]
+    }
+  }
+  set padded [pad_early_leaves $arrivals [expr {$window - $::clock_balance_step / 2}] $latest]
+  puts [format "spare clock: on the extracted tree the latest sink is %.3f ns, %d of %d leaves of spare flops padded" \
+    $latest [llength $padded] [dict size $seen]]
+  return $padded
+}

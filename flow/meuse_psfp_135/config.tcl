@@ -208,3 +208,6 @@ set eco_skew_target 0.40                ;# ns at the slow corner, extracted
 set eco_slew_margin 50                  ;# percent of each slew limit kept on extracted wires
 set eco_macro_input_reach 400.0         ;# um from its driver past which an SRAM input gets a buffer
 set eco_macro_input_cell sg13g2_buf_4
+# The trim's figures move by up to 0.02 ns before sign-off: the state SRAM trimmed at 0.301 ns ended at 0.2996,
+# under the floor of 0.30, so a stage comes out below 0.32.
+set macro_offset_trim_margin 0.02

@@ -18,6 +18,15 @@ foreach inst [balance_clock_leaves $eco_skew_target 1 {}] {
   }
 }
 
+# SPARE FLOP LEAVES
+source $flow_lib/spare_clock.tcl
+set balance_buffers 150000                ;# names clear of the balance above
+foreach inst [pad_spare_leaves $spare_clock_window] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { lappend touched_nets [[$iterm getNet] getName] }
+  }
+}
+
 # FUNCTIONAL AND METAL-ONLY CHANGES
 # SRAM INPUTS
 # An SRAM input driven from far off reads its slew near the limit: hold buffers legalized away from a crowded
