@@ -57,6 +57,7 @@ proc pad_early_leaves {arrivals target {latest ""} {cell ""} {step ""}} {
     foreach pin $leaf($net) {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] pin_x pin_y
+      if {[info exists ::balance_at_pins] && $::balance_at_pins} { lassign [[sta::sta_to_db_pin $pin] getAvgXY] located pin_x pin_y }
       set x [expr {$x + $pin_x / $dbu / [llength $leaf($net)]}]
       set y [expr {$y + $pin_y / $dbu / [llength $leaf($net)]}]
       lappend regions [expr {[$inst getRegion] eq "NULL" ? "" : [[$inst getRegion] getName]}]

@@ -235,25 +235,38 @@ proc join_spare_flops {} {
 # SPARE LEAVES ON THE EXTRACTED TREE
 # Routing moves the latest sink later than the tree stage's estimates did, and a leaf that took a spare flop can
 # then lie more than the window early. Such a leaf gets a balance buffer ahead of it, registers and spare flops
-# together; no spare flop is padded alone. One pass, on the extraction that the caller has loaded, since one
-# buffer's delay is more than the 0.1 ns by which routing moved the latest sink.
-proc pad_spare_leaves {window} {
+# together, and a second one where the first left it early; no spare flop is padded alone. The new leaf nets are
+# timed without wires until they are extracted again.
+proc pad_spare_leaves {window {rounds 2}} {
   if {![spare_clock_join_on]} { return {} }
   set latest [tcl::mathfunc::max {*}[lmap pin [clock_sinks [get_clocks $::clock_root]] { slow_arrival $pin }]]
-  set arrivals {}
-  set seen [dict create]
-  foreach flop [spare_flops] {
-    set net [[lindex $flop 1] getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin [sta::db_to_sta_pin $iterm]
-      lappend arrivals [list $pin [slow_arrival $pin]]
+  set padded {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set seen [dict create]
+    set added 0
+    foreach flop [spare_flops] {
+      set net [[lindex $flop 1] getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set arrivals {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        lappend arrivals [list $pin [slow_arrival $pin]]
+      }
+      # The new buffer drives the leaf's join wires, so it takes the leaf driver's cell where the join grew it.
+      set cell ""
+      set driver [$net getFirstDriverInst]
+      if {$driver ne "NULL" && [lsearch -exact [lrange $::spare_clock_drivers 1 end] [[$driver getMaster] getName]] >= 0} {
+        set cell [[$driver getMaster] getName]
+      }
+      set inserted [pad_early_leaves $arrivals [expr {$window - $::clock_balance_step / 2}] $latest $cell]
+      set padded [concat $padded $inserted]
+      incr added [llength $inserted]
     }
+    puts [format "spare clock: round %d on the extracted tree, latest sink %.3f ns, %d of %d leaves of spare flops padded" \
+      $round $latest $added [dict size $seen]]
+    if {!$added} break
   }
-  set padded [pad_early_leaves $arrivals [expr {$window - $::clock_balance_step / 2}] $latest]
-  puts [format "spare clock: on the extracted tree the latest sink is %.3f ns, %d of %d leaves of spare flops padded" \
-    $latest [llength $padded] [dict size $seen]]
   return $padded
 }

@@ -164,6 +164,9 @@ set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 set hold_setup_floor 1.0                ;# ns of setup slack that hold repair leaves on a padded path
 set gate_drive_cell sg13g2_buf_8        ;# beside each clock gate
 set clock_balance_cell sg13g2_buf_4     ;# ahead of early registers
+# A balance buffer goes beside the pins that it drives. Placed at the instance's origin, those ahead of a way
+# SRAM's clock pin stood at the column's west edge, in the mouth of S23, and took 11 tracks of its room.
+set balance_at_pins 1
 # The spare flops no longer get leaves and balance buffers of their own, so 0.30 ns holds the stage margins
 # within the power goal.
 set clock_skew_target 0.30              ;# ns at the slow corner before routing
@@ -204,7 +207,10 @@ set route_adjustments {Metal2 0.20 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_skew_target 0.40                ;# ns at the slow corner, extracted
+# Release 1.4's ECO read the clock on the RC settings' vias, padded 6 leaves at 0.40 ns and left 0.528 ns of
+# skew at sign-off. On the LEF's vias the same target padded 241 leaves (0.51 mW), so the target is set to leave
+# about that skew: 0.45 ns and half a balance buffer, 0.525 ns, against the limit of 0.6.
+set eco_skew_target 0.45                ;# ns at the slow corner, extracted
 set eco_slew_margin 50                  ;# percent of each slew limit kept on extracted wires
 set eco_macro_input_reach 400.0         ;# um from its driver past which an SRAM input gets a buffer
 set eco_macro_input_cell sg13g2_buf_4
