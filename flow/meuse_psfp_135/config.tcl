@@ -207,10 +207,10 @@ set route_adjustments {Metal2 0.20 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# Release 1.4's ECO read the clock on the RC settings' vias, padded 6 leaves at 0.40 ns and left 0.528 ns of
-# skew at sign-off. On the LEF's vias the same target padded 241 leaves (0.51 mW), so the target is set to leave
-# about that skew: 0.45 ns and half a balance buffer, 0.525 ns, against the limit of 0.6.
-set eco_skew_target 0.45                ;# ns at the slow corner, extracted
+# On the LEF's vias the ECO pads 241 leaves at 0.40 ns (0.5 mW). At 0.45 it padded 40, but the meter's update
+# register u_meter/mid_buckets[15] then lost 0.260 ns from the tree stage against its margin of 0.15, so the
+# target stays 0.40 and the power goal is listed (record Release 1.5 trials).
+set eco_skew_target 0.40                ;# ns at the slow corner, extracted
 set eco_slew_margin 50                  ;# percent of each slew limit kept on extracted wires
 set eco_macro_input_reach 400.0         ;# um from its driver past which an SRAM input gets a buffer
 set eco_macro_input_cell sg13g2_buf_4
