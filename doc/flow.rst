@@ -340,9 +340,23 @@ on each. The cells are placed FIRM and kept under dont_touch with their tie nets
 sharing and repair leave them alone and detailed placement works around them.
 
 The spare flop is clocked by ``clk`` ahead of any gate, its reset pin joins the core reset and its scan enable
-``scan_en``, so the chains, the reset tree and the clock tree take it like any other flop. It is frozen once
-the trees stand, and a leaf balance buffer ahead of it lifts the mark for its insertion. A metal-only change
-that uses it moves only its data input and output.
+``scan_en``, so the chains and the reset tree take it like any other flop. A metal-only change that uses it
+moves only its data input and output. In release 1.4 the tree builder took it as a sink too, and most spare
+flops got a leaf and a balance buffer of their own. Where the settings set ``spare_clock_join`` (release 1.5),
+the spare flops leave ``clk`` before the trees are built, and after the leaf balance and the SRAM offsets each
+joins an existing leaf (``flow/lib/spare_clock.tcl``):
+
+* A leaf qualifies when all its loads are register clock pins, it hangs on ``clk`` through buffers alone, its
+  earliest register lies within ``spare_clock_window`` (0.30 ns) of the latest sink at slow, its fanout stays
+  at 8 and its slew and capacitance keep their limits on the estimates.
+* The nearest pairs of flop and leaf are joined first, measured to the leaf's nearest register. Where a join
+  breaks a leaf's slew, its driver grows (``spare_clock_drivers``) if its registers stay in the window, and
+  else the farthest new flop tries another leaf. The stage stops on a flop left without a leaf.
+* On the extracted tree the ECO pads a leaf of spare flops that routing left more than the window early,
+  registers and flops together, with the leaf driver's cell (``pad_spare_leaves``).
+
+On release 1.5's placement only 25 leaves qualify, since most registers sit behind clock gates, and 27 of the
+45 flops join more than 150 um away.
 
 Every standard-cell register must lie within 150 um (Manhattan) of a cluster's centre. We plan with 10 um of
 that in hand:
@@ -357,7 +371,27 @@ that in hand:
 
 ``make spare-report`` lists the clusters, cells by type, ties, the spare flops' connections and the largest
 reach, on the placed or (``SPARE_STAGE=6_final``) the final layout, and fails on a register beyond 150 um or a
-cluster short of a cell.
+cluster short of a cell. Where the flops are joined it also gives each one's leaf, its wire and its arrival at
+slow and fast, and fails an unclocked flop, a gated or unqualified leaf and a flop outside the window; before
+the tree stage it says that it leaves these to the final layout. ``make spare-hops`` gives the hold slack of
+the scan hops into and out of every spare flop in the shift mode at the fast corner.
+
+Extraction and the sign-off
+---------------------------
+
+The RC settings (``flow/lib/rc.tcl``) give the cuts from Via1 to Via4 2 ohm and TopVia1 0.4 ohm, a tenth of the
+kit's technology LEF, and setting them also writes the database's cut layers, which extraction reads. The
+sign-off extracts with the LEF's values. Where the settings set ``extraction_cut_resistance`` (release 1.5),
+every extraction of the flow sets the cut layers to the LEF's resistance first, and the estimates keep the RC
+settings' values, so that placement and the tree stage are as before (record Flow against sign-off on release
+1.4). ``make flow-signoff`` times each corner in a session of its own, and ``make flow-signoff-split`` splits
+the paths that differ into launch clock, capture clock, cell and wire delay against the same timing on the
+sign-off's slow SPEF.
+
+A balance buffer goes to the middle of the loads that it drives. Where the settings set ``balance_at_pins``
+(release 1.5), that middle is taken from the pins and not from the instances' origins, since an SRAM's origin
+is its lower left corner, at the column's west edge. ``make stage-power`` gives the tree's clock power at a
+stage on the estimates at the typical corner.
 
 Routing
 -------
@@ -581,6 +615,15 @@ from ``tests/cases`` and passes only where the check failed.
        dont_touch, out of the mouth bands, its inputs on its own ties of at most 8 pins, and each spare flop on
        ungated ``clk``, the core reset, ``scan_en`` and a chain (layouts with spare cells only)
      - ``spares/clusters_left_out.txt``: clusters w2 and w20 to w29 and one XOR left out
+   * - ``spare-report`` on a layout with joined spare flops
+     - each spare flop clocked, on a leaf whose loads are register clock pins alone, within its limits and
+       fanout, and within 0.30 ns of the latest sink at slow
+     - ``spares/flop_unclocked.txt``, ``flop_gated_leaf.txt``, ``flop_full_leaf.txt``, ``flop_early.txt``:
+       one spare flop's clock damaged each way, each to fail for its own reason
+   * - ``spare-hops``
+     - the hops into and out of every spare flop timed in the shift mode at fast, each with positive hold
+       slack
+     - ``spares/hop_late_clock.txt``: a spare flop's clock made late
 
 Rules check
 -----------

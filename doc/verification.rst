@@ -705,9 +705,24 @@ statement in the patched file, and none failed before the first reset.
 
 We ran ``make THREADS=4 check-bank-select check-bank-select-bad`` with ``SEED=1``, and the first again with
 ``SEED=2`` and ``SEED=3``, which gave the same counts of cycles and captures next to FRD. Each target takes
-about 2 s. The assertion guards the timing of the read-backs, not the select's logic. On a copy whose
-``select_next`` drops the read-back of bank 0 (a run by hand), no assertion failed, and the run failed on its
-own compares of the read-back words.
+about 2 s. The assertion guards the timing of the read-backs, not the select's logic. A damaged select is
+therefore caught by the run's compares: ``make check-bank-select-next-bad`` applies
+``tests/cases/bank_select_wrong_next.patch``, in which a bank 0 read-back that completes during a bank 1 frame
+loads the select with 1. No assertion fails there, and the run fails on 61 read-back words (``CHECK
+bank_select_bad PASS caught``, the main build of 5245f32). All three targets are in ``make ci``.
+
+Spare flops of release 1.5
+--------------------------
+
+Release 1.5 joins the spare flops to existing leaves of ``clk``. ``make spare-report`` on the final layout
+gives each flop's leaf and its arrival at slow and fast, and fails an unclocked flop, a gated or unqualified
+leaf and a flop more than 0.30 ns below the latest sink at slow. Four cases in ``tests/cases/spares``
+(``flop_unclocked``, ``flop_gated_leaf``, ``flop_full_leaf``, ``flop_early``) each damage one flop's clock
+in the report's copy of the database and must fail for their own reason. ``make spare-hops`` times the scan
+hop into each spare flop's scan input and the hop from its output to the next flop's scan input, in the shift
+mode at the fast corner with one corner loaded, and fails a missing or negative one (case ``hop_late_clock``).
+The scan shift run (``check-scan``) flushes every chain through the spare flops on the netlist without delays,
+so the hops' hold at fast rests on ``spare-hops`` and on the sign-off's shift mode.
 
 Not covered
 -----------
