@@ -1054,12 +1054,17 @@ inside the window; only then does the flop look further. The clusters were place
 register, and most registers sit behind clock gates, so few leaves qualify.
 
 On release 1.5's placement 25 leaves qualified (773 leaves of ``clk`` had a gate among their loads or lay
-behind one, 8 lay 0.30 to 0.375 ns early). 18 spare flops joined within 150 um and 27 beyond, 12,573 um in all
-and 857.5 um at most, and 10 leaf drivers grew. At the plan's 0.03 uW per um of clock wire the joins cost
-about 0.38 mW, as much as the 33 leaves of release 1.4 that they replace, so the skew target of 0.30 ns is
-expected to come out near 40.3 mW, over the goal. The tree stage's clock power on the estimates at typical
-(``make stage-power``) was 5.800 mW against release 1.4's 5.660 mW. The record Release 1.5 gives the sign-off's
-figure.
+behind one, 8 lay 0.30 to 0.375 ns early). 18 spare flops joined within 150 um and 27 beyond, 12,685 um in all
+and 857.5 um at most, and 9 leaf drivers grew. At the plan's 0.03 uW per um of clock wire the joins cost about
+0.38 mW, as much as the 33 leaves of release 1.4 that they replace. The tree stage's clock power on the
+estimates at typical (``make stage-power``) was 5.790 mW against release 1.4's 5.660 mW, the difference being
+the balance buffers of the 0.30 ns target.
+
+The estimate did not hold. Once the flow's extraction took the LEF's cut resistance, the ECO found the tree's
+skew larger than the tree stage had seen and padded 241 leaves at its target of 0.40 ns (release 1.4: 6), and
+routing left 21 leaves of spare flops early enough to need a buffer. The sign-off's power of release 1.5 is
+40.997 mW, over the goal of 40.2. The trials that drew less each gave up a stage margin (the record Release 1.5
+trials), so the margins are kept and the goal is listed as missed.
 
 Flow against sign-off
 ~~~~~~~~~~~~~~~~~~~~~
