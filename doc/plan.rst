@@ -1061,8 +1061,9 @@ estimates at typical (``make stage-power``) was 5.790 mW against release 1.4's 5
 the balance buffers of the 0.30 ns target.
 
 The estimate did not hold. Once the flow's extraction took the LEF's cut resistance, the ECO found the tree's
-skew larger than the tree stage had seen and padded 241 leaves at its target of 0.40 ns (release 1.4: 6), and
-routing left 21 leaves of spare flops early enough to need a buffer. The sign-off's power of release 1.5 is
+skew larger than the tree stage had seen and padded 379 leaves at its target of 0.40 ns (release 1.4: 6), and
+routing left 21 leaves of spare flops early enough to need a buffer, which then drives the joins' wire. At
+sign-off the balance buffers draw 2.41 mW against release 1.4's 0.58 mW. The sign-off's power of release 1.5 is
 40.997 mW, over the goal of 40.2. The trials that drew less each gave up a stage margin (the record Release 1.5
 trials), so the margins are kept and the goal is listed as missed.
 

@@ -40,7 +40,8 @@ its final layout with the project's own checks; power comes from the sign-off's 
      - routing room 1 track; stage margins fail (synthesis 2.508, placement 1.459, tree 0.919 ns)
    * - T7 (c3ae4a1, released)
      - T4 with the ECO skew target back at 0.40 ns
-     - 40.997 mW; stage margins met (tree stage 0.005 ns), spare report, scan hops and clock check pass
+     - ECO padded 379 leaves and 22 leaves of spare flops; 40.997 mW, setup +0.303 / hold +0.035 ns at
+       sign-off; stage margins met (tree stage 0.005 ns), spare report, scan hops and clock check pass
        (``clk`` 2.322 / 0.591 ns at slow), routing room 2 tracks
 
 In T1 the balance buffers ahead of the way SRAMs' clock pins stood at the column's west edge, inside the mouth
@@ -49,8 +50,10 @@ lower left corner. Placed beside the pins (``balance_at_pins``), the room route'
 2, one at the mouth of S23 and one at the mouth of R, both in gcells that the channels' own logic and repair
 nets fill, with clock leaf nets among them.
 
-With the extraction on the LEF's cut resistance the ECO sees the tree's real skew and pads 241 leaves at its
-target of 0.40 ns (release 1.4 padded 6 on the RC settings' vias), about 0.5 mW. At 0.45 ns it padded 40, and
-the meter update register that release 1.4 lost at the tree stage lost its margin again. The power goal of
+With the extraction on the LEF's cut resistance the ECO sees the tree's real skew and pads 241 leaves (T1) or
+379 (T7) at its target of 0.40 ns, where release 1.4 padded 6 on the RC settings' vias. At 0.45 ns it padded 40,
+and the meter update register that release 1.4 lost at the tree stage lost its margin again. In T7 the balance
+buffers draw 2.41 mW at sign-off (tree stage 0.89, ECO 1.03, the 22 ahead of spare flops' leaves 0.49 with the
+join wires they drive) against release 1.4's 0.58 mW. The power goal of
 40.2 mW and the stage margins could not be met together in these trials, so the margins are kept and the goal
 is listed in ``signoff/pending``.
