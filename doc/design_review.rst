@@ -772,10 +772,12 @@ release 1.5 plan (X1 to X3), with what release 1.5 does about each.
      - serious
      - The spare flops join existing qualifying leaves after the leaf
        balance (flow/lib/spare_clock.tcl), and the skew target is back at
-       0.30 ns. Where the stage margins and the power goal can't both be
-       met, the margins are kept and the goal is listed.
-     - ``check-margins`` and the goals of release 1.5's configuration, the
-       spare report's leaf lines
+       0.30 ns. The stage margins are met, but the power goal is not
+       (40.997 mW against 40.2): every trial that drew less lost a margin,
+       so the margins are kept and the goal is listed in
+       ``signoff/pending``.
+     - ``check-margins``, the goals of release 1.5's configuration, the
+       spare report's leaf lines, the record Release 1.5 trials
    * - W2
      - The flow missed the sign-off at 31 of the 200 worst slow setup
        endpoints, untraced.
