@@ -40,3 +40,10 @@ release_1_4_integrated_1,final layout,38837,4562,664555,1566.24 x 2037.42,,0.170
 release_1_4_integrated_3,final layout,37676,4562,643357,1566.24 x 2037.42,,0.311,0.00,0.065,0,,with the offset fix and guarded mouths of S23 and R and the ECO trim's budget at 265914d: clock room and stage margins pass; 40.33 mW over the 40.2 goal
 release_1_4_balance_buf2,final layout,37720,4562,,1566.24 x 2037.42,,0.063,0.00,0.030,0,,buf_2 as the balance cell: setup down and stage margins fail (placement loss 0.586); rejected
 release_1_4,whole sign-off,37576,4562,644640,1566.24 x 2037.42,,0.322,0.00,0.057,0,0,clean clone at 4eaef81: SIGNOFF PASS (32) in 1719 s and --release PASS; 40.005 mW; releases 1.3 1.2 1.0 1.1 rebuilt SIGNOFF PASS; stage_margins flow_signoff rc_fit pending
+release_1_5_t1,whole sign-off,37978,4562,,1566.24 x 2037.42,,0.243,0.00,0.023,0,,spare flops joined at skew target 0.30 and extraction on the LEF's cuts (9467def): SIGNOFF FAIL on goals (40.503 mW); clock offset of the state SRAM 0.2996; 43 spare flops outside the window; room 11 tracks
+release_1_5_t2,clock tree,,4562,,1566.24 x 2037.42,,,,,,,skew target 0.32: 2 spare flops join no leaf (20783 um of joins); stopped
+release_1_5_t3,clock tree,,4562,,1566.24 x 2037.42,,,,,,,estimates on the LEF's vias: 23 spare flops join no leaf inside the slew limit; stopped
+release_1_5_t4,final layout,37882,4562,,1566.24 x 2037.42,,0.310,0.00,0.039,0,,balance at pins and ECO target 0.45 (8537e84): 40.635 mW; room 2 tracks; stage margin lost at u_meter/mid_buckets[15] (0.260 from the tree stage); rejected
+release_1_5_t5,final layout,38704,4562,,1566.24 x 2037.42,,,,,0,,skew target 0.35 with leaves padded at the tree stage: room 0 but stage margins lost (tree 0.456) and 5 spare flops outside the window; rejected
+release_1_5_t6,final layout,38265,4562,,1566.24 x 2037.42,,,,,0,,leaf buffers at their sinks' pins: room 1 but stage margins lost (synthesis 2.508 placement 1.459 tree 0.919); rejected
+release_1_5_t7,final layout,37850,4562,645798,1566.24 x 2037.42,,0.303,0.00,0.035,0,,ECO target back to 0.40 (c3ae4a1): 40.997 mW; stage margins met; spare report and clock check pass; room 2 tracks; released
