@@ -97,6 +97,27 @@ balances to the block's mean clocks release 1.4's boundary about 0.02 ns later t
 9.72), against 39.63, 73.75 and 19.98 mW for release 1.3. The 45 spare flops and their clock leaves take about
 0.7 mW of it. Static IR drop is 0.098% (sign-off, chip straps every 100 um).
 
+Release 1.5, the tape-out base closed. Release 1.5 keeps release 1.4's function, outline, ports, pin shapes,
+pin order, straps, port budgets, boot write and scan chains (the same 4,607 flops in the same order). Its views
+are committed in ``views/release_1_5``, and the chip must take these in place of release 1.4's, for these
+changes:
+
+* The timing models and the abstract's antenna figures change with the new layout.
+* The port budgets' reference register differs, and the clock arrives later (below).
+* Power rises by about 1 mW (below).
+
+``make clock-insertion`` on release 1.5's final layout in its release run gives ``clk`` at 1.731 to 2.322 ns at
+the slow corner (0.591 ns of skew) and 0.714 to 1.054 ns at fast, with a mean of 1.845 ns at slow and 0.776 ns
+at fast, against 1.715 and 0.706 ns in release 1.4. A chip that balances to the block's mean clocks release
+1.5's boundary about 0.13 ns later at slow than release 1.4's. The five 512x64 SRAMs are clocked 0.352 to
+0.427 ns ahead of their capture registers, inside the block only.
+
+``make power-figures`` in the same run: 41.00 mW on the workload (clock 7.85, SRAM 19.56), 75.58 mW back to back
+(clock 11.61, SRAM 35.82) and 21.14 mW idle (clock 6.00, SRAM 9.72), against 40.01, 73.99 and 20.44 mW for
+release 1.4. The block's power goal of 40.2 mW is missed (``signoff/pending``). Static IR drop is 0.140%
+(sign-off, chip straps every 100 um). The spare flops are now clocked from existing leaves of ``clk``; a
+metal-only change that uses one keeps its clock as it is.
+
 Spare cells for metal-only changes. The spares are named ``spare_<cluster>_<cell>_<n>`` (clusters ``w0`` to
 ``w44`` in the west region, ``s01_*``, ``s23_*``, ``f*``, ``m*`` and ``r*`` in the channels), their ties
 ``spare_<cluster>_low_<n>``. A change must lift the dont_touch mark of each spare and tie net that it edits,

@@ -1,6 +1,71 @@
 Meuse-PSFP release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 laid out again as the tape-out base, with release 1.4's function, locked testbench,
+limits, outline, ports, pin shapes, pin order, spare plan and goals. No RTL changes, and software still writes
+0x768 to ``CYCLE_NS`` after every core reset. Three things change in the layout and its flow:
+
+* The spare flops are no sinks of the tree builder. After the leaf balance each joins an existing leaf of
+  ungated ``clk`` whose loads are registers alone and whose earliest register lies within 0.30 ns of the latest
+  sink (18 within 150 um, 27 beyond, 12,685 um of wire), and the tree is built to a skew target of 0.30 ns
+  again (review rows W1, X1 to X3).
+* The flow's extraction takes the cut resistance of the kit's LEF, as the sign-off does. Release 1.4's flow
+  had a tenth of it, and read 31 config SRAM reads up to 0.054 ns worse than the sign-off (W2, the record Flow
+  against sign-off on release 1.4).
+* Balance buffers go beside the pins that they drive. Those ahead of the way SRAMs had stood at the SRAMs'
+  origin, in the mouth of channel S23.
+
+The bank select's assertion is now judged in a run that CI makes, ``check-bank-select``, with two damaged
+copies that must fail (W3).
+
+Its figures come from one clean clone of commit 0ae56c2 with an empty build folder (the record Release 1.5). CI
+passed there first. ``make THREADS=8 signoff`` gave SIGNOFF OPEN (31 checks passed, the goals open): the frozen
+abstract holds and the cell area goal is met, but the power goal is not (40.997 mW against 40.2), so
+``signoff run --release`` fails. The stage margins and the flow against the sign-off, which release 1.4 missed,
+are met, and every other own check of release 1.4 passes except the routing room at +0.10 (2 tracks). The
+goal is listed as missed in ``signoff/pending``: every trial that drew less gave up a stage margin, and a
+target of the specification comes before a planned goal (the record Release 1.5 trials). ``make release-1.4``
+rebuilt release 1.4 with SIGNOFF PASS and its final DEF unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.4
+     - Release 1.5
+   * - Setup, func, slow / hold, fast
+     - +0.322 / +0.057 ns
+     - +0.303 / +0.035 ns
+   * - Cell area (goal 655,000 um2)
+     - 644,640 um2
+     - 645,798 um2
+   * - Power on the workload (goal 40.2 mW), back to back, idle
+     - 40.01, 73.99, 20.44 mW
+     - 41.00, 75.58, 21.14 mW
+   * - ``clk`` insertion and skew, slow
+     - 2.129 / 0.528 ns
+     - 2.322 / 0.591 ns
+   * - Stage margins (200 worst endpoints)
+     - tree stage 0.214 ns over 0.15
+     - met (tree stage 0.005 ns)
+   * - Flow against sign-off, slow setup
+     - 84.5% within 0.05 ns
+     - 100% within 0.05 ns
+   * - Routing room at +0.10
+     - none
+     - 2 tracks
+   * - Spare flops
+     - 33 of 45 on leaves of their own
+     - all 45 on qualifying existing leaves
+   * - Throughput, latency
+     - 2.0 cycles per header, 16 cycles
+     - 2.0 cycles per header, 16 cycles
+
+The chip takes the views in ``views/release_1_5`` (the integration notes).
+
 Release 1.4
 -----------
 
