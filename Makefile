@@ -844,6 +844,8 @@ SPARE_LOG := $(LAYOUT_CHECKS)/spares_$(SPARE_STAGE)
 # Before the tree stage there are no leaves, so the leaf rules, their flop cases and the scan hops are judged
 # on the final layout's report alone.
 SPARE_TREE := $(filter-out 1_synth 2_floorplan 3_place,$(SPARE_STAGE))
+# The flop cases break the rules of joined spare flops, which a layout without joins (release 1.4) does not have.
+SPARE_JOIN := $(shell grep -l '^set spare_clock_join 1' $(BLOCK_DIR)/config.tcl 2>/dev/null)
 SPARE_FAST := $(if $(SPARE_TREE),$(SPARE_LOG)_fast.txt)
 SPARE_SKIP = echo "$(1): not judged at $(SPARE_STAGE), which has no clock tree; the final layout's own checks judge it"
 
@@ -864,7 +866,8 @@ spare-report-bad: $(BUILD_DIR)/$(SPARE_STAGE).odb scripts/spare_report.tcl $(SPA
 	    grep "^FAIL" $(SPARE_LOG)_bad.log | head -5; echo "CHECK spares_bad FAIL missed case=$(SPARE_CASE)"; exit 1; fi; \
 	  $(call expect_fail,spares,$(SPARE_CASE),$(SPARE_LOG)_bad.log)
 	@$(if $(SPARE_TREE),true,$(call SPARE_SKIP,spare flop cases))
-	@for case in $(if $(SPARE_TREE),$(SPARE_FLOP_CASES)); do log=$(SPARE_LOG)_bad_$$(basename $$case .txt).log; \
+	@$(if $(SPARE_JOIN),true,echo "spare flop cases: not run, the settings of $(LAYOUT) join no spare flop to a leaf")
+	@for case in $(if $(SPARE_TREE),$(if $(SPARE_JOIN),$(SPARE_FLOP_CASES))); do log=$(SPARE_LOG)_bad_$$(basename $$case .txt).log; \
 	  reason=$$(sed -n 's/^expect //p' $$case); flop=$$(awk '$$1 != "expect" && $$1 !~ /^#/ { print $$2; exit }' $$case); \
 	  STAGE=$(SPARE_STAGE) CASE=$$case FAST_TABLE=$(SPARE_FAST) $(RUN_LAYOUT) scripts/spare_report.tcl > $$log 2>&1; \
 	  if ! grep -q "^FAIL $$reason: $$flop " $$log; then grep "^FAIL" $$log | grep "$$flop" | head -3; \
