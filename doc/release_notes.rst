@@ -25,7 +25,7 @@ Its figures come from one clean clone of commit 0ae56c2 with an empty build fold
 passed there first. ``make THREADS=8 signoff`` gave SIGNOFF OPEN (31 checks passed, the goals open): the frozen
 abstract holds and the cell area goal is met, but the power goal is not (40.997 mW against 40.2), so
 ``signoff run --release`` fails. The stage margins and the flow against the sign-off, which release 1.4 missed,
-are met, and every other own check of release 1.4 passes except the routing room at +0.10 (2 tracks). The
+are met, and every other own check of release 1.4 passes except the routing room at +0.10 (2 tracks) and the RC fit. The
 goal is listed as missed in ``signoff/pending``: every trial that drew less gave up a stage margin, and a
 target of the specification comes before a planned goal (the record Release 1.5 trials). ``make release-1.4``
 rebuilt release 1.4 with SIGNOFF PASS and its final DEF unchanged.
