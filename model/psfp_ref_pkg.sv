@@ -13,6 +13,7 @@ package psfp_ref_pkg;
   localparam bit [3:0] REASON_METER_YELLOW = 4'd8;
   localparam bit [3:0] REASON_DUPLICATE    = 4'd9;
   localparam bit [3:0] REASON_ROGUE        = 4'd10;
+  localparam bit [3:0] REASON_NO_SEQUENCE  = 4'd11;
 
   // REGISTER MAP
   localparam bit [15:0] ADDR_ID           = 16'h0000;
@@ -98,6 +99,7 @@ package psfp_ref_pkg;
   typedef struct packed {
     bit [63:0]  descriptor;
     bit         gate_checked;          // the gate decided or could have decided
+    bit         seq_checked;           // SEQ_REQUIRED decided or could have decided
     int         colour;
     int         recovery;
     touch_t     touch;
@@ -151,6 +153,7 @@ package psfp_ref_pkg;
       REASON_METER_YELLOW: return "METER_YELLOW";
       REASON_DUPLICATE:    return "DUPLICATE";
       REASON_ROGUE:        return "ROGUE";
+      REASON_NO_SEQUENCE:  return "NO_SEQUENCE";
       default:             return $sformatf("CODE%0d", reason);
     endcase
   endfunction
@@ -191,7 +194,7 @@ package psfp_ref_pkg;
     bit [63:0] recovery_table [512];
 
     // REGISTERS AND STAGING
-    bit [2:0]  ctrl;                   // GATE_OPEN, KEY_INNER, UNKNOWN_DROP
+    bit [3:0]  ctrl;                   // SEQ_REQUIRED, GATE_OPEN, KEY_INNER, UNKNOWN_DROP
     bit [15:0] hdr_discards;
     bit [11:0] cycle_ns;
     bit [12:0] rec_timeout;
@@ -490,7 +493,9 @@ package psfp_ref_pkg;
 
       f = filter_table[stream_id];
       if (f[62]) priority_level = f[61:59];
-      if (f[13:0] != 0 && h.length > f[13:0]) reason = REASON_OVERSIZE;
+      r.seq_checked = f[58] && !p.seq_valid;
+      if (r.seq_checked && ctrl[3]) reason = REASON_NO_SEQUENCE;
+      else if (f[13:0] != 0 && h.length > f[13:0]) reason = REASON_OVERSIZE;
       else if (h.port > 17 || !f[14 + h.port]) reason = REASON_PORT;
       else begin
         r.gate_checked = f[38];
@@ -561,7 +566,7 @@ package psfp_ref_pkg;
     function bit [31:0] register_value(bit [15:0] addr);
       case ({addr[15:2], 2'b00})
         ADDR_ID:           return ID_VALUE;
-        ADDR_CTRL:         return {29'h0, ctrl};
+        ADDR_CTRL:         return {28'h0, ctrl};
         ADDR_HDR_DISCARDS: return {16'h0, hdr_discards};
         ADDR_CYCLE_NS:     return {20'h0, cycle_ns};
         ADDR_REC_TIMEOUT:  return {19'h0, rec_timeout};
@@ -579,7 +584,7 @@ package psfp_ref_pkg;
       if (target == TARGET_NONE || strb != 4'b1111) return 1;
       if (target == TARGET_REGISTER) begin
         case ({addr[15:2], 2'b00})
-          ADDR_CTRL:        ctrl = data[2:0];
+          ADDR_CTRL:        ctrl = data[3:0];
           ADDR_CYCLE_NS:    cycle_ns = data[11:0];
           ADDR_REC_TIMEOUT: rec_timeout = data[12:0];
           ADDR_TAG0:        tag0 = data & TAG_MASK;

@@ -103,6 +103,7 @@ module meuse_psfp
   logic        ctrl_unknown_drop;
   logic        ctrl_key_inner;
   logic        ctrl_gate_open;
+  logic        ctrl_seq_required;
   logic [31:0] tag0;
   logic [31:0] tag1;
   logic [12:0] rec_timeout;
@@ -140,6 +141,7 @@ module meuse_psfp
     .ctrl_unknown_drop      (ctrl_unknown_drop),
     .ctrl_key_inner         (ctrl_key_inner),
     .ctrl_gate_open         (ctrl_gate_open),
+    .ctrl_seq_required      (ctrl_seq_required),
     .tag0                   (tag0),
     .tag1                   (tag1),
     .rec_timeout            (rec_timeout),
@@ -256,6 +258,7 @@ module meuse_psfp
     .filter_access_rdata (filter_access_rdata),
     .ctrl_unknown_drop   (ctrl_unknown_drop),
     .ctrl_gate_open      (ctrl_gate_open),
+    .ctrl_seq_required   (ctrl_seq_required),
     .gate_state          (gate_state),
     .sel_valid           (sel_valid),
     .sel_frame           (sel_frame),

@@ -25,6 +25,7 @@ module psfp_ctrl
   output logic        ctrl_unknown_drop,
   output logic        ctrl_key_inner,
   output logic        ctrl_gate_open,
+  output logic        ctrl_seq_required,
   output logic [31:0] tag0,
   output logic [31:0] tag1,
   output logic [12:0] rec_timeout,
@@ -154,6 +155,7 @@ module psfp_ctrl
   logic        unknown_drop;
   logic        key_inner;
   logic        gate_open;
+  logic        seq_required;
   logic [15:0] hdr_discards;
   logic [11:0] cycle_ns;
   logic [19:0] tag0_fields;             // EN, LEN, TPID
@@ -165,7 +167,7 @@ module psfp_ctrl
     register_rdata = '0;
     unique case (register_index)
       3'd0:    register_rdata = BLOCK_ID;
-      3'd1:    register_rdata = {29'd0, gate_open, key_inner, unknown_drop};
+      3'd1:    register_rdata = {28'd0, seq_required, gate_open, key_inner, unknown_drop};
       3'd2:    register_rdata = {16'd0, hdr_discards};
       3'd3:    register_rdata = {20'd0, cycle_ns};
       3'd4:    register_rdata = {19'd0, rec_timeout};
@@ -180,6 +182,7 @@ module psfp_ctrl
   assign ctrl_unknown_drop = unknown_drop;
   assign ctrl_key_inner    = key_inner;
   assign ctrl_gate_open    = gate_open;
+  assign ctrl_seq_required = seq_required;
   assign tag0              = {tag0_fields[19], 12'd0, tag0_fields[18:0]};
   assign tag1              = {tag1_fields[19], 12'd0, tag1_fields[18:0]};
 
@@ -259,10 +262,12 @@ module psfp_ctrl
       unknown_drop <= 1'b0;
       key_inner    <= 1'b0;
       gate_open    <= 1'b0;
+      seq_required <= 1'b0;
     end else if (control_load) begin
       unknown_drop <= command_wdata[0];
       key_inner    <= command_wdata[1];
       gate_open    <= command_wdata[2];
+      seq_required <= command_wdata[3];
     end
   end
 

@@ -15,6 +15,7 @@ module psfp_filter
   // REGISTERS AND GATES
   input  logic        ctrl_unknown_drop,
   input  logic        ctrl_gate_open,                 // no frame is dropped for its gate
+  input  logic        ctrl_seq_required,              // a recovered stream's frames must be tagged
   input  logic [63:0] gate_state,
 
   // SEL STAGE
@@ -195,6 +196,7 @@ module psfp_filter
   logic        oversize;
   logic        port_admitted;
   logic        gate_closed;
+  logic        sequence_missing;
   reason_e     reason;
 
   assign entry       = bank_word;
@@ -211,11 +213,17 @@ module psfp_filter
   assign port_admitted = port_mask[chk_port];
   assign gate_closed   = gate_en & ~ctrl_gate_open & ~gate_held[gate];
 
+  // Taken only after the hit test below, because the capture register keeps
+  // the last hit's entry through a miss or a read-back.
+  assign sequence_missing = ctrl_seq_required & recovery_en & ~chk_seq_valid;
+
   always_comb begin
     if (chk_reason != REASON_NONE) begin
       reason = chk_reason;
     end else if (!frd_hit) begin
       reason = ctrl_unknown_drop ? REASON_NO_STREAM : REASON_NONE;
+    end else if (sequence_missing) begin
+      reason = REASON_NO_SEQUENCE;
     end else if (oversize) begin
       reason = REASON_OVERSIZE;
     end else if (!port_admitted) begin

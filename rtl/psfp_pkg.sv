@@ -13,7 +13,8 @@ package psfp_pkg;
     REASON_METER_RED    = 4'd7,
     REASON_METER_YELLOW = 4'd8,
     REASON_DUPLICATE    = 4'd9,
-    REASON_ROGUE        = 4'd10
+    REASON_ROGUE        = 4'd10,
+    REASON_NO_SEQUENCE  = 4'd11
   } reason_e;
 
   // TABLES

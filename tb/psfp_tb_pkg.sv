@@ -75,6 +75,7 @@ package psfp_tb_pkg;
     psfp_model model;
     bit [7:0]  bytes[$];
     int        tag_insert_percent = 0;
+    int        untagged_percent = 0;   // frames of sequenced streams sent without their tag
 
     function new(psfp_model model);
       this.model = model;
@@ -113,6 +114,8 @@ package psfp_tb_pkg;
 
     function header_t stream_header(stream_t s, bit [15:0] seq, bit [4:0] port, bit [13:0] length,
                                     bit [31:0] timestamp);
+      if (untagged_percent > 0 && s.seq_kind != 0)
+        if (chance(untagged_percent)) s.seq_kind = 0;
       put48(s.da);
       put48(48'(random64()) & 48'hFEFF_FFFF_FFFF);
       if (model.tag0[31] && chance(tag_insert_percent)) begin
