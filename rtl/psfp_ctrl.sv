@@ -559,21 +559,25 @@ module psfp_ctrl
   end
 
   // LOCAL TIME
-  // 32 bits of ns and 8 fraction bits. A launch with a later timestamp, as a
-  // signed difference, loads it. The first launch after reset loads it in any
-  // case, because the reset value 0 may lie half a wrap behind the arrival
-  // times and would then never be overtaken.
+  // 32 bits of ns and 8 fraction bits. A launch loads it unless its timestamp
+  // lies 0 to 2^20 ns behind, the reorder allowed between ports, so a local
+  // time that ran ahead of the arrival times is pulled back by the next
+  // header. The first launch after reset loads it in any case.
+  localparam int REORDER_BITS = 20;
+
   logic [39:0] local_time;
   logic [31:0] launch_lead;
+  logic        launch_in_window;
   logic        time_loaded;
 
   assign launch_lead = local_time[39:8] - launch_timestamp;
+  assign launch_in_window = launch_lead[31:REORDER_BITS] == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_time  <= '0;
       time_loaded <= 1'b0;
-    end else if (launch_valid && (launch_lead[31] || !time_loaded)) begin
+    end else if (launch_valid && (!launch_in_window || !time_loaded)) begin
       local_time  <= {launch_timestamp, 8'd0};
       time_loaded <= 1'b1;
     end else begin
