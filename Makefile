@@ -2,20 +2,13 @@ BLOCK ?= meuse_psfp
 THREADS ?= 4
 
 # RELEASES
-# The current layout, meuse_psfp_135, is release 1.6 of the 135 MHz grade, in progress, built from the committed
-# RTL, bench and model with the layout settings of flow/meuse_psfp_135. Release 1.5, the grade's tape-out base as
-# released, keeps a copy of its settings in flow/meuse_psfp_release_1_5, and release 1.4 in
-# flow/meuse_psfp_release_1_4. Both are built from the committed sources, which they share with the grade. Release
-# 1.3, the grade as first released, is built from a copy of the sources with release 1.4's patches (release/1_4)
-# taken out, with the settings of flow/meuse_psfp_release_1_3. Release 1.2, the 115 MHz part, is built from a copy
-# with the grade's patches (release/1_3) taken out as well, with the settings of flow/meuse_psfp_release_1_2.
-# make release-1.5, make release-1.4, make release-1.3 and make release-1.2 build and sign them off. Release 1.0's
-# frozen block (LAYOUT=meuse_psfp, the settings of flow/meuse_psfp) is built from a copy with the patches of
-# releases 1.4, 1.3, 1.2 and 1.1 taken out, and release 1.1 is the ECO of eco/gate_open on that block. make
-# release-1.1 builds and signs off both.
+# Release 1.8 is laid out in both grades from the committed RTL, bench and model. The 135 MHz grade,
+# meuse_psfp_135, takes them as they are, with the settings of flow/meuse_psfp_135. The 115 MHz part,
+# meuse_psfp_115, takes a copy with the grade's patches taken out (release/1_7, release/1_4, then release/1_3),
+# with the settings of flow/meuse_psfp_115. make signoff builds and signs off both. Releases 1.0 to 1.7, with
+# their ECOs, are built by the Makefile of commit 2106566.
 CURRENT := $(BLOCK)_135
-# Layouts of the 135 MHz grade
-GRADES := $(CURRENT) $(BLOCK)_release_1_5 $(BLOCK)_release_1_4 $(BLOCK)_release_1_3
+PART := $(BLOCK)_115
 LAYOUT ?= $(CURRENT)
 BUILD_DIR := build/$(LAYOUT)
 BLOCK_DIR := flow/$(LAYOUT)
@@ -48,7 +41,7 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/lib/kit.tcl flow/lib/margins.t
 # The block's clock tree settings and ECO edits belong to their own stages alone.
 # The current release places its pins from release 1.1's abstract.
 BLOCK_LAYOUT := $(filter-out $(BLOCK_DIR)/config.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl,$(wildcard $(BLOCK_DIR)/*.tcl)) \
-  $(if $(filter $(GRADES) $(BLOCK)_release_1_2,$(LAYOUT)),signoff/$(BLOCK)_release_1_1_abstract.def)
+  signoff/$(BLOCK)_release_1_1_abstract.def
 RC_INPUTS := flow/lib/rc.tcl flow/lib/rc_corners.tcl flow/lib/extraction.tcl flow/lib/spef_scale.py flow/lib/rules_scale.py
 FLOORPLAN_INPUTS := $(LAYOUT_HOOK) flow/lib/floorplan.tcl flow/lib/kit.tcl flow/lib/views.tcl $(RC_INPUTS) flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/region_grow.tcl $(CELL_LISTS) $(CONSTRAINTS) $(BLOCK_LAYOUT)
@@ -139,8 +132,8 @@ $(PROJECTION): $(PROJECTION_INPUTS)
 power-projection: $(PROJECTION)
 	@cat $(PROJECTION)
 
-# The enables' table of make stage-power, from a sign-off power run on the workload (release 1.5's, which make
-# release-1.5 writes, for release 1.6).
+# The enables' table of make stage-power, from a sign-off power run on the workload. The committed table is
+# release 1.5's, which make release-1.5 writes at commit 2106566.
 .PHONY: gate-activity
 GATE_ACTIVITY_RUN ?= build/signoff/$(BLOCK)_release_1_5
 gate-activity:
@@ -608,9 +601,9 @@ $(REPORTS)/%_demand.txt: $(BUILD_DIR)/%.odb scripts/mouth_demand.tcl
 .PHONY: release-targets release-targets-bad
 ROOM_EXTRA := 0.10
 TARGET_CASE := tests/cases/targets_tight.txt
-# Release 1.2 set a limit on the cells placed; the grade reports the count alone.
+# The 115 MHz part keeps release 1.2's limit on the cells placed; the grade reports the count alone.
 TARGETS = python3 scripts/release_targets.py --cells $(REPORTS)/cells.txt --room $(REPORTS)/6_final_room.txt \
-  $(if $(filter $(BLOCK)_release_1_2,$(LAYOUT)),--max-placed 34000) --max-ties 300
+  $(if $(filter $(PART),$(LAYOUT)),--max-placed 34000) --max-ties 300
 
 $(REPORTS)/%_room.txt: $(BUILD_DIR)/%.odb scripts/mouth_usage.tcl
 	@mkdir -p $(@D)
@@ -1079,24 +1072,40 @@ own-checks: check check-cases gate gate-cases check-reset check-reset-bad check-
   $(SPARE_CHECKS) $(BRANCH_CHECKS)
 
 # The own checks all run, also past a failure, and the sign-off runs after them; make fails at the end if any
-# own check or the sign-off failed. The grade's table of the flow against the sign-off reads that sign-off run. In the current release the own checks include the targets of its
-# layout (release-targets) and the power projection. Release 1.0's frozen block is signed off with release 1.1's ECO (release-1.1).
-# Release 1.6 is followed by release 1.7, its metal-only ECO, with its own checks and sign-off (signoff-1.7).
+# own check or the sign-off failed. The grade's table of the flow against the sign-off reads that sign-off run.
+# Both layouts add the targets of their layout (release-targets) and the cell subset of their netlist, and the
+# grade the local time at its period and the power projection. The 135 MHz grade is followed by the 115 MHz part.
 signoff:
 	$(MAKE) gds views
 	$(MAKE) feed-points
-	@$(MAKE) -k own-checks $(if $(filter $(GRADES) $(BLOCK)_release_1_2,$(LAYOUT)),release-targets release-targets-bad final-checks) \
-	  $(if $(filter $(GRADES),$(LAYOUT)),check-cycle-ns check-cycle-ns-bad) \
-	  $(if $(filter $(CURRENT),$(LAYOUT)),power-projection power-projection-bad) > $(BUILD_DIR)/own_checks.log 2>&1; \
-	  echo $$? > $(BUILD_DIR)/own_checks.status
+	@$(MAKE) -k own-checks release-targets release-targets-bad final-checks check-subset check-subset-bad \
+	  $(if $(filter $(CURRENT),$(LAYOUT)),check-cycle-ns check-cycle-ns-bad power-projection power-projection-bad) \
+	  > $(BUILD_DIR)/own_checks.log 2>&1; echo $$? > $(BUILD_DIR)/own_checks.status
 	rm -rf build/signoff/$(LAYOUT)
 	-signoff run $(CONFIG) --out build/signoff/$(LAYOUT); echo $$? > $(BUILD_DIR)/signoff.status
-	@$(if $(filter $(GRADES),$(LAYOUT)),$(MAKE) -k flow-signoff flow-signoff-bad >> $(BUILD_DIR)/own_checks.log 2>&1 || echo 1 > $(BUILD_DIR)/own_checks.status,true)
-	@echo "own checks:"; grep -h "^CHECK\|^EQUIV\|^TARGET" $(BUILD_DIR)/own_checks.log
-	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) --no-print-directory signoff-1.7; echo $$? > $(BUILD_DIR)/release_1_7.status,true)
+	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) -k flow-signoff flow-signoff-bad >> $(BUILD_DIR)/own_checks.log 2>&1 || echo 1 > $(BUILD_DIR)/own_checks.status,true)
+	@echo "own checks, $(LAYOUT):"; grep -h "^CHECK\|^EQUIV\|^TARGET" $(BUILD_DIR)/own_checks.log
+	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) --no-print-directory part-115; echo $$? > $(BUILD_DIR)/part_115.status,true)
 	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks: some failed, see $(BUILD_DIR)/own_checks.log"; exit 1; }
 	@test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 || { echo "sign-off of $(LAYOUT) failed"; exit 1; }
-	@$(if $(filter $(CURRENT),$(LAYOUT)),test "$$(cat $(BUILD_DIR)/release_1_7.status)" = 0 || { echo "release 1.7: own checks or sign-off failed"; exit 1; },true)
+	@$(if $(filter $(CURRENT),$(LAYOUT)),test "$$(cat $(BUILD_DIR)/part_115.status)" = 0 || { echo "the 115 MHz part: own checks or sign-off failed"; exit 1; },true)
+
+# CELL SUBSET
+# The delivered netlist may hold no cell of the set-up's list of cells outside the qualified subset. The bad
+# input is a copy of it with one buf_2 made a buf_1.
+.PHONY: check-subset check-subset-bad
+SUBSET_CASE := tests/cases/subset/weak_buffer.txt
+SUBSET_NETLIST ?= $(VIEWS_DIR)/$(BLOCK).v
+RUN_SUBSET = python3 scripts/cell_subset.py --dont-use flow/lib/cells_dont_use.txt
+
+check-subset: scripts/cell_subset.py
+	@$(RUN_SUBSET) $(SUBSET_NETLIST)
+
+check-subset-bad: scripts/cell_subset.py $(SUBSET_CASE)
+	@mkdir -p $(CHECK_DIR)
+	@$(RUN_SUBSET) $(SUBSET_NETLIST) --case $(SUBSET_CASE) --output $(CHECK_DIR)/subset_bad.v
+	@$(RUN_SUBSET) $(CHECK_DIR)/subset_bad.v > $(CHECK_DIR)/subset_bad.log 2>&1; \
+	  $(call expect_fail,cell_subset,$(SUBSET_CASE),$(CHECK_DIR)/subset_bad.log)
 
 # INTEGRATION
 # Figures for the chip's integration notes, each target writing its own table. power-figures runs the sign-off's
@@ -1163,23 +1172,15 @@ $(INTEGRATION_DIR)/clock.rst: $(BUILD_DIR)/6_final.odb scripts/clock_check.tcl s
 	python3 scripts/clock_table.py $(INTEGRATION_DIR)/clock.tsv $(INTEGRATION_DIR)/clock.sdc --run integration/clock --output $@
 
 
-# RELEASE 1.0 AND RELEASE 1.1
-# Release 1.1's RTL and bench are the committed sources with the patches of the current release taken out
-# (release/1_2), and release 1.0's are those with the patches of eco/gate_open taken out as well, each patch by
-# patch -R without fuzz, in a copy with a design description of its own. Release 1.0's frozen block is built
-# from its copy with the settings of flow/meuse_psfp, and release 1.1's ECO edits that block's final database.
-ECO_NAME := gate_open
-ECO_DIR := eco/$(ECO_NAME)
-ECO_BUILD := build/$(BLOCK)_$(ECO_NAME)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-CURRENT_PATCHES := $(sort $(wildcard release/1_4/*.patch))
+# THE 115 MHZ PART
+# Its RTL and bench are the committed sources with the grade's patches taken out, each patch by patch -R without
+# fuzz, in a copy with a design description of its own, laid out with the settings of flow/meuse_psfp_115.
+RELEASE_1_7_PATCHES := $(sort $(wildcard release/1_7/*.patch))
+RELEASE_1_4_PATCHES := $(sort $(wildcard release/1_4/*.patch))
 RELEASE_1_3_PATCHES := $(sort $(wildcard release/1_3/*.patch))
-RELEASE_1_2_PATCHES := $(sort $(wildcard release/1_2/*.patch))
-RELEASE_1_3_SRC := build/$(BLOCK)_release_1_3/src
-RELEASE_1_2_SRC := build/$(BLOCK)_release_1_2/src
-RELEASE_1_0_SRC := build/$(BLOCK)/src
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+PART_PATCHES := $(call reverse,$(RELEASE_1_7_PATCHES)) $(call reverse,$(RELEASE_1_4_PATCHES)) $(call reverse,$(RELEASE_1_3_PATCHES))
+PART_SRC := build/$(PART)/src
 
 # $(call source_copy,DESIGN,PATCHES,FLOW SETTINGS): the committed description, RTL and bench copied into the
 # folder of DESIGN, each patch taken out in the order given, and the description pointed at the copy.
@@ -1191,118 +1192,24 @@ define source_copy
 	python3 scripts/eco_design.py $(1) --prefix $(patsubst %/,%,$(dir $(1))) --flow-config $(3)
 endef
 
-.PHONY: release-1.0-source eco-source release-1.2-source release-1.3-source release-1.1 release-1.2 release-1.3 release-1.4 \
-  release-1.5
-release-1.0-source: $(RELEASE_1_0_SRC)/design.json
-eco-source: $(ECO_SRC)/design.json
-release-1.2-source: $(RELEASE_1_2_SRC)/design.json
-release-1.3-source: $(RELEASE_1_3_SRC)/design.json
+.PHONY: part-115 part-115-source ci-part-115
+part-115-source: $(PART_SRC)/design.json
 
-# Release 1.5, the grade's tape-out base, and release 1.4 before it, each to its views, its own checks and its
-# sign-off. Their RTL and bench are the committed ones, so they need no copy of the sources.
-release-1.5:
-	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_5 signoff
+$(PART_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(PART_PATCHES) scripts/eco_design.py
+	$(call source_copy,$@,$(PART_PATCHES),flow/$(PART)/config.tcl)
 
-release-1.4:
-	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_4 signoff
+PART_MAKE = $(MAKE) --no-print-directory LAYOUT=$(PART) DESIGN_JSON=$(PART_SRC)/design.json \
+  RTL_FILES="$(addprefix $(PART_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(PART_SRC)/,$(SOURCE_BENCH))"
 
-# Release 1.3, the grade as first released, to its views, its own checks and its sign-off
-release-1.3: $(RELEASE_1_3_SRC)/design.json
-	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_3 DESIGN_JSON=$(RELEASE_1_3_SRC)/design.json \
-	  RTL_FILES="$(addprefix $(RELEASE_1_3_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_3_SRC)/,$(SOURCE_BENCH))" signoff
+# The 115 MHz part to its views, its own checks and its sign-off
+part-115: $(PART_SRC)/design.json
+	@$(PART_MAKE) signoff
 
-# Release 1.2, the 115 MHz part, to its views, its own checks and its sign-off
-release-1.2: $(RELEASE_1_2_SRC)/design.json
-	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK)_release_1_2 DESIGN_JSON=$(RELEASE_1_2_SRC)/design.json \
-	  RTL_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_2_SRC)/,$(SOURCE_BENCH))" signoff
-
-GRADE_PATCHES := $(call reverse,$(CURRENT_PATCHES)) $(call reverse,$(RELEASE_1_3_PATCHES))
-
-$(RELEASE_1_0_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) $(RELEASE_1_2_PATCHES) \
-  $(ECO_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(GRADE_PATCHES) $(call reverse,$(RELEASE_1_2_PATCHES)) $(call reverse,$(ECO_PATCHES)),flow/$(BLOCK)/config.tcl)
-
-$(ECO_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) $(RELEASE_1_2_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(GRADE_PATCHES) $(call reverse,$(RELEASE_1_2_PATCHES)),flow/$(BLOCK)/config.tcl)
-
-$(RELEASE_1_2_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) $(RELEASE_1_3_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(GRADE_PATCHES),flow/$(BLOCK)_release_1_2/config.tcl)
-
-$(RELEASE_1_3_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(CURRENT_PATCHES) scripts/eco_design.py
-	$(call source_copy,$@,$(call reverse,$(CURRENT_PATCHES)),flow/$(BLOCK)_release_1_3/config.tcl)
-
-# The outline, rows and pins of release 1.1's final layout, which the current release's frozen check starts from
-.PHONY: abstract-1.1
-abstract-1.1:
-	python3 scripts/abstract_def.py $(ECO_BUILD)/6_final.def --release 1.1 --output signoff/$(BLOCK)_release_1_1_abstract.def
-
-# Release 1.0's frozen block and release 1.1's ECO, each to its views, their own checks and both sign-offs
-release-1.1: $(RELEASE_1_0_SRC)/design.json $(ECO_SRC)/design.json
-	@$(MAKE) --no-print-directory LAYOUT=$(BLOCK) DESIGN_JSON=$(RELEASE_1_0_SRC)/design.json \
-	  RTL_FILES="$(addprefix $(RELEASE_1_0_SRC)/,$(SOURCE_RTL))" BENCH_FILES="$(addprefix $(RELEASE_1_0_SRC)/,$(SOURCE_BENCH))" signoff-1.1
-
-# ECO: CTRL.GATE_OPEN
-# The frozen block is built as above and stays as it is. The ECO's RTL and bench are in its copy. The patched
-# RTL is synthesized again for the equivalence proof, and the ECO script edits the frozen block's routed
-# database. Fill, GDS, views and the own checks then run as for the frozen block, on the ECO's folder.
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(SOURCE_RTL))
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(SOURCE_BENCH))" \
-  -o $(ECO_BUILD)/5_3_eco.odb
-
-ifeq ($(BUILD_DIR),build/$(BLOCK))
-.PHONY: eco-synth eco-layout eco-gate-open eco-checks signoff-1.1
-eco-synth: $(ECO_SRC)/design.json
-	@$(ECO_MAKE) $(ECO_BUILD)/1_synth.v
-
-# The edits on the frozen block's final database, their routes, and repair on extracted wires, as 5_3_eco in
-# the ECO's folder, so that the fill and result stages of the flow follow unchanged.
-eco-layout: $(ECO_BUILD)/5_3_eco.odb
-
-$(ECO_BUILD)/sums/eco.sum: $(BUILD_DIR)/6_final.odb FORCE
-	$(call input_sum,$(BUILD_DIR)/6_final.odb $(ECO_DIR)/eco.tcl $(LATER_INPUTS),END)
-
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/sums/eco.sum
-	@mkdir -p $(ECO_BUILD)/reports
-	ECO_PASS=edit FROZEN_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_BUILD) $(RUN_LAYOUT) -log $(ECO_BUILD)/5_3_eco_edit.log \
-	  $(ECO_DIR)/eco.tcl > /dev/null || { tail -20 $(ECO_BUILD)/5_3_eco_edit.log; exit 1; }
-	ECO_PASS=repair FROZEN_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO_BUILD) $(RUN_LAYOUT) -log $(ECO_BUILD)/5_3_eco.log \
-	  $(ECO_DIR)/eco.tcl > /dev/null || { tail -20 $(ECO_BUILD)/5_3_eco.log; exit 1; }
-	@grep -h "^eco" $(ECO_BUILD)/5_3_eco_edit.log $(ECO_BUILD)/5_3_eco.log
-
-# The ECO'd block to GDS, with its views
-eco-gate-open: eco-synth eco-layout
-	@$(ECO_MAKE) gds views
-
-.PHONY: eco-views-commit
-eco-views-commit: eco-gate-open
-	@$(ECO_MAKE) COMMIT_DIR=views/gate_open views-commit
-
-# Own checks on the ECO'd layout: floorplan rules and utilization, scan shift and capture through the final
-# netlist's chains, the four-state reset run on the patched RTL and that netlist, clock insertion and skew, and
-# its proof against the patched RTL. The peak usage at the channel mouths is written for the frozen block's
-# global-route stage, and for a global route of every net on the frozen and on the ECO'd final layout.
-ECO_CHECKS := check-final check-scan check-scan-bad check-scan-capture check-scan-capture-bad check-reset \
-  check-clock check-clock-bad equiv-final $(ECO_BUILD)/reports/6_final_utilization.rpt $(ECO_BUILD)/reports/6_final_mouths_routed.txt
-
-eco-checks: eco-gate-open
-	@$(MAKE) --no-print-directory $(REPORTS)/5_1_grt_mouths.txt $(REPORTS)/6_final_mouths_routed.txt
-	@$(ECO_MAKE) -k SCAN_STAGE=6_final RESET_NETLIST=$(ECO_BUILD)/checks/6_final.v RESET_NETLIST_VIEW=final $(ECO_CHECKS)
-
-# Release 1.1: the frozen block's own checks and sign-off, then the ECO's
-ECO_CONFIG := signoff/$(BLOCK)_gate_open.toml
-ECO_OUT := $(BLOCK)_gate_open
-
-signoff-1.1:
-	@$(MAKE) --no-print-directory signoff; echo $$? > $(BUILD_DIR)/release_1_0.status
-	@$(MAKE) eco-checks > $(BUILD_DIR)/eco_checks.log 2>&1; echo $$? > $(BUILD_DIR)/eco_checks.status
-	rm -rf build/signoff/$(ECO_OUT)
-	-signoff run $(ECO_CONFIG) --out build/signoff/$(ECO_OUT); echo $$? > $(BUILD_DIR)/signoff_eco.status
-	@echo "own checks, ECO:"; grep -h "^CHECK\|^EQUIV" $(BUILD_DIR)/eco_checks.log
-	@test "$$(cat $(BUILD_DIR)/release_1_0.status)" = 0 || { echo "release 1.0: own checks or sign-off failed"; exit 1; }
-	@test "$$(cat $(BUILD_DIR)/eco_checks.status)" = 0 || { echo "own checks of the ECO: some failed, see $(BUILD_DIR)/eco_checks.log"; exit 1; }
-	@test "$$(cat $(BUILD_DIR)/signoff_eco.status)" = 0 || { echo "sign-off of the ECO failed"; exit 1; }
-
-endif
+# CI: the function checks of the 115 MHz part's configuration on its copy, with its mutants
+ci: ci-part-115
+ci-part-115: part-115-source
+	rm -rf build/ci/part_115
+	signoff run signoff/$(PART).toml --only lock,design,bench,mutants --out build/ci/part_115
 
 # SPARE TRIAL
 # A metal-only change on spare cells, made on a copy of the release's routed final database in a folder of its
@@ -1352,241 +1259,30 @@ spare-trial-signoff: spare-trial
 
 endif
 
-# CI: the function checks of release 1.3's, 1.2's and 1.1's configurations, with their mutants, each on its
-# copy, the lock, design and bench of release 1.0's on its copy, and the lock and design of release 1.5's and 1.4's
-.PHONY: ci-eco ci-release-1.0 ci-release-1.2 ci-release-1.3 ci-release-1.4 ci-release-1.5
-ci: ci-release-1.5 ci-release-1.4 ci-release-1.3 ci-release-1.2 ci-eco ci-release-1.0
-
-# The RTL and bench of releases 1.5 and 1.4 are the committed ones, whose bench, coverage and mutants ci-function
-# already runs, so a second run of them would judge the same sources again for several minutes. Their
-# configurations get the lock and design checks alone (about 2 s each), which read them and their sources.
-ci-release-1.5:
-	rm -rf build/ci/release_1_5
-	signoff run signoff/$(BLOCK)_release_1_5.toml --only lock,design --out build/ci/release_1_5
-
-ci-release-1.4:
-	rm -rf build/ci/release_1_4
-	signoff run signoff/$(BLOCK)_release_1_4.toml --only lock,design --out build/ci/release_1_4
-
-ci-release-1.3: release-1.3-source
-	rm -rf build/ci/release_1_3
-	signoff run signoff/$(BLOCK)_release_1_3.toml --only lock,design,bench,mutants --out build/ci/release_1_3
-
-ci-release-1.2: release-1.2-source
-	rm -rf build/ci/release_1_2
-	signoff run signoff/$(BLOCK)_release_1_2.toml --only lock,design,bench,mutants --out build/ci/release_1_2
-
-
-ci-eco: eco-source
-	rm -rf build/ci/eco
-	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml --only lock,design,bench,mutants --out build/ci/eco
-
-ci-release-1.0: release-1.0-source
-	rm -rf build/ci/release_1_0
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench --out build/ci/release_1_0
-
-# RELEASE 1.7: CTRL.SEQ_REQUIRED
-# A metal-only ECO of release 1.6's final layout. Its RTL, model and bench are the committed sources with the
-# patches of eco/seq_required applied in name order, in a copy with a design description of its own, so that
-# release 1.6's sources and database stay as they are.
-SEQ_NAME := seq_required
-SEQ_DIR := eco/$(SEQ_NAME)
-SEQ_BUILD := build/$(BLOCK)_$(SEQ_NAME)
-SEQ_SRC := $(SEQ_BUILD)/src
-SEQ_PATCHES := $(sort $(wildcard $(SEQ_DIR)/*.patch))
-
-.PHONY: seq-required-source ci-seq-required
-seq-required-source: $(SEQ_SRC)/design.json
-
-$(SEQ_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(SEQ_PATCHES) scripts/eco_design.py
-	@rm -rf $(SEQ_SRC) && mkdir -p $(SEQ_SRC)
-	@cp --parents design.json $(SOURCE_RTL) $(SOURCE_BENCH) $(SEQ_SRC)
-	@for patch in $(SEQ_PATCHES); do patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(SEQ_SRC) < $$patch || \
-	  { echo "$$patch does not apply to the sources"; rm -f $@; exit 1; }; done
-	python3 scripts/eco_design.py $@ --prefix $(SEQ_SRC) --flow-config flow/$(BLOCK)_135/config.tcl
-
-# The edit on release 1.6's routed final database. The plan pass finds the change's cells and nets by query,
-# assigns the spares and times the late reason bits before the edit; its list must equal the committed one.
-# The edit pass plans again, stops where its plan differs from that list, connects the spares by metal alone,
-# routes the touched nets again and writes the ECO's final layout. Fill stays as release 1.6 placed it, so
-# the flow's final stage is not run; the GDS, views and own checks follow on the ECO's folder.
-SEQ_RTL := $(addprefix $(SEQ_SRC)/,$(SOURCE_RTL))
-SEQ_EDIT_LIST := $(SEQ_DIR)/edit_list.txt
-SEQ_CONFIG := signoff/$(BLOCK)_$(SEQ_NAME).toml
-SEQ_OUT := $(BLOCK)_$(SEQ_NAME)
-SEQ_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SEQ_BUILD) DESIGN_JSON=$(SEQ_SRC)/design.json RTL_FILES="$(SEQ_RTL)" \
-  BENCH_FILES="$(addprefix $(SEQ_SRC)/,$(SOURCE_BENCH))" -o $(SEQ_BUILD)/6_final.odb
-SEQ_RUN = FROZEN_DIR=$(BUILD_DIR) EDIT_LIST=$(SEQ_EDIT_LIST) BUILD_DIR=$(SEQ_BUILD) $(RUN_LAYOUT)
-
-ifeq ($(BUILD_DIR),build/$(CURRENT))
-.PHONY: eco-seq-required eco-seq-required-synth eco-seq-required-plan eco-seq-required-layout eco-seq-required-timing \
-  eco-seq-required-timing-bad eco-seq-required-checks eco-seq-required-picture eco-seq-required-views-commit signoff-1.7
-eco-seq-required-synth: $(SEQ_SRC)/design.json
-	@$(SEQ_MAKE) $(SEQ_BUILD)/1_synth.v
-
-eco-seq-required-plan: $(BUILD_DIR)/6_final.odb $(SEQ_DIR)/eco.tcl
-	@mkdir -p $(SEQ_BUILD)/reports
-	@ECO_PASS=plan $(SEQ_RUN) -log $(SEQ_BUILD)/eco_plan.log $(SEQ_DIR)/eco.tcl > /dev/null || { tail -20 $(SEQ_BUILD)/eco_plan.log; exit 1; }
-	@if diff $(SEQ_EDIT_LIST) $(SEQ_BUILD)/reports/seq_required_plan.txt; then \
-	  echo "CHECK seq_required_plan PASS the plan on release 1.6 equals $(SEQ_EDIT_LIST)"; \
-	  else echo "CHECK seq_required_plan FAIL the plan on release 1.6 differs from $(SEQ_EDIT_LIST)"; exit 1; fi
-
-eco-seq-required-layout: $(SEQ_BUILD)/6_final.odb
-
-$(SEQ_BUILD)/sums/eco.sum: $(BUILD_DIR)/6_final.odb FORCE
-	$(call input_sum,$(BUILD_DIR)/6_final.odb $(SEQ_DIR)/eco.tcl $(SEQ_EDIT_LIST) $(LATER_INPUTS),END)
-
-$(SEQ_BUILD)/6_final.odb: $(SEQ_BUILD)/sums/eco.sum
-	@rm -rf $(SEQ_BUILD)/checks $(SEQ_BUILD)/6_final.gds $(SEQ_BUILD)/views
-	@mkdir -p $(SEQ_BUILD)/reports
-	ECO_PASS=edit $(SEQ_RUN) -log $(SEQ_BUILD)/eco_edit.log $(SEQ_DIR)/eco.tcl > /dev/null || { tail -20 $(SEQ_BUILD)/eco_edit.log; exit 1; }
-	@grep -h "^eco" $(SEQ_BUILD)/eco_edit.log
-	@# The clock tree is release 1.6's, so the spare report reads its join report.
-	cp $(BUILD_DIR)/reports/4_cts_spare_joins.txt $(SEQ_BUILD)/reports/
-
-# Slack at the change's points on release 1.6's layout and on the ECO's, one corner a session: setup at slow
-# and hold at fast. Each late reason bit keeps at least 0.05 ns after the edit.
-SEQ_TIMING = EDIT_LIST=$(SEQ_EDIT_LIST) BUILD_DIR=$(SEQ_BUILD) $(RUN_LAYOUT) $(SEQ_DIR)/timing.tcl
-eco-seq-required-timing: $(SEQ_BUILD)/6_final.odb $(SEQ_DIR)/timing.tcl
-	@for layout in release:$(BUILD_DIR) eco:$(SEQ_BUILD); do for corner in slow fast; do \
-	  name=$${layout%%:*}_$$corner; LAYOUT_DB=$${layout#*:}/6_final.odb CORNER=$$corner UNTIMED=$${layout%%:*} \
-	    TIMING=$(SEQ_BUILD)/reports/timing_$$name.txt $(SEQ_TIMING) > $(SEQ_BUILD)/timing_$$name.log 2>&1 || \
-	    { tail -5 $(SEQ_BUILD)/timing_$$name.log; echo "CHECK seq_required_timing FAIL no timing of $$name"; exit 1; }; done; done
-	@python3 scripts/eco_timing.py $(SEQ_BUILD)/reports --minimum 0.05 --table $(SEQ_BUILD)/reports/seq_required_timing.txt
-
-# The bad input: tables in which one late reason bit keeps less than the floor and the new register's data
-# input and the block miss the hold margin at fast.
-SEQ_TIMING_CASE := tests/cases/eco_timing
-eco-seq-required-timing-bad: scripts/eco_timing.py
-	@mkdir -p $(SEQ_BUILD)/reports
-	@python3 scripts/eco_timing.py $(SEQ_TIMING_CASE) --minimum 0.05 > $(SEQ_BUILD)/reports/seq_required_timing_bad.log 2>&1; \
-	  $(call expect_fail,seq_required_timing,$(SEQ_TIMING_CASE),$(SEQ_BUILD)/reports/seq_required_timing_bad.log)
-
-# The wire of every net that the ECO changed (touched or moved by the router) inside each channel's mouth band,
-# on release 1.6's and release 1.7's routed DEF, with the net's pins in that band or channel: a report, which
-# judges nothing.
-.PHONY: eco-seq-required-mouth-wires
-eco-seq-required-mouth-wires: $(SEQ_BUILD)/reports/mouth_wires.txt
-
-$(SEQ_BUILD)/reports/channel_boxes.txt: $(BUILD_DIR)/6_final.odb scripts/channel_boxes.tcl $(BLOCK_DIR)/config.tcl
-	@mkdir -p $(@D)
-	@STAGE=6_final BOXES=$@ $(RUN_LAYOUT) scripts/channel_boxes.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-
-$(SEQ_BUILD)/reports/mouth_wires.txt: $(SEQ_BUILD)/reports/channel_boxes.txt $(BUILD_DIR)/6_final.def $(SEQ_BUILD)/6_final.odb \
-  scripts/mouth_wires.py
-	python3 scripts/mouth_wires.py --boxes $< --base $(BUILD_DIR)/6_final.def --changed $(SEQ_BUILD)/6_final.def --table $@ \
-	  > $@.log 2>&1 || { cat $@.log; exit 1; }
-	@head -1 $@.log; grep "^total" $@
-
-# The ECO's layout to GDS, with its views
-eco-seq-required: eco-seq-required-synth eco-seq-required-plan eco-seq-required-layout
-	@$(SEQ_MAKE) gds views
-
-# Power of the ECO's layout on the workload, back to back and idle, as for release 1.6 (power-figures)
-.PHONY: eco-seq-required-power
-eco-seq-required-power: eco-seq-required
-	@$(SEQ_MAKE) CONFIG=$(SEQ_CONFIG) power-figures
-
-# The ECO's picture: the used spares ringed and named by cluster, with the wires of the touched nets alone
-eco-seq-required-picture: doc/$(BLOCK)_release_1_7_eco.png
-
-doc/$(BLOCK)_release_1_7_eco.png: $(SEQ_BUILD)/6_final.odb scripts/picture.tcl scripts/annotate.py
-	@mkdir -p $(SEQ_BUILD)/reports
-	BUILD_DIR=$(SEQ_BUILD) STAGE=6_final VIEW=eco EDIT_REPORT=$(SEQ_BUILD)/reports/seq_required_edit.txt \
-	  PICTURE=$(SEQ_BUILD)/reports/eco.png $(RUN_PICTURE) scripts/picture.tcl > $(SEQ_BUILD)/reports/picture_eco.log 2>&1 || \
-	  { tail -20 $(SEQ_BUILD)/reports/picture_eco.log; exit 1; }
-	python3 scripts/annotate.py $(SEQ_BUILD)/reports/eco.png $(SEQ_BUILD)/reports/eco.png.labels $@
-
-eco-seq-required-views-commit: eco-seq-required
-	@$(SEQ_MAKE) COMMIT_DIR=views/release_1_7 views-commit
-
-# Own checks on the ECO's layout, each with its bad input where it has one: floorplan rules and utilization,
-# scan shift and capture through the edited netlist's chains, the four-state reset run on the patched RTL and
-# that netlist, the clock check, the spare report with the used spares named, the SRAM enable, APB ready and
-# bank select checks on the patched RTL, the proof against the patched RTL, the slack of the change's points,
-# the routing room with each layer's adjustment raised by 0.10, and the mask layers against release 1.6. Flow
-# against sign-off reads the ECO's sign-off and runs after it. Stage margins, the power projection and the
-# cell table's targets judge a new placement and tree, which the ECO does not make.
-SEQ_CHECKS := check-final check-scan check-scan-bad check-scan-capture check-scan-capture-bad check-reset check-reset-bad \
-  check-clock check-clock-bad spare-report spare-report-bad spare-hops spare-hops-bad check-sram-enables check-sram-enables-bad \
-  check-apb-ready check-apb-ready-bad check-bank-select check-bank-select-bad check-bank-select-next-bad equiv-final \
-  $(SEQ_BUILD)/reports/6_final_utilization.rpt $(SEQ_BUILD)/reports/6_final_room.txt $(SEQ_BUILD)/reports/6_final_mouths_routed.txt \
-  mask-layers mask-layers-bad
-
-eco-seq-required-checks: eco-seq-required
-	@$(MAKE) --no-print-directory -k eco-seq-required-timing eco-seq-required-timing-bad eco-seq-required-mouth-wires; status=$$?; \
-	  $(SEQ_MAKE) -k SCAN_STAGE=6_final RESET_NETLIST=$(SEQ_BUILD)/checks/6_final.v RESET_NETLIST_VIEW=final $(SEQ_CHECKS) && exit $$status
-
-# Release 1.7: release 1.6's own checks and sign-off, then the ECO's, and flow against sign-off on the ECO
-signoff-1.7:
-	@mkdir -p $(SEQ_BUILD)
-	@$(MAKE) eco-seq-required-checks > $(SEQ_BUILD)/own_checks.log 2>&1; echo $$? > $(SEQ_BUILD)/own_checks.status
-	rm -rf build/signoff/$(SEQ_OUT)
-	-signoff run $(SEQ_CONFIG) --out build/signoff/$(SEQ_OUT); echo $$? > $(SEQ_BUILD)/signoff.status
-	@$(SEQ_MAKE) -k SIGNOFF_TIMING=build/signoff/$(SEQ_OUT)/timing/func flow-signoff flow-signoff-bad >> $(SEQ_BUILD)/own_checks.log 2>&1 || \
-	  echo 1 > $(SEQ_BUILD)/own_checks.status
-	@echo "own checks, release 1.7:"; grep -h "^CHECK\|^EQUIV\|^TARGET" $(SEQ_BUILD)/own_checks.log
-	@test "$$(cat $(SEQ_BUILD)/own_checks.status)" = 0 || { echo "own checks of release 1.7: some failed, see $(SEQ_BUILD)/own_checks.log"; exit 1; }
-	@test "$$(cat $(SEQ_BUILD)/signoff.status)" = 0 || { echo "sign-off of release 1.7 failed"; exit 1; }
-
-endif
-
-ci: ci-seq-required
-ci-seq-required: seq-required-source
-	rm -rf build/ci/seq_required
-	signoff run signoff/$(BLOCK)_$(SEQ_NAME).toml --only lock,design,bench,mutants --out build/ci/seq_required
 
 # MUTANTS OF THE CHANGE
-# The sign-off draws its mutants over the whole RTL, and its draw can miss the change's few lines (at 86def49 it
-# drew none there). Each case in tests/cases/seq_required_mutants breaks one part of the change in a copy of the
-# patched sources: a term of the condition, its place in the verdict order, the reason code, the register's
-# load, reset and output, and its read-back. The patched bench, built with Verilator, runs every plusargs entry
-# of the patched design description on each, and must fail a run; the unmutated copy must pass them all. The
-# bad input is a patch that changes only a comment, which no run can catch.
+# The sign-off draws its mutants over the whole RTL, and its draw can miss the few lines of CTRL.SEQ_REQUIRED
+# (at 86def49 it drew none there). Each case in tests/cases/seq_required_mutants breaks one part of it in a copy
+# of the sources: a term of the condition, its place in the verdict order, the reason code, the register's load,
+# reset and output, and its read-back. The bench, built with Verilator, runs every plusargs entry of the design
+# description on each, and must fail a run; the unmutated copy must pass them all. The bad input is a patch that
+# changes only a comment, which no run can catch.
 .PHONY: seq-required-mutants seq-required-mutants-bad
+MUTANT_BUILD := build/seq_required_mutants
 ci: seq-required-mutants seq-required-mutants-bad
 SEQ_MUTANTS := $(sort $(wildcard tests/cases/seq_required_mutants/*.patch))
 SEQ_MUTANT_BAD := tests/cases/seq_required_mutants_bad/comment_only.patch
 SEQ_MUTANT_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
   core_behavioral_bm_bist.v 256x64_c2_bm_bist.v 512x64_c2_bm_bist.v) tests/sg13g2_slgcp_1.v
-RUN_SEQ_MUTANTS = python3 scripts/change_mutants.py --name seq_required_mutants --design $(SEQ_SRC)/design.json \
+RUN_SEQ_MUTANTS = python3 scripts/change_mutants.py --name seq_required_mutants --design design.json \
   --models $(SEQ_MUTANT_MODELS) --jobs $(or $(filter-out 0,$(shell echo $$(( $(THREADS) / 2 )))),1) --threads 2
 
-seq-required-mutants: $(SEQ_SRC)/design.json scripts/change_mutants.py $(SEQ_MUTANTS)
-	@$(RUN_SEQ_MUTANTS) --out $(SEQ_BUILD)/mutants $(SEQ_MUTANTS) > $(SEQ_BUILD)/mutants.log 2>&1; status=$$?; \
-	  grep "^MUTANT\|^CHECK" $(SEQ_BUILD)/mutants.log; exit $$status
+seq-required-mutants: $(SOURCE_RTL) $(SOURCE_BENCH) scripts/change_mutants.py $(SEQ_MUTANTS)
+	@mkdir -p $(MUTANT_BUILD)
+	@$(RUN_SEQ_MUTANTS) --out $(MUTANT_BUILD)/mutants $(SEQ_MUTANTS) > $(MUTANT_BUILD)/mutants.log 2>&1; status=$$?; \
+	  grep "^MUTANT\|^CHECK" $(MUTANT_BUILD)/mutants.log; exit $$status
 
-seq-required-mutants-bad: $(SEQ_SRC)/design.json scripts/change_mutants.py $(SEQ_MUTANT_BAD)
-	@$(RUN_SEQ_MUTANTS) --out $(SEQ_BUILD)/mutants_bad $(SEQ_MUTANT_BAD) > $(SEQ_BUILD)/mutants_bad.log 2>&1; \
-	  $(call expect_fail,seq_required_mutants,$(SEQ_MUTANT_BAD),$(SEQ_BUILD)/mutants_bad.log)
-
-# MASK LAYERS
-# Release 1.7 gets new masks only for the layers whose shapes differ from release 1.6's. The two GDS files are
-# compared layer by layer after flattening, and the check fails where a layer other than a metal or a via
-# differs. Its bad input is a copy of the base with one Activ shape of one cell instance moved.
-.PHONY: mask-layers mask-layers-bad
-MASK_BASE ?= build/$(CURRENT)/6_final.gds
-MASK_ECO ?= $(SEQ_BUILD)/6_final.gds
-MASK_REPORT ?= $(SEQ_BUILD)/reports/mask_layers.txt
-MASK_CASE := tests/cases/masks/activ_moved.txt
-MASK_BAD := build/$(CURRENT)/masks/$(basename $(notdir $(MASK_CASE)))
-MASK_PYTHON := $(or $(PYTHON_EXE),python3)
-RUN_MASK_LAYERS = $(MASK_PYTHON) scripts/mask_layers.py --threads $(THREADS)
-
-# The GDS files are no prerequisites, since a missing one would start its layout's flow. The check fails on it.
-mask-layers: scripts/mask_layers.py
-	@mkdir -p $(dir $(MASK_REPORT))
-	@$(RUN_MASK_LAYERS) $(MASK_BASE) $(MASK_ECO) --report $(MASK_REPORT) > $(MASK_REPORT:.txt=.log) 2>&1; status=$$?; \
-	  grep "^FAIL\|^time" $(MASK_REPORT:.txt=.log) | head -20; \
-	  grep "^CHECK mask_layers" $(MASK_REPORT:.txt=.log) || \
-	    { tail -5 $(MASK_REPORT:.txt=.log); echo "CHECK mask_layers FAIL no verdict"; exit 1; }; exit $$status
-
-mask-layers-bad: scripts/mask_layers.py scripts/mask_damage.py $(MASK_CASE)
-	@mkdir -p $(dir $(MASK_BAD))
-	@$(MASK_PYTHON) scripts/mask_damage.py $(MASK_BASE) --case $(MASK_CASE) --output $(MASK_BAD).gds || \
-	  { echo "CHECK mask_layers_bad FAIL no bad input from case=$(MASK_CASE)"; exit 1; }
-	@reason=$$(sed -n 's/^expect //p' $(MASK_CASE)); \
-	  $(RUN_MASK_LAYERS) $(MASK_BASE) $(MASK_BAD).gds --report $(MASK_BAD).txt > $(MASK_BAD).log 2>&1; \
-	  if [ -z "$$reason" ] || ! grep -q "^FAIL $$reason: " $(MASK_BAD).log; then grep "^FAIL" $(MASK_BAD).log | head -3; \
-	    echo "CHECK mask_layers_bad FAIL missed case=$(MASK_CASE)"; exit 1; fi; \
-	  $(call expect_fail,mask_layers,$(MASK_CASE),$(MASK_BAD).log)
+seq-required-mutants-bad: $(SOURCE_RTL) $(SOURCE_BENCH) scripts/change_mutants.py $(SEQ_MUTANT_BAD)
+	@mkdir -p $(MUTANT_BUILD)
+	@$(RUN_SEQ_MUTANTS) --out $(MUTANT_BUILD)/mutants_bad $(SEQ_MUTANT_BAD) > $(MUTANT_BUILD)/mutants_bad.log 2>&1; \
+	  $(call expect_fail,seq_required_mutants,$(SEQ_MUTANT_BAD),$(MUTANT_BUILD)/mutants_bad.log)

@@ -2,10 +2,9 @@ include = ["signoff/meuse_psfp_135.limits.toml", "signoff/meuse_psfp_135.power.t
 design = "design.json"
 patience = 3
 
-# RELEASE 1.6: THE TAPE-OUT BASE SIGNED OFF
-# Release 1.5's RTL, spare plan, limits and goals, laid out again with the settings of flow/meuse_psfp_135: one
-# parasitic model from placement on (the LEF's cut resistance in the estimates), the clock balanced at its
-# branches, the spare join by regret, and hold repaired again on the fast corner's rules.
+# RELEASE 1.8, THE 135 MHZ GRADE
+# Release 1.7's function (CTRL.SEQ_REQUIRED in the RTL) with the local time mended, laid out again on the
+# qualified cell subset with the settings of flow/meuse_psfp_135.
 # A run on a copy of a build: -D layout=FOLDER
 [vars]
 layout = "build/meuse_psfp_135"
@@ -23,7 +22,7 @@ start = "signoff/meuse_psfp_release_1_1_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 135 MHz grade lays out the block again inside the abstract that the chip holds for release 1.1"
 
-# GOALS OF RELEASE 1.4, PLANNED BEFORE ITS FIRST LAYOUT AND KEPT FOR RELEASES 1.5 AND 1.6
+# GOALS OF RELEASE 1.4, PLANNED BEFORE ITS FIRST LAYOUT AND KEPT FOR RELEASES 1.5, 1.6 AND 1.8
 # From release 1.3's layout (636,798 um2, 39.63 mW on the workload) and the spare budget of the plan: 45 west and
 # 21 channel clusters take 11,960 um2 from the LEF, and the 45 spare flops about 0.15 mW on the clock at
 # 135 MHz, the spare gates nothing. The bank select in channel F moves 64 muxes and adds a select register
@@ -103,17 +102,17 @@ input_ns = [0.0, 4.0]
 # HAND-OFF VIEWS
 # Committed from make views-commit; netlist, SPEF and GDS stay in the build.
 [[rebuilt]]
-committed = "views/release_1_6/meuse_psfp.lef"
+committed = "views/release_1_8_135/meuse_psfp.lef"
 built = "$layout/views/meuse_psfp.lef"
 
 [[rebuilt]]
-committed = "views/release_1_6/meuse_psfp_*.lib"
+committed = "views/release_1_8_135/meuse_psfp_*.lib"
 built = "$layout/views/meuse_psfp_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_6/meuse_psfp_*.sdc"
+committed = "views/release_1_8_135/meuse_psfp_*.sdc"
 built = "$layout/views/meuse_psfp_*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_6/meuse_psfp_scan.yaml"
+committed = "views/release_1_8_135/meuse_psfp_scan.yaml"
 built = "$layout/views/meuse_psfp_scan.yaml"

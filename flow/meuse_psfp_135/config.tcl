@@ -19,10 +19,9 @@ set signoff_rc 1
 
 # SYNTHESIS
 set clock_gate_cell sg13g2_slgcp_1
-# The weakest drives, the flops' among them, were kept out in release 1.0 without a timing need, and the block
-# then had a nanosecond of setup slack. Only the delay cells and the weakest buffer stay out now: repair chose
-# buf_1 to drive 100 to 150 fF of wire, and those paths lost 0.5 ns at the sign-off's slow RC.
-set dont_use_list cells_dont_use_buffer.txt
+# The qualified subset: synthesis and every repair keep out the delay cells and the weakest drive of each
+# function that has a stronger one.
+set dont_use_list cells_dont_use.txt
 
 # FLOORPLAN
 set core_utilization 0.53
@@ -143,7 +142,7 @@ set place_timing_repair 0
 # Repair gives each constant pin its own tie cell; pins along one macro edge share one instead.
 set tie_group_size 8                    ;# pins, Liberty's fanout limit
 set tie_group_span 100.0                ;# um between the first and last pin of a group
-set tie_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}   ;# by level from the flops up
+set tie_tree_cells {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}   ;# by level from the flops up
 set region_reach 200.0                  ;# um over a strip from which repair cells join a channel
 
 # SPARE CELLS
@@ -151,7 +150,7 @@ set region_reach 200.0                  ;# um over a strip from which repair cel
 # gate whose leaves are full at 8, so the channel clusters hold no flop.
 set spare_cells {
   west    {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1
-           sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbp_1 1 sg13g2_antennanp 1}
+           sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbp_2 1 sg13g2_antennanp 1}
   channel {sg13g2_inv_2 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_antennanp 1}
 }
 set spare_tie_cell sg13g2_tielo         ;# inputs tied low, tie_group_size pins a tie
@@ -161,7 +160,6 @@ set spare_margin 10.0                   ;# um of the reach kept for legalization
 # CLOCK TREE
 set hold_margin 0.05                    ;# ns, kept at every hold check
 set macro_hold_margin 0.10              ;# ns, kept at the SRAM inputs
-set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Without a floor, hold repair padded u_ctrl/clear_valid and the state SRAM's A_ADDR[5] with 1.46 ns of cells at
 # the slow corner, on the clear select path of 2.2 ns slack. 0.5 ns left them there; 1.0 ns moved them.
 set hold_setup_floor 1.0                ;# ns of setup slack that hold repair leaves on a padded path
