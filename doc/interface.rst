@@ -157,11 +157,11 @@ sideband is ignored on second beats.
   ``MALFORMED``. Beats after it are discarded, up to and including the next
   one with ``hdr_last`` at 1. These are not counted.
 
-``hdr_ready`` is 0 while ``rst_n`` is asserted and until clearing has ended,
-512 slots after the release. After that it is 1 while the output FIFO has
-credit for one more header. The input stage holds one whole header and the
-first beat of the next, and the whole header is always launched before that
-next header's second beat arrives.
+``hdr_ready`` is 0 while ``rst_n`` is asserted and while the tables are
+cleared, and rises 1,027 ``clk`` cycles after ``rst_n`` is released. After
+that it is 1 while the output FIFO has credit for one more header. The input
+stage holds one whole header and the first beat of the next, and the whole
+header is always launched before that next header's second beat arrives.
 
 Result descriptor
 -----------------
@@ -178,7 +178,7 @@ arrival order. ``res_data`` holds still while ``res_valid`` is 1 and
      - Description
    * - 9:0
      - ``STREAM_ID``
-     - ``{way, index}`` of the matching entry
+     - ``{way, index}`` of the matching entry, 0 when ``HIT`` is 0
    * - 10
      - ``HIT``
      - a way matched
@@ -212,14 +212,16 @@ arrival order. ``res_data`` holds still while ``res_valid`` is 1 and
      - 0
 
 With ``res_ready`` held at 1 and no reset, each descriptor is transferred at
-most 18 ``clk`` cycles after the first beat of its header, and headers
-offered back to back are accepted at one every two cycles.
+most 18 ``clk`` cycles after the first beat of its header when its two beats
+come back to back. A gap between the beats adds to this. Headers offered back
+to back are accepted at one every two cycles.
 
 Gate vector
 -----------
 
-``gate_state`` is sampled once for each frame, in its check stage, 8 or 9
-cycles after its first beat.
+``gate_state`` is sampled once for each frame, in its check stage, 7 or 8
+cycles after its second beat (8 or 9 after the first when the beats are
+adjacent), or later while the header waits for room in the output FIFO.
 
 APB register map
 ----------------
@@ -227,7 +229,8 @@ APB register map
 Each transfer takes at least one wait state. Transfers to the registers and
 tables go through the core's clock domain and take about 10 ``apb_clk``
 cycles. An access to the meter state or recovery tables also waits for an
-idle slot.
+idle slot. Every register is in the core, where ``rst_n`` resets it and
+``apb_rst_n`` leaves it.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +256,8 @@ idle slot.
      - ``HDR_DISCARDS``
      - RO
      - 0
-     - bits 15:0, beats discarded at a first-beat position, saturating
+     - bits 15:0, beats discarded at a first-beat position, saturating. A read
+       returns the count at one ``clk`` edge during the transfer.
    * - 0x000C
      - ``CYCLE_NS``
      - RW
@@ -305,10 +309,9 @@ While ``CTRL.GATE_OPEN`` is 1, no frame is dropped with reason ``GATE``,
 whatever ``gate_state`` and the stream's ``GATE`` and ``GATE_EN`` say. Every
 other check, and the verdict order, stay as they are. The bit lets frames of
 gated streams through before the time-aware scheduler drives ``gate_state``.
-Like the other ``CTRL`` bits it is cleared by ``rst_n`` and kept through
-``apb_rst_n``. It is new in release 1.1, where it was added to release 1.0's
-layout as an ECO; from release 1.2 on it is part of the RTL. In release 1.0
-bit 2 reads as 0.
+It is new in release 1.1, where it was added to release 1.0's layout as an
+ECO; from release 1.2 on it is part of the RTL. In release 1.0 bit 2 reads
+as 0.
 
 While ``CTRL.SEQ_REQUIRED`` is 1, a frame whose stream matched with
 ``RECOVERY_EN`` set in its filter entry and that carries no R-tag or HSR tag
@@ -323,10 +326,9 @@ state and is no forwarding source for recovery. Its descriptor carries its
 stream ID, ``HIT`` 1 and its priority as a passing frame's would, ``DROP`` 1,
 ``REASON`` 11, ``SEQ_VALID`` 0, ``SEQ`` 0 and ``YELLOW`` 0. With the bit at 0
 the block behaves exactly as release 1.6. Like the other ``CTRL`` bits it
-resets to 0, is cleared by ``rst_n``, is kept through ``apb_rst_n`` and reads
-back as written. It is new in release 1.7, where it is added to release 1.6's
-layout as a metal-only ECO; in release 1.6 and earlier bit 3 reads as 0 and
-ignores writes.
+resets to 0 and reads back as written. It is new in release 1.7, where it is
+added to release 1.6's layout as a metal-only ECO; in release 1.6 and earlier
+bit 3 reads as 0 and ignores writes.
 
 Register bits not listed read as 0 and ignore writes. Every other address
 answers with ``apb_pslverr``, and so does a write to ``ID`` or
@@ -356,7 +358,9 @@ stage (meter state, recovery).
 
 Every transfer with ``apb_pstrb`` other than 4'b1111 on a write is refused with
 ``apb_pslverr`` and no effect. While the core is in reset or clearing, every
-transfer is answered at once with ``apb_pslverr`` and no effect.
+transfer is answered with ``apb_pslverr`` after at most three wait states and
+has no effect. A transfer that starts within one ``apb_clk`` cycle after
+``hdr_ready`` rises may still be refused.
 
 ``apb_pready`` is high in the last cycle of each transfer's access phase and
 low in every other cycle, and ``apb_pslverr`` is never high without it.
@@ -383,21 +387,28 @@ Where requests meet
    * - A frame and a write of ``CTRL.GATE_OPEN`` (new in release 1.1, in the RTL from release 1.2)
      - The bit changes at one ``clk`` edge during the transfer, and each
        frame is judged with the value that it holds in the frame's check
-       stage, 8 or 9 cycles after its first beat, like ``gate_state``. A
-       header whose check stage ends before the transfer's setup phase is
-       judged with the old value, and one whose first beat is accepted after
-       the write's response with the new value. For a header in between the
-       outcome is free, but frames see the change in arrival order: after
-       one frame has been judged with the new value, every later frame is
-       too.
+       stage (section Gate vector). A header whose check stage ends before
+       the transfer's setup phase is judged with the old value, and one whose
+       first beat is accepted after the write's response with the new value.
+       For a header in between the outcome is free, but frames see the change
+       in arrival order: after one frame has been judged with the new value,
+       every later frame is too.
    * - A frame and a write of ``CTRL.SEQ_REQUIRED`` (new in release 1.7, a metal-only ECO of release 1.6)
      - As for ``CTRL.GATE_OPEN``: the bit changes at one ``clk`` edge during
        the transfer, and each frame is judged with the value that it holds in
-       the frame's check stage, in the same cycle as ``gate_state``. A header
-       whose check stage ends before the transfer's setup phase is judged with
-       the old value, and one whose first beat is accepted after the write's
-       response with the new value. For a header in between the outcome is
-       free, but frames see the change in arrival order.
+       the frame's check stage. A header whose check stage ends before the
+       transfer's setup phase is judged with the old value, and one whose
+       first beat is accepted after the write's response with the new value.
+       For a header in between the outcome is free, but frames see the change
+       in arrival order.
+   * - A frame and a write of ``CTRL.KEY_INNER`` or ``CTRL.UNKNOWN_DROP``
+     - For a header in flight during the transfer the outcome is free, and
+       each bit changes at its own point in arrival order. Every header whose
+       first beat is accepted after the response uses the new value.
+   * - A frame and a write of ``TAG0`` or ``TAG1``
+     - A header in flight during the transfer may be parsed with the old value
+       at some tag positions and the new one at others. Every header whose
+       first beat is accepted after the response uses the new value.
    * - Two frames on one meter or recovery function
      - Applied in launch order, which is arrival order. Each sees the state
        that the previous one left, including back to back in consecutive
@@ -405,7 +416,8 @@ Where requests meet
    * - The sweep and a frame on one entry
      - Ordered by slot like an access.
    * - An APB access during clearing
-     - Answered at once with ``apb_pslverr``, no effect.
+     - Answered with ``apb_pslverr`` after at most three wait states, no
+       effect.
    * - Two APB transfers
      - APB has one transfer at a time; each completes before the next starts.
    * - ``apb_rst_n`` during a transfer
@@ -422,10 +434,17 @@ Where requests meet
    * - ``rst_n`` during a header
      - Headers accepted before the reset get no descriptor. A second beat
        still offered after the reset is discarded as a first-beat position
-       with ``hdr_last`` set.
+       with ``hdr_last`` set. After the reset a beat without ``hdr_last`` is a
+       first beat, whatever it was before. The rest of a malformed run that
+       the reset cut therefore forms one more header with a descriptor,
+       unless that rest is a single beat with ``hdr_last``. The header is
+       ``MALFORMED`` when the rest holds two or more beats without
+       ``hdr_last``, and the beats after its second beat are then discarded
+       without being counted.
    * - Both resets
      - Each acts as alone. An APB transfer that starts after ``apb_rst_n``
-       releases and before the core is ready gets ``apb_pslverr`` at once.
+       releases and before the core is ready gets ``apb_pslverr`` after at
+       most three wait states.
 
 Resets
 ------
