@@ -10,7 +10,8 @@ about 30,000 standard cells and nine single-port SRAM macros.
 
 The block accepts one header every two core cycles. We call these two cycles a
 slot. Every frame gets a verdict, in arrival order, at most 18 cycles after its
-first header beat when the queue manager does not hold ``res_ready`` low.
+first header beat when its two beats come back to back and the queue manager
+does not hold ``res_ready`` low.
 
 Ports, registers and the exact outcome of every request are in the interface
 specification. This note gives the function, the pipeline
@@ -163,7 +164,7 @@ Table entries
 -------------
 
 Every table entry is 64 bits, written and read whole. Reserved bits are
-written as given and ignored.
+written as given and ignored, and frame and sweep updates keep them.
 
 Stream way (four tables of 256, index = stream ID bits 7:0, way = bits 9:8):
 
@@ -345,7 +346,8 @@ point.
      - ``METER_EN`` and the meter colours the frame red
    * - 8
      - ``METER_YELLOW``
-     - the frame is yellow and ``DROP_YELLOW`` is 1
+     - the frame is yellow and ``DROP_YELLOW`` is 1 (the meter still takes its
+       length, Flow meter step 4)
    * - 9
      - ``DUPLICATE``
      - ``RECOVERY_EN`` and the sequence number was already accepted
@@ -357,10 +359,10 @@ point.
 priority 0, no sequence number and no colour. Frames dropped for any other
 reason report their stream, priority and sequence number as a passing frame
 would. ``OVERSIZE`` applies when the length is strictly greater than
-``MAX_SDU``. The gate vector is sampled in
-the check stage, 8 or 9 cycles after the first beat, so a gate edge within a
-cycle of that point may fall either way. ``CTRL.GATE_OPEN`` is read in the
-same cycle, so a frame checked while it is 1 is never dropped as ``GATE``.
+``MAX_SDU``. The gate vector is sampled in the check stage (the interface
+specification, section Gate vector), so a gate edge within a cycle of that
+point may fall either way. ``CTRL.GATE_OPEN`` is read in the check stage as
+well, and a frame checked while it is 1 is never dropped as ``GATE``.
 
 Flow meter
 ----------
@@ -388,7 +390,8 @@ order, whether or not that has reached the SRAM yet.
    set, what the clamp removed is added to ``E`` with the excess refill, and
    ``E`` is clamped to ``64 * EBS``.
 4. The frame is green if ``C >= L`` (``C`` loses ``L``), else yellow if
-   ``E >= L`` (``E`` loses ``L``), else red (no bucket changes).
+   ``E >= L`` (``E`` loses ``L``), else red (no bucket changes). A yellow
+   frame takes ``L`` from ``E`` also when ``DROP_YELLOW`` then drops it.
 5. ``FULL`` is cleared and the state is stored.
 
 A background sweep visits one meter in each idle slot, in turn. It sets
@@ -400,12 +403,23 @@ writes the state back only when it sets ``FULL``, since otherwise it would
 store the word that the table already holds (the recovery sweep likewise
 writes back only when it sets ``TAKE_ANY``).
 
-The local time is a 32-bit ns count with 8 fraction bits. It advances by
-``CYCLE_NS`` every ``clk`` cycle, and a header whose timestamp is later (as a
-signed difference) than the local time loads it, with a zero fraction, when
-the header is launched. The first header launched after a core reset always
-loads it, because the reset value can lie half a wrap behind the arrival
-times and would then never be overtaken.
+The local time is a 32-bit ns count with 8 fraction bits. ``rst_n`` resets it
+to 0, and from the release of ``rst_n`` it advances by ``CYCLE_NS`` every
+``clk`` cycle, through clearing and after. When a header is launched, its
+timestamp ``t`` loads the local time with a zero fraction unless ``t`` lies 0
+to 2^20 ns behind it, that is unless ``(now - t) mod 2^32`` is less than 2^20,
+with ``now`` the local time in whole ns. The window is far wider than the
+reorder between ports, so headers handed over out of timestamp order do not
+move the local time. A later timestamp loads it, and a timestamp 2^20 ns or
+more behind it pulls back a local time that ran ahead of the arrival times.
+The first header launched after a core reset loads it in any case.
+
+Between a core reset and the first header the local time is this count from
+0. The sweep runs against it from the end of clearing, so meter state and
+recovery entries written before the first header are swept against it.
+Entries that clearing left lose nothing, because their meters already start
+full and their recovery functions already take any sequence number.
+
 With no headers at all for seconds, the local time still moves, so meters
 that fell idle are swept to full before their ``LAST`` is 2^31 ns old. The
 rounding of ``CYCLE_NS`` (1/256 ns a cycle, or 0.003%) is far inside the
@@ -635,8 +649,8 @@ slots that no access needs.
 
 After ``rst_n`` releases, the core clears all nine tables in 512 slots, with
 ``hdr_ready`` low. A core-ready flag (out of reset and cleared) crosses to
-``apb_clk``. While it is low, the APB side completes every transfer at once
-with ``apb_pslverr`` and no effect.
+``apb_clk``. While it is low, the APB side completes every transfer with
+``apb_pslverr`` after at most three wait states and no effect.
 
 The APB request crosses by a four-phase handshake: request up, acknowledge up
 with the response held, request down, acknowledge down. The request fields
