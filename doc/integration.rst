@@ -729,12 +729,16 @@ Boot write of CYCLE_NS for the 135 MHz grade
 
 ``CYCLE_NS`` resets to 0x8B2, the 8.695 ns period of the 115 MHz part. On the 135 MHz grade, software must write
 0x768 (7.40625 ns) to it after every core reset, once the core is ready (APB transfers are no longer answered
-with ``apb_pslverr``) and before the first header. Without the write the local time runs 17.4% fast. The sweep
-then marks meters full whose ``LAST`` is not yet 2^30 ns old, and recovery timeouts fire about 15% early.
-Header timestamps do not correct a fast local time, because only a later timestamp loads it. With 0x768 it
-runs 0.01% slow, far inside the margins of the sweep and the timeouts, and headers with later timestamps pull
-it forward. The own check ``check-cycle-ns`` runs the write at 7.407 ns (see the verification notes, section
-Local time at 7.407 ns).
+with ``apb_pslverr``) and before the first header. Without the write the local time runs 17.4% fast between
+headers. Each header whose timestamp lies 2^20 ns or more behind it pulls it back (the Meuse-PSFP implementation
+plan, section Flow meter), so under traffic it stays less than 2^20 ns (about 1 ms) ahead of the arrival times,
+plus 17.4% of the time since the last header. Recovery timeouts and the sweep see this lead. Under traffic,
+timeouts fire within about 1 ms of their time and the sweep marks meters full at most about 1 ms early. In a
+long gap without headers both come up to about 15% early, so a meter can be marked full when its ``LAST`` is
+about 0.91 s old in true time, not 2^30 ns (1.07 s). A meter whose ``LAST`` is more than 2^30 ns old in true
+time is full anyway. With 0x768 the local time runs 0.01% slow, far inside the margins of the sweep and the
+timeouts, and headers with later timestamps pull it forward. The own check ``check-cycle-ns`` runs the write at
+7.407 ns (see the verification notes, section Local time at 7.407 ns).
 
 Scan test
 ---------
