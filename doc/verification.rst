@@ -62,7 +62,9 @@ Two things are not frame level, and the bench bounds them instead.
 * The local time is estimated in the bench. It advances by ``CYCLE_NS``
   every cycle and loads a header's timestamp at its second beat, one or two
   cycles before the real launch. ``ACCEPT_TIME`` is therefore compared
-  within one unit of 65.536 us.
+  within one unit of 65.536 us. After the first header the estimate loads
+  only a later timestamp, so it follows the block's local time only while no
+  header's timestamp lies 2^20 ns or more behind it.
 * The sweep visits one entry per idle slot, and the bench cannot see which.
   A run that relies on it stops all traffic and accesses for 2,300 cycles
   (more than 1,100 idle slots) and then applies the sweep to every entry in
@@ -443,20 +445,24 @@ check.
 * ``YELLOW`` is set for a frame that passed its meter as yellow, also when
   recovery drops it afterwards. A frame dropped as ``METER_YELLOW`` has it
   clear.
-* A yellow frame dropped as ``METER_YELLOW`` has already taken its length
-  from the excess bucket, as step 4 of the meter says.
 * ``PORT`` and ``LENGTH`` come from the sideband for every header, malformed
-  and truncated ones included. ``STREAM_ID`` is 0 without a hit.
-* The first header launched after a core reset loads the local time whatever
-  its timestamp. Without this, timestamps near 0x90000000 after a reset lie
-  more than 2^31 ns ahead of a local time starting at 0, and the sweep would
-  set ``FULL`` on meters in use.
-* The registers are in the core and are reset by ``rst_n`` only.
-* The latency limit of 18 cycles applies to headers whose two beats come back
-  to back. A gap between the beats adds to it.
+  and truncated ones included.
 * The clamp of step 3 is applied even without refill. The runs avoid states
   where this matters, a bucket above its size, because the plan can be read
   either way there.
+
+The documents now settle these readings, and the checks follow them:
+
+* the excess bucket of a frame dropped as ``METER_YELLOW`` (the
+  implementation plan, section Flow meter),
+* ``STREAM_ID`` without a hit (the interface specification, section Result
+  descriptor),
+* the local time after a core reset (the implementation plan, section Flow
+  meter),
+* the resets of the registers (the interface specification, section APB
+  register map),
+* the latency limit when the beats have a gap between them (the interface
+  specification, section Result descriptor).
 
 Scan test
 ---------
@@ -594,9 +600,10 @@ streams, each with a recovery function of its own. It then watches the local
 time through the ports alone:
 
 * Every probe frame carries the first frame's timestamp, so the first launch
-  loads the local time and no later launch does. Real arrival times would
-  pull a slow local time forward but never a fast one, so the check measures
-  it free-running.
+  loads the local time and no later launch does while the local time stays
+  less than 2^20 ns ahead of that timestamp (the implementation plan, section
+  Flow meter). Real arrival times would move the local time, so the check
+  keeps one timestamp and measures it free-running.
 * ``ACCEPT_TIME``, read back over APB after each frame, gives bits 29:16 of
   the local time when the frame was accepted.
 * A first window of 48 back-to-back frames finds the edge at which these
@@ -894,9 +901,11 @@ Not covered
   the order free. The runs keep such frames away from the transfer.
 * Meter state and recovery writes to an entry with frames in flight, except
   the pinned single-slot cases.
-* Changes of ``CTRL``, ``TAG0`` and ``TAG1`` with headers in flight, which the
-  specification does not order.
-* Counting in ``HDR_DISCARDS`` while it is read.
+* Changes of ``CTRL``, ``TAG0`` and ``TAG1`` with headers in flight, other
+  than the writes of ``CTRL.GATE_OPEN`` in the ``gate_open`` run (the
+  interface specification, section Where requests meet).
+* Counting in ``HDR_DISCARDS`` while it is read (the interface
+  specification, section APB register map).
 
 Surviving mutants
 -----------------
