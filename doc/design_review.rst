@@ -74,8 +74,8 @@ First review
      - Both resets asserted, ``apb_rst_n`` released first, a read in the first
        APB cycle. ``apb_pready`` stayed low for the whole core reset.
      - serious
-     - A synchronized core-ready flag. Transfers complete at once with
-       ``apb_pslverr`` while it is low.
+     - A synchronized core-ready flag. While it is low, transfers complete with
+       ``apb_pslverr`` after at most three wait states.
      - ``resets``
    * - R8
      - A 100 Mb/s meter with frames 17.4 ns apart refilled 0.22 bytes a frame,
@@ -168,8 +168,8 @@ Second review
      - No frames for 2.5 s. The sweep had no current time, so an emptied meter
        was not marked full and its next frame saw a negative difference.
      - serious
-     - A local time advanced by ``CYCLE_NS`` every cycle and loaded from later
-       header timestamps. The sweep uses it.
+     - A local time advanced by ``CYCLE_NS`` every cycle and loaded from header
+       timestamps that are later or at least 2^20 ns behind it. The sweep uses it.
      - ``sweep`` (local time moved by other streams' timestamps; seconds of
        silence are not simulated)
    * - R20
