@@ -139,8 +139,8 @@ module meuse_psfp_tb;
   endfunction
 
   function automatic void local_launch(bit [31:0] timestamp);
-    bit [31:0] diff = timestamp - local_now();
-    if (!local_loaded || (diff != 0 && !diff[31])) begin
+    bit [31:0] lead = local_now() - timestamp;
+    if (!local_loaded || lead >= 32'h0010_0000) begin
       local_fx = {24'h0, timestamp, 8'h00};
       local_loaded = 1;
     end
