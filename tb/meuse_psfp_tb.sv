@@ -208,6 +208,8 @@ module meuse_psfp_tb;
   longint colour_count [3];
   longint reason_count [16];
   longint seq_checked_count [2];       // untagged frames of RECOVERY_EN streams, kept or dropped as NO_SEQUENCE
+  int     tally_stream = -1;           // stream whose descriptors tally_colour counts
+  longint tally_colour [3];            // colours that its descriptors showed
 
   // READ WATCH FOR METER STATE AND RECOVERY
   bit        watch_active = 0;
@@ -419,6 +421,12 @@ module meuse_psfp_tb;
                            frame_text(f), r.descriptor, descriptor_text(r.descriptor), seen, descriptor_text(seen)));
     end
 
+    if (tally_stream >= 0 && seen[10] === 1'b1 && seen[9:0] == 10'(tally_stream)) begin
+      if (seen[15:12] == REASON_METER_RED) tally_colour[RED]++;
+      else if (seen[19] || seen[15:12] == REASON_METER_YELLOW) tally_colour[YELLOW]++;
+      else if (seen[15:12] == REASON_NONE) tally_colour[GREEN]++;
+    end
+
     if (t.filtered && t.meter_en) hazard_meter[t.meter] = 0;
     if (t.filtered && t.recovery_en) hazard_recovery[t.recovery] = 0;
     reason_count[r.descriptor[15:12]]++;
@@ -618,6 +626,7 @@ module meuse_psfp_tb;
     bit [31:0]  timestamp;
     int         gap;                   // idle cycles before the beat
     bit         cut;                   // assert rst_n once this beat is taken
+    bit         cut_offered;           // assert rst_n as this beat is first offered, and hold it
   } beat_t;
 
   beat_t beat_queue[$];
@@ -637,6 +646,7 @@ module meuse_psfp_tb;
         else begin
           beat_now = beat_queue.pop_front();
           beat_busy = 1;
+          if (beat_now.cut_offered) core_reset_start(4);
         end
       end
       if (beat_busy) begin
@@ -1236,16 +1246,17 @@ module meuse_psfp_tb;
     beat_t first;
     beat_t second;
     first = '{data: h.data[255:0], last: 1'b0, port: h.port, length: h.length, timestamp: h.timestamp,
-              gap: gap, cut: 1'b0};
+              gap: gap, cut: 1'b0, cut_offered: 1'b0};
     second = '{data: h.data[511:256], last: 1'b1, port: 5'(random64()), length: 14'(random64()),
-               timestamp: 32'(random64()), gap: 0, cut: 1'b0};
+               timestamp: 32'(random64()), gap: 0, cut: 1'b0, cut_offered: 1'b0};
     beat_queue.push_back(first);
     beat_queue.push_back(second);
   endtask
 
   task automatic send_beat(bit [255:0] data, bit last, int gap = 0, bit [4:0] port = 0, bit [13:0] length = 64,
                            bit [31:0] timestamp = 0);
-    beat_t b = '{data: data, last: last, port: port, length: length, timestamp: timestamp, gap: gap, cut: 1'b0};
+    beat_t b = '{data: data, last: last, port: port, length: length, timestamp: timestamp, gap: gap, cut: 1'b0,
+                 cut_offered: 1'b0};
     beat_queue.push_back(b);
   endtask
 
@@ -1820,7 +1831,7 @@ module meuse_psfp_tb;
     begin
       header_t h = source.copy_header(0, 16'd5, wall_ns());
       beat_t first = '{data: h.data[255:0], last: 1'b0, port: h.port, length: h.length, timestamp: h.timestamp,
-                       gap: 0, cut: 1'b1};
+                       gap: 0, cut: 1'b1, cut_offered: 1'b0};
       beat_queue.push_back(first);
       send_beat(h.data[511:256], 1'b1);
       wait_cycles(20);
@@ -3773,6 +3784,90 @@ module meuse_psfp_tb;
     seq_reset_case();
   endtask
 
+  // LOCAL TIME AFTER A CUT MALFORMED RUN
+  // rst_n cuts a malformed run as its trailing beat is offered, and the
+  // arbiter holds that beat until the core is ready. The beat then opens the
+  // first header after the reset, which loads the local time 1.5 * 2^30 ns
+  // ahead of the arrival times. The next frame must pull it back, or the sweep
+  // finds the meter's LAST more than 2^30 ns old after every frame and sets
+  // FULL, so that the meter polices nothing.
+  task automatic run_local_time();
+    localparam bit [20:0] CIR = 21'd1024;
+    localparam bit [8:0]  CBS = 9'd4;
+    localparam bit [8:0]  METER = 9'd9;
+    localparam int        LENGTH = 200;
+    bit [11:0] cycle_ns = 12'($rtoi(period_ns * 256.0 + 0.5));
+    stream_t   s;
+    header_t   h;
+    beat_t     trailing;
+    bit [31:0] t;
+    bit [31:0] ahead;
+    bit [31:0] first;
+    bit [31:0] last;
+    bit [31:0] data;
+    int        frames = 0;
+    longint    green;
+    longint    red;
+    longint    allowed;
+
+    reset_both();
+    small_config();
+    traffic(200, 20, 3);
+
+    // malformed run, cut at its trailing beat
+    t = wall_ns();
+    ahead = t + 32'h6000_0000;
+    h = source.stream_header(source.new_stream('0), 0, 5'd4, 14'd100, t);
+    send_beat(h.data[255:0], 1'b0, 0, h.port, h.length, t);
+    send_beat(h.data[511:256], 1'b0);
+    trailing = '{data: random256(), last: 1'b0, port: 5'd6, length: 14'd64, timestamp: ahead, gap: 0, cut: 1'b0,
+                 cut_offered: 1'b1};
+    beat_queue.push_back(trailing);
+    send_beat(random256(), 1'b1);
+    wait_idle();
+    model_expect(local_loaded && local_now() - ahead < 32'd100_000, "held beat's header loads the local time");
+    apb_read32(ADDR_HDR_DISCARDS, data);
+
+    // configuration after the reset
+    wait_core_ready();
+    reset_traffic_state();
+    apb_write32(ADDR_CYCLE_NS, {20'h0, cycle_ns});
+    s = source.plain_stream(48'h42_00_00_00_00_01, 1, 12'h0C1, 0, pass_filter(METER, 1));
+    add_stream(s);
+    write_entry(BASE_METER_CFG, METER, source.meter_config(CIR, 0, CBS, 0, 0, 0));
+    wait_idle();
+
+    // frames at their arrival times, 1,200 cycles apart
+    tally_stream = s.sid;
+    tally_colour = '{0, 0, 0};
+    first = wall_ns();
+    last = first;
+    while (frames < 40 || last - first < 32'd400_000) begin
+      last = wall_ns();
+      send(source.frame_of(s, 0, 14'(LENGTH), last));
+      frames++;
+      wait_cycles(1200);
+    end
+    wait_idle();
+    check_entry(BASE_METER_STATE, METER);
+
+    // green bytes within one frame of CIR * elapsed + CBS
+    // After the first frame the bucket stays below CBS, so no refill is
+    // clamped away and less than one frame's bytes are left unused.
+    tally_stream = -1;
+    green = tally_colour[GREEN];
+    red = tally_colour[RED];
+    allowed = 64 * longint'(CBS) + longint'((64'(CIR) * last) >> 20) - longint'((64'(CIR) * first) >> 20);
+    $display("local time: %0d frames over %0d ns, %0d green (%0d bytes) and %0d red, %0d bytes allowed",
+             frames, last - first, green, green * LENGTH, red, allowed);
+    if (green + red != frames || tally_colour[YELLOW] != 0)
+      bench_fail($sformatf("descriptors show %0d green, %0d yellow and %0d red of %0d frames, with no excess bucket",
+                           green, tally_colour[YELLOW], red, frames));
+    if (green * LENGTH > allowed || green * LENGTH + LENGTH <= allowed)
+      bench_fail($sformatf("meter passed %0d of %0d frames green (%0d bytes) over %0d ns, where CIR and CBS allow %0d bytes",
+                           green, frames, green * LENGTH, last - first, allowed));
+  endtask
+
   // RUN SELECTION
   initial begin : main
     model = new();
@@ -3831,6 +3926,7 @@ module meuse_psfp_tb;
           "murphi":       run_murphi();
           "gate_open":    run_gate_open();
           "seq_required": run_seq_required();
+          "local_time":   run_local_time();
           default:        bench_fail($sformatf("unknown run %s", parts[i]));
         endcase
       end
