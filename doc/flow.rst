@@ -568,19 +568,19 @@ the kit's pin text layers.
 Release 1.2
 -----------
 
-Release 1.2 lays out release 1.1's function again inside release 1.1's abstract. Its settings are in
-``flow/meuse_psfp_release_1_2`` and its build in ``build/meuse_psfp_release_1_2``. The flow library's stages are
-the same, and each new step is off unless the block's settings turn it on, so release 1.0 builds unchanged.
+The 115 MHz part (release 1.2, laid out again as release 1.8) lays out release 1.1's function again inside
+release 1.1's abstract. Its settings are in ``flow/meuse_psfp_115`` and its build in ``build/meuse_psfp_115``
+(release 1.2's own settings, ``flow/meuse_psfp_release_1_2``, are at commit 2106566). The
+flow library's stages are the same, and each new step is off unless the block's settings turn it on.
 The outline, the column, the channels and the macros stay. The pins are placed from the abstract of release
 1.1's final layout (``signoff/meuse_psfp_release_1_1_abstract.def``), once at the floorplan and again after
 the first global placement, so they never move. Each change below follows a cause found on release 1.1's
 layout (record Release 1.2 trials).
 
-* **Cells kept out.** Release 1.0 kept the weakest drive of every function out of synthesis and repair, with
-  no timing need for it. Release 1.2 keeps out only the delay cells and ``buf_1``
-  (``cells_dont_use_buffer.txt``). The flops then take ``sdfrbpq_1`` (63.5 um2, against 72.6 um2 for
-  ``sdfrbpq_2``). ``buf_1`` stays out because repair chose it to drive 100 to 155 fF of wire, and those paths
-  lost 0.5 ns at the sign-off's slow RC.
+* **Cells kept out.** Synthesis and every repair keep to the qualified subset: ``cells_dont_use.txt`` keeps
+  out the delay cells and the weakest drive of each function that has a stronger one, so the flops are
+  ``sdfrbpq_2`` and ``sdfrbp_2``. ``make check-subset`` counts the cells of that list in the delivered netlist
+  and fails on any.
 * **Placement.** The buffers that synthesis chose before any cell had a place are taken out before placement,
   but for those at ports. Without these, a port's net joins other nets, and in one trial the scan chain ends,
   stitched onto the ``scan_out`` nets, drove the SRAMs' BIST pins and ``res_data[63:56]``. The timed global
@@ -589,9 +589,10 @@ layout (record Release 1.2 trials).
 * **Slew.** Every repair keeps half of each slew limit in hand, so that weak drivers on long wires keep their
   slack at the sign-off's slow RC, whose capacitance is 12% above the flow's extraction.
 * **Ties.** Pins of one kind along one macro's pin edge share a tie cell, up to 8 within 100 um, and the reset
-  pins of the flops that have no reset hang under one tie through a planned tree (``buf_1``, ``buf_2`` and
+  pins of the flops that have no reset hang under one tie through a planned tree (``buf_2``, ``buf_2`` and
   ``buf_4`` from the flops up). Their nets are ``dont_touch``, since repair gives every pin a tie again.
-* **Hold.** Repair uses the three delay cells alone. One gives the delay of several buffers in less area.
+* **Hold.** Repair uses the buffers of the subset, mostly ``buf_2``. A chain to a flop's data or scan input
+  takes about two of them where one delay cell did before.
 * **Clock tree.** The fanout limit of 8 binds clock nets in the kit and in the sign-off, and the leaves now
   fill up to it: a cluster may span 120 um, where 60 um held release 1.1's leaves to 3.6 sinks on average.
 * **Room beside the column.** The mouths are 100 um wide at 30% density, the rows between them within 100 um

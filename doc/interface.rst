@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 115 MHz (release 1.2) or 135 MHz (release 1.3)
+     - core clock, 115 MHz (the 115 MHz part) or 135 MHz (the 135 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -251,7 +251,7 @@ idle slot. Every register is in the core, where ``rst_n`` resets it and
      - 0
      - bit 0 ``UNKNOWN_DROP``, bit 1 ``KEY_INNER``, bit 2 ``GATE_OPEN``
        (new in release 1.1, in the RTL from release 1.2), bit 3
-       ``SEQ_REQUIRED`` (new in release 1.7, a metal-only ECO of release 1.6)
+       ``SEQ_REQUIRED`` (the 135 MHz grade from release 1.7)
    * - 0x0008
      - ``HDR_DISCARDS``
      - RO
@@ -325,10 +325,11 @@ Like any drop in the check stage, the frame changes no meter or recovery
 state and is no forwarding source for recovery. Its descriptor carries its
 stream ID, ``HIT`` 1 and its priority as a passing frame's would, ``DROP`` 1,
 ``REASON`` 11, ``SEQ_VALID`` 0, ``SEQ`` 0 and ``YELLOW`` 0. With the bit at 0
-the block behaves exactly as release 1.6. Like the other ``CTRL`` bits it
-resets to 0 and reads back as written. It is new in release 1.7, where it is
-added to release 1.6's layout as a metal-only ECO; in release 1.6 and earlier
-bit 3 reads as 0 and ignores writes.
+the block behaves exactly as without it. Like the other ``CTRL`` bits it
+resets to 0 and reads back as written. It is in the 135 MHz grade from release
+1.7, added to release 1.6's layout as a metal-only ECO, and in the RTL from
+release 1.8. In the 115 MHz part, and in the grade before release 1.7, bit 3
+reads as 0 and ignores writes.
 
 Register bits not listed read as 0 and ignore writes. Every other address
 answers with ``apb_pslverr``, and so does a write to ``ID`` or
@@ -393,7 +394,7 @@ Where requests meet
        For a header in between the outcome is free, but frames see the change
        in arrival order: after one frame has been judged with the new value,
        every later frame is too.
-   * - A frame and a write of ``CTRL.SEQ_REQUIRED`` (new in release 1.7, a metal-only ECO of release 1.6)
+   * - A frame and a write of ``CTRL.SEQ_REQUIRED`` (the 135 MHz grade from release 1.7)
      - As for ``CTRL.GATE_OPEN``: the bit changes at one ``clk`` edge during
        the transfer, and each frame is judged with the value that it holds in
        the frame's check stage. A header whose check stage ends before the

@@ -287,8 +287,9 @@ above are what cover it. Verilator ran both calls of an if-else that set one var
 so the run returns its result through an output argument. The older parts of the bench were not searched for
 the same construct.
 
-From release 1.2 the bench is locked as it stands after that run was added, and the RTL holds
-``GATE_OPEN`` itself.
+From release 1.2 to release 1.7 the bench was locked as it stood after that run was added, and the RTL holds
+``GATE_OPEN`` itself. Release 1.8 adds the ``local_time`` part and the mended local-time rule to the bench's
+estimate (section Local time after a cut malformed run).
 
 Release 1.2 changes one thing that the bench sees only through power: the meter and recovery sweeps write an
 entry back only when they set ``FULL`` or ``TAKE_ANY`` (the plan, Flow meter). A sweep that sets neither would
@@ -883,6 +884,64 @@ survivor, so the bad input's target passed. The runs are in the order of the des
 that ``workload`` or ``apb`` catches was not run against the later ``seq_required`` run. The list is
 hand-written from the change's lines, not drawn: a fault outside these twelve kinds, or in the ECO's own gates
 (which equivalence judges, not simulation), is not covered here.
+
+Local time after a cut malformed run
+------------------------------------
+
+The ``local_time`` part runs in one bench run after ``sweep`` (``+test=sweep,local_time``), because the sign-off
+takes at most 12 runs, and the sign-off gives every run the first clock's period, so the 135 MHz grade runs it
+at 7.407 ns and the 115 MHz part at 8.695 ns. After random traffic with arrival times around T, the arbiter
+sends a malformed run (a first beat at T, a second beat without ``hdr_last``, a trailing beat without
+``hdr_last`` whose sideband carries T + 0x6000_0000, then a beat with ``hdr_last``), and ``rst_n`` falls for 4
+cycles in the cycle in which the trailing beat is first offered. The beat is held through the reset and
+clearing. It opens the first header after the reset, with the last beat as its second beat, so this header
+loads the local time 1.5 x 2^30 ns ahead. Software then writes ``CYCLE_NS`` (round(period x 256)), the way and
+filter entries and meter 9 (``CIR`` 1024, ``CBS`` 4, ``EIR`` and ``EBS`` 0), and frames of 200 bytes follow at
+their arrival times, 1,200 cycles apart: 40 at 8.695 ns and 47 at 7.407 ns, over at least 400 us. Besides the
+scoreboard's check of every descriptor, the part checks that the held beat's header loads the bench's local-time
+estimate, reads ``HDR_DISCARDS`` and the meter state back, and counts the stream's colours from the block's
+own descriptors: no yellow frame, and green bytes within one frame below ``CBS + CIR x`` elapsed time.
+
+The bench's local-time estimate (section Reference model) follows the mended rule of the plan (section Flow
+meter): a launch loads it unless its timestamp lies 0 to 2^20 - 1 ns behind.
+
+Run by hand in Verilator at both periods on the mended RTL, the part passed with 3 green frames (600 bytes)
+against 653 bytes allowed at 8.695 ns and 656 at 7.407 ns. On a copy of the RTL with the local-time logic as
+before the mend (only a later timestamp loads it), it failed at both periods on the second metered frame::
+
+   BENCH FAIL descriptor mismatch for frame 203 ... expected 0003200000347e65 {id=613 hit=1 drop=1 reason=METER_RED ...} seen 0003200000340665 {id=613 hit=1 drop=0 reason=NONE ...}
+
+and, with the error limit raised so that the run went on, the colour count failed as well::
+
+   BENCH FAIL meter passed 40 of 40 frames green (8000 bytes) over 406926 ns, where CIR and CBS allow 653 bytes
+   BENCH FAIL meter passed 47 of 47 frames green (9400 bytes) over 408867 ns, where CIR and CBS allow 656 bytes
+
+The other 12 runs passed with the new estimate at both periods on the mended RTL, except ``seq_required`` at
+8.695 ns, which stops with "stimulus did not reach its case" before and after the change. The sign-off runs it
+at 7.407 ns only, and the 115 MHz part does not have it. The sign-off's bench check on both configurations
+passed with the part in (16 of 16 items each).
+
+Weaknesses found while adding the part, none of them mended:
+
+* No other run catches the old rule. All 12 runs passed on the RTL before the mend at 7.407 ns, although in
+  the ``meter`` run the two rules decide 332 launches differently.
+* The bench applies the rule when it sees the second beat, the RTL at launch, one or two cycles later. A lead
+  within about two ``CYCLE_NS`` of 2^20 ns can be decided differently, and the estimate is then 2^20 ns (16
+  ``ACCEPT_TIME`` units) off. The closest case at seed 1 was 282 ns from the edge, in the ``meter`` run.
+* A header far ahead in mid-traffic still loads the local time, and the sweep can set ``FULL`` on the meters
+  that it visits before the next header pulls the time back. A single header 2^20 ns or more behind pulls it
+  back as well. This follows from the rule and is not tested.
+* The local-time check at 7.407 ns (section Local time at 7.407 ns) gives every probe one timestamp over about
+  917.8 us of simulated time, within 2^20 ns by about 130 us. A longer run would start to reload the local time.
+* Verilator stops a run at its first ``$error``, so a failing run shows only its first failed check.
+
+Cell subset
+-----------
+
+``make check-subset`` counts the instances of each cell of ``cells_dont_use.txt`` (the delay cells and the
+weakest drive of each function that has a stronger one) in the delivered netlist of each layout, and fails on
+any, on a statement that it cannot read and on a missing or empty netlist. ``make check-subset-bad`` makes one
+``buf_2`` of that netlist a ``buf_1`` and passes only where the check fails on it.
 
 Not covered
 -----------

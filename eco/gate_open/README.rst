@@ -8,8 +8,9 @@ dropped for its gate. Every other check and the verdict order stay as they are. 
 for frames in flight during a write of the bit are in the interface specification (APB register map, Where
 requests meet).
 
-The block of release 1.0 is frozen and routed, so the change is an ECO on its final database. Its RTL, bench
-and scripts stay as they are, and ``make`` still rebuilds that database.
+The block of release 1.0 is frozen and routed, so the change is an ECO on its final database. From release 1.2
+the change is part of the RTL. ``make release-1.1`` at commit 2106566 builds release 1.0's block, makes the ECO
+on it and signs off both.
 
 What changes
 ------------

@@ -8,9 +8,10 @@ untagged frame bypasses duplicate elimination. Release 1.7 adds ``CTRL`` bit 3, 
 descriptor and the rule for a write of the bit with frames in flight are in the interface specification
 (APB register map, Where requests meet), and the order in the plan (Verdict order).
 
-Release 1.6 is the tape-out base, so the change is made in the metal and via layers alone, on the spare cells of its
-routed final database. Its RTL, bench, model and scripts stay as they are, and ``make`` still rebuilds that
-database.
+Release 1.6 was the tape-out base, so the change was made in the metal and via layers alone, on the spare cells
+of its routed final database. From release 1.8 the change is part of the committed sources and the 135 MHz grade
+is laid out with it, so this ECO is no longer built. Its scripts and patches stay here, and ``make signoff`` at
+commit 2106566 builds release 1.6, makes the ECO on its final database and signs off both.
 
 What changes
 ------------
