@@ -4,6 +4,12 @@ set sdc_func constraints/meuse_psfp_func.sdc
 set sdc_shift constraints/meuse_psfp_shift.sdc
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
+# SIGN-OFF RC
+# Timing after extraction, repair on routed wires and the estimates take the sign-off's RC of each corner. On
+# the flow's own RC the first layout on the qualified subset read +0.950 ns of setup, and the sign-off +0.243 ns
+# on the control unit's read-back mux, whose one-drive gates drive 80 to 90 fF with edges above 1 ns.
+set signoff_rc 1
+
 # SYNTHESIS
 set clock_gate_cell sg13g2_slgcp_1
 # The qualified subset: synthesis and every repair keep out the delay cells and the weakest drive of each
