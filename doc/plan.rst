@@ -1096,8 +1096,8 @@ flow's cut resistance (the record Flow against sign-off on release 1.4). Release
 cuts' resistance from the kit's technology LEF, as the sign-off does, through the block setting
 ``extraction_cut_resistance``.
 
-Release 1.6: the tape-out base signed off
------------------------------------------
+Release 1.6: one parasitic model
+--------------------------------
 
 Release 1.6 is release 1.5's RTL, locked bench, limits, outline, pins, pin order, spare plan and goals (655,000
 um2 and 40.2 mW), laid out again so that the power goal is met with every target of release 1.5 kept. Release
@@ -1162,8 +1162,9 @@ Release 1.7: CTRL.SEQ_REQUIRED as a metal-only ECO
 
 Release 1.7 is release 1.6's base layers, every cell, spare and fill cell where release 1.6 placed it, with
 ``CTRL.SEQ_REQUIRED`` and reason ``NO_SEQUENCE`` made in the metal and via layers on the spare cells. With the
-bit at 0 the block behaves as release 1.6. The RTL, model and bench changes are patches in
-``eco/seq_required``, applied to a copy, so that release 1.6 is still built from the committed sources.
+bit at 0 the block behaves as release 1.6. The RTL, model and bench changes were patches in
+``eco/seq_required``, applied to a copy of release 1.6's sources. From release 1.8 they are in the committed
+sources.
 
 Place in the verdict order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1212,3 +1213,26 @@ Each late reason bit keeps at least 0.05 ns of setup at slow on the extracted ro
 session. The write path into the new register, from the write data register through the spare mux, is timed
 for hold at fast and keeps the flow's margin of 0.05 ns; a shortfall would be padded with spare buffers. Repair
 on routed wires is not run, since it would add cells.
+
+Release 1.8: both grades laid out again
+---------------------------------------
+
+Release 1.8 lays out both grades again, inside release 1.1's abstract, with two changes to what releases 1.6,
+1.7 and 1.2 delivered.
+
+* The local time follows the rule of section Flow meter, which also pulls back a local time that ran ahead of
+  the arrival times. It changes one comparison in the control unit, the same in both grades.
+* Both grades keep to the qualified cell subset in synthesis and every repair. Hold repair takes buffers, and
+  the tie tree and the spare flops take drives of the subset.
+
+The 135 MHz grade is built from the committed sources, which hold ``CTRL.SEQ_REQUIRED``, so its function is
+release 1.7's. The 115 MHz part is built from a copy with the grade's patches taken out (``release/1_7``,
+``release/1_4`` and ``release/1_3``), so its function is release 1.2's. Its settings (``flow/meuse_psfp_115``)
+are release 1.2's with the sign-off's RC in the flow's timing, as the grade has had since release 1.3.
+
+The goals of area and power were planned on the weakest drives and on delay cells for hold, which the subset
+keeps out, so we expect both grades to miss their area goals by about 7% and the grade its power goal by about
+2%. On the grade's first layout of this release the flops grew by 1.8 um2 each (``sdfrbpq_2`` against
+``sdfrbpq_1``), hold repair took 2,604 buffers where release 1.6 took 1,136 cells, and the cells took 703,830 um2
+and 41.05 mW (record Release 1.8).
+
