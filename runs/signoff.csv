@@ -16,19 +16,19 @@ meuse_psfp,timed_endpoints,19631
 meuse_psfp,wire_length_um,3.53123e+06
 meuse_psfp_135,bench_cycles_per_header,2
 meuse_psfp_135,bench_latency_cycles,16
-meuse_psfp_135,cell_area_um2,647554
+meuse_psfp_135,cell_area_um2,703835
 meuse_psfp_135,core_area_um2,3.19109e+06
 meuse_psfp_135,die_area_um2,3.26814e+06
-meuse_psfp_135,excepted_endpoints,938
+meuse_psfp_135,excepted_endpoints,948
 meuse_psfp_135,exceptions,12
-meuse_psfp_135,hold_slack_ns,0.079771
+meuse_psfp_135,hold_slack_ns,0.061216
 meuse_psfp_135,max_delays_ns,47.407
 meuse_psfp_135,period_ns,7.407
-meuse_psfp_135,power_mw,40.038
-meuse_psfp_135,setup_slack_ns,0.28816
-meuse_psfp_135,synth_cells,28843
-meuse_psfp_135,timed_endpoints,19875
-meuse_psfp_135,wire_length_um,3.54057e+06
+meuse_psfp_135,power_mw,41.0527
+meuse_psfp_135,setup_slack_ns,0.29352
+meuse_psfp_135,synth_cells,28608
+meuse_psfp_135,timed_endpoints,19897
+meuse_psfp_135,wire_length_um,3.53305e+06
 meuse_psfp_gate_open,bench_cycles_per_header,2
 meuse_psfp_gate_open,bench_latency_cycles,16
 meuse_psfp_gate_open,cell_area_um2,677397
