@@ -52,7 +52,10 @@ set pin_edge_offset 0.5
 set mouth_width 100.0                   ;# um west of the column at each channel's mouth
 set mouth_density 0.30                  ;# most that cells may take of the rows there
 set column_side_density 0.35             ;# rows along the column between the mouths
-set east_corridor 14.4                  ;# um between the column and the core's east edge, kept for routes between channels
+# On the sign-off's RC repair splits the way compare key's nets, and their routes between channels S01 and S23
+# overflowed the 14.4 um corridor by one track on 40 gcells; the column moves 7.2 um west to widen it, as in the
+# 135 MHz grade.
+set east_corridor 21.6                  ;# um between the column and the core's east edge, kept for routes between channels
 set macro_halo 2.0                      ;# keep-out around each strip
 # A row whose VDD side faces a pin edge needs 1.8 um of PWell between its NWell (0.39 um past the row) and the
 # strip's (0.225 um past the outline), so rows stop 2.5 um short of a strip's top and bottom edges.
