@@ -14,6 +14,21 @@ meuse_psfp,setup_slack_ns,1.09529
 meuse_psfp,synth_cells,28266
 meuse_psfp,timed_endpoints,19631
 meuse_psfp,wire_length_um,3.53123e+06
+meuse_psfp_115,bench_cycles_per_header,2
+meuse_psfp_115,bench_latency_cycles,16
+meuse_psfp_115,cell_area_um2,663296
+meuse_psfp_115,core_area_um2,3.19109e+06
+meuse_psfp_115,die_area_um2,3.26814e+06
+meuse_psfp_115,excepted_endpoints,848
+meuse_psfp_115,exceptions,12
+meuse_psfp_115,hold_slack_ns,0.040781
+meuse_psfp_115,max_delays_ns,48.695
+meuse_psfp_115,period_ns,8.695
+meuse_psfp_115,power_mw,33.65
+meuse_psfp_115,setup_slack_ns,0.951976
+meuse_psfp_115,synth_cells,28318
+meuse_psfp_115,timed_endpoints,19645
+meuse_psfp_115,wire_length_um,3.66057e+06
 meuse_psfp_135,bench_cycles_per_header,2
 meuse_psfp_135,bench_latency_cycles,16
 meuse_psfp_135,cell_area_um2,703835
