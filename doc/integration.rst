@@ -3,7 +3,9 @@ Meuse-PSFP integration notes
 
 ``meuse_psfp`` is a hard block of 1,586.40 by 2,060.10 um in IHP SG13G2. It holds nine SRAM macros in a column
 against its east edge and about 38,000 cells. These notes give what the chip needs to place, supply, time and
-clock it. The views are made by ``make views`` in ``build/meuse_psfp/views``.
+clock it. The current release is 1.8, in both grades (section The 135 MHz grade, Release 1.8). ``make views``
+makes the grade's views in ``build/meuse_psfp_135/views`` and ``make part-115`` the 115 MHz part's in
+``build/meuse_psfp_115/views``; the sections below give each earlier release in turn.
 
 Release 1.1 is this block with ``CTRL.GATE_OPEN`` added as an ECO (``eco/gate_open``). Its views are made by
 ``make eco-gate-open`` in ``build/meuse_psfp_gate_open/views`` and committed in ``views/gate_open``. Its LEF
@@ -172,6 +174,28 @@ chip sees:
 * Clock, port budgets, supplies and the boot write of ``CYCLE_NS`` are release 1.6's: the ECO leaves the tree
   and every boundary path as they were. ``make eco-seq-required-power`` in the release run of release 1.7 gives
   the same power as release 1.6 to 0.01 mW: 40.04 mW on the workload, 74.15 mW back to back and 20.42 mW idle.
+
+Release 1.8, both grades laid out again. Release 1.8 lays out the 135 MHz grade with release 1.7's function
+and the 115 MHz part with release 1.2's, each on the qualified cell subset and with the mended local time (the
+plan, Flow meter), inside release 1.1's outline, ports, pin shapes, pin order and straps (the sign-off's frozen
+check). The chip takes ``views/release_1_8_135`` for the grade and ``views/release_1_8_115`` for the part, in
+place of release 1.7's and release 1.2's:
+
+* The timing models, the abstract's obstructions and antenna figures, and the scan descriptions change with
+  the new layouts. The grade's nine chains hold 4,612 flops and the part's 4,550, in a new order, so the test
+  patterns must be made again.
+* Software sees the local-time rule alone: a header whose timestamp lies 2^20 ns or more behind the local time
+  pulls it back. ``CTRL.SEQ_REQUIRED`` is in the grade as in release 1.7, and the part reads bit 3 as 0.
+* ``make clock-insertion`` on the grade's final layout gives ``clk`` at 1.678 to 2.235 ns at the slow corner
+  (0.557 ns of skew) and 0.725 to 0.971 ns at fast, with a mean of 1.849 ns at slow and 0.769 ns at fast,
+  against 2.016 and 0.882 ns in release 1.6, so the grade's boundary is clocked about 0.17 ns earlier at slow.
+  On the part it gives 1.830 to 2.199 ns at slow (0.369 ns) and 0.732 to 0.911 ns at fast, with a mean of
+  1.879 and 0.768 ns, against 1.851 and 0.796 ns in release 1.2.
+* Power on the workload at sign-off: 41.05 mW on the grade (release 1.6: 40.04) and 33.65 mW on the part
+  (release 1.2: 32.48). The grade's power goal of 40.2 mW is missed (``signoff/pending``).
+  ``make power-figures`` on the grade's final layout (typical corner, the kit's typical SRAM models, so these
+  are estimates): 41.05 mW on the workload (clock 7.05, SRAM 19.56), 76.25 mW back to back (clock 10.26, SRAM
+  35.82) and 20.78 mW idle (clock 5.49, SRAM 9.72), against 40.04, 74.15 and 20.42 mW for release 1.6.
 
 APB access at full load. At 45 Gb/s of minimum frames (66.96 Mframes/s) against the grade's 67.5 M slots/s,
 about one slot in 125 is idle. A read or write of the meter state or recovery table waits for an idle slot,
