@@ -1269,20 +1269,25 @@ endif
 # changes only a comment, which no run can catch.
 .PHONY: seq-required-mutants seq-required-mutants-bad
 MUTANT_BUILD := build/seq_required_mutants
+MUTANT_SRC := $(MUTANT_BUILD)/src
+
+$(MUTANT_SRC)/design.json: design.json $(SOURCE_RTL) $(SOURCE_BENCH) scripts/eco_design.py
+	$(call source_copy,$@,,flow/$(CURRENT)/config.tcl)
+
 ci: seq-required-mutants seq-required-mutants-bad
 SEQ_MUTANTS := $(sort $(wildcard tests/cases/seq_required_mutants/*.patch))
 SEQ_MUTANT_BAD := tests/cases/seq_required_mutants_bad/comment_only.patch
 SEQ_MUTANT_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
   core_behavioral_bm_bist.v 256x64_c2_bm_bist.v 512x64_c2_bm_bist.v) tests/sg13g2_slgcp_1.v
-RUN_SEQ_MUTANTS = python3 scripts/change_mutants.py --name seq_required_mutants --design design.json \
+RUN_SEQ_MUTANTS = python3 scripts/change_mutants.py --name seq_required_mutants --design $(MUTANT_SRC)/design.json \
   --models $(SEQ_MUTANT_MODELS) --jobs $(or $(filter-out 0,$(shell echo $$(( $(THREADS) / 2 )))),1) --threads 2
 
-seq-required-mutants: $(SOURCE_RTL) $(SOURCE_BENCH) scripts/change_mutants.py $(SEQ_MUTANTS)
+seq-required-mutants: $(MUTANT_SRC)/design.json scripts/change_mutants.py $(SEQ_MUTANTS)
 	@mkdir -p $(MUTANT_BUILD)
 	@$(RUN_SEQ_MUTANTS) --out $(MUTANT_BUILD)/mutants $(SEQ_MUTANTS) > $(MUTANT_BUILD)/mutants.log 2>&1; status=$$?; \
 	  grep "^MUTANT\|^CHECK" $(MUTANT_BUILD)/mutants.log; exit $$status
 
-seq-required-mutants-bad: $(SOURCE_RTL) $(SOURCE_BENCH) scripts/change_mutants.py $(SEQ_MUTANT_BAD)
+seq-required-mutants-bad: $(MUTANT_SRC)/design.json scripts/change_mutants.py $(SEQ_MUTANT_BAD)
 	@mkdir -p $(MUTANT_BUILD)
 	@$(RUN_SEQ_MUTANTS) --out $(MUTANT_BUILD)/mutants_bad $(SEQ_MUTANT_BAD) > $(MUTANT_BUILD)/mutants_bad.log 2>&1; \
 	  $(call expect_fail,seq_required_mutants,$(SEQ_MUTANT_BAD),$(MUTANT_BUILD)/mutants_bad.log)
