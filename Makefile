@@ -1152,7 +1152,7 @@ $(WINDOW_PROBE): $(RTL_FILES) $(BENCH_FILES) tests/activity_windows_tb.sv tests/
 power-figures: $(POWER_DIR)/table.rst
 
 $(POWER_DIR)/table.rst: $(WINDOW_PROBE) scripts/power_windows.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v
-	python3 scripts/power_windows.py --probe $(WINDOW_PROBE) --config $(CONFIG) --layout $(BUILD_DIR) \
+	python3 scripts/power_windows.py --probe $(WINDOW_PROBE) --config $(CONFIG) --design $(DESIGN_JSON) --layout $(BUILD_DIR) \
 	  --inputs $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v --folder $(POWER_DIR) --jobs $(THREADS) --table $@
 	@cat $@
 
