@@ -195,7 +195,9 @@ place of release 1.7's and release 1.2's:
   (release 1.2: 32.48). The grade's power goal of 40.2 mW is missed (``signoff/pending``).
   ``make power-figures`` on the grade's final layout (typical corner, the kit's typical SRAM models, so these
   are estimates): 41.05 mW on the workload (clock 7.05, SRAM 19.56), 76.25 mW back to back (clock 10.26, SRAM
-  35.82) and 20.78 mW idle (clock 5.49, SRAM 9.72), against 40.04, 74.15 and 20.42 mW for release 1.6.
+  35.82) and 20.78 mW idle (clock 5.49, SRAM 9.72), against 40.04, 74.15 and 20.42 mW for release 1.6. On the
+  part it gives 33.65 mW (clock 5.09, SRAM 16.65), 60.42 mW (clock 7.34, SRAM 29.19) and 16.66 mW (clock 3.91,
+  SRAM 8.28), against 32.48, 58.62 and 15.92 mW for release 1.2.
 
 APB access at full load. At 45 Gb/s of minimum frames (66.96 Mframes/s) against the grade's 67.5 M slots/s,
 about one slot in 125 is idle. A read or write of the meter state or recovery table waits for an idle slot,
@@ -741,6 +743,12 @@ through a synchronizer inside the block. After ``rst_n`` rises the block clears 
 four-state reset run of the clean sign-off, ``check-reset``). The core reset reaches its 238 registers through
 a planned tree two buffers deep, and recovery holds 6.0 ns at the slow corner and removal 0.31 ns at the fast
 one on the closure layout. The Meuse-PSFP interface specification, section Resets, gives the rules.
+
+The local time starts at 0 when ``rst_n`` is released and counts up by ``CYCLE_NS`` every ``clk`` cycle. The
+first header launched after the reset loads it with its timestamp, and after that a header loads it unless its
+timestamp lies 0 to 2^20 ns behind it (the Meuse-PSFP implementation plan, section Flow meter). The sweep runs
+against it from the end of clearing, so meter state and recovery entries that software writes before the first
+header are swept against that count from 0.
 
 Registers
 ---------

@@ -1233,6 +1233,6 @@ are release 1.2's with the sign-off's RC in the flow's timing, as the grade has 
 The goals of area and power were planned on the weakest drives and on delay cells for hold, which the subset
 keeps out, so we expect both grades to miss their area goals by about 7% and the grade its power goal by about
 2%. On the grade's first layout of this release the flops grew by 1.8 um2 each (``sdfrbpq_2`` against
-``sdfrbpq_1``), hold repair took 2,604 buffers where release 1.6 took 1,136 cells, and the cells took 703,830 um2
+``sdfrbpq_1``), hold repair took 2,604 buffers where release 1.6 took 1,136 cells, and the cells took 703,835 um2
 and 41.05 mW (record Release 1.8).
 

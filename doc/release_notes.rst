@@ -1,6 +1,87 @@
 Meuse-PSFP release notes
 ========================
 
+Release 1.8
+-----------
+
+Release 1.8 lays out both grades again: the 135 MHz grade, which is the new tape-out base, with release 1.7's
+function, and the 115 MHz part with release 1.2's. Both keep release 1.1's outline, ports, pin shapes and pin
+order, so the chip's abstract stands. Neither is signed off, because both miss goals that were planned on cells
+outside the qualified subset.
+
+* Local time. A header whose timestamp lies 2^20 ns or more behind the local time now loads it, as a later one
+  did before (the plan, Flow meter). Until now a first header after a core reset with a timestamp far ahead of
+  the arrival times (the rest of a malformed run that the reset cut, say) left the local time ahead for up to
+  2^31 ns, and every meter was refilled after each frame. The same holds for a local time that runs fast
+  without the write of ``CYCLE_NS`` (the integration notes, Boot write of CYCLE_NS). The bench run ``sweep``
+  now ends with the part ``local_time``, which polices 40 or more frames after such a reset.
+* Cell subset. Synthesis and every repair keep out the delay cells and the weakest drive of each function that
+  has a stronger one, as the set-up script writes them. Hold is repaired with buffers, the tie tree and the spare
+  flops take drives of the subset, and ``make check-subset`` finds none of those cells in either netlist.
+  Releases 1.2 to 1.7 kept out only ``buf_1`` and the delay cells.
+* The 135 MHz grade. ``CTRL.SEQ_REQUIRED`` is in the RTL, so the grade no longer needs release 1.7's ECO. Its
+  settings are release 1.6's with the subset. The cells take 703,835 um2 against the goal of 655,000 and
+  41.05 mW against 40.2 (release 1.6: 647,554 um2, 40.04 mW).
+* The 115 MHz part. Its settings are release 1.2's with the subset, and with three of the grade's: the
+  sign-off's RC in the flow's timing, the clock tree of ``buf_8`` and ``buf_16``, and the 21.6 um corridor east
+  of the column. On release 1.2's own settings the sign-off read +0.243 ns of setup against the goal of
+  +0.60 ns. With them it reads +0.952 ns, and the cells take 663,296 um2 against the goal of
+  630,000 and 33.65 mW against 35.0 (release 1.2 as released: 32.48 mW).
+* Views in ``views/release_1_8_135`` and ``views/release_1_8_115``: new timing models, abstracts and scan
+  descriptions (the grade's chains hold 4,612 flops, the part's 4,550).
+
+Its figures come from two clean clones of commit c5ea9dd with empty build folders (the record Release 1.8):
+``make THREADS=8 signoff`` gave SIGNOFF OPEN for both layouts (31 checks passed each, the goals open), and CI
+passed in the other clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.6 / 1.7, 135 MHz
+     - Release 1.8, 135 MHz
+     - Release 1.8, 115 MHz
+   * - Sign-off
+     - PASS, ``--release`` PASS
+     - OPEN, goals of area and power open
+     - OPEN, goal of area open
+   * - Cells outside the qualified subset
+     - not kept out
+     - none
+     - none
+   * - Setup, func, slow / hold, fast
+     - +0.288 / +0.080 ns
+     - +0.294 / +0.061 ns
+     - +0.952 / +0.041 ns
+   * - Cell area (goal 655,000 um2 for the grade, 630,000 for the part)
+     - 647,554 um2
+     - 703,835 um2
+     - 663,296 um2
+   * - Power on the workload (goal 40.2 mW for the grade, 35.0 for the part)
+     - 40.04 mW
+     - 41.05 mW
+     - 33.65 mW
+   * - Hold cells
+     - 1,136
+     - 2,604 buffers
+     - 1,805 buffers
+   * - Standard cells placed
+     - 37,775
+     - 39,226
+     - 35,966
+   * - Routing room at +0.10
+     - 5 tracks
+     - 1 track
+     - 16 tracks
+   * - Clock insertion and skew at slow
+     - 2.389 / 0.566 ns
+     - 2.235 / 0.557 ns
+     - 2.199 / 0.369 ns
+   * - Bench: cycles per header / latency
+     - 2.0 / 16 cycles
+     - 2.0 / 16 cycles
+     - 2.0 / 16 cycles
+
 Release 1.7
 -----------
 

@@ -52,3 +52,10 @@ release_1_6_p,clock tree,,4562,,1566.24 x 2037.42,,0.244,0.00,0.050,,,branch bal
 release_1_6_a,final layout,37775,4562,647554,1566.24 x 2037.42,,0.288,0.00,0.080,0,,new placement on the LEF's vias (4cdc893; enables at the workload's activity 1e0c8eb): projection 39.797 mW; 40.038 mW at sign-off; ECO padded no leaf; room 5 tracks; RC fit R 41.4%; released
 release_1_6_b,final layout,38420,4561,651240,1566.24 x 2037.42,,0.321,0.00,0.067,0,,A with estimated cuts scaled to A's routed count (not committed): 40.459 mW; stage margins lost (tree 0.151); RC fit R 26.4%; rejected
 release_1_7,whole sign-off,37775,4562,647554,1566.24 x 2037.42,55.5,0.288,0.00,0.080,0,0,clean clone at c470620: metal-only ECO of release 1.6 on 18 spares SIGNOFF PASS (32) and --release PASS; release 1.6 rebuilt with its final DEF unchanged SIGNOFF PASS and --release PASS; 0 cells added/removed/moved; 113 nets rerouted (goal 114); masks Metal1-5 and Via1-4; room at +0.10 5 tracks
+release_1_8_135,whole sign-off,39226,4563,703835,1566.24 x 2037.42,57.3,0.294,0.00,0.061,0,0,135 MHz grade on the qualified subset with release 1.6's settings; SEQ_REQUIRED in the RTL and the local time mended (--record at 00a9c79's layout): SIGNOFF FAIL on goals area 703835 and power 41.05 mW; listed; hold cells 2604 buffers; room at +0.10 1 track; stage margins met
+release_1_8_135_slew,final layout,39117,4563,703120,1566.24 x 2037.42,,0.312,0.00,0.051,0,,A with the slew margin at 20% (not committed): area -715 um2; rejected
+release_1_8_115_a,whole sign-off,38164,4550,676940,1566.24 x 2037.42,,0.243,0.00,0.047,0,0,115 MHz part on the subset with release 1.2's settings: sign-off setup +0.243 ns against the goal of +0.60 (flow +0.950); 33.24 mW; room 465 tracks; rejected
+release_1_8_115_b,final layout,39058,4550,694877,1566.24 x 2037.42,,0.890,0.00,0.052,0,,A with signoff_rc: sign-off setup +0.890 ns; clk insertion 2.824 ns at slow over 2.7; room 597 tracks; rejected
+release_1_8_115_c,global route,,4550,,1566.24 x 2037.42,,0.583,0.00,0.051,40,,B with the grade's buf_8/buf_16 tree: overflow 40 tracks on 40 gcell edges in the 14.4 um east corridor; stopped before the detailed route
+release_1_8_115_d,whole sign-off,35966,4550,663296,1566.24 x 2037.42,56.0,0.952,0.00,0.041,0,0,C with the grade's 21.6 um corridor (--record at 00a9c79): SIGNOFF FAIL on the area goal 663296 against 630000; listed; power 33.65 mW; insertion 2.199 ns; room 16 tracks; stage margins 4 escaped
+release_1_8,whole sign-off,39226,4563,703835,1566.24 x 2037.42,57.3,0.294,0.00,0.061,0,0,clean clones at c5ea9dd: 135 MHz grade and 115 MHz part (35966 cells; 663296 um2; +0.952/+0.041 ns) both SIGNOFF OPEN (31 passed) on the goals listed; final DEFs equal the main build's; CI passed in 1186 s
