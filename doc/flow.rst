@@ -649,12 +649,12 @@ turn it on, so release 1.2 and release 1.0 build unchanged.
   from a global route without overflow.
 
 Release 1.4's settings are kept as released in ``flow/meuse_psfp_release_1_4`` and its build in
-``build/meuse_psfp_release_1_4``. ``make release-1.4`` rebuilds it from the committed sources, and its final DEF
+``build/meuse_psfp_release_1_4`` at commit 2106566, where ``make release-1.4`` rebuilds it from the committed sources, and its final DEF
 is the same file as the one of release 1.4's record.
 
 Release 1.5's settings are kept in the same way in ``flow/meuse_psfp_release_1_5``, with its build in
 ``build/meuse_psfp_release_1_5``, so ``flow/meuse_psfp_135`` can move on to release 1.6. ``make release-1.5``
-rebuilds it from the committed sources. A build of its final stage at commit 75071ed with 6 threads gave a final
+at commit 2106566 rebuilds it from the sources of that commit. A build of its final stage at commit 75071ed with 6 threads gave a final
 DEF identical to the one of release 1.5's release run.
 
 Wire parasitics

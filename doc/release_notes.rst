@@ -85,8 +85,8 @@ passed in the other clone.
 Release 1.7
 -----------
 
-Release 1.7 adds ``CTRL`` bit 3, ``SEQ_REQUIRED``, to release 1.6 as a metal-only ECO. Release 1.6 is the
-tape-out base and stays so: every cell, spare and fill cell is where release 1.6 placed it, and only Metal1 to
+Release 1.7 adds ``CTRL`` bit 3, ``SEQ_REQUIRED``, to release 1.6 as a metal-only ECO. Release 1.6 stays the
+tape-out base of this release: every cell, spare and fill cell is where release 1.6 placed it, and only Metal1 to
 Metal5 and Via1 to Via4 change.
 
 * Function. While the bit is 1, a frame whose stream matched with ``RECOVERY_EN`` and that carries no R-tag or

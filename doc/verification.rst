@@ -749,7 +749,7 @@ Mask layers of release 1.7
 --------------------------
 
 Release 1.7 is a metal-only ECO of release 1.6, and new masks are ordered only for the layers whose shapes
-differ. ``make mask-layers`` compares release 1.6's final GDS (``MASK_BASE``) with the ECO's (``MASK_ECO``) layer
+differ. The targets of this section and the next are in the Makefile of commit 2106566. ``make mask-layers`` compares release 1.6's final GDS (``MASK_BASE``) with the ECO's (``MASK_ECO``) layer
 by layer after flattening, and writes its report to ``MASK_REPORT`` (``reports/mask_layers.txt`` of the ECO's
 build by default). For every layer and datatype of either file the report gives the name from the kit's layer
 list, the shape and text counts and the merged area in each file, and the XOR area with the bounding box of the
