@@ -281,8 +281,16 @@ module psfp_recovery
 
   // The sweep sets TAKE_ANY once REC_TIMEOUT units passed since the last
   // acceptance, counted modulo 2^14.
-  assign idle_time = now_coarse - entry_in.accept_time;
-  assign timed_out = ~entry_in.take_any & (rec_timeout != 13'd0) & (idle_time >= {1'b0, rec_timeout});
+  // A pull-back of the local time can leave ACCEPT_TIME ahead of it, by up
+  // to 32 units where the header that pulls it back lies less than 2^21 ns
+  // behind. An idle time of 2^14 - 32 or more is such a lead and has not
+  // timed out.
+  logic accept_ahead;
+
+  assign idle_time    = now_coarse - entry_in.accept_time;
+  assign accept_ahead = &idle_time[13:5];
+  assign timed_out    = ~entry_in.take_any & ~accept_ahead & (rec_timeout != 13'd0)
+                      & (idle_time >= {1'b0, rec_timeout});
 
   // MID REGISTERS
   // Loaded at the end of UPD2, the middle of the loop.
