@@ -750,6 +750,14 @@ timestamp lies 0 to 2^20 ns behind it (the Meuse-PSFP implementation plan, secti
 against it from the end of clearing, so meter state and recovery entries that software writes before the first
 header are swept against that count from 0.
 
+A header 2^20 ns or more behind the local time pulls it back, also where the first header after a reset loaded
+it ahead of the arrival times. On the 115 MHz part ``CYCLE_NS`` keeps its reset value 0x8B2 (8.6953125 ns), which
+runs 0.0036% fast, so under steady traffic the local time gains 2^20 ns in about 29 s and is pulled back. Recovery functions that accepted a frame before the pull-back then hold an
+``ACCEPT_TIME`` ahead of the local time. The sweep takes a lead of up to 32 units (about 2.1 ms) as not timed out,
+so such a function times out later by its lead and still drops the second copy of its last frame. A header that
+lies 2^21 ns or more behind the local time can leave a larger lead, which the sweep takes as a timeout (the
+Meuse-PSFP implementation plan, section Sequence recovery).
+
 Registers
 ---------
 
@@ -765,7 +773,8 @@ with ``apb_pslverr``) and before the first header. Without the write the local t
 headers. Each header whose timestamp lies 2^20 ns or more behind it pulls it back (the Meuse-PSFP implementation
 plan, section Flow meter), so under traffic it stays less than 2^20 ns (about 1 ms) ahead of the arrival times,
 plus 17.4% of the time since the last header. Recovery timeouts and the sweep see this lead. Under traffic,
-timeouts fire within about 1 ms of their time and the sweep marks meters full at most about 1 ms early. In a
+timeouts fire within about 1 ms of their time, late where the local time was pulled back after the acceptance
+(section Reset and clearing), and the sweep marks meters full at most about 1 ms early. In a
 long gap without headers both come up to about 15% early, so a meter can be marked full when its ``LAST`` is
 about 0.91 s old in true time, not 2^30 ns (1.07 s). A meter whose ``LAST`` is more than 2^30 ns old in true
 time is full anyway. With 0x768 the local time runs 0.01% slow, far inside the margins of the sweep and the

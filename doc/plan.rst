@@ -414,6 +414,11 @@ move the local time. A later timestamp loads it, and a timestamp 2^20 ns or
 more behind it pulls back a local time that ran ahead of the arrival times.
 The first header launched after a core reset loads it in any case.
 
+A pull-back leaves the ``LAST`` of recent frames and the ``ACCEPT_TIME`` of
+recent acceptances ahead of the local time. The meter sweep takes a ``LAST``
+ahead of the local time as recent, and recovery takes an ``ACCEPT_TIME`` up to
+32 units ahead as not timed out (section Sequence recovery).
+
 Between a core reset and the first header the local time is this count from
 0. The sweep runs against it from the end of clearing, so meter state and
 recovery entries written before the first header are swept against it.
@@ -449,11 +454,25 @@ the sweep period. A shorter timeout can set ``TAKE_ANY`` while the second copy
 of the last accepted frame is still on its way, and that copy is then accepted
 again. With ``REC_TIMEOUT`` at 0 a talker that restarts stays blocked until its
 sequence number comes back into the window. The sweep that
-visits meter ``m`` also visits recovery function ``m``: when ``TAKE_ANY`` is 0,
-``REC_TIMEOUT`` is not 0 and ``(local time bits 29:16 - ACCEPT_TIME) mod 2^14``
-is at least ``REC_TIMEOUT``, it sets ``TAKE_ANY``. A stream whose paths both
-lost more than 32 frames, or whose talker restarted, is therefore accepted
-again after the timeout instead of waiting for its sequence number to wrap.
+visits meter ``m`` also visits recovery function ``m``. With the idle time
+``i = (local time bits 29:16 - ACCEPT_TIME) mod 2^14``, it sets ``TAKE_ANY``
+when ``TAKE_ANY`` is 0, ``REC_TIMEOUT`` is not 0 and
+``REC_TIMEOUT <= i < 2^14 - 32``. A stream whose paths both lost more than 32
+frames, or whose talker restarted, is therefore accepted again after the
+timeout instead of waiting for its sequence number to wrap.
+
+An idle time of ``2^14 - 32`` or more is an ``ACCEPT_TIME`` 1 to 32 units
+ahead of the local time, which a pull-back of the local time (section Flow
+meter) leaves on functions that accepted a frame shortly before. The header
+that pulls the local time back lies at least 2^20 ns behind it. In traffic
+it lies behind by the local time's lead over the arrival times, which stays
+under 2^20 ns while headers keep the local time, plus its own delay to
+launch, far less than 2^21 ns in all, so the lead of an ``ACCEPT_TIME`` is
+at most 32 units. Such a function times out later by its lead. A header
+that lies 2^21 ns or more behind can leave a larger lead, which the sweep
+takes as a timeout. Since ``REC_TIMEOUT`` is at most 8,191 units, every idle time from
+``REC_TIMEOUT`` to ``2^14 - 33`` times out, which the sweep reaches within
+1,024 idle slots.
 
 Output and priority
 -------------------
@@ -1236,3 +1255,12 @@ keeps out, so we expect both grades to miss their area goals by about 7% and the
 ``sdfrbpq_1``), hold repair took 2,604 buffers where release 1.6 took 1,136 cells, and the cells took 703,835 um2
 and 41.05 mW (record Release 1.8).
 
+
+Release 1.9: the recovery sweep after a pull-back
+-------------------------------------------------
+
+Release 1.9 lays out both grades again with one change to release 1.8's function: the recovery sweep takes an
+``ACCEPT_TIME`` 1 to 32 units ahead of the local time as not timed out (section Sequence recovery). The change
+is one AND of the idle time's nine upper bits, which blocks the timeout, in the recovery unit of both grades.
+Both grades are laid out again from synthesis, with release 1.8's settings, abstract and the patches that make
+the 115 MHz part.
