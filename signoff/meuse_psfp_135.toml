@@ -102,17 +102,17 @@ input_ns = [0.0, 4.0]
 # HAND-OFF VIEWS
 # Committed from make views-commit; netlist, SPEF and GDS stay in the build.
 [[rebuilt]]
-committed = "views/release_1_8_135/meuse_psfp.lef"
+committed = "views/release_1_9_135/meuse_psfp.lef"
 built = "$layout/views/meuse_psfp.lef"
 
 [[rebuilt]]
-committed = "views/release_1_8_135/meuse_psfp_*.lib"
+committed = "views/release_1_9_135/meuse_psfp_*.lib"
 built = "$layout/views/meuse_psfp_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_8_135/meuse_psfp_*.sdc"
+committed = "views/release_1_9_135/meuse_psfp_*.sdc"
 built = "$layout/views/meuse_psfp_*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_8_135/meuse_psfp_scan.yaml"
+committed = "views/release_1_9_135/meuse_psfp_scan.yaml"
 built = "$layout/views/meuse_psfp_scan.yaml"
