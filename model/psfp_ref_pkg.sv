@@ -529,10 +529,12 @@ package psfp_ref_pkg;
       return !st[62] && age >= 32'h4000_0000 && age < 32'h8000_0000;
     endfunction
 
+    // An age of 2^14 - 32 or more is an ACCEPT_TIME 1 to 32 units ahead,
+    // left by a pull-back of the local time, and has not timed out.
     function bit recovery_sweepable(int r, bit [31:0] now);
       bit [63:0] st = recovery_table[r];
       bit [13:0] age = now[29:16] - st[62:49];
-      return !st[48] && rec_timeout != 0 && age >= rec_timeout;
+      return !st[48] && rec_timeout != 0 && age >= rec_timeout && age < 14'h3FE0;
     endfunction
 
     function void sweep(int m, bit [31:0] now);

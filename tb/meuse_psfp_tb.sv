@@ -150,6 +150,9 @@ module meuse_psfp_tb;
   // An entry that the sweep may have changed behind the bench's back is
   // flagged, and a frame or read that meets it fails as a stimulus fault.
   // The scan runs only with no header outstanding, when the model is current.
+  // A recovery entry is tried one unit either side, because the timeout is
+  // crossed as the local time gains on ACCEPT_TIME and the lead window as it
+  // loses on it.
   bit hazard_meter [512];
   bit hazard_recovery [512];
 
@@ -158,7 +161,8 @@ module meuse_psfp_tb;
     for (int m = 0; m < 512; m++) begin
       if (model.meter_sweepable(m, now) || model.meter_sweepable(m, now + 32'h8000))
         hazard_meter[m] = 1;
-      if (model.recovery_sweepable(m, now) || model.recovery_sweepable(m, now + 32'h10000))
+      if (model.recovery_sweepable(m, now - 32'h10000) || model.recovery_sweepable(m, now) ||
+          model.recovery_sweepable(m, now + 32'h10000))
         hazard_recovery[m] = 1;
     end
   endfunction
@@ -1185,7 +1189,9 @@ module meuse_psfp_tb;
   // Waits past 1,024 idle slots and applies the sweep to the model. The
   // bench cannot see which slot the sweep takes, so every entry must stay
   // on one side of its sweep condition for the whole wait, with one unit of
-  // margin for the ACCEPT_TIME estimate.
+  // margin for the ACCEPT_TIME estimate. A recovery entry's condition has two
+  // edges, REC_TIMEOUT and the lead window 32 units ahead, and the tries at
+  // first - 1 and last + 1 unit fence both.
   task automatic settle_sweep(bit busy = 0);
     bit [31:0] first;
     bit [31:0] last;
@@ -1207,7 +1213,11 @@ module meuse_psfp_tb;
       bit d = model.recovery_sweepable(m, last + 32'h10000);
       bit e = model.recovery_sweepable(m, first + 32'h10000);
       if (a != b) bench_fail($sformatf("stimulus: meter %0d crosses the sweep window during the wait", m));
-      if (c != d || c != e) bench_fail($sformatf("stimulus: recovery %0d is within one unit of its timeout", m));
+      if (c != d || c != e) begin
+        bit [13:0] age = first[29:16] - model.recovery_table[m][62:49];
+        bench_fail($sformatf("stimulus: recovery %0d is within one unit of %s", m,
+                             age >= 14'h3000 ? "the lead window" : "its timeout"));
+      end
       model.sweep(m, last);
     end
     clear_hazards();
