@@ -198,6 +198,8 @@ module meuse_psfp_tb;
   longint        frames_started = 0;
   longint        frames_done = 0;
   longint        descriptors_seen = 0;
+  bit [63:0]     last_seen;            // descriptor of the latest frame checked
+  longint        last_first;           // and the edge of its first beat
   touch_record_t touch_log[$];
 
   // figures
@@ -572,6 +574,8 @@ module meuse_psfp_tb;
       else begin
         frame_t f = pending.pop_front();
         check_frame(f, res_data);
+        last_seen = res_data;
+        last_first = f.first_cycle;
         frames_done++;
       end
     end
@@ -1327,10 +1331,10 @@ module meuse_psfp_tb;
   endtask
 
   // Generates headers with the given gap pattern, keeping the queue short
-  task automatic traffic(int count, int gap_percent, int max_gap);
+  task automatic traffic(int count, int gap_percent, int max_gap, bit [31:0] shift = 0);
     for (int n = 0; n < count; n++) begin
       throttle(12);
-      send(source.next_header(wall_ns()), chance(gap_percent) ? 1 + random_below(max_gap) : 0);
+      send(source.next_header(wall_ns() + shift), chance(gap_percent) ? 1 + random_below(max_gap) : 0);
     end
   endtask
 
@@ -3878,6 +3882,119 @@ module meuse_psfp_tb;
                            green, frames, green * LENGTH, last - first, allowed));
   endtask
 
+  // LOCAL TIME PULLED BACK UNDER AN ACCEPTED FRAME
+  // A header 2^20 ns or more behind pulls the local time back, and leaves the
+  // ACCEPT_TIME of a frame accepted just before it up to 32 units ahead. The
+  // sweep must not take that lead for a timeout, so the frame's second copy
+  // is still a duplicate.
+  task automatic run_pull_back();
+    localparam bit [8:0]  HANDLE = 9'd333;
+    localparam bit [15:0] SEQ = 16'd100;
+    bit [11:0] cycle_ns = 12'($rtoi(period_ns * 256.0 + 0.5));
+    stream_t   s;
+    header_t   h;
+    header_t   copy;
+    beat_t     trailing;
+    bit [31:0] shift;
+    bit [31:0] t;
+    bit [31:0] ahead;
+    bit [31:0] sent;
+    bit [31:0] now;
+    bit [13:0] lead;
+    bit [63:0] entry;
+    longint    edges[4];
+
+    // traffic with arrival times around unit 0x3FE5
+    reset_both();
+    small_config();
+    shift = 32'h3FE5_0000 - wall_ns();
+    traffic(200, 20, 3, shift);
+
+    // malformed run on port 0, cut at its trailing beat
+    t = wall_ns() + shift;
+    ahead = t + 32'h0010_0000 + 32'd6000;
+    h = source.stream_header(source.new_stream('0), 0, 5'd0, 14'd100, t);
+    send_beat(h.data[255:0], 1'b0, 0, h.port, h.length, t);
+    send_beat(h.data[511:256], 1'b0);
+    trailing = '{data: random256(), last: 1'b0, port: 5'd0, length: 14'd64, timestamp: ahead, gap: 0, cut: 1'b0,
+                 cut_offered: 1'b1};
+    beat_queue.push_back(trailing);
+    send_beat(random256(), 1'b1);
+    wait_idle();
+    model_expect(local_loaded && local_now() - ahead < 32'd10_000, "held beat's header loads the local time");
+    edges[0] = last_first;
+
+    // one stream on recovery function HANDLE, which clearing left with TAKE_ANY
+    wait_core_ready();
+    reset_traffic_state();
+    apb_write32(ADDR_CYCLE_NS, {20'h0, cycle_ns});
+    apb_write32(ADDR_REC_TIMEOUT, 32'h600);
+    s = source.plain_stream(48'h43_00_00_00_00_01, 1, 12'h0D1, 1, pass_filter(0, 0, HANDLE, 1));
+    add_stream(s);
+    model_expect(model.recovery_table[HANDLE][48], "clearing leaves TAKE_ANY on the stream's function");
+
+    // frame A, inside the window behind the local time
+    h = source.frame_of(s, SEQ, 14'd128, t + 32'd8880, 5'd0);
+    model_expect(local_now() - h.timestamp < 32'h000F_FC00, "frame A lies less than 2^20 ns behind the local time");
+    sent = wall_ns();
+    send_expect(h, REASON_NONE, "frame A");
+    edges[1] = last_first;
+    if (last_seen[15:0] !== {REASON_NONE, 1'b0, 1'b1, s.sid[9:0]} || last_seen[41:25] !== {SEQ, 1'b1})
+      bench_fail($sformatf("frame A not accepted: %h {%s}", last_seen, descriptor_text(last_seen)));
+    model_expect(local_now() - ahead < 32'd100_000, "frame A leaves the local time");
+
+    // another stream's header, 3.1 us earlier on port 5, pulls it back
+    h = source.stream_header(source.new_stream('0), 0, 5'd5, 14'd64, t + 32'd5756);
+    model_expect(local_now() - h.timestamp >= 32'h0010_0400, "port 5's header lies 2^20 ns or more behind");
+    send_expect(h, REASON_NONE, "port 5's header");
+    edges[2] = last_first;
+    model_expect(local_now() - h.timestamp < 32'd10_000, "port 5's header pulls the local time back");
+    now = local_now();
+    lead = model.recovery_table[HANDLE][62:49] - now[29:16];
+    model_expect(lead >= 14'd1 && lead <= 14'd31, "ACCEPT_TIME ends ahead of the local time");
+
+    // the sweep visits the function while ACCEPT_TIME leads
+    settle_sweep();
+    read_entry(BASE_RECOVERY, HANDLE, entry);
+    if (entry[48] !== 1'b0 || entry[15:0] !== SEQ)
+      bench_fail($sformatf("recovery %0d reads TAKE_ANY %0d and SEQ %0d after the sweep, where ACCEPT_TIME %0d leads the local time",
+                           HANDLE, entry[48], entry[15:0], entry[62:49]));
+
+    // second copy on the other path
+    copy = source.frame_of(s, SEQ, 14'd128, t + 32'd8880 + (wall_ns() - sent), 5'd7);
+    send_expect(copy, REASON_DUPLICATE, "second copy of frame A");
+    edges[3] = last_first;
+    $display("pull back: first beats at edges %0d (held beat), %0d (frame A), %0d (port 5), %0d (copy); ACCEPT_TIME %0d, %0d units ahead",
+             edges[0], edges[1], edges[2], edges[3], model.recovery_table[HANDLE][62:49], lead);
+    if (last_seen[11] !== 1'b1 || last_seen[15:12] !== REASON_DUPLICATE)
+      bench_fail($sformatf("second copy of frame A after the pull-back passed as %h {%s}", last_seen,
+                           descriptor_text(last_seen)));
+    check_entry(BASE_RECOVERY, HANDLE);
+    lead_window_case();
+  endtask
+
+  // Entries whose ACCEPT_TIME leads by 1, 16 and 31 units stay, and one
+  // bit of the lead cleared at a time (a lead of 48 to 8,208 units) times
+  // out. The ages keep clear of both sweep edges by the guard's one unit.
+  task automatic lead_window_case();
+    localparam int FIRST = 400;
+    bit [13:0] ages[$] = '{14'h3FFF, 14'h3FF0, 14'h3FE1};
+    bit [31:0] now = local_now();
+    bit [63:0] entry;
+    for (int k = 5; k < 14; k++) ages.push_back(14'h3FF0 & ~(14'h1 << k));
+    foreach (ages[i])
+      write_entry(BASE_RECOVERY, FIRST + i, {1'b0, now[29:16] - ages[i], 1'b0, 32'(random64()) | 32'h1,
+                                             16'(random64())});
+    settle_sweep();
+    foreach (ages[i]) begin
+      model_expect(model.recovery_table[FIRST + i][48] == (i >= 3), "sweep times out exactly the entries outside the lead window");
+      read_entry(BASE_RECOVERY, FIRST + i, entry);
+      if (entry[48] !== (i >= 3))
+        bench_fail($sformatf("recovery %0d at age %0d reads TAKE_ANY %0d after the sweep", FIRST + i, ages[i],
+                             entry[48]));
+    end
+  endtask
+
   // RUN SELECTION
   initial begin : main
     model = new();
@@ -3937,6 +4054,7 @@ module meuse_psfp_tb;
           "gate_open":    run_gate_open();
           "seq_required": run_seq_required();
           "local_time":   run_local_time();
+          "pull_back":    run_pull_back();
           default:        bench_fail($sformatf("unknown run %s", parts[i]));
         endcase
       end
