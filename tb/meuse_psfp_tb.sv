@@ -3973,12 +3973,13 @@ module meuse_psfp_tb;
     lead_window_case();
   endtask
 
-  // Entries whose ACCEPT_TIME leads by 1, 16 and 31 units stay, and one
-  // bit of the lead cleared at a time (a lead of 48 to 8,208 units) times
-  // out. The ages keep clear of both sweep edges by the guard's one unit.
+  // Entries whose ACCEPT_TIME leads by 1, 16 and 31 units stay. A lead of
+  // 34 units times out, and so does a lead of 16 with one bit of 13:5 of the
+  // age cleared (48 to 8,208 units). The ages keep clear of both sweep edges
+  // by the guard's one unit.
   task automatic lead_window_case();
     localparam int FIRST = 400;
-    bit [13:0] ages[$] = '{14'h3FFF, 14'h3FF0, 14'h3FE1};
+    bit [13:0] ages[$] = '{14'h3FFF, 14'h3FF0, 14'h3FE1, 14'h3FDE};
     bit [31:0] now = local_now();
     bit [63:0] entry;
     for (int k = 5; k < 14; k++) ages.push_back(14'h3FF0 & ~(14'h1 << k));
