@@ -62,20 +62,27 @@ Two things are not frame level, and the bench bounds them instead.
 * The local time is estimated in the bench. It advances by ``CYCLE_NS``
   every cycle and loads a header's timestamp at its second beat, one or two
   cycles before the real launch. ``ACCEPT_TIME`` is therefore compared
-  within one unit of 65.536 us. After the first header the estimate loads
-  only a later timestamp, so it follows the block's local time only while no
-  header's timestamp lies 2^20 ns or more behind it.
+  within one unit of 65.536 us. The first header after a core reset loads
+  the estimate, and a later one loads it unless its timestamp lies 0 to
+  2^20 - 1 ns behind, as the implementation plan, section Flow meter,
+  states for the local time.
 * The sweep visits one entry per idle slot, and the bench cannot see which.
   A run that relies on it stops all traffic and accesses for 2,300 cycles
   (more than 1,100 idle slots) and then applies the sweep to every entry in
-  the model. Each entry must stay on one side of its sweep condition for the
-  whole wait, with one unit of margin on ``ACCEPT_TIME``, or the run fails
-  as a stimulus fault. Between such waits the bench scans the tables, and a
-  frame or read that meets an entry the sweep could have changed also fails
-  as a stimulus fault. One wait in the ``sweep`` run keeps APB transfers
-  going instead: register reads and writes, which leave every slot to the
-  sweep, and reads of meter 0's state, which take about 25 of the 1,150
-  slots and leave well over 1,024.
+  the model. The model's recovery sweep takes an age (local time bits 29:16
+  less ``ACCEPT_TIME``, modulo 2^14) of 2^14 - 32 or more as a lead, which
+  a pull-back of the local time leaves, and does not time it out, as the
+  RTL does. A recovery entry's condition therefore has two edges, the
+  timeout and a lead of 32 units. Each entry must stay on one side of its
+  sweep condition for the whole wait, with one unit of margin on
+  ``ACCEPT_TIME`` at either edge (the condition is tried one unit before
+  the wait and one unit after it), or the run fails as a stimulus fault.
+  Between such waits the bench scans the tables, trying recovery entries one
+  unit either side of the estimate, and a frame or read that meets an entry
+  the sweep could have changed also fails as a stimulus fault. One wait in
+  the ``sweep`` run keeps APB transfers going instead: register reads and
+  writes, which leave every slot to the sweep, and reads of meter 0's
+  state, which take about 25 of the 1,150 slots and leave well over 1,024.
 
 Scoreboard
 ----------
@@ -888,9 +895,9 @@ hand-written from the change's lines, not drawn: a fault outside these twelve ki
 Local time after a cut malformed run
 ------------------------------------
 
-The ``local_time`` part runs in one bench run after ``sweep`` (``+test=sweep,local_time``), because the sign-off
-takes at most 12 runs, and the sign-off gives every run the first clock's period, so the 135 MHz grade runs it
-at 7.407 ns and the 115 MHz part at 8.695 ns. After random traffic with arrival times around T, the arbiter
+The ``local_time`` part runs in one bench run after ``sweep`` (``+test=sweep,local_time,pull_back``), because
+the sign-off takes at most 12 runs, and the sign-off gives every run the first clock's period, so the 135 MHz
+grade runs it at 7.407 ns and the 115 MHz part at 8.695 ns. After random traffic with arrival times around T, the arbiter
 sends a malformed run (a first beat at T, a second beat without ``hdr_last``, a trailing beat without
 ``hdr_last`` whose sideband carries T + 0x6000_0000, then a beat with ``hdr_last``), and ``rst_n`` falls for 4
 cycles in the cycle in which the trailing beat is first offered. The beat is held through the reset and
@@ -901,9 +908,6 @@ their arrival times, 1,200 cycles apart: 40 at 8.695 ns and 47 at 7.407 ns, over
 scoreboard's check of every descriptor, the part checks that the held beat's header loads the bench's local-time
 estimate, reads ``HDR_DISCARDS`` and the meter state back, and counts the stream's colours from the block's
 own descriptors: no yellow frame, and green bytes within one frame below ``CBS + CIR x`` elapsed time.
-
-The bench's local-time estimate (section Reference model) follows the mended rule of the plan (section Flow
-meter): a launch loads it unless its timestamp lies 0 to 2^20 - 1 ns behind.
 
 Run by hand in Verilator at both periods on the mended RTL, the part passed with 3 green frames (600 bytes)
 against 653 bytes allowed at 8.695 ns and 656 at 7.407 ns. On a copy of the RTL with the local-time logic as
@@ -930,10 +934,154 @@ Weaknesses found while adding the part, none of them mended:
   ``ACCEPT_TIME`` units) off. The closest case at seed 1 was 282 ns from the edge, in the ``meter`` run.
 * A header far ahead in mid-traffic still loads the local time, and the sweep can set ``FULL`` on the meters
   that it visits before the next header pulls the time back. A single header 2^20 ns or more behind pulls it
-  back as well. This follows from the rule and is not tested.
+  back as well. What this does to the meters follows from the rule and is not tested. What it does to recovery
+  is tested by the ``pull_back`` part (section Local time pulled back under an accepted frame).
 * The local-time check at 7.407 ns (section Local time at 7.407 ns) gives every probe one timestamp over about
   917.8 us of simulated time, within 2^20 ns by about 130 us. A longer run would start to reload the local time.
 * Verilator stops a run at its first ``$error``, so a failing run shows only its first failed check.
+
+Local time pulled back under an accepted frame
+----------------------------------------------
+
+The ``pull_back`` part checks that the recovery sweep does not take an ``ACCEPT_TIME`` that a pull-back of the
+local time left ahead of it for a timeout. It runs after ``local_time`` in the same bench run
+(``+test=sweep,local_time,pull_back``), so the 135 MHz grade runs it at 7.407 ns and the 115 MHz part at
+8.695 ns. The part sends the following:
+
+1. Random traffic whose timestamps are shifted so that the arrival times lie around T, in unit 16,357
+   (0x3FE5) of the local time.
+2. A malformed run on port 0, cut by ``rst_n`` as in the ``local_time`` part, whose trailing beat carries
+   T + 2^20 + 6,000 ns. The held beat and the last beat form the first header after the reset, which loads the
+   local time with that timestamp.
+3. ``CYCLE_NS`` (round(period x 256), 0x768 at 7.407 ns), ``REC_TIMEOUT`` 0x600 and the way and filter entries
+   of one stream with ``RECOVERY_EN`` on function 333, which clearing left with ``TAKE_ANY`` set.
+4. Frame A of that stream on port 0, with an R-tag, sequence number 100 and timestamp T + 8,880 ns. It lies less
+   than 2^20 ns behind the local time, which is kept, and A is accepted with ``ACCEPT_TIME`` 16,373.
+5. A header of an unknown stream on port 5 with timestamp T + 5,756 ns, 3.1 us before A. It lies more than
+   2^20 ns behind and pulls the local time back to unit 16,357, so ``ACCEPT_TIME`` leads by 16 units.
+6. A sweep wait of 2,300 cycles, a read of function 333, and then the second copy of A on port 7 with sequence
+   number 100.
+7. Thirteen recovery entries with ``TAKE_ANY`` 0 whose ``ACCEPT_TIME`` leads the local time by 1, 16, 31 and
+   34 units and by 16 + 2^k units for k = 5 to 13 (48 to 8,208), then a sweep wait and a read of each. The
+   last nine are the age of the 16-unit lead with one bit of 13:5 cleared, so no single input of the RTL's lead
+   test can be held high unseen.
+
+Besides the scoreboard, the part checks each relation of the sequence on the bench's local-time estimate (the
+held beat's header loads it, A lies inside the window and leaves it, the port 5 header lies 2^20 ns or more
+behind and pulls it back, and ``ACCEPT_TIME`` ends 1 to 31 units ahead) and fails as a stimulus fault where one
+does not hold. It checks A's descriptor (``HIT``, no drop, ``SEQ_VALID``, ``SEQ`` 100), function 333 read back
+with ``TAKE_ANY`` 0 and ``SEQ`` 100 after the wait, the copy's descriptor as ``DROP`` 1 with ``REASON`` 9
+(``DUPLICATE``), and the thirteen entries read back with ``TAKE_ANY`` 0 for leads of 1, 16 and 31 units and 1
+for the others.
+
+Run alone (``+test=pull_back``), the part had the first beats accepted at ``clk`` edges 4,195 (held beat),
+4,373 (frame A), 4,399 (port 5 header) and 6,779 (second copy) at 7.407 ns, and at 3,973, 4,131, 4,157 and
+6,530 at 8.695 ns.
+
+We ran the bench in Verilator (seed 1) on the committed sources and on two copies whose ``psfp_recovery`` is
+as before the mend. For the grade, that copy takes the file from the parent of the mend. For the 115 MHz part,
+whose recovery unit differs (release 1.3's patches are taken out), it is the part's copy from ``make
+part-115-source`` with the mend's change reversed in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - RTL
+     - Period
+     - ``sweep,local_time,pull_back``
+     - Other runs
+   * - grade
+     - committed
+     - 7.407 ns
+     - PASS
+     - 11 of 11 PASS
+   * - grade
+     - committed
+     - 8.695 ns
+     - PASS
+     - 10 of 11 PASS, ``seq_required`` stops with "stimulus did not reach its case", as before
+   * - 115 MHz part
+     - committed
+     - 8.695 ns
+     - PASS
+     - 11 of 11 PASS
+   * - grade
+     - recovery before the mend
+     - 7.407 ns
+     - FAIL
+     - 11 of 11 PASS
+   * - grade
+     - recovery before the mend
+     - 8.695 ns
+     - FAIL
+     - not run
+   * - 115 MHz part
+     - recovery before the mend
+     - 8.695 ns
+     - FAIL
+     - not run
+
+Before the mend the run fails at all three on the read of function 333::
+
+   BENCH FAIL  read aa6c returned 7feb0000, expected upper word of the read staging register 7fea000000010064
+
+With the error limit raised (``+verilator+error+limit+100``) it goes on and fails 11 checks, among them::
+
+   BENCH FAIL recovery 333 reads TAKE_ANY 1 and SEQ 100 after the sweep, where ACCEPT_TIME 16373 leads the local time
+   BENCH FAIL descriptor mismatch for frame 471 (at 7.407 ns) ... expected 0002000192739cc9 {id=201 hit=1 drop=1 reason=DUPLICATE prio=3 yellow=0 port=7 seq_valid=1 seq=100 len=128 rsv=00} seen 00020001927304c9 {id=201 hit=1 drop=0 reason=NONE prio=3 yellow=0 port=7 seq_valid=1 seq=100 len=128 rsv=00}
+   BENCH FAIL second copy of frame A after the pull-back passed as 00020001927304c9 {id=201 hit=1 drop=0 reason=NONE ...}
+
+and the entries with leads of 1, 16 and 31 units read ``TAKE_ANY`` 1.
+
+The sign-off's function checks pass on the committed sources with the part in. We ran the commands of ``make
+ci-function`` and ``make ci-part-115`` with ``-j 4`` added, one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Bench
+     - Coverage
+     - Mutants (all, control)
+     - Wall time
+   * - 135 MHz grade
+     - 16 of 16 items
+     - 99.8% of lines, 99.4% of branches
+     - 29 of 30, 19 of 20. Survivors: request synchronizer without its reset, ``~apb_pready`` stuck at 1
+     - 264 s
+   * - 115 MHz part
+     - 16 of 16 items
+     - not run
+     - 27 of 30, 20 of 20. Survivors: request synchronizer without its reset, ``~write`` stuck at 1 in way
+       0's read data, bit 2 of a constant inverted in the meter's ``excess_then``
+     - 246 s
+
+Neither draw put a mutant on the lead test, so we broke it by hand in five copies of the grade's RTL: the test
+held at 1, bit 5 of the age held at 1 in it, bit 13 held at 1, the window narrowed to 16 units
+(``&idle_time[13:4]``) and the test inverted in ``timed_out``. The part failed on each at 7.407 ns, with 21,
+5, 3, 3 and 32 failed checks. The copies are not kept.
+
+The guards of the sweep were each seen to fail once on a copy of the bench that is not kept. An entry written
+32 units ahead and read 600 cycles later failed as a stimulus fault through the scan's try one unit below the
+estimate, and passed the scan without that try. An entry 32 units ahead through a wait failed the wait's guard
+("within one unit of the lead window").
+
+Weaknesses found while adding the part, none of them mended:
+
+* The implementation plan, section Sequence recovery, still gives the sweep's condition without the lead. The
+  model takes the lead rule from the RTL, so for this rule it is not an independent reading of the documents.
+* A lead of more than 32 units still times out. A header 2^21 ns or more behind, or one that pulls back a local
+  time that a header far ahead loaded (as in the ``local_time`` part), leaves ``ACCEPT_TIME`` further ahead,
+  and the sweep can set ``TAKE_ANY`` while the second copy of a frame is on its way. This follows from the RTL
+  and is not tested.
+* The lead window's edge is tested only to 32 or 33 units (31 stays, 34 times out), because the sweep guard's
+  one unit of margin rules out an entry on the edge.
+* The guards keep one unit of margin, but the block's age of an entry can be two units below the model's. The
+  estimate runs two or three cycles ahead of the block's local time, and the block stamps ``ACCEPT_TIME`` some
+  cycles after the second beat, where the model stamps it. Both must fall next to a unit boundary, so this is
+  rare, and it holds at the timeout edge as well as at the new one. This was found by reasoning.
+* No other run catches the sweep before the mend. The other 11 runs passed on that RTL at 7.407 ns.
 
 Cell subset
 -----------
