@@ -1069,8 +1069,8 @@ estimate, and passed the scan without that try. An entry 32 units ahead through 
 
 Weaknesses found while adding the part, none of them mended:
 
-* The implementation plan, section Sequence recovery, still gives the sweep's condition without the lead. The
-  model takes the lead rule from the RTL, so for this rule it is not an independent reading of the documents.
+* The model's lead rule was written from the RTL's change, before the implementation plan, section Sequence
+  recovery, stated it, so for this rule it is not an independent reading of the documents.
 * A lead of more than 32 units still times out. A header 2^21 ns or more behind, or one that pulls back a local
   time that a header far ahead loaded (as in the ``local_time`` part), leaves ``ACCEPT_TIME`` further ahead,
   and the sweep can set ``TAKE_ANY`` while the second copy of a frame is on its way. This follows from the RTL
