@@ -199,6 +199,29 @@ place of release 1.7's and release 1.2's:
   part it gives 33.65 mW (clock 5.09, SRAM 16.65), 60.42 mW (clock 7.34, SRAM 29.19) and 16.66 mW (clock 3.91,
   SRAM 8.28), against 32.48, 58.62 and 15.92 mW for release 1.2.
 
+Release 1.9, both grades laid out again. Release 1.9 changes one condition of the recovery sweep in both grades
+(the plan, Sequence recovery) and lays both out again inside release 1.1's outline, ports, pin shapes, pin order
+and straps (the sign-off's frozen check). The chip takes ``views/release_1_9_135`` for the grade and
+``views/release_1_9_115`` for the part, in place of release 1.8's:
+
+* The timing models, the abstract's obstructions and antenna figures, and the scan descriptions change with
+  the new layouts. The grade's nine chains hold 4,611 flops and the part's 4,550, in a new order, so the test
+  patterns must be made again.
+* Software sees one change: a recovery function that accepted a frame shortly before a pull-back of the local
+  time keeps its state until its timeout has passed from the pulled-back time (section Reset and clearing).
+* ``make clock-insertion`` on the grade's final layout gives ``clk`` at 1.923 to 2.436 ns at the slow corner
+  (0.512 ns of skew) and 0.815 to 1.044 ns at fast, with a mean of 2.029 ns at slow and 0.843 ns at fast,
+  against 1.849 and 0.769 ns in release 1.8, so the grade's boundary is clocked about 0.18 ns later at slow.
+  On the part it gives 1.683 to 2.173 ns at slow (0.490 ns) and 0.698 to 0.949 ns at fast, with a mean of
+  1.735 and 0.725 ns, against 1.879 and 0.768 ns in release 1.8, so the part's boundary is clocked about
+  0.14 ns earlier at slow.
+* Power on the workload at sign-off: 40.54 mW on the grade (release 1.8: 41.05) and 34.04 mW on the part
+  (release 1.8: 33.65). The grade's power goal of 40.2 mW is missed (``signoff/pending``).
+  ``make power-figures`` on the grade's final layout (typical corner, the kit's typical SRAM models, so these
+  are estimates): 40.54 mW on the workload (clock 6.96, SRAM 19.56), 75.12 mW back to back (clock 10.11, SRAM
+  35.82) and 20.59 mW idle (clock 5.42, SRAM 9.72). On the part it gives 34.04 mW (clock 5.23, SRAM 16.65),
+  61.33 mW (clock 7.66, SRAM 29.19) and 16.73 mW (clock 3.96, SRAM 8.28).
+
 APB access at full load. At 45 Gb/s of minimum frames (66.96 Mframes/s) against the grade's 67.5 M slots/s,
 about one slot in 125 is idle. A read or write of the meter state or recovery table waits for an idle slot,
 so it can hold ``apb_pready`` low for about 125 slots, 250 ``clk`` cycles or 1.85 us, about 93 ``apb_clk``

@@ -1,6 +1,31 @@
 Meuse-PSFP release notes
 ========================
 
+Release 1.9
+-----------
+
+Release 1.9 lays out both grades again with one change to their function. Both keep release 1.1's outline,
+ports, pin shapes and pin order, so the chip's abstract stands. Neither is signed off, because both miss goals
+that were planned on cells outside the qualified subset, as in release 1.8.
+
+* Recovery after a pull-back of the local time. The sweep no longer times out a recovery function whose
+  ``ACCEPT_TIME`` lies 1 to 32 units ahead of the local time (the plan, Sequence recovery). In release 1.8 a
+  header 2^20 ns or more behind the local time pulled it back, the sweep then read every function that had
+  accepted a frame shortly before as timed out, and the second copy of that frame passed. The bench run
+  ``sweep`` now also holds the part ``pull_back``, which checks that second copy as ``DUPLICATE``.
+* The 135 MHz grade: 691,270 um2 against the goal of 655,000 and 40.54 mW against 40.2 (release 1.8: 703,835 um2
+  and 41.05 mW), with setup +0.313 ns and hold +0.079 ns at sign-off.
+* The 115 MHz part: 672,840 um2 against the goal of 630,000 and 34.04 mW against 35.0 (release 1.8: 663,296 um2
+  and 33.65 mW), with setup +0.814 ns against the goal of +0.60 and hold +0.041 ns.
+* The grade's own checks of the stage margins and of the flow against the sign-off are missed on the meter's
+  refill products, which the sign-off reads at +0.376 ns or more (the record Release 1.9).
+* Views in ``views/release_1_9_135`` and ``views/release_1_9_115``: new timing models, abstracts and scan
+  descriptions (the grade's chains hold 4,611 flops, the part's 4,550).
+
+Its figures come from two clean clones of commit b25bada with empty build folders (the record Release 1.9):
+``make THREADS=8 signoff`` gave SIGNOFF OPEN for both layouts (31 checks passed each, the goals open), and CI
+passed in the other clone in 1,513 s.
+
 Release 1.8
 -----------
 
