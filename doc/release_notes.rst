@@ -14,7 +14,7 @@ that were planned on cells outside the qualified subset, as in release 1.8.
   accepted a frame shortly before as timed out, and the second copy of that frame passed. The bench run
   ``sweep`` now also holds the part ``pull_back``, which checks that second copy as ``DUPLICATE``.
 * The 135 MHz grade: 691,270 um2 against the goal of 655,000 and 40.54 mW against 40.2 (release 1.8: 703,835 um2
-  and 41.05 mW), with setup +0.313 ns and hold +0.079 ns at sign-off.
+  and 41.05 mW), with setup +0.312 ns and hold +0.079 ns at sign-off.
 * The 115 MHz part: 672,840 um2 against the goal of 630,000 and 34.04 mW against 35.0 (release 1.8: 663,296 um2
   and 33.65 mW), with setup +0.814 ns against the goal of +0.60 and hold +0.041 ns.
 * The grade's own checks of the stage margins and of the flow against the sign-off are missed on the meter's

@@ -34,7 +34,7 @@ grade and the 115 MHz part, first on the read-back of the function:
    BENCH FAIL recovery 333 reads TAKE_ANY 1 and SEQ 100 after the sweep, where ACCEPT_TIME 16373 leads the local time
    BENCH FAIL second copy of frame A after the pull-back passed as 00020001927304c9 {id=201 hit=1 drop=0 reason=NONE ...}
 
-(the last two with the error limit raised). The other 11 runs passed on that RTL. On the mended RTL every run
+(the last two with the error limit raised). The other 11 runs passed on that RTL at 7.407 ns. On the mended RTL every run
 passed at both periods, but ``seq_required`` at 8.695 ns, which stops before its case as before. The part gives
 the regenerated ``release/1_7/seq_required.patch`` a new context line, so that the 115 MHz part keeps the part
 and the model's rule.
@@ -55,7 +55,7 @@ side by side), each signed off whole in the main build and then again with ``--r
      - Part, release 1.9
    * - Sign-off setup at slow / hold at fast
      - +0.294 / +0.061 ns
-     - +0.313 / +0.079 ns
+     - +0.312 / +0.079 ns
      - +0.952 / +0.041 ns
      - +0.814 / +0.041 ns
    * - Flow setup at slow / hold at fast
