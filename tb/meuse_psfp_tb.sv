@@ -2637,6 +2637,10 @@ module meuse_psfp_tb;
 
     // a core reset with timestamps near 0x90000000
     reset_near_case();
+
+    // the excess bucket at its exact refill and one byte over
+    excess_boundary_case(40, 21'h1F_FFFE);
+    excess_boundary_case(41, 21'h0F_5555);
   endtask
 
   function automatic bit [20:0] random_rate();
@@ -2766,6 +2770,38 @@ module meuse_psfp_tb;
     wait_idle();
     model_expect(reason_count[REASON_METER_RED] > 50, "refill near 0x90000000 is policed");
     check_entry(BASE_METER_STATE, 30);
+  endtask
+
+  // Frames on the excess bucket alone. Each step drains it at a time on a
+  // 2^19 ns grid and then sends the exact refill and one byte more, in either
+  // order. On the grid EIR x LAST mod 2^20 is 0 for 0x1FFFFE, so a product
+  // at LAST that is short by any 4 x 4^j changes the refill, and every Booth
+  // digit of that rate has no single multiple.
+  task automatic excess_boundary_case(bit [8:0] meter, bit [20:0] eir);
+    stream_t   e;
+    header_t   list[$];
+    string     colours = "";
+    bit [31:0] t = (local_now() + 32'h0008_0000) & 32'hFFF8_0000;
+    write_entry(BASE_METER_CFG, meter, source.meter_config(21'd0, eir, 9'd0, 9'd150, 0, 0));
+    e = source.plain_stream(48'h0E_00_00_00_01_00 + 48'(meter), 1, 12'h600 + 12'(meter), 0, pass_filter(meter, 1));
+    add_stream(e);
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] step = 32'(200 + random_below(4500));
+      bit [13:0] refill = 14'((((longint'(eir) * longint'(t)) & 64'hF_FFFF) + longint'(eir) * longint'(step)) >> 20);
+      list.push_back(source.frame_of(e, 0, 14'(64 * 150), t));
+      if (k % 2 == 0) begin
+        list.push_back(source.frame_of(e, 0, refill, t + step));
+        list.push_back(source.frame_of(e, 0, 14'd1, t + step));
+        colours = {colours, "yyr"};
+      end else begin
+        list.push_back(source.frame_of(e, 0, refill + 14'd1, t + step));
+        list.push_back(source.frame_of(e, 0, refill, t + step));
+        colours = {colours, "yry"};
+      end
+      t += 32'h0008_0000;
+    end
+    burst_expect(list, colours, "excess refill boundary");
+    check_entry(BASE_METER_STATE, meter);
   endtask
 
   // RECOVERY
