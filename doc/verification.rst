@@ -233,9 +233,12 @@ Runs
        under steps of 0 and 1 ns, reordered frames and long gaps that
        saturate the refill, a shared meter with reordered timestamps across
        the 2^32 wrap, a core reset with timestamps near 0x90000000 and idle
-       gaps after it
+       gaps after it, then two excess-only meters (EIR 0x1FFFFE and
+       0x0F5555, ``CBS`` 0) drained on a 2^19 ns grid and sent the exact
+       excess refill and one byte more
      - colour sequences as planned, refill of the slow meter, policing after
-       the reset
+       the reset, the excess refill exact to the byte and the state read
+       back
    * - ``recovery``
      - window edges at 31 and 32, frames without a sequence number, both
        paths losing 40 frames, a talker restart at 0, ``REC_TIMEOUT`` of 3
@@ -1182,6 +1185,12 @@ output and passes only where both fail.
      - bit 4 of the sweep pointer's next value inverted
      - ``sweep`` run: sweep order over all 512 meters
      - still a survivor, see below
+   * - 115 MHz part, no ``--seed``
+     - bit 2 of the constant 0 inverted in the single multiple of one Booth
+       digit of ``excess_then`` (``psfp_meter``, ``product``)
+     - ``meter`` run: excess refill boundary at EIR 0x1FFFFE and 0x0F5555
+     - caught by the ``meter`` run in the part's default draw of the changed
+       bench
 
 The draws of the bench at commit e4f513a (``signoff run ... --only mutants
 -j 3 --seed N``) gave:
@@ -1321,3 +1330,28 @@ the RTL and passes only where that run failed.
    * - ``check-apb-ready-bad``
      - mutant 105
      - caught, ``apb_pready`` high outside the access phase after 50 transfers
+
+Survivor 16 of the 115 MHz part's default draw inverts one bit of a constant in one Booth digit of
+``product`` for ``excess_then`` (``EIR * LAST``) alone, in digit j = 4, whose select of the single multiple is
+``EIR[8] ^ EIR[7]`` in the sign-off's mutated netlist. Where that digit has no single multiple, the product
+gains or loses 4 x 4^j, so the excess refill moves by a byte only when ``(EIR * LAST) mod 2^20`` lies within
+that amount of a multiple of 2^20. The random meters seldom land there. The excess refill boundary case at the
+end of the ``meter`` run puts ``LAST`` on a 2^19 ns grid, where that fraction is 0 for EIR 0x1FFFFE. No digit
+of this rate has the single multiple and the lower ten are negative, so the refill grows by a byte for j of 0
+to 9 and shrinks by four for j = 10. Each step drains the excess bucket and then sends the exact refill and
+one byte more, in both orders, so a refill off by a byte either way changes a colour. The meter with EIR
+0x0F5555 has a digit without the single multiple at j = 9 among digits that have it.
+
+We ran the ``meter`` run on copies of the sources in which only ``excess_then`` sees the changed constant,
+in one digit j = 0 to 10 at a time and in all digits at once. It failed in every case, on the part's copy at
+8.695 ns and on the grade's at 7.407 ns. For j of 5 and up on the part (3 and up on the grade) and for all
+digits at once the first failure lies in the earlier cases of the run. For the lower digits only the new case
+fails, at its first one-byte frame. The sign-off's mutant 16 fails there as well::
+
+    BENCH FAIL descriptor mismatch for frame 5455 (first beat at cycle 34281, port 3, length 1,
+    timestamp 90080a43 ...): expected 0000040000307dc2 {... reason=METER_RED ... yellow=0 ... len=1 ...}
+    seen 00000400003805c2 {... reason=NONE ... yellow=1 ... len=1 ...} [run meter, 298208.1 ns, cycle 34297]
+
+On the changed bench the part's default draw (``signoff run signoff/meuse_psfp_115.toml --only mutants``)
+catches 28 of 30 and 20 of 20 in control logic. Its two survivors are the request synchronizer without its
+reset and the way 0 read enable, with the answers above.
