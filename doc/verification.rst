@@ -1354,4 +1354,8 @@ fails, at its first one-byte frame. The sign-off's mutant 16 fails there as well
 
 On the changed bench the part's default draw (``signoff run signoff/meuse_psfp_115.toml --only mutants``)
 catches 28 of 30 and 20 of 20 in control logic. Its two survivors are the request synchronizer without its
-reset and the way 0 read enable, with the answers above.
+reset and the way 0 read enable, with the answers above. The part's function checks (``--only
+lock,design,bench,mutants``) pass with the same draw. The grade's (``signoff run
+signoff/meuse_psfp_135.toml --only bench,coverage,mutants``) pass their 12 runs and reach 99.8% of lines and
+99.4% of branches. Its draw catches 29 of 30 and 19 of 20 in control logic, and the same constant in its
+``excess_then`` (mutant 18) is caught by the ``apb_load`` run.
