@@ -19,6 +19,8 @@ that were planned on cells outside the qualified subset, as in release 1.8.
   and 33.65 mW), with setup +0.814 ns against the goal of +0.60 and hold +0.041 ns.
 * The grade's own checks of the stage margins and of the flow against the sign-off are missed on the meter's
   refill products, which the sign-off reads at +0.376 ns or more (the record Release 1.9).
+* Bench. The ``meter`` run now ends with an excess refill boundary case, which catches a mutant of the meter's
+  excess product that the part's mutant draw had left.
 * Views in ``views/release_1_9_135`` and ``views/release_1_9_115``: new timing models, abstracts and scan
   descriptions (the grade's chains hold 4,611 flops, the part's 4,550).
 

@@ -163,3 +163,21 @@ the cells placed and the routing room, each with the main build's figures. Every
 53). The final DEFs equal the main build's (md5 abe5bf5e... for the grade, 60efc94b... for the part, which the
 main build laid out at 3 threads and the clone at 8). ``make power-figures`` and ``make clock-insertion`` ran on
 the main build.
+
+After the release run
+---------------------
+
+The 115 MHz part's default mutant draw left one mutant that no check answered: a constant of one Booth digit in
+the meter's excess product at ``LAST`` (``excess_then``), which moves the excess refill by a byte at most on the
+random meters. Commit 01ebbac ends the ``meter`` run with an excess refill boundary case that catches it (the
+verification notes, Surviving mutants), and the part's draw now catches 28 of 30. The layouts do not change.
+At commit f12cd7d, ``.ci/run`` on a clean clone with an empty HOME passed in 1,331 s, and whole sign-offs of
+both layouts in the main build (``signoff run`` without ``--record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN meuse_psfp_135 (not signed off): 31 passed; open: goals; not applicable: levels, faults
+   SIGNOFF OPEN meuse_psfp_115 (not signed off): 31 passed; open: goals; not applicable: levels, faults
+
+Every check passed in both but the goals, ``rebuilt``, ``record`` and ``bench`` included. The release run's other
+figures hold, since the layouts and their own checks are unchanged.

@@ -62,3 +62,4 @@ release_1_8,whole sign-off,39226,4563,703835,1566.24 x 2037.42,57.3,0.294,0.00,0
 release_1_9_135,whole sign-off,38024,4563,691270,1566.24 x 2037.42,56.9,0.312,0.00,0.079,0,0,135 MHz grade with the mended recovery sweep on release 1.8's settings (--record at 959c412): SIGNOFF OPEN (30 passed) on the area and power goals; 40.54 mW; hold 1744 buffers; stage margins 2 escaped and flow against sign-off missed on the meter's refill products (flow +0.040; sign-off +0.376); room 5 tracks
 release_1_9_115,whole sign-off,36955,4550,672840,1566.24 x 2037.42,56.3,0.814,0.00,0.041,0,0,115 MHz part with the mended recovery sweep on release 1.8's settings (--record at 959c412): SIGNOFF OPEN (30 passed) on the area goal; 34.04 mW; stage margins 4 escaped; room 32 tracks at channel F's mouth
 release_1_9,whole sign-off,38024,4563,691270,1566.24 x 2037.42,56.9,0.312,0.00,0.079,0,0,clean clones at b25bada: 135 MHz grade and 115 MHz part (36955 cells; 672840 um2; +0.814/+0.041 ns) both SIGNOFF OPEN (31 passed) on the goals listed; final DEFs equal the main build's; CI passed in 1513 s
+release_1_9_final,whole sign-off,38024,4563,691270,1566.24 x 2037.42,56.9,0.312,0.00,0.079,0,0,main build at f12cd7d after the meter run's excess refill case: both grades SIGNOFF OPEN (31 passed) on the unchanged layouts; CI passed in 1331 s on a clean clone
