@@ -111,7 +111,7 @@ module meuse_psfp
   logic        launch_valid;
   logic [31:0] launch_timestamp;
   logic [31:0] now;
-  logic [13:0] now_coarse;
+  logic [13:0] elapsed_coarse;
   access_t     access;
   logic [63:0] way_access_rdata;
   logic [63:0] filter_access_rdata;
@@ -149,7 +149,7 @@ module meuse_psfp
     .launch_valid           (launch_valid),
     .launch_timestamp       (launch_timestamp),
     .now                    (now),
-    .now_coarse             (now_coarse),
+    .elapsed_coarse         (elapsed_coarse),
     .access                 (access),
     .way_access_rdata       (way_access_rdata),
     .filter_access_rdata    (filter_access_rdata),
@@ -294,7 +294,7 @@ module meuse_psfp
     .rst_n       (rst_n_sync),
     .scan_en     (scan_en),
     .work        (work),
-    .now_coarse  (now_coarse),
+    .elapsed_coarse (elapsed_coarse),
     .rec_timeout (rec_timeout),
     .clear_valid (clear_valid),
     .clear_index (clear_index),

@@ -1,4 +1,4 @@
-// Core control: slot phase, table clearing, registers, table access and local time.
+// Core control: slot phase, table clearing, registers, table access, local time and elapsed time.
 module psfp_ctrl
   import psfp_pkg::*;
 (
@@ -31,11 +31,11 @@ module psfp_ctrl
   output logic [12:0] rec_timeout,
   input  logic        hdr_discard,
 
-  // LOCAL TIME
+  // LOCAL TIME AND ELAPSED TIME
   input  logic        launch_valid,
   input  logic [31:0] launch_timestamp,
   output logic [31:0] now,
-  output logic [13:0] now_coarse,
+  output logic [13:0] elapsed_coarse,
 
   // TABLES THAT FRAMES ONLY READ
   output access_t     access,
@@ -585,8 +585,23 @@ module psfp_ctrl
     end
   end
 
-  assign now        = local_time[39:8];
-  assign now_coarse = local_time[37:24];
+  assign now = local_time[39:8];
+
+  // ELAPSED TIME
+  // 30 bits of ns and 8 fraction bits, counted from the release of rst_n by
+  // CYCLE_NS every cycle. No header loads it, so it never moves back.
+  // Recovery stamps and times out against bits 29:16.
+  logic [37:0] elapsed_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elapsed_time <= '0;
+    end else begin
+      elapsed_time <= elapsed_time + {26'd0, cycle_ns};
+    end
+  end
+
+  assign elapsed_coarse = elapsed_time[37:24];
 
   // ASSERTIONS
   // Each assertion waits for the first reset, because a four-state simulation

@@ -8,7 +8,7 @@ module psfp_recovery
 
   // CHECK STAGE, L+7
   input  work_t       work,
-  input  logic [13:0] now_coarse,
+  input  logic [13:0] elapsed_coarse,
   input  logic [12:0] rec_timeout,
 
   // CLEARING
@@ -281,13 +281,12 @@ module psfp_recovery
 
   // The sweep sets TAKE_ANY once REC_TIMEOUT units passed since the last
   // acceptance, counted modulo 2^14.
-  // A pull-back of the local time can leave ACCEPT_TIME ahead of it, by up
-  // to 32 units where the header that pulls it back lies less than 2^21 ns
-  // behind. An idle time of 2^14 - 32 or more is such a lead and has not
-  // timed out.
+  // The elapsed time never moves back, so only a table write can store an
+  // ACCEPT_TIME ahead of it. An idle time of 2^14 - 32 or more is such a
+  // lead and has not timed out.
   logic accept_ahead;
 
-  assign idle_time    = now_coarse - entry_in.accept_time;
+  assign idle_time    = elapsed_coarse - entry_in.accept_time;
   assign accept_ahead = &idle_time[13:5];
   assign timed_out    = ~entry_in.take_any & ~accept_ahead & (rec_timeout != 13'd0)
                       & (idle_time >= {1'b0, rec_timeout});
@@ -358,7 +357,7 @@ module psfp_recovery
           next_rogue = 1'b1;
         end
         if (next_accept) begin
-          next_entry.accept_time = now_coarse;
+          next_entry.accept_time = elapsed_coarse;
         end
       end
       OP_WRITE: begin
