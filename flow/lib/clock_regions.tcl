@@ -39,4 +39,44 @@ proc join_clock_cells {} {
     if {$changes == 0} break
   }
   puts "clock cells: $joined joined the regions of their loads"
+
+  # The builder can legalize a buffer far from its loads when their middle lies over the SRAMs or in a channel:
+  # the root of the meter capture branch stood 400 um south of its leaves, behind a buffer in channel R. Such
+  # a buffer moves to the middle of its loads and joins the region that it then stands in.
+  set moved 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changes 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getName] ni $::clock_cells} continue
+      set liberty [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+      if {$liberty eq "" || !([get_property $liberty is_buffer] || [get_property $liberty is_inverter])} continue
+      set output ""
+      foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+      if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      set xs {}
+      set ys {}
+      foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {![llength $xs]} continue
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      lassign [$inst getLocation] x0 y0
+      set dbu [$block getDbUnitsPerMicron]
+      if {hypot($x - $x0, $y - $y0) <= $::region_reach * $dbu} continue
+      $inst setLocation $x $y
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { $region addInst $inst }
+        }
+      }
+      incr changes
+      incr moved
+    }
+    if {$changes == 0} break
+  }
+  puts "clock cells: $moved moved to the middle of their loads"
 }
