@@ -2,9 +2,9 @@ include = ["signoff/meuse_psfp_135.limits.toml", "signoff/meuse_psfp_135.power.t
 design = "design.json"
 patience = 3
 
-# RELEASE 1.8, THE 135 MHZ GRADE
-# Release 1.7's function (CTRL.SEQ_REQUIRED in the RTL) with the local time mended, laid out again on the
-# qualified cell subset with the settings of flow/meuse_psfp_135.
+# RELEASE 1.10, THE 135 MHZ GRADE
+# Release 1.7's function (CTRL.SEQ_REQUIRED in the RTL) with release 1.8's local time and recovery on the
+# elapsed time, laid out again on the qualified cell subset with the settings of flow/meuse_psfp_135.
 # A run on a copy of a build: -D layout=FOLDER
 [vars]
 layout = "build/meuse_psfp_135"
@@ -102,17 +102,17 @@ input_ns = [0.0, 4.0]
 # HAND-OFF VIEWS
 # Committed from make views-commit; netlist, SPEF and GDS stay in the build.
 [[rebuilt]]
-committed = "views/release_1_9_135/meuse_psfp.lef"
+committed = "views/release_1_10_135/meuse_psfp.lef"
 built = "$layout/views/meuse_psfp.lef"
 
 [[rebuilt]]
-committed = "views/release_1_9_135/meuse_psfp_*.lib"
+committed = "views/release_1_10_135/meuse_psfp_*.lib"
 built = "$layout/views/meuse_psfp_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_9_135/meuse_psfp_*.sdc"
+committed = "views/release_1_10_135/meuse_psfp_*.sdc"
 built = "$layout/views/meuse_psfp_*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_9_135/meuse_psfp_scan.yaml"
+committed = "views/release_1_10_135/meuse_psfp_scan.yaml"
 built = "$layout/views/meuse_psfp_scan.yaml"
