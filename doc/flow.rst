@@ -304,10 +304,12 @@ the other. Each clock gets a tree of its own from its pin, built for balance alo
 
 The builder places its cells outside the channel regions, whose rows the legalizer keeps for members, so each
 leaf buffer whose registers all lie in one region joins it and moves to their middle
-(``flow/lib/clock_regions.tcl``). A buffer that the builder left more than 200 um (``region_reach``) from the
-middle of its loads then moves there, and joins the region that it stands in. Where the middle lay over the
-SRAMs or in a channel, the builder had put such buffers in the column's east corridor, and the root of the meter
-capture branch stood 400 um south of its leaves, behind channel R. The builder also does not hold its trees to the skew bound across the clock
+(``flow/lib/clock_regions.tcl``). A buffer that the builder left more than 200 um (``region_reach``) from both its
+driver and the middle of its loads then moves to that middle, and joins the region that it stands in. Where the
+middle lay over the SRAMs or in a channel, the builder had legalized such buffers into the column's east
+corridor, and the root of the meter capture branch ended in channel R, 400 um south of its leaves. Moving every
+buffer that stood 200 um from the middle of its loads (99 on the grade) also moved roots away from their clock
+gates, and hold repair on register data went from 919 to 2,389 buffers. The builder also does not hold its trees to the skew bound across the clock
 gates. Leaves that reach their registers or SRAM clock pins more than 0.30 ns before the latest one at the slow
 corner therefore get a ``buf_4`` ahead of them (``flow/lib/clock_balance.tcl``). Placement estimates put whole
 branches up to 0.3 ns off extraction, so the ECO stage balances the leaves once more on the extracted tree, to

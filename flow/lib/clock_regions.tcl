@@ -41,8 +41,10 @@ proc join_clock_cells {} {
   puts "clock cells: $joined joined the regions of their loads"
 
   # The builder can legalize a buffer far from its loads when their middle lies over the SRAMs or in a channel:
-  # the root of the meter capture branch stood 400 um south of its leaves, behind a buffer in channel R. Such
-  # a buffer moves to the middle of its loads and joins the region that it then stands in.
+  # the root of the meter capture branch stood in the column's east corridor 400 um south of its leaves, and the
+  # region join then put it in channel R. A buffer that stands more than region_reach from its driver and from
+  # the middle of its loads therefore moves to that middle and joins the region that it then stands in. Buffers
+  # beside their driver stay, for the reason above.
   set moved 0
   for {set pass 0} {$pass < 3} {incr pass} {
     set changes 0
@@ -53,6 +55,13 @@ proc join_clock_cells {} {
       set output ""
       foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
       if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      set input ""
+      foreach iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm } }
+      if {$input eq "" || [[$input getNet] getFirstDriverInst] eq "NULL"} continue
+      set reach [expr {$::region_reach * [$block getDbUnitsPerMicron]}]
+      lassign [$inst getLocation] x0 y0
+      lassign [[[$input getNet] getFirstDriverInst] getLocation] x y
+      set near [expr {hypot($x - $x0, $y - $y0) <= $reach}]
       set xs {}
       set ys {}
       foreach sink [[$output getNet] getITerms] {
@@ -61,12 +70,10 @@ proc join_clock_cells {} {
         lappend xs $x
         lappend ys $y
       }
-      if {![llength $xs]} continue
+      if {$near || ![llength $xs]} continue
       set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
       set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      lassign [$inst getLocation] x0 y0
-      set dbu [$block getDbUnitsPerMicron]
-      if {hypot($x - $x0, $y - $y0) <= $::region_reach * $dbu} continue
+      if {hypot($x - $x0, $y - $y0) <= $reach} continue
       $inst setLocation $x $y
       foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
