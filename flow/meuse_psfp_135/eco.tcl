@@ -21,9 +21,11 @@ foreach inst [balance_clock_leaves $eco_skew_target 1 {}] {
 if {[clock_branches_on]} { set touched_nets [concat $touched_nets $balance_touched_nets] }
 
 # SPARE FLOP LEAVES
+# Leaves are padded from the tree stage's margin inside the window, because routing this stage's own buffers
+# moved the latest sink 9 ps later and left two leaves of spare flops 4 and 6 ps outside the window.
 source $flow_lib/spare_clock.tcl
 set balance_buffers 150000                ;# names clear of the balance above
-foreach inst [pad_spare_leaves $spare_clock_window] {
+foreach inst [pad_spare_leaves [expr {$spare_clock_window - $spare_clock_pad_margin}]] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { lappend touched_nets [[$iterm getNet] getName] }
   }
