@@ -307,9 +307,8 @@ leaf buffer whose registers all lie in one region joins it and moves to their mi
 (``flow/lib/clock_regions.tcl``). A buffer that the builder left more than 200 um (``region_reach``) from both its
 driver and the middle of its loads then moves to that middle, and joins the region that it stands in. Where the
 middle lay over the SRAMs or in a channel, the builder had legalized such buffers into the column's east
-corridor, and the root of the meter capture branch ended in channel R, 400 um south of its leaves. Moving every
-buffer that stood 200 um from the middle of its loads (99 on the grade) also moved roots away from their clock
-gates, and hold repair on register data went from 919 to 2,389 buffers. The builder also does not hold its trees to the skew bound across the clock
+corridor, and the root of the meter capture branch ended in channel R, 400 um south of its leaves. A buffer within
+200 um of its driver stays, so that roots behind clock gates keep to their gates. The builder also does not hold its trees to the skew bound across the clock
 gates. Leaves that reach their registers or SRAM clock pins more than 0.30 ns before the latest one at the slow
 corner therefore get a ``buf_4`` ahead of them (``flow/lib/clock_balance.tcl``). Placement estimates put whole
 branches up to 0.3 ns off extraction, so the ECO stage balances the leaves once more on the extracted tree, to
