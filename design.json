@@ -34,7 +34,7 @@
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=apb_load", "+test=apb", "+test=resets",
                  "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=parser", "+test=meter",
-                 "+test=recovery,murphi", "+test=sweep,local_time,pull_back", "+test=gate_open", "+test=seq_required"]
+                 "+test=recovery,murphi", "+test=sweep,local_time,pull_back,stall_pull_back", "+test=gate_open", "+test=seq_required"]
   },
   "spec": "doc/plan.rst",
   "model": "model/psfp_ref_pkg.sv",

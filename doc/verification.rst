@@ -59,20 +59,24 @@ registers and every ``apb_pslverr`` case.
 
 Two things are not frame level, and the bench bounds them instead.
 
-* The local time is estimated in the bench. It advances by ``CYCLE_NS``
-  every cycle and loads a header's timestamp at its second beat, one or two
-  cycles before the real launch. ``ACCEPT_TIME`` is therefore compared
-  within one unit of 65.536 us. The first header after a core reset loads
-  the estimate, and a later one loads it unless its timestamp lies 0 to
-  2^20 - 1 ns behind, as the implementation plan, section Flow meter,
-  states for the local time.
+* The local time and the elapsed time are estimated in the bench. Both
+  advance by ``CYCLE_NS`` every cycle from the third edge after ``rst_n`` is
+  released. The local time estimate loads a header's timestamp at its second
+  beat, one or two cycles before the real launch. The first header after a
+  core reset loads it, and a later one loads it unless its timestamp lies 0
+  to 2^20 - 1 ns behind, as the implementation plan, section Flow meter,
+  states for the local time. The elapsed time estimate is never loaded, and
+  it takes a ``CYCLE_NS`` write at the APB response, a few cycles after the
+  block does. ``ACCEPT_TIME`` comes from the elapsed time and is compared
+  within one unit of 65.536 us, and exactly after the bursts of the
+  ``recovery`` run.
 * The sweep visits one entry per idle slot, and the bench cannot see which.
   A run that relies on it stops all traffic and accesses for 2,300 cycles
   (more than 1,100 idle slots) and then applies the sweep to every entry in
-  the model. The model's recovery sweep takes an age (local time bits 29:16
-  less ``ACCEPT_TIME``, modulo 2^14) of 2^14 - 32 or more as a lead, which
-  a pull-back of the local time leaves, and does not time it out, as the
-  RTL does. A recovery entry's condition therefore has two edges, the
+  the model. The model's recovery sweep takes an
+  age (elapsed time bits 29:16 less ``ACCEPT_TIME``, modulo 2^14) of
+  2^14 - 32 or more as a lead, which only a table write stores, and does
+  not time it out, as the RTL does. A recovery entry's condition therefore has two edges, the
   timeout and a lead of 32 units. Each entry must stay on one side of its
   sweep condition for the whole wait, with one unit of margin on
   ``ACCEPT_TIME`` at either edge (the condition is tried one unit before
@@ -947,8 +951,8 @@ Weaknesses found while adding the part, none of them mended:
 Local time pulled back under an accepted frame
 ----------------------------------------------
 
-The ``pull_back`` part checks that the recovery sweep does not take an ``ACCEPT_TIME`` that a pull-back of the
-local time left ahead of it for a timeout. It runs after ``local_time`` in the same bench run
+The ``pull_back`` part checks that a pull-back of the local time under a frame that recovery has just accepted
+does not time out the frame's recovery function. It runs after ``local_time`` in the same bench run
 (``+test=sweep,local_time,pull_back``), so the 135 MHz grade runs it at 7.407 ns and the 115 MHz part at
 8.695 ns. The part sends the following:
 
@@ -960,20 +964,20 @@ local time left ahead of it for a timeout. It runs after ``local_time`` in the s
 3. ``CYCLE_NS`` (round(period x 256), 0x768 at 7.407 ns), ``REC_TIMEOUT`` 0x600 and the way and filter entries
    of one stream with ``RECOVERY_EN`` on function 333, which clearing left with ``TAKE_ANY`` set.
 4. Frame A of that stream on port 0, with an R-tag, sequence number 100 and timestamp T + 8,880 ns. It lies less
-   than 2^20 ns behind the local time, which is kept, and A is accepted with ``ACCEPT_TIME`` 16,373.
+   than 2^20 ns behind the local time, which is kept in unit 16,373, and A is accepted.
 5. A header of an unknown stream on port 5 with timestamp T + 5,756 ns, 3.1 us before A. It lies more than
-   2^20 ns behind and pulls the local time back to unit 16,357, so ``ACCEPT_TIME`` leads by 16 units.
+   2^20 ns behind and pulls the local time back 16 units, to unit 16,357, below A's timestamp.
 6. A sweep wait of 2,300 cycles, a read of function 333, and then the second copy of A on port 7 with sequence
    number 100.
-7. Thirteen recovery entries with ``TAKE_ANY`` 0 whose ``ACCEPT_TIME`` leads the local time by 1, 16, 31 and
+7. Thirteen recovery entries with ``TAKE_ANY`` 0 whose ``ACCEPT_TIME`` leads the elapsed time by 1, 16, 31 and
    34 units and by 16 + 2^k units for k = 5 to 13 (48 to 8,208), then a sweep wait and a read of each. The
    last nine are the age of the 16-unit lead with one bit of 13:5 cleared, so no single input of the RTL's lead
    test can be held high unseen.
 
-Besides the scoreboard, the part checks each relation of the sequence on the bench's local-time estimate (the
-held beat's header loads it, A lies inside the window and leaves it, the port 5 header lies 2^20 ns or more
-behind and pulls it back, and ``ACCEPT_TIME`` ends 1 to 31 units ahead) and fails as a stimulus fault where one
-does not hold. It checks A's descriptor (``HIT``, no drop, ``SEQ_VALID``, ``SEQ`` 100), function 333 read back
+Besides the scoreboard, the part checks each relation of the sequence on the bench's estimates (the held
+beat's header loads the local time, A lies inside the window and leaves it, the port 5 header lies 2^20 ns or
+more behind and pulls it back 1 to 31 units and below A's timestamp, and A's ``ACCEPT_TIME`` is the elapsed
+time) and fails as a stimulus fault where one does not hold. It checks A's descriptor (``HIT``, no drop, ``SEQ_VALID``, ``SEQ`` 100), function 333 read back
 with ``TAKE_ANY`` 0 and ``SEQ`` 100 after the wait, the copy's descriptor as ``DROP`` 1 with ``REASON`` 9
 (``DUPLICATE``), and the thirteen entries read back with ``TAKE_ANY`` 0 for leads of 1, 16 and 31 units and 1
 for the others.
@@ -1075,17 +1079,183 @@ Weaknesses found while adding the part, none of them mended:
 
 * The model's lead rule was written from the RTL's change, before the implementation plan, section Sequence
   recovery, stated it, so for this rule it is not an independent reading of the documents.
-* A lead of more than 32 units still times out. A header 2^21 ns or more behind, or one that pulls back a local
-  time that a header far ahead loaded (as in the ``local_time`` part), leaves ``ACCEPT_TIME`` further ahead,
-  and the sweep can set ``TAKE_ANY`` while the second copy of a frame is on its way. This follows from the RTL
-  and is not tested.
+* A lead of more than 32 units still times out. Since recovery ages against the elapsed time, only a table
+  write can leave one, and a pull-back of any size leaves ``ACCEPT_TIME`` alone (section Local time pulled back
+  by a stall of res_ready).
 * The lead window's edge is tested only to 32 or 33 units (31 stays, 34 times out), because the sweep guard's
   one unit of margin rules out an entry on the edge.
-* The guards keep one unit of margin, but the block's age of an entry can be two units below the model's. The
-  estimate runs two or three cycles ahead of the block's local time, and the block stamps ``ACCEPT_TIME`` some
-  cycles after the second beat, where the model stamps it. Both must fall next to a unit boundary, so this is
-  rare, and it holds at the timeout edge as well as at the new one. This was found by reasoning.
+* The guards keep one unit of margin. The block stamps ``ACCEPT_TIME`` some cycles after the second beat, where
+  the model stamps it, so the block's age of an entry can be one unit below the model's next to a unit
+  boundary, at the timeout edge as well as at the lead edge. This was found by reasoning.
 * No other run catches the sweep before the mend. The other 11 runs passed on that RTL at 7.407 ns.
+
+Local time pulled back by a stall of res_ready
+----------------------------------------------
+
+Recovery now stamps ``ACCEPT_TIME`` from the elapsed time and the sweep ages entries against it, with the same
+timeout and lead guard as before. The elapsed time counts ``CYCLE_NS`` every cycle from the release of
+``rst_n``, and no header loads it, so a pull-back of the local time no longer moves an entry's age. The local
+time still drives the meter sweep. The bench keeps an elapsed-time estimate beside the local-time estimate,
+restarted at each core reset and advanced from the third edge after the release, when the reset synchronizer
+lets the block's count go. Every recovery stamp of the model, the sweep waits, the hazard scan and every
+``ACCEPT_TIME`` that the bench writes take it. Three cases changed with it:
+
+* The ``recovery`` run moved the local time with filler headers to reach its timeouts. It now starts its
+  acceptances 1 us into an odd unit of the elapsed time and waits until one and five units have passed. The
+  fillers are still sent. The late-copy case of the ``murphi`` run waits four units in the same way.
+* The ``recovery`` run reads functions 1 and 3 after their first acceptances and again after the timeout, in
+  an odd and an even unit, and compares ``ACCEPT_TIME`` exactly. Other reads allow one unit, because the block
+  stamps some cycles after the second beat, where the model stamps.
+* The ``CYCLE_NS`` case of the ``apb`` run reads its recovery entry, which now shows the elapsed time. Meter 200
+  is added to keep the local time's rate under test. Its ``LAST`` is written 220 us short of the sweep window,
+  which 20,000 cycles at ``CYCLE_NS`` 0xFFF cross and the reset value would not, and it is read back after a
+  sweep wait with ``FULL`` set.
+* The ``pull_back`` part expects the local time pulled back below frame A's timestamp, by 1 to 31 units, and
+  A's ``ACCEPT_TIME`` at the elapsed time, in place of an ``ACCEPT_TIME`` ahead of the local time.
+
+The ``stall_pull_back`` part shows a pull-back larger than the lead guard. With T = 0x358C_77DC ns (unit 13,708)
+it sends the following:
+
+1. ``CYCLE_NS`` (round(period x 256)), ``REC_TIMEOUT`` 0x600 and the way and filter entries of one stream with
+   ``RECOVERY_EN`` on function 309, which clearing left with ``TAKE_ANY`` set.
+2. ``res_ready`` low for 3.0 ms (405,022 cycles at 7.407 ns, 345,026 at 8.695 ns), starting on an even cycle
+   from the release of ``rst_n``. Headers of unknown streams with timestamps from T to T + 400 ns follow back to
+   back until the block stops taking beats. The first loads the local time. The second beat of the last header
+   taken and three more headers then wait on the bus. On an odd cycle the block stops at a first beat instead.
+3. Frame A of the stream on port 0, with an R-tag, sequence number 100 and timestamp T + 2,999,799 ns, right
+   behind them, and a header of an unknown stream on port 5 with timestamp T + 1 ns, 30 idle cycles behind A.
+4. When ``res_ready`` rises, the held header launches 3 ms behind the local time and pulls it back to T. A lies
+   ahead, loads it and is accepted. The port 5 header follows A's first beat by 32 cycles, after A's check
+   stage, and pulls the local time back 46 units, from unit 13,754 to 13,708.
+5. A sweep wait of 2,300 cycles, a read of function 309, and the second copy of A on port 7 with sequence
+   number 100 and timestamp T + 3,024,799 ns, 25 us after A.
+
+Besides the scoreboard, the part checks each relation above on the estimates and fails as a stimulus fault where
+one does not hold. The bench logs the local time before and after each launch for this. It checks function 309
+read back with ``TAKE_ANY`` 0 and ``SEQ`` 100 after the wait, and the copy's descriptor as ``DROP`` 1 with
+``REASON`` 9 (``DUPLICATE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - ``res_ready`` low
+     - First header of the stall
+     - Held header
+     - Frame A
+     - Port 5 header
+     - Second copy
+   * - 7.407 ns
+     - edges 1,196 to 406,217
+     - 1,196
+     - 1,216
+     - 406,227
+     - 406,259
+     - 408,635
+   * - 8.695 ns
+     - edges 1,176 to 346,201
+     - 1,176
+     - 1,196
+     - 346,211
+     - 346,243
+     - 348,615
+
+Edges count ``clk`` rising edges from the start of the part, in the run
+``+test=sweep,local_time,pull_back,stall_pull_back``. The model gives A ``ACCEPT_TIME`` 45, the elapsed time's
+unit at its acceptance.
+
+We built the bench in Verilator as the sign-off builds it and ran that run (seed 1) on a copy of the RTL with
+``psfp_ctrl``, ``psfp_recovery`` and ``meuse_psfp`` from 8fb47de, the commit before the elapsed time. It failed
+at 7.407 ns and at 8.695 ns. The first failure is in the ``pull_back`` part, whose function 333 holds an
+``ACCEPT_TIME`` of the local time (16,373 at both periods) where the model expects the elapsed time::
+
+   BENCH FAIL  read aa6c returned 7fea0000, expected upper word of the read staging register 0000000000010064
+
+With the error limit raised (``+verilator+error+limit+1000``) the run goes on and fails 11 checks at both
+periods. Among them are the lead entries 401 and 402, which that RTL ages against the local time, and these
+of the new part::
+
+   BENCH FAIL  read a9ac returned 6b750000, expected upper word of the read staging register 005a000000010064
+   BENCH FAIL recovery 309 reads TAKE_ANY 1 and SEQ 100 after the sweep, with ACCEPT_TIME 13754 and the local time pulled back 46 units
+   BENCH FAIL descriptor mismatch for frame 488 ... expected 0002000192729c64 {id=100 hit=1 drop=1 reason=DUPLICATE ...} seen 0002000192720464 {id=100 hit=1 drop=0 reason=NONE ...}
+   BENCH FAIL second copy of frame A after the stall passed as 0002000192720464 {id=100 hit=1 drop=0 reason=NONE prio=2 yellow=0 port=7 seq_valid=1 seq=100 len=128 rsv=00}
+
+Run alone (``+test=stall_pull_back``) on that RTL, the part fails first on the read of function 309 at both
+periods, and with the error limit raised on the same four checks and a second read of the entry (5 failed
+checks). The frame is 481 in the combined run at 8.695 ns and 16 when the part runs alone.
+
+On the committed RTL every run passes at both periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Period
+     - Sign-off's bench check (``--only lock,design,bench``)
+     - ``sweep,local_time,pull_back,stall_pull_back`` by hand
+   * - 135 MHz grade
+     - 7.407 ns
+     - 16 of 16 items, 12 runs PASS, 131 s
+     - PASS, 3.3 s
+   * - 135 MHz grade
+     - 8.695 ns
+     - not run
+     - PASS, 2.3 s
+   * - 115 MHz part
+     - 8.695 ns
+     - 16 of 16 items, 12 runs PASS, 74 s
+     - PASS, 3.2 s
+
+The bench check above was taken before the part joined the sign-off's run list, so the part was run by hand
+on the sign-off's own bench builds of each configuration, beside other jobs. The whole sign-offs of release
+1.10 run it in ``+test=sweep,local_time,pull_back,stall_pull_back`` (the record Release 1.10). Run alone at 7.407 ns the part took 2.0 s of wall time, and it adds
+3 ms of simulated time to its run, whose watchdog stops at 20 ms. Release 1.7's ``SEQ_REQUIRED`` patch was
+written again for the bench's new lines and still takes out that change alone, and ``make part-115-source``
+applied it.
+
+The default mutant draws on the changed bench (``--only mutants``) catch 28 of 30 and 19 of 20 in control
+logic on the grade (195 s) and 28 of 30 and 20 of 20 on the 115 MHz part (174 s). Their survivors are the
+request synchronizer without its reset, way 0's ``~write`` stuck at 1 and, on the grade, ``~apb_pready`` stuck
+at 1, as before. Neither draw put a mutant on the elapsed count. Both drew ``mid_timed_out`` stuck at 1 in the
+recovery unit, which the ``apb_load`` run catches. We broke the count and the timeout test by hand in four
+copies of the grade's RTL and ran the bench's runs but ``reset_min``, with the part at the end of its run, at
+7.407 ns in turn up to the first failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First failing run
+     - First failure
+   * - ``CYCLE_NS`` bit 8 held at 0 in the count's adder
+     - ``apb``
+     - read of recovery 7 (``ACCEPT_TIME`` of the ``CYCLE_NS`` case)
+   * - bit 24 of the count held at 0 (bit 0 of ``ACCEPT_TIME`` and of the age)
+     - ``recovery,murphi``
+     - ``BENCH FAIL recovery 1 reads ACCEPT_TIME 0, expected exactly 1``
+   * - the count's reset removed
+     - ``recovery,murphi``
+     - read of recovery 50 (``murphi``)
+   * - ``rec_timeout != 0`` dropped from ``timed_out``
+     - ``apb``
+     - read of recovery 7 after the frames in flight
+
+Bit 24 held at 0 passed all 11 of those runs before the exact reads were added, because every other read
+allows one unit and the sweep waits keep one unit of margin. With them its ``recovery,murphi`` run fails at
+7.407 and 8.695 ns. The other three copies were run on the bench before the exact reads. The copies are not
+kept.
+
+Weaknesses found while adding the part, none of them mended:
+
+* The elapsed-time estimate takes a ``CYCLE_NS`` write at its APB response, some cycles after the block, so it
+  can be a few nanoseconds off after a write. It is not compared with the block's count directly.
+* A bit of the elapsed count stuck at 0 shows only once the count reaches it. No run lasts past the 20 ms
+  watchdog, so the bits from 2^25 ns up are never set. This was found by reasoning.
+* The part depends on the slot phase in which the stall starts, which the bench takes from the count of edges
+  since the release of ``rst_n``. A change of the input stage's credit could move where the block stops, and
+  the part then fails as a stimulus fault.
+* Whether the sweep times out at an age of exactly ``REC_TIMEOUT`` or one unit later is not tested, because
+  the sweep guards keep one unit of margin on either side of the edge.
 
 Cell subset
 -----------

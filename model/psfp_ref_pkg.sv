@@ -421,7 +421,7 @@ package psfp_ref_pkg;
     endfunction
 
     // SEQUENCE RECOVERY
-    function int recovery_frame(int r, bit [15:0] s, bit [31:0] now);
+    function int recovery_frame(int r, bit [15:0] s, bit [31:0] elapsed);
       bit [63:0] st = recovery_table[r];
       bit [15:0] seq = st[15:0];
       bit [31:0] history = st[47:16];
@@ -452,13 +452,13 @@ package psfp_ref_pkg;
       st[15:0] = seq;
       st[47:16] = history;
       st[48] = 1'b0;
-      st[62:49] = now[29:16];
+      st[62:49] = elapsed[29:16];
       recovery_table[r] = st;
       return REC_ACCEPT;
     endfunction
 
     // One frame in arrival order; gate_open is the sampled gate bit
-    function result_t process(header_t h, bit gate_open, bit [31:0] now);
+    function result_t process(header_t h, bit gate_open, bit [31:0] elapsed);
       result_t r;
       parse_t p;
       bit [59:0] key;
@@ -512,7 +512,7 @@ package psfp_ref_pkg;
       end
 
       if (reason == REASON_NONE && f[58] && p.seq_valid) begin
-        r.recovery = recovery_frame(f[57:49], p.seq, now);
+        r.recovery = recovery_frame(f[57:49], p.seq, elapsed);
         if (r.recovery == REC_DUPLICATE) reason = REASON_DUPLICATE;
         else if (r.recovery == REC_ROGUE) reason = REASON_ROGUE;
       end
@@ -529,17 +529,18 @@ package psfp_ref_pkg;
       return !st[62] && age >= 32'h4000_0000 && age < 32'h8000_0000;
     endfunction
 
-    // An age of 2^14 - 32 or more is an ACCEPT_TIME 1 to 32 units ahead,
-    // left by a pull-back of the local time, and has not timed out.
-    function bit recovery_sweepable(int r, bit [31:0] now);
+    // Recovery ages against the elapsed time, which never moves back. An age
+    // of 2^14 - 32 or more is an ACCEPT_TIME 1 to 32 units ahead, which only
+    // a table write can leave, and has not timed out.
+    function bit recovery_sweepable(int r, bit [31:0] elapsed);
       bit [63:0] st = recovery_table[r];
-      bit [13:0] age = now[29:16] - st[62:49];
+      bit [13:0] age = elapsed[29:16] - st[62:49];
       return !st[48] && rec_timeout != 0 && age >= rec_timeout && age < 14'h3FE0;
     endfunction
 
-    function void sweep(int m, bit [31:0] now);
+    function void sweep(int m, bit [31:0] now, bit [31:0] elapsed);
       if (meter_sweepable(m, now)) meter_state_table[m][62] = 1'b1;
-      if (recovery_sweepable(m, now)) recovery_table[m][48] = 1'b1;
+      if (recovery_sweepable(m, elapsed)) recovery_table[m][48] = 1'b1;
     endfunction
 
     // APB VIEW

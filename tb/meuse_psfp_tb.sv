@@ -130,7 +130,7 @@ module meuse_psfp_tb;
 
   // LOCAL TIME ESTIMATE
   // The bench loads a header's timestamp at its second beat, one or two
-  // cycles ahead of the launch, so ACCEPT_TIME is compared within one unit.
+  // cycles ahead of the launch.
   longint unsigned local_fx = 0;
   bit              local_loaded = 0;
 
@@ -146,23 +146,42 @@ module meuse_psfp_tb;
     end
   endfunction
 
+  // ELAPSED TIME ESTIMATE
+  // Recovery stamps and ages against it. It counts from the third edge after
+  // rst_n is released, when the reset synchronizer lets the block's count go.
+  longint unsigned elapsed_fx = 0;
+
+  function automatic bit [31:0] elapsed_now();
+    return {2'b00, elapsed_fx[37:8]};
+  endfunction
+
+  // Waits until the elapsed time is 1,024 ns into the given unit
+  task automatic wait_elapsed_unit(bit [13:0] unit);
+    bit [29:0] target = {unit, 16'h0400};
+    bit [29:0] gone;
+    do begin
+      @(posedge clk);
+      gone = 30'(elapsed_now()) - target;
+    end while (gone[29]);
+  endtask
+
   // SWEEP HAZARDS
   // An entry that the sweep may have changed behind the bench's back is
   // flagged, and a frame or read that meets it fails as a stimulus fault.
   // The scan runs only with no header outstanding, when the model is current.
-  // A recovery entry is tried one unit either side, because the timeout is
-  // crossed as the local time gains on ACCEPT_TIME and the lead window as it
-  // loses on it.
+  // A recovery entry is tried one unit either side of the elapsed time,
+  // because the estimate may be a unit off at either edge of the condition.
   bit hazard_meter [512];
   bit hazard_recovery [512];
 
   function automatic void sweep_scan();
     bit [31:0] now = local_now();
+    bit [31:0] elapsed = elapsed_now();
     for (int m = 0; m < 512; m++) begin
       if (model.meter_sweepable(m, now) || model.meter_sweepable(m, now + 32'h8000))
         hazard_meter[m] = 1;
-      if (model.recovery_sweepable(m, now - 32'h10000) || model.recovery_sweepable(m, now) ||
-          model.recovery_sweepable(m, now + 32'h10000))
+      if (model.recovery_sweepable(m, elapsed - 32'h10000) || model.recovery_sweepable(m, elapsed) ||
+          model.recovery_sweepable(m, elapsed + 32'h10000))
         hazard_recovery[m] = 1;
     end
   endfunction
@@ -180,7 +199,7 @@ module meuse_psfp_tb;
     longint     index;
     longint     first_cycle;
     longint     last_cycle;
-    bit [31:0]  now;
+    bit [31:0]  elapsed;
     bit [63:0]  strict_open;           // gate seen open near the check stage
     bit [63:0]  strict_closed;
     bit [63:0]  wide_open;             // gate seen open until the descriptor
@@ -191,6 +210,19 @@ module meuse_psfp_tb;
     longint     cycle;
     touch_t     touch;
   } touch_record_t;
+
+  // LAUNCH LOG
+  // The local time before and after each launch, kept while a part asks for it
+  typedef struct packed {
+    longint     index;
+    longint     first_cycle;
+    bit [31:0]  timestamp;
+    bit [31:0]  local_before;
+    bit [31:0]  local_after;
+  } launch_t;
+
+  bit      launch_logging = 0;
+  launch_t launch_log[$];
 
   frame_t        pending[$];
   frame_t        partial;
@@ -342,9 +374,9 @@ module meuse_psfp_tb;
       if (scratch == null) scratch = new();
       scratch.copy_from(model);
       scratch.ctrl[open_bit] = ~open_value(low);
-      other = scratch.process(f.header, gate_open, f.now);
+      other = scratch.process(f.header, gate_open, f.elapsed);
     end
-    r = model.process(f.header, gate_open, f.now);
+    r = model.process(f.header, gate_open, f.elapsed);
     model.ctrl[open_bit] = kept;
     if (either && seen === other.descriptor && other.descriptor != r.descriptor) begin
       scratch.ctrl[open_bit] = kept;
@@ -414,13 +446,13 @@ module meuse_psfp_tb;
       if (scratch == null) scratch = new();
       scratch.copy_from(model);
       scratch.ctrl[1] = ~model.ctrl[1];
-      other = scratch.process(f.header, gate_open, f.now);
-      r = model.process(f.header, gate_open, f.now);
+      other = scratch.process(f.header, gate_open, f.elapsed);
+      r = model.process(f.header, gate_open, f.elapsed);
       if (seen === other.descriptor) r = other;
     end else if (ctrl_either) begin
       open_process(f, seen, gate_open, r);
     end else begin
-      r = model.process(f.header, gate_open, f.now);
+      r = model.process(f.header, gate_open, f.elapsed);
     end
     if (seen !== r.descriptor) begin
       bench_fail($sformatf("descriptor mismatch for %s: expected %h {%s} seen %h {%s}",
@@ -483,8 +515,14 @@ module meuse_psfp_tb;
         partial.header.malformed = !hdr_last;
         partial.last_cycle = cycle;
         input_state = hdr_last ? 0 : 2;
-        local_launch(partial.header.timestamp);
-        partial.now = local_now();
+        begin
+          bit [31:0] previous = local_now();
+          local_launch(partial.header.timestamp);
+          if (launch_logging)
+            launch_log.push_back('{index: partial.index, first_cycle: partial.first_cycle,
+                                   timestamp: partial.header.timestamp, local_before: previous, local_after: local_now()});
+        end
+        partial.elapsed = elapsed_now();
         pending.push_back(partial);
       end
       default: if (hdr_last) input_state = 0;
@@ -581,6 +619,7 @@ module meuse_psfp_tb;
     end
 
     if (core_ready) local_fx = (local_fx + model.cycle_ns) & 40'hFF_FFFF_FFFF;
+    if (cycle - release_cycle >= 2) elapsed_fx = (elapsed_fx + model.cycle_ns) & 38'h3F_FFFF_FFFF;
     if (cycle % 256 == 0 && pending.size() == 0 && input_state == 0) sweep_scan();
   endfunction
 
@@ -602,6 +641,7 @@ module meuse_psfp_tb;
     watch_active = 0;
     local_fx = 0;
     local_loaded = 0;
+    elapsed_fx = 0;
     clear_hazards();
     open_writes.delete();
     open_base = 0;
@@ -1195,13 +1235,16 @@ module meuse_psfp_tb;
   // on one side of its sweep condition for the whole wait, with one unit of
   // margin for the ACCEPT_TIME estimate. A recovery entry's condition has two
   // edges, REC_TIMEOUT and the lead window 32 units ahead, and the tries at
-  // first - 1 and last + 1 unit fence both.
+  // first - 1 and last + 1 unit of the elapsed time fence both.
   task automatic settle_sweep(bit busy = 0);
     bit [31:0] first;
     bit [31:0] last;
+    bit [31:0] elapsed_first;
+    bit [31:0] elapsed_last;
     bit        waiting = 1;
     wait_idle();
     first = local_now();
+    elapsed_first = elapsed_now();
     fork
       begin
         wait_cycles(2300);
@@ -1210,19 +1253,20 @@ module meuse_psfp_tb;
       while (busy && waiting) control_activity();
     join
     last = local_now();
+    elapsed_last = elapsed_now();
     for (int m = 0; m < 512; m++) begin
       bit a = model.meter_sweepable(m, first - 32'h10000);
       bit b = model.meter_sweepable(m, last + 32'h10000);
-      bit c = model.recovery_sweepable(m, first - 32'h10000);
-      bit d = model.recovery_sweepable(m, last + 32'h10000);
-      bit e = model.recovery_sweepable(m, first + 32'h10000);
+      bit c = model.recovery_sweepable(m, elapsed_first - 32'h10000);
+      bit d = model.recovery_sweepable(m, elapsed_last + 32'h10000);
+      bit e = model.recovery_sweepable(m, elapsed_first + 32'h10000);
       if (a != b) bench_fail($sformatf("stimulus: meter %0d crosses the sweep window during the wait", m));
       if (c != d || c != e) begin
-        bit [13:0] age = first[29:16] - model.recovery_table[m][62:49];
+        bit [13:0] age = elapsed_first[29:16] - model.recovery_table[m][62:49];
         bench_fail($sformatf("stimulus: recovery %0d is within one unit of %s", m,
                              age >= 14'h3000 ? "the lead window" : "its timeout"));
       end
-      model.sweep(m, last);
+      model.sweep(m, last, elapsed_last);
     end
     clear_hazards();
   endtask
@@ -1242,7 +1286,7 @@ module meuse_psfp_tb;
 
   // STREAMS
   function automatic bit [63:0] safe_entry(bit [15:0] base);
-    return source.safe_entry(base, local_now());
+    return source.safe_entry(base, local_now(), elapsed_now());
   endfunction
 
   // Places the key, loads way and filter, and keeps the stream
@@ -1358,7 +1402,7 @@ module meuse_psfp_tb;
     if (scratch == null) scratch = new();
     scratch.copy_from(model);
     t = scratch.touch_of(h);
-    r = scratch.process(h, t.gate_en ? gate_state[t.gate] : 1'b1, local_now());
+    r = scratch.process(h, t.gate_en ? gate_state[t.gate] : 1'b1, elapsed_now());
     return r.descriptor;
   endfunction
 
@@ -1381,7 +1425,7 @@ module meuse_psfp_tb;
     copy.copy_from(model);
     foreach (list[i]) begin
       touch_t t = copy.touch_of(list[i]);
-      result_t r = copy.process(list[i], t.gate_en ? gate_state[t.gate] : 1'b1, local_now());
+      result_t r = copy.process(list[i], t.gate_en ? gate_state[t.gate] : 1'b1, elapsed_now());
       case (r.descriptor[15:12])
         REASON_NONE:         got = {got, r.descriptor[19] ? "y" : "g"};
         REASON_METER_RED:    got = {got, "r"};
@@ -1770,23 +1814,33 @@ module meuse_psfp_tb;
     end
   endtask
 
-  // CYCLE_NS sets how fast the local time runs without headers
+  // CYCLE_NS sets how fast the elapsed time and the local time run without
+  // headers. Recovery 7 shows the elapsed time. The local time shows through
+  // meter 200, whose LAST is written 220 us short of the sweep window, which
+  // 20,000 cycles at 0xFFF cross and at the reset value would not.
   task automatic cycle_ns_case();
-    stream_t s;
+    localparam int METER = 200;
+    stream_t   s;
     bit [31:0] data;
     bit [31:0] base;
+    bit [13:0] accepted;
     apb_write32(ADDR_REC_TIMEOUT, 0);
     s = source.plain_stream(48'h02_00_00_00_00_01, 1, 12'h010, 1, pass_filter(0, 0, 9'd7, 1));
     add_stream(s);
     base = local_now() + 32'd1000;
     send(source.frame_of(s, 16'd1, 80, base));
     wait_idle();
+    accepted = model.recovery_table[7][62:49];
+    write_entry(BASE_METER_STATE, METER, {32'h0, local_now() - 32'h4000_0000 + 32'd220_000});
     apb_write32(ADDR_CYCLE_NS, 32'hFFF);
     wait_cycles(20000);
     send(source.frame_of(s, 16'd2, 80, base + 32'd10));
     wait_idle();
     check_entry(BASE_RECOVERY, 7);
-    model_expect(model.recovery_table[7][62:49] - 14'(base >> 16) >= 4, "local time moved by CYCLE_NS");
+    model_expect(model.recovery_table[7][62:49] - accepted >= 4, "elapsed time moved by CYCLE_NS");
+    model_expect(model.meter_sweepable(METER, local_now() - 32'h10000), "local time moved by CYCLE_NS");
+    settle_sweep();
+    check_entry(BASE_METER_STATE, METER);
     apb_write32(ADDR_CYCLE_NS, 32'h8B2);
   endtask
 
@@ -2812,6 +2866,7 @@ module meuse_psfp_tb;
     stream_t   filler;
     header_t   list[$];
     bit [31:0] base = 32'h0100_1000;
+    bit [13:0] accepted;
     reset_both();
     apb_write32(ADDR_REC_TIMEOUT, 0);
     a = source.plain_stream(48'h0F_00_00_00_00_01, 1, 12'h701, 1, pass_filter(0, 0, 9'd1, 1));
@@ -2823,6 +2878,14 @@ module meuse_psfp_tb;
     add_stream(b);
     add_stream(e);
     add_stream(filler);
+
+    // The timeouts below count units of the elapsed time from these
+    // acceptances, so they start at the beginning of a unit and all fall in
+    // it. The unit is odd, and the one five units later even, so that the
+    // exact reads see bit 0 of ACCEPT_TIME both ways.
+    accepted = 14'(elapsed_now() >> 16) + 14'd1;
+    if (!accepted[0]) accepted++;
+    wait_elapsed_unit(accepted);
 
     // window edges
     list = '{source.frame_of(a, 1000, 64, base), source.frame_of(b, 1000, 64, base, 4), source.frame_of(a, 1031, 64, base),
@@ -2840,24 +2903,32 @@ module meuse_psfp_tb;
     list = '{source.frame_of(e, 5000, 64, base), source.frame_of(e, 5001, 64, base), source.frame_of(a, 1072, 64, base),
              source.frame_of(b, 1073, 64, base, 4), source.frame_of(e, 0, 64, base), source.frame_of(e, 1, 64, base)};
     burst_expect(list, "ggRRRR", "lost frames and restart before the timeout");
+    model_expect(model.recovery_table[1][62:49] == accepted && model.recovery_table[3][62:49] == accepted,
+                 "functions 1 and 3 accepted in one unit");
+    exact_accept_check(1);
+    exact_accept_check(3);
     apb_write32(ADDR_REC_TIMEOUT, 3);
     check_entry(BASE_RECOVERY, 1);
     check_entry(BASE_RECOVERY, 3);
 
     // one unit later the entries still wait
     send(source.frame_of(filler, 0, 64, base + 32'h0001_4000));
+    wait_elapsed_unit(accepted + 14'd1);
     settle_sweep();
     list = '{source.frame_of(a, 1074, 64, base), source.frame_of(e, 2, 64, base)};
     burst_expect(list, "RR", "before the timeout");
 
     // five units later the sweep has set TAKE_ANY
     send(source.frame_of(filler, 0, 64, base + 32'h0005_4000));
+    wait_elapsed_unit(accepted + 14'd5);
     settle_sweep();
     check_entry(BASE_RECOVERY, 1);
     check_entry(BASE_RECOVERY, 3);
     list = '{source.frame_of(b, 1080, 64, base + 32'h0005_4000, 4), source.frame_of(a, 1080, 64, base + 32'h0005_4000),
              source.frame_of(e, 3, 64, base + 32'h0005_4000), source.frame_of(e, 4, 64, base + 32'h0005_4000)};
     burst_expect(list, "gdgg", "after the timeout");
+    exact_accept_check(1);
+    exact_accept_check(3);
 
     // REC_TIMEOUT 0 never times out
     apb_write32(ADDR_REC_TIMEOUT, 0);
@@ -2871,6 +2942,17 @@ module meuse_psfp_tb;
     list = '{source.frame_of(b, 1081, 64, base + 32'h0010_4000, 9), source.frame_of(a, 1081, 64, base + 32'h0010_4000)};
     burst_expect(list, "xg", "port drop before recovery");
     check_entry(BASE_RECOVERY, 1);
+  endtask
+
+  // Reads a recovery entry whose last acceptance lies well inside a unit of
+  // the elapsed time. Its ACCEPT_TIME must then match exactly, where other
+  // reads allow one unit.
+  task automatic exact_accept_check(int handle);
+    bit [63:0] entry;
+    read_entry(BASE_RECOVERY, handle, entry);
+    if (entry[62:49] !== model.recovery_table[handle][62:49])
+      bench_fail($sformatf("recovery %0d reads ACCEPT_TIME %0d, expected exactly %0d", handle, entry[62:49],
+                           model.recovery_table[handle][62:49]));
   endtask
 
   // SWEEP
@@ -3016,6 +3098,7 @@ module meuse_psfp_tb;
     list = '{source.frame_of(a, seq, 64, base)};
     burst_expect(list, "g", "first copy");
     send(source.frame_of(filler, 0, 64, base + 32'h0004_0000));
+    wait_elapsed_unit(model.recovery_table[handle][62:49] + 14'd4);
     settle_sweep();
     list = '{source.frame_of(b, seq, 64, base + 32'h0004_0000), source.frame_of(a, seq + 16'd1, 64, base + 32'h0004_0000),
              source.frame_of(b, seq + 16'd1, 64, base + 32'h0004_0000)};
@@ -3110,9 +3193,9 @@ module meuse_psfp_tb;
     pinned_token_case(TARGET_METER_STATE, 60, m, 1, {1'b0, 1'b1, 15'd0, 15'd0, local_now()});
     pinned_token_case(TARGET_METER_STATE, 60, m, 0, '0);
     pinned_token_case(TARGET_METER_STATE, 60, m, 1, {1'b0, 1'b0, 15'd0, 15'd100, local_now() + 32'd9000});
-    pinned_token_case(TARGET_RECOVERY, 61, r, 1, {1'b0, 14'(local_now() >> 16), 1'b1, 32'h0, 16'h0});
+    pinned_token_case(TARGET_RECOVERY, 61, r, 1, {1'b0, 14'(elapsed_now() >> 16), 1'b1, 32'h0, 16'h0});
     pinned_token_case(TARGET_RECOVERY, 61, r, 0, '0);
-    pinned_token_case(TARGET_RECOVERY, 61, r, 1, {1'b0, 14'(local_now() >> 16), 1'b0, 32'hFFFF_FFFF, 16'd1000},
+    pinned_token_case(TARGET_RECOVERY, 61, r, 1, {1'b0, 14'(elapsed_now() >> 16), 1'b0, 32'hFFFF_FFFF, 16'd1000},
                       REASON_ROGUE);
   endtask
 
@@ -3435,7 +3518,7 @@ module meuse_psfp_tb;
     scratch.copy_from(model);
     scratch.ctrl = ctrl;
     t = scratch.touch_of(h);
-    r = scratch.process(h, t.gate_en ? gate_state[t.gate] : 1'b1, local_now());
+    r = scratch.process(h, t.gate_en ? gate_state[t.gate] : 1'b1, elapsed_now());
     return r.descriptor;
   endfunction
 
@@ -3919,10 +4002,10 @@ module meuse_psfp_tb;
   endtask
 
   // LOCAL TIME PULLED BACK UNDER AN ACCEPTED FRAME
-  // A header 2^20 ns or more behind pulls the local time back, and leaves the
-  // ACCEPT_TIME of a frame accepted just before it up to 32 units ahead. The
-  // sweep must not take that lead for a timeout, so the frame's second copy
-  // is still a duplicate.
+  // A header 2^20 ns or more behind pulls the local time back 16 units under
+  // a frame accepted just before it. Recovery ages against the elapsed time,
+  // which the pull-back leaves alone, so the frame's second copy is still a
+  // duplicate after the sweep.
   task automatic run_pull_back();
     localparam bit [8:0]  HANDLE = 9'd333;
     localparam bit [15:0] SEQ = 16'd100;
@@ -3936,7 +4019,10 @@ module meuse_psfp_tb;
     bit [31:0] ahead;
     bit [31:0] sent;
     bit [31:0] now;
+    bit [31:0] stamped;
+    bit [31:0] elapsed;
     bit [13:0] lead;
+    bit [13:0] age;
     bit [63:0] entry;
     longint    edges[4];
 
@@ -3978,6 +4064,7 @@ module meuse_psfp_tb;
     if (last_seen[15:0] !== {REASON_NONE, 1'b0, 1'b1, s.sid[9:0]} || last_seen[41:25] !== {SEQ, 1'b1})
       bench_fail($sformatf("frame A not accepted: %h {%s}", last_seen, descriptor_text(last_seen)));
     model_expect(local_now() - ahead < 32'd100_000, "frame A leaves the local time");
+    stamped = local_now();
 
     // another stream's header, 3.1 us earlier on port 5, pulls it back
     h = source.stream_header(source.new_stream('0), 0, 5'd5, 14'd64, t + 32'd5756);
@@ -3986,22 +4073,26 @@ module meuse_psfp_tb;
     edges[2] = last_first;
     model_expect(local_now() - h.timestamp < 32'd10_000, "port 5's header pulls the local time back");
     now = local_now();
-    lead = model.recovery_table[HANDLE][62:49] - now[29:16];
-    model_expect(lead >= 14'd1 && lead <= 14'd31, "ACCEPT_TIME ends ahead of the local time");
+    lead = stamped[29:16] - now[29:16];
+    model_expect(t + 32'd8880 - now - 32'd1 < 32'h000F_FFFF, "port 5's header pulls the local time back below frame A's timestamp");
+    model_expect(lead >= 14'd1 && lead <= 14'd31, "port 5's header pulls the local time 1 to 31 units back");
+    elapsed = elapsed_now();
+    age = elapsed[29:16] - model.recovery_table[HANDLE][62:49];
+    model_expect(age <= 14'd1, "frame A's ACCEPT_TIME is the elapsed time");
 
-    // the sweep visits the function while ACCEPT_TIME leads
+    // the sweep visits the function after the pull-back
     settle_sweep();
     read_entry(BASE_RECOVERY, HANDLE, entry);
     if (entry[48] !== 1'b0 || entry[15:0] !== SEQ)
-      bench_fail($sformatf("recovery %0d reads TAKE_ANY %0d and SEQ %0d after the sweep, where ACCEPT_TIME %0d leads the local time",
-                           HANDLE, entry[48], entry[15:0], entry[62:49]));
+      bench_fail($sformatf("recovery %0d reads TAKE_ANY %0d and SEQ %0d after the sweep, with ACCEPT_TIME %0d and the local time pulled back %0d units",
+                           HANDLE, entry[48], entry[15:0], entry[62:49], lead));
 
     // second copy on the other path
     copy = source.frame_of(s, SEQ, 14'd128, t + 32'd8880 + (wall_ns() - sent), 5'd7);
     send_expect(copy, REASON_DUPLICATE, "second copy of frame A");
     edges[3] = last_first;
-    $display("pull back: first beats at edges %0d (held beat), %0d (frame A), %0d (port 5), %0d (copy); ACCEPT_TIME %0d, %0d units ahead",
-             edges[0], edges[1], edges[2], edges[3], model.recovery_table[HANDLE][62:49], lead);
+    $display("pull back: first beats at edges %0d (held beat), %0d (frame A), %0d (port 5), %0d (copy); local time pulled back %0d units, ACCEPT_TIME %0d at elapsed unit %0d",
+             edges[0], edges[1], edges[2], edges[3], lead, model.recovery_table[HANDLE][62:49], elapsed[29:16]);
     if (last_seen[11] !== 1'b1 || last_seen[15:12] !== REASON_DUPLICATE)
       bench_fail($sformatf("second copy of frame A after the pull-back passed as %h {%s}", last_seen,
                            descriptor_text(last_seen)));
@@ -4009,18 +4100,18 @@ module meuse_psfp_tb;
     lead_window_case();
   endtask
 
-  // Entries whose ACCEPT_TIME leads by 1, 16 and 31 units stay. A lead of
-  // 34 units times out, and so does a lead of 16 with one bit of 13:5 of the
-  // age cleared (48 to 8,208 units). The ages keep clear of both sweep edges
-  // by the guard's one unit.
+  // Entries whose ACCEPT_TIME leads the elapsed time by 1, 16 and 31 units
+  // stay. A lead of 34 units times out, and so does a lead of 16 with one bit
+  // of 13:5 of the age cleared (48 to 8,208 units). The ages keep clear of
+  // both sweep edges by the guard's one unit.
   task automatic lead_window_case();
     localparam int FIRST = 400;
     bit [13:0] ages[$] = '{14'h3FFF, 14'h3FF0, 14'h3FE1, 14'h3FDE};
-    bit [31:0] now = local_now();
+    bit [31:0] elapsed = elapsed_now();
     bit [63:0] entry;
     for (int k = 5; k < 14; k++) ages.push_back(14'h3FF0 & ~(14'h1 << k));
     foreach (ages[i])
-      write_entry(BASE_RECOVERY, FIRST + i, {1'b0, now[29:16] - ages[i], 1'b0, 32'(random64()) | 32'h1,
+      write_entry(BASE_RECOVERY, FIRST + i, {1'b0, elapsed[29:16] - ages[i], 1'b0, 32'(random64()) | 32'h1,
                                              16'(random64())});
     settle_sweep();
     foreach (ages[i]) begin
@@ -4030,6 +4121,130 @@ module meuse_psfp_tb;
         bench_fail($sformatf("recovery %0d at age %0d reads TAKE_ANY %0d after the sweep", FIRST + i, ages[i],
                              entry[48]));
     end
+  endtask
+
+  // LOCAL TIME PULLED BACK BY A STALL OF RES_READY
+  // Headers that wait out a 3 ms stall of res_ready launch 3 ms behind the
+  // local time and pull it back. Frame A then loads it, and a header that
+  // arrived at the start of the stall pulls it back 46 units under A's
+  // arrival. The sweep visits A's function before its second copy comes.
+  task automatic run_stall_pull_back();
+    localparam bit [8:0]  HANDLE = 9'd309;
+    localparam bit [15:0] SEQ = 16'd100;
+    localparam bit [31:0] T = 32'h358C_77DC;
+    bit [11:0] cycle_ns = 12'($rtoi(period_ns * 256.0 + 0.5));
+    int        hold = $rtoi(3.0e6 / period_ns + 0.5);
+    longint    start = cycle;
+    longint    stall_first;
+    longint    stall_last;
+    longint    held_index = -1;
+    stream_t   s;
+    header_t   late;
+    header_t   copy;
+    launch_t   stalled;
+    launch_t   held;
+    launch_t   frame_a;
+    launch_t   port5;
+    bit [31:0] elapsed;
+    bit [13:0] lead;
+    bit [13:0] age;
+    bit [63:0] entry;
+
+    // one stream on recovery function HANDLE, which clearing left with TAKE_ANY
+    reset_both();
+    apb_write32(ADDR_CYCLE_NS, {20'h0, cycle_ns});
+    apb_write32(ADDR_REC_TIMEOUT, 32'h600);
+    s = source.plain_stream(48'h44_00_00_00_00_01, 1, 12'h0E1, 1, pass_filter(0, 0, HANDLE, 1));
+    add_stream(s);
+    model_expect(model.recovery_table[HANDLE][48], "clearing leaves TAKE_ANY on the stream's function");
+    late = source.stream_header(source.new_stream('0), 0, 5'd5, 14'd64, T + 32'd1);
+    wait_idle();
+    launch_log.delete();
+    launch_logging = 1;
+
+    // res_ready low for 3 ms while headers near T fill the pipeline
+    // The stall starts in the slot phase after which the block stops taking
+    // beats at a header's second beat, counted from the release of rst_n.
+    fork
+      begin
+        @(posedge clk);
+        #2;
+        while ((cycle - release_cycle) % 2 != 0) begin
+          @(posedge clk);
+          #2;
+        end
+        @(posedge clk);
+        ready_mode = 4;
+        @(posedge clk);
+        #2 stall_first = cycle;
+        repeat (hold - 1) @(posedge clk);
+        ready_mode = 0;
+        #2 stall_last = cycle;
+      end
+      begin
+        int refused = 0;
+        wait (ready_mode == 4);
+        while (refused < 16) begin
+          if (beat_queue.size() == 0)
+            send(source.stream_header(source.new_stream('0), 0, 5'(random_below(18)), 14'd64,
+                                      T + 32'(random_below(400))));
+          @(posedge clk);
+          #2 refused = hdr_valid === 1'b1 && !beat_taken ? refused + 1 : 0;
+        end
+        while (beat_queue.size() < 6)
+          send(source.stream_header(source.new_stream('0), 0, 5'(random_below(18)), 14'd64,
+                                    T + 32'(random_below(400))));
+        model_expect(input_state == 1 && beat_queue.size() == 6,
+                     "the second beat of the last header taken and three more headers wait on the bus");
+        held_index = partial.index;
+        send(source.frame_of(s, SEQ, 14'd128, T + 32'd2_999_799, 5'd0));
+        send(late, 30);
+      end
+    join
+    wait_idle();
+    launch_logging = 0;
+
+    // the pull-backs, as the local-time estimate saw them
+    foreach (launch_log[i]) begin
+      if (i == 0) stalled = launch_log[i];
+      if (launch_log[i].index == held_index) held = launch_log[i];
+      if (launch_log[i].index == held_index + 4) frame_a = launch_log[i];
+      if (launch_log[i].index == held_index + 5) port5 = launch_log[i];
+    end
+    model_expect(held.local_before - held.timestamp >= 32'h0010_0000 && held.local_after == held.timestamp &&
+                 held.local_after - T < 32'd1000, "the first header launched after the stall pulls the local time back to T");
+    model_expect(frame_a.timestamp - frame_a.local_before - 32'd1 < 32'h7FFF_FFFF && frame_a.local_after == frame_a.timestamp,
+                 "frame A lies ahead of the local time and loads it");
+    model_expect(port5.local_before - port5.timestamp >= 32'h0010_0000 && port5.local_after == port5.timestamp,
+                 "port 5's header lies 2^20 ns or more behind and pulls the local time back");
+    model_expect(port5.first_cycle - frame_a.first_cycle >= 16, "port 5's header follows frame A's check stage");
+    lead = frame_a.local_after[29:16] - port5.local_after[29:16];
+    model_expect(lead > 14'd32 && lead < 14'h2000, "port 5's header pulls the local time more than 32 units back");
+    model_expect(!model.recovery_table[HANDLE][48] && model.recovery_table[HANDLE][15:0] == SEQ,
+                 "frame A is accepted on the stream's function");
+    elapsed = elapsed_now();
+    age = elapsed[29:16] - model.recovery_table[HANDLE][62:49];
+    model_expect(age <= 14'd1, "frame A's ACCEPT_TIME is the elapsed time");
+
+    // the sweep visits the function after the pull-back
+    settle_sweep();
+    read_entry(BASE_RECOVERY, HANDLE, entry);
+    if (entry[48] !== 1'b0 || entry[15:0] !== SEQ)
+      bench_fail($sformatf("recovery %0d reads TAKE_ANY %0d and SEQ %0d after the sweep, with ACCEPT_TIME %0d and the local time pulled back %0d units",
+                           HANDLE, entry[48], entry[15:0], entry[62:49], lead));
+
+    // second copy on the other path, 25 us after A
+    copy = source.frame_of(s, SEQ, 14'd128, T + 32'd3_024_799, 5'd7);
+    send_expect(copy, REASON_DUPLICATE, "second copy of frame A");
+    $display("stall pull back: res_ready low at edges %0d to %0d; first beats at edges %0d (first in the stall), %0d (held header), %0d (frame A), %0d (port 5), %0d (copy); local time pulled back from unit %0d to %0d, ACCEPT_TIME %0d at elapsed unit %0d",
+             stall_first - start, stall_last - start, stalled.first_cycle - start, held.first_cycle - start,
+             frame_a.first_cycle - start, port5.first_cycle - start, last_first - start, frame_a.local_after[29:16],
+             port5.local_after[29:16], model.recovery_table[HANDLE][62:49], elapsed[29:16]);
+    if (last_seen[11] !== 1'b1 || last_seen[15:12] !== REASON_DUPLICATE)
+      bench_fail($sformatf("second copy of frame A after the stall passed as %h {%s}", last_seen,
+                           descriptor_text(last_seen)));
+    check_entry(BASE_RECOVERY, HANDLE);
+    launch_log.delete();
   endtask
 
   // RUN SELECTION
@@ -4092,6 +4307,7 @@ module meuse_psfp_tb;
           "seq_required": run_seq_required();
           "local_time":   run_local_time();
           "pull_back":    run_pull_back();
+          "stall_pull_back": run_stall_pull_back();
           default:        bench_fail($sformatf("unknown run %s", parts[i]));
         endcase
       end

@@ -200,10 +200,10 @@ package psfp_tb_pkg;
     endfunction
 
     // Random entries that the sweep leaves alone
-    function bit [63:0] safe_entry(bit [15:0] base, bit [31:0] now);
+    function bit [63:0] safe_entry(bit [15:0] base, bit [31:0] now, bit [31:0] elapsed);
       bit [63:0] value = random64();
       if (base == BASE_METER_STATE) value[31:0] = now - 32'(below(1000));
-      if (base == BASE_RECOVERY) value[62:49] = now[29:16];
+      if (base == BASE_RECOVERY) value[62:49] = elapsed[29:16];
       return value;
     endfunction
 
