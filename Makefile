@@ -462,7 +462,7 @@ $(FLOW_SIGNOFF_DIR)/slacks_rc%.tsv: $(BUILD_DIR)/6_final.odb scripts/corner_slac
 	done
 	@cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
 
-.PHONY: flow-signoff flow-signoff-bad
+.PHONY: flow-signoff flow-signoff-bad flow-signoff-shift-bad
 flow-signoff: $(FLOW_SIGNOFF_DIR)/slacks_rc1.tsv scripts/flow_signoff.py
 	@$(FLOW_SIGNOFF) $< --label " layout=$(LAYOUT) rc=signoff" --table $(FLOW_SIGNOFF_DIR)/table.txt \
 	  --endpoints $(FLOW_SIGNOFF_DIR)/endpoints.txt
@@ -483,6 +483,15 @@ flow-signoff-split: scripts/path_split.tcl scripts/path_split.py
 flow-signoff-bad: $(FLOW_SIGNOFF_DIR)/slacks_rc0.tsv scripts/flow_signoff.py
 	@$(FLOW_SIGNOFF) $< --label " layout=$(LAYOUT) rc=nominal" --table $(FLOW_SIGNOFF_DIR)/table_nominal.txt \
 	  > $(FLOW_SIGNOFF_DIR)/bad.log 2>&1; $(call expect_fail,flow_signoff,nominal extraction on the settings' cuts,$(FLOW_SIGNOFF_DIR)/bad.log)
+
+# The flow's slow setup slacks moved by the case's amount, which no layout's flow can match.
+FLOW_SHIFT_CASE := tests/cases/flow_signoff_shift.txt
+flow-signoff-shift-bad: $(FLOW_SIGNOFF_DIR)/slacks_rc1.tsv scripts/flow_signoff.py $(FLOW_SHIFT_CASE)
+	@awk -F '\t' -v shift=$$(cat $(FLOW_SHIFT_CASE)) 'BEGIN { OFS = "\t" } $$1 == "slow" && $$2 == "max" { $$3 += shift } { print }' \
+	  $< > $(FLOW_SIGNOFF_DIR)/slacks_shifted.tsv
+	@$(FLOW_SIGNOFF) $(FLOW_SIGNOFF_DIR)/slacks_shifted.tsv --label " layout=$(LAYOUT) shifted" \
+	  --table $(FLOW_SIGNOFF_DIR)/table_shifted.txt > $(FLOW_SIGNOFF_DIR)/bad_shift.log 2>&1; \
+	  $(call expect_fail,flow_signoff,$(FLOW_SHIFT_CASE),$(FLOW_SIGNOFF_DIR)/bad_shift.log)
 
 # REPORTS
 # Utilization at the start of placement and after it, and timing after it.
@@ -1083,7 +1092,7 @@ signoff:
 	  > $(BUILD_DIR)/own_checks.log 2>&1; echo $$? > $(BUILD_DIR)/own_checks.status
 	rm -rf build/signoff/$(LAYOUT)
 	-signoff run $(CONFIG) --out build/signoff/$(LAYOUT); echo $$? > $(BUILD_DIR)/signoff.status
-	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) -k flow-signoff flow-signoff-bad >> $(BUILD_DIR)/own_checks.log 2>&1 || echo 1 > $(BUILD_DIR)/own_checks.status,true)
+	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) -k flow-signoff flow-signoff-bad flow-signoff-shift-bad >> $(BUILD_DIR)/own_checks.log 2>&1 || echo 1 > $(BUILD_DIR)/own_checks.status,true)
 	@echo "own checks, $(LAYOUT):"; grep -h "^CHECK\|^EQUIV\|^TARGET" $(BUILD_DIR)/own_checks.log
 	@$(if $(filter $(CURRENT),$(LAYOUT)),$(MAKE) --no-print-directory part-115; echo $$? > $(BUILD_DIR)/part_115.status,true)
 	@test "$$(cat $(BUILD_DIR)/own_checks.status)" = 0 || { echo "own checks: some failed, see $(BUILD_DIR)/own_checks.log"; exit 1; }
