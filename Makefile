@@ -2,11 +2,12 @@ BLOCK ?= meuse_psfp
 THREADS ?= 4
 
 # RELEASES
-# Release 1.9 is laid out in both grades from the committed RTL, bench and model. The 135 MHz grade,
+# Release 1.10 is laid out in both grades from the committed RTL, bench and model. The 135 MHz grade,
 # meuse_psfp_135, takes them as they are, with the settings of flow/meuse_psfp_135. The 115 MHz part,
 # meuse_psfp_115, takes a copy with the grade's patches taken out (release/1_7, release/1_4, then release/1_3),
-# with the settings of flow/meuse_psfp_115. make signoff builds and signs off both. Release 1.8 is built at
-# commit f8af569, and releases 1.0 to 1.7, with their ECOs, by the Makefile of commit 2106566.
+# with the settings of flow/meuse_psfp_115. make signoff builds and signs off both. Release 1.9 is built at
+# commit 8fb47de, release 1.8 at commit f8af569, and releases 1.0 to 1.7, with their ECOs, by the Makefile of
+# commit 2106566.
 CURRENT := $(BLOCK)_135
 PART := $(BLOCK)_115
 LAYOUT ?= $(CURRENT)

@@ -572,7 +572,7 @@ the kit's pin text layers.
 Release 1.2
 -----------
 
-The 115 MHz part (release 1.2, laid out again in releases 1.8 and 1.9) lays out release 1.1's function again inside
+The 115 MHz part (release 1.2, laid out again in releases 1.8 to 1.10) lays out release 1.1's function again inside
 release 1.1's abstract. Its settings are in ``flow/meuse_psfp_115`` and its build in ``build/meuse_psfp_115``
 (release 1.2's own settings, ``flow/meuse_psfp_release_1_2``, are at commit 2106566). The
 flow library's stages are the same, and each new step is off unless the block's settings turn it on.

@@ -207,8 +207,10 @@ and straps (the sign-off's frozen check). The chip takes ``views/release_1_9_135
 * The timing models, the abstract's obstructions and antenna figures, and the scan descriptions change with
   the new layouts. The grade's nine chains hold 4,611 flops and the part's 4,550, in a new order, so the test
   patterns must be made again.
-* Software sees one change: a recovery function that accepted a frame shortly before a pull-back of the local
-  time keeps its state until its timeout has passed from the pulled-back time (section Reset and clearing).
+* Software sees one change: the recovery sweep does not time out a function whose ``ACCEPT_TIME`` lies 1 to
+  32 units ahead of the local time. A pull-back of 2^21 ns or more, which a header that waited through a
+  ``res_ready`` stall that long gives, leaves a larger lead, which the sweep takes as a timeout, so release 1.9
+  can pass the second copy of a frame accepted just before such a pull-back. Release 1.10 mends this.
 * ``make clock-insertion`` on the grade's final layout gives ``clk`` at 1.923 to 2.436 ns at the slow corner
   (0.512 ns of skew) and 0.815 to 1.044 ns at fast, with a mean of 2.029 ns at slow and 0.843 ns at fast,
   against 1.849 and 0.769 ns in release 1.8, so the grade's boundary is clocked about 0.18 ns later at slow.
@@ -221,6 +223,26 @@ and straps (the sign-off's frozen check). The chip takes ``views/release_1_9_135
   are estimates): 40.54 mW on the workload (clock 6.96, SRAM 19.56), 75.12 mW back to back (clock 10.11, SRAM
   35.82) and 20.59 mW idle (clock 5.42, SRAM 9.72). On the part it gives 34.04 mW (clock 5.23, SRAM 16.65),
   61.33 mW (clock 7.66, SRAM 29.19) and 16.73 mW (clock 3.96, SRAM 8.28).
+
+Release 1.10, both grades laid out again. Release 1.10 moves recovery onto the elapsed time in both grades
+(the plan, Sequence recovery) and lays both out again inside release 1.1's outline, ports, pin shapes, pin order
+and straps (the sign-off's frozen check). The chip takes ``views/release_1_10_135`` for the grade and
+``views/release_1_10_115`` for the part, in place of release 1.9's:
+
+* The timing models, the abstract's obstructions and antenna figures, and the scan descriptions change with
+  the new layouts. The grade's nine chains hold 4,650 flops and the part's 4,588 (the 38 flops of the elapsed
+  time are new), in a new order, so the test patterns must be made again.
+* Software sees one change: ``ACCEPT_TIME`` holds bits 29:16 of the elapsed time, which no header moves, and the
+  sweep compares it with that time (section Reset and clearing). A recovery entry that software writes is
+  judged against the elapsed time since the core reset, which no register shows.
+* ``make clock-insertion`` on the grade's final layout gives ``clk`` at 1.683 to 2.267 ns at the slow corner
+  (0.584 ns of skew) and 0.680 to 0.931 ns at fast, with a mean of 1.876 ns at slow and 0.774 ns at fast,
+  against 2.029 and 0.843 ns in release 1.9, so the grade's boundary is clocked about 0.15 ns earlier at slow.
+  On the part it gives 1.815 to 2.236 ns at slow (0.422 ns) and 0.734 to 0.886 ns at fast, with a mean of
+  1.861 and 0.753 ns, against 1.735 and 0.725 ns in release 1.9, so the part's boundary is clocked about
+  0.13 ns later at slow.
+* Power on the workload at sign-off: 41.43 mW on the grade (release 1.9: 40.54) and 34.38 mW on the part
+  (release 1.9: 34.04). The grade's power goal of 40.2 mW is missed (``signoff/pending``).
 
 APB access at full load. At 45 Gb/s of minimum frames (66.96 Mframes/s) against the grade's 67.5 M slots/s,
 about one slot in 125 is idle. A read or write of the meter state or recovery table waits for an idle slot,
@@ -767,19 +789,22 @@ four-state reset run of the clean sign-off, ``check-reset``). The core reset rea
 a planned tree two buffers deep, and recovery holds 6.0 ns at the slow corner and removal 0.31 ns at the fast
 one on the closure layout. The Meuse-PSFP interface specification, section Resets, gives the rules.
 
-The local time starts at 0 when ``rst_n`` is released and counts up by ``CYCLE_NS`` every ``clk`` cycle. The
-first header launched after the reset loads it with its timestamp, and after that a header loads it unless its
-timestamp lies 0 to 2^20 ns behind it (the Meuse-PSFP implementation plan, section Flow meter). The sweep runs
-against it from the end of clearing, so meter state and recovery entries that software writes before the first
-header are swept against that count from 0.
+The local time and the elapsed time start at 0 when ``rst_n`` is released and count up by ``CYCLE_NS`` every
+``clk`` cycle. The first header launched after the reset loads the local time with its timestamp, and after that
+a header loads it unless its timestamp lies 0 to 2^20 ns behind it (the Meuse-PSFP implementation plan, section
+Flow meter). No header loads the elapsed time. The meter sweep runs against the local time from the end of
+clearing, so meter state that software writes before the first header is swept against that count from 0.
+Recovery stamps ``ACCEPT_TIME`` from the elapsed time and times out against it (the plan, section Sequence
+recovery), so a recovery timeout is the time since the last acceptance whatever the timestamps, the order in
+which the arbiter hands headers over, or the length of a ``res_ready`` stall.
 
 A header 2^20 ns or more behind the local time pulls it back, also where the first header after a reset loaded
-it ahead of the arrival times. On the 115 MHz part ``CYCLE_NS`` keeps its reset value 0x8B2 (8.6953125 ns), which
-runs 0.0036% fast, so under steady traffic the local time gains 2^20 ns in about 29 s and is pulled back. Recovery functions that accepted a frame before the pull-back then hold an
-``ACCEPT_TIME`` ahead of the local time. The sweep takes a lead of up to 32 units (about 2.1 ms) as not timed out,
-so such a function times out later by its lead and still drops the second copy of its last frame. A header that
-lies 2^21 ns or more behind the local time can leave a larger lead, which the sweep takes as a timeout (the
-Meuse-PSFP implementation plan, section Sequence recovery).
+it ahead of the arrival times. On the 115 MHz part ``CYCLE_NS`` keeps its reset value 0x8B2 (8.6953125 ns),
+which runs 0.0036% fast, so under steady traffic the local time gains 2^20 ns in about 29 s and is pulled back.
+The meter sweep then marks a meter full later by the pull-back, which changes no result while the pull-back
+stays under 2^30 ns. A header launched 2^30 ns (1.07 s) or more after its arrival, which only a ``res_ready``
+stall that long gives, can leave a meter without refill until its ``LAST`` is 2^32 ns old (the plan, section
+Flow meter).
 
 Registers
 ---------
@@ -792,17 +817,17 @@ Boot write of CYCLE_NS for the 135 MHz grade
 
 ``CYCLE_NS`` resets to 0x8B2, the 8.695 ns period of the 115 MHz part. On the 135 MHz grade, software must write
 0x768 (7.40625 ns) to it after every core reset, once the core is ready (APB transfers are no longer answered
-with ``apb_pslverr``) and before the first header. Without the write the local time runs 17.4% fast between
-headers. Each header whose timestamp lies 2^20 ns or more behind it pulls it back (the Meuse-PSFP implementation
-plan, section Flow meter), so under traffic it stays less than 2^20 ns (about 1 ms) ahead of the arrival times,
-plus 17.4% of the time since the last header. Recovery timeouts and the sweep see this lead. Under traffic,
-timeouts fire within about 1 ms of their time, late where the local time was pulled back after the acceptance
-(section Reset and clearing), and the sweep marks meters full at most about 1 ms early. In a
-long gap without headers both come up to about 15% early, so a meter can be marked full when its ``LAST`` is
-about 0.91 s old in true time, not 2^30 ns (1.07 s). A meter whose ``LAST`` is more than 2^30 ns old in true
-time is full anyway. With 0x768 the local time runs 0.01% slow, far inside the margins of the sweep and the
-timeouts, and headers with later timestamps pull it forward. The own check ``check-cycle-ns`` runs the write at
-7.407 ns (see the verification notes, section Local time at 7.407 ns).
+with ``apb_pslverr``) and before the first header. Without the write the local time and the elapsed time run
+17.4% fast. Recovery timeouts then fire 14.8% early in true time, whatever the traffic, so a ``REC_TIMEOUT``
+that clears the skew between the two paths by less than that can let the second copy of a frame through. Each
+header whose timestamp lies 2^20 ns or more behind the local time pulls it back (the Meuse-PSFP implementation
+plan, section Flow meter), so under traffic the local time stays less than 2^20 ns (about 1 ms) ahead of the
+arrival times, plus 17.4% of the time since the last header, and the sweep marks meters full at most about 1 ms
+early. In a long gap without headers that comes up to about 15% early, so a meter can be marked full when its
+``LAST`` is about 0.91 s old in true time, not 2^30 ns (1.07 s). A meter whose ``LAST`` is more than 2^30 ns old
+in true time is full anyway. With 0x768 both times run 0.01% slow, far inside the margins of the sweep and the
+timeouts, and headers with later timestamps pull the local time forward. The own check ``check-cycle-ns`` runs
+the write at 7.407 ns (see the verification notes, section Local time at 7.407 ns).
 
 Scan test
 ---------

@@ -291,7 +291,7 @@ Recovery state (512 entries by recovery handle):
    * - 48
      - ``TAKE_ANY``: the next frame with a sequence number is accepted
    * - 62:49
-     - ``ACCEPT_TIME``, bits 29:16 of the local time at the last acceptance
+     - ``ACCEPT_TIME``, bits 29:16 of the elapsed time at the last acceptance
    * - 63
      - reserved
 
@@ -414,14 +414,21 @@ move the local time. A later timestamp loads it, and a timestamp 2^20 ns or
 more behind it pulls back a local time that ran ahead of the arrival times.
 The first header launched after a core reset loads it in any case.
 
-A pull-back leaves the ``LAST`` of recent frames and the ``ACCEPT_TIME`` of
-recent acceptances ahead of the local time. The meter sweep takes a ``LAST``
-ahead of the local time as recent, and recovery takes an ``ACCEPT_TIME`` up to
-32 units ahead as not timed out (section Sequence recovery).
+The local time serves the meter sweep alone. A pull-back leaves the ``LAST`` of
+recent frames ahead of it, and the sweep takes such a ``LAST`` as recent. It
+marks the meter full once the local time has passed ``LAST`` by 2^30 ns, which
+is 2^30 ns plus the pull-back after the frame in true time. For a pull-back
+under 2^30 ns this still comes before ``d`` of step 2 would turn negative at
+2^31 ns, and such a meter is full anyway. A header that reaches the block
+2^30 ns (1.07 s) or more after its arrival, as a ``res_ready`` stall that long
+can give, pulls the local time back further. A meter that a later frame
+updated before such a pull-back, and that then sees no header later than the
+local time until its ``LAST`` is 2^31 ns old, is not marked full in time. Its
+frames then get no refill until ``LAST`` is 2^32 ns old.
 
 Between a core reset and the first header the local time is this count from
-0. The sweep runs against it from the end of clearing, so meter state and
-recovery entries written before the first header are swept against it.
+0. The sweep runs against it from the end of clearing, so meter state written
+before the first header is swept against it.
 Entries that clearing left lose nothing, because their meters already start
 full and their recovery functions already take any sequence number.
 
@@ -448,31 +455,29 @@ the function left:
     else dropped as ``DUPLICATE``.
   * otherwise: dropped as ``ROGUE``, with no change.
 
-Every acceptance stores ``ACCEPT_TIME`` from the local time. ``REC_TIMEOUT``
+Every acceptance stores ``ACCEPT_TIME`` from the elapsed time. Like the local
+time it is a count with 8 fraction bits that ``rst_n`` resets to 0 and that
+advances by ``CYCLE_NS`` every ``clk`` cycle from the release of ``rst_n``, but
+no header loads it, so it never moves back whatever the timestamps, the order
+of the headers or the length of a ``res_ready`` stall. ``REC_TIMEOUT``
 must exceed the largest skew between the two paths plus one coarse unit and
 the sweep period. A shorter timeout can set ``TAKE_ANY`` while the second copy
 of the last accepted frame is still on its way, and that copy is then accepted
 again. With ``REC_TIMEOUT`` at 0 a talker that restarts stays blocked until its
 sequence number comes back into the window. The sweep that
 visits meter ``m`` also visits recovery function ``m``. With the idle time
-``i = (local time bits 29:16 - ACCEPT_TIME) mod 2^14``, it sets ``TAKE_ANY``
+``i = (elapsed time bits 29:16 - ACCEPT_TIME) mod 2^14``, it sets ``TAKE_ANY``
 when ``TAKE_ANY`` is 0, ``REC_TIMEOUT`` is not 0 and
 ``REC_TIMEOUT <= i < 2^14 - 32``. A stream whose paths both lost more than 32
 frames, or whose talker restarted, is therefore accepted again after the
 timeout instead of waiting for its sequence number to wrap.
 
-An idle time of ``2^14 - 32`` or more is an ``ACCEPT_TIME`` 1 to 32 units
-ahead of the local time, which a pull-back of the local time (section Flow
-meter) leaves on functions that accepted a frame shortly before. The header
-that pulls the local time back lies at least 2^20 ns behind it. In traffic
-it lies behind by the local time's lead over the arrival times, which stays
-under 2^20 ns while headers keep the local time, plus its own delay to
-launch, far less than 2^21 ns in all, so the lead of an ``ACCEPT_TIME`` is
-at most 32 units. Such a function times out later by its lead. A header
-that lies 2^21 ns or more behind can leave a larger lead, which the sweep
-takes as a timeout. Since ``REC_TIMEOUT`` is at most 8,191 units, every idle time from
-``REC_TIMEOUT`` to ``2^14 - 33`` times out, which the sweep reaches within
-1,024 idle slots.
+The idle time is the time since the last acceptance, to the accuracy of
+``CYCLE_NS``. An idle time of ``2^14 - 32`` or more is an ``ACCEPT_TIME`` 1 to
+32 units ahead of the elapsed time, which only a table write can store, and it
+does not time out. Since ``REC_TIMEOUT`` is at most 8,191 units, every idle
+time from ``REC_TIMEOUT`` to ``2^14 - 33`` times out, which the sweep reaches
+within 1,024 idle slots.
 
 Output and priority
 -------------------
@@ -1259,8 +1264,15 @@ and 41.05 mW (record Release 1.8).
 Release 1.9: the recovery sweep after a pull-back
 -------------------------------------------------
 
-Release 1.9 lays out both grades again with one change to release 1.8's function: the recovery sweep takes an
-``ACCEPT_TIME`` 1 to 32 units ahead of the local time as not timed out (section Sequence recovery). The change
-is one AND of the idle time's nine upper bits, which blocks the timeout, in the recovery unit of both grades.
-Both grades are laid out again from synthesis, with release 1.8's settings, abstract and the patches that make
-the 115 MHz part.
+Release 1.9 added the condition ``i < 2^14 - 32`` to the recovery sweep (section Sequence recovery), one AND of
+the idle time's nine upper bits, in both grades. The idle time was then taken against the local time.
+
+Release 1.10: recovery on the elapsed time
+------------------------------------------
+
+Release 1.10 moves recovery from the local time to the elapsed time in both grades (section Sequence
+recovery). The control unit gains the 38-bit elapsed time, counted like the local time but never loaded, and
+the recovery unit takes its bits 29:16 where it took the local time's, for the stamp and for the sweep. The
+local time keeps its rule and serves the meter sweep alone. Both grades are laid out again from synthesis,
+with release 1.9's settings, abstract and the patches that make the 115 MHz part, and one change to the flow
+that both share: a clock tree buffer joins only a channel region that it stands in (``flow/lib/region_join.tcl``).

@@ -1,6 +1,33 @@
 Meuse-PSFP release notes
 ========================
 
+Release 1.10
+------------
+
+Release 1.10 lays out both grades again with one change to their function. Both keep release 1.1's outline,
+ports, pin shapes and pin order, so the chip's abstract stands. Neither is signed off, because both miss goals
+that were planned on cells outside the qualified subset, as in releases 1.8 and 1.9.
+
+* Recovery on the elapsed time. ``ACCEPT_TIME`` holds bits 29:16 of the elapsed time, a count of ``CYCLE_NS``
+  every ``clk`` cycle from the release of ``rst_n`` that no header loads, and the recovery sweep ages entries
+  against it (the plan, Sequence recovery). In release 1.9 both used the local time, which a header from the
+  start of a long ``res_ready`` stall pulls back by the stall's length. A function that had just accepted a
+  frame then read as timed out, and the second copy of the frame passed. The bench run ``sweep`` now also
+  holds the part ``stall_pull_back``, which sends that case and checks the copy as ``DUPLICATE``.
+* The local time keeps its rule and serves the meter sweep alone. After a pull-back of 2^30 ns or more, which
+  only a ``res_ready`` stall that long gives, a meter can go without refill (the plan, Flow meter). This is
+  open.
+* Flow. A clock tree buffer that the builder left far from both its driver and its loads moves to its loads,
+  which cured a capture branch rooted in channel R, and the grade's ECO stage pads spare leaves from a margin
+  inside their window.
+* The 135 MHz grade: 709,628 um2 against the goal of 655,000 and 41.43 mW against 40.2 (release 1.9: 691,270 um2
+  and 40.54 mW), with setup +0.304 ns and hold +0.072 ns at sign-off. Its stage margins and routing room are
+  met again, and hold repair takes 3,258 buffers (release 1.9: 1,744).
+* The 115 MHz part: 671,776 um2 against the goal of 630,000 and 34.38 mW against 35.0 (release 1.9: 672,840 um2
+  and 34.04 mW), with setup +0.827 ns against the goal of +0.60 and hold +0.050 ns.
+* Views in ``views/release_1_10_135`` and ``views/release_1_10_115``: new timing models, abstracts and scan
+  descriptions (the grade's chains hold 4,650 flops, the part's 4,588).
+
 Release 1.9
 -----------
 
@@ -12,7 +39,9 @@ that were planned on cells outside the qualified subset, as in release 1.8.
   ``ACCEPT_TIME`` lies 1 to 32 units ahead of the local time (the plan, Sequence recovery). In release 1.8 a
   header 2^20 ns or more behind the local time pulled it back, the sweep then read every function that had
   accepted a frame shortly before as timed out, and the second copy of that frame passed. The bench run
-  ``sweep`` now also holds the part ``pull_back``, which checks that second copy as ``DUPLICATE``.
+  ``sweep`` now also holds the part ``pull_back``, which checks that second copy as ``DUPLICATE``. A pull-back
+  of 2^21 ns or more, which a header that waited through a ``res_ready`` stall that long gives, still leaves a
+  larger lead in release 1.9, which the sweep takes as a timeout. Release 1.10 mends it.
 * The 135 MHz grade: 691,270 um2 against the goal of 655,000 and 40.54 mW against 40.2 (release 1.8: 703,835 um2
   and 41.05 mW), with setup +0.312 ns and hold +0.079 ns at sign-off.
 * The 115 MHz part: 672,840 um2 against the goal of 630,000 and 34.04 mW against 35.0 (release 1.8: 663,296 um2

@@ -304,7 +304,9 @@ the same construct.
 From release 1.2 to release 1.7 the bench was locked as it stood after that run was added, and the RTL holds
 ``GATE_OPEN`` itself. Release 1.8 adds the ``local_time`` part and the mended local-time rule to the bench's
 estimate (section Local time after a cut malformed run). Release 1.9 adds the ``pull_back`` part and the
-recovery sweep's lead window to the model (section Local time pulled back under an accepted frame).
+recovery sweep's lead window to the model (section Local time pulled back under an accepted frame). Release
+1.10 adds the ``stall_pull_back`` part and the elapsed time to the bench's estimates and the model (section
+Local time pulled back by a stall of res_ready).
 
 Release 1.2 changes one thing that the bench sees only through power: the meter and recovery sweeps write an
 entry back only when they set ``FULL`` or ``TAKE_ANY`` (the plan, Flow meter). A sweep that sets neither would

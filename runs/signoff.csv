@@ -16,34 +16,34 @@ meuse_psfp,timed_endpoints,19631
 meuse_psfp,wire_length_um,3.53123e+06
 meuse_psfp_115,bench_cycles_per_header,2
 meuse_psfp_115,bench_latency_cycles,16
-meuse_psfp_115,cell_area_um2,672845
+meuse_psfp_115,cell_area_um2,671776
 meuse_psfp_115,core_area_um2,3.19109e+06
 meuse_psfp_115,die_area_um2,3.26814e+06
-meuse_psfp_115,excepted_endpoints,848
+meuse_psfp_115,excepted_endpoints,924
 meuse_psfp_115,exceptions,12
-meuse_psfp_115,hold_slack_ns,0.040935
+meuse_psfp_115,hold_slack_ns,0.050022
 meuse_psfp_115,max_delays_ns,48.695
 meuse_psfp_115,period_ns,8.695
-meuse_psfp_115,power_mw,34.0368
-meuse_psfp_115,setup_slack_ns,0.814127
-meuse_psfp_115,synth_cells,28332
-meuse_psfp_115,timed_endpoints,19645
-meuse_psfp_115,wire_length_um,3.57242e+06
+meuse_psfp_115,power_mw,34.3771
+meuse_psfp_115,setup_slack_ns,0.827273
+meuse_psfp_115,synth_cells,28433
+meuse_psfp_115,timed_endpoints,19873
+meuse_psfp_115,wire_length_um,3.59063e+06
 meuse_psfp_135,bench_cycles_per_header,2
 meuse_psfp_135,bench_latency_cycles,16
-meuse_psfp_135,cell_area_um2,691270
+meuse_psfp_135,cell_area_um2,709628
 meuse_psfp_135,core_area_um2,3.19109e+06
 meuse_psfp_135,die_area_um2,3.26814e+06
-meuse_psfp_135,excepted_endpoints,946
+meuse_psfp_135,excepted_endpoints,1024
 meuse_psfp_135,exceptions,12
-meuse_psfp_135,hold_slack_ns,0.078588
+meuse_psfp_135,hold_slack_ns,0.071675
 meuse_psfp_135,max_delays_ns,47.407
 meuse_psfp_135,period_ns,7.407
-meuse_psfp_135,power_mw,40.5407
-meuse_psfp_135,setup_slack_ns,0.312496
-meuse_psfp_135,synth_cells,28534
-meuse_psfp_135,timed_endpoints,19893
-meuse_psfp_135,wire_length_um,3.54326e+06
+meuse_psfp_135,power_mw,41.4253
+meuse_psfp_135,setup_slack_ns,0.304128
+meuse_psfp_135,synth_cells,28706
+meuse_psfp_135,timed_endpoints,20125
+meuse_psfp_135,wire_length_um,3.51691e+06
 meuse_psfp_gate_open,bench_cycles_per_header,2
 meuse_psfp_gate_open,bench_latency_cycles,16
 meuse_psfp_gate_open,cell_area_um2,677397
