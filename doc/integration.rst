@@ -243,6 +243,11 @@ and straps (the sign-off's frozen check). The chip takes ``views/release_1_10_13
   0.13 ns later at slow.
 * Power on the workload at sign-off: 41.43 mW on the grade (release 1.9: 40.54) and 34.38 mW on the part
   (release 1.9: 34.04). The grade's power goal of 40.2 mW is missed (``signoff/pending``).
+  ``make power-figures`` on the grade's final layout (typical corner, the kit's typical SRAM models, so these
+  are estimates): 41.43 mW on the workload (clock 6.97, SRAM 19.56), 76.89 mW back to back (clock 10.08, SRAM
+  35.82) and 20.81 mW idle (clock 5.44, SRAM 9.69).
+  On the part it gives 34.38 mW (clock 5.17, SRAM 16.65), 61.67 mW (clock 7.40, SRAM 29.19) and 16.91 mW
+  (clock 3.99, SRAM 8.26).
 
 APB access at full load. At 45 Gb/s of minimum frames (66.96 Mframes/s) against the grade's 67.5 M slots/s,
 about one slot in 125 is idle. A read or write of the meter state or recovery table waits for an idle slot,
@@ -827,7 +832,7 @@ early. In a long gap without headers that comes up to about 15% early, so a mete
 ``LAST`` is about 0.91 s old in true time, not 2^30 ns (1.07 s). A meter whose ``LAST`` is more than 2^30 ns old
 in true time is full anyway. With 0x768 both times run 0.01% slow, far inside the margins of the sweep and the
 timeouts, and headers with later timestamps pull the local time forward. The own check ``check-cycle-ns`` runs
-the write at 7.407 ns (see the verification notes, section Local time at 7.407 ns).
+the write at 7.407 ns (see the verification notes, section Elapsed time at 7.407 ns).
 
 Scan test
 ---------

@@ -606,34 +606,32 @@ The run has these limits:
   at a capture.
 * The simulation has no delays, so it says nothing about capture timing.
 
-Local time at 7.407 ns
-----------------------
+Elapsed time at 7.407 ns
+------------------------
 
 The bench runs in cycles, so it cannot tell whether ``CYCLE_NS`` matches the
 clock. The own check ``make check-cycle-ns`` runs the testbench
 ``cycle_ns_tb`` on the RTL in the four-state simulator with ``clk`` at
 7.407 ns and ``apb_clk`` at 20 ns. Once the ID read is answered without
 ``apb_pslverr``, it writes 0x768 to ``CYCLE_NS``, reads it back and loads 49
-streams, each with a recovery function of its own. It then watches the local
-time through the ports alone:
+streams, each with a recovery function of its own. It then watches the
+elapsed time, which recovery stamps, through the ports alone:
 
-* Every probe frame carries the first frame's timestamp, so the first launch
-  loads the local time and no later launch does while the local time stays
-  less than 2^20 ns ahead of that timestamp (the implementation plan, section
-  Flow meter). Real arrival times would move the local time, so the check
-  keeps one timestamp and measures it free-running.
 * ``ACCEPT_TIME``, read back over APB after each frame, gives bits 29:16 of
-  the local time when the frame was accepted.
-* A first window of 48 back-to-back frames finds the edge at which these
-  bits step to 0x100. A second window is centred where simulation time puts
-  the step to 0x10E, 14 units (917,504 ns) later. A tracker frame every
-  microsecond between the windows finds a step that misses them.
+  the elapsed time when the frame was accepted.
+* The elapsed time counts from the third edge after ``rst_n`` rises, at the
+  reset value of ``CYCLE_NS`` until the write and at 0x768 after it. From
+  these the testbench predicts the next step of bits 29:16 that leaves it at
+  least 5 us, and centres a first window of 48 back-to-back frames on it.
+  A second window is centred where simulation time puts the step 14 units
+  (917,504 ns) later. A tracker frame every microsecond between the windows
+  finds a step that misses them.
 
 0x768 is 7.40625 ns, 0.00075 ns short of the period, so over N cycles the
-local time falls behind by 0.00075 N ns. It moves in steps of one
+elapsed time falls behind by 0.00075 N ns. It moves in steps of one
 ``CYCLE_NS`` and the probes see it every second cycle, so the two edges add
 less than one probe spacing (14.8 ns). The run passes when both steps fall
-inside their windows and the 917,504 ns of local time differ from the
+inside their windows and the 917,504 ns of elapsed time differ from the
 simulation time between the two edges by at most 0.00075 N + 14.8 ns.
 ``make check-cycle-ns-bad`` runs the same testbench with
 ``+skip_cycle_write``, which leaves the reset value 0x8B2 (8.695 ns), and
@@ -646,7 +644,7 @@ passes only where the run reached its verdict and failed.
      - ``CYCLE_NS``
      - Cycles
      - Simulation time
-     - Local time less simulation time
+     - Elapsed time less simulation time
      - Bound
      - Result
    * - ``check-cycle-ns``
@@ -658,18 +656,21 @@ passes only where the run reached its verdict and failed.
      - PASS
    * - ``check-cycle-ns-bad``
      - 0x8B2
-     - 105,588
-     - 782,090.3 ns
-     - +135,414 ns (+17.3%), second edge found by the tracker to 1.0 us
+     - 105,581
+     - 782,038.5 ns
+     - +135,466 ns (+17.3%), second edge found by the tracker to 1.0 us
      - 94.0 ns
      - caught
 
-We ran ``make THREADS=4 check-cycle-ns check-cycle-ns-bad``. The runs
-simulate 961 and 809 us and take about 3 s each. Of the -97.4 ns, 92.9 ns
-is the register's rounding and 4.5 ns the step of the local time past 0x10E.
-A run of the same testbench built with Verilator gave the same figures, and
-a copy that printed the RTL's local time at each step placed both edges at
-the clock edges that the probes found. The check ran on the RTL only.
+We ran ``make THREADS=4 check-cycle-ns check-cycle-ns-bad`` on the RTL of
+release 1.10. The runs simulate 1,000 and 839 us. The check ran on the RTL
+only. Until release 1.9 the same testbench measured the local time, which
+recovery stamped then, with a single probe timestamp that loaded it once.
+On release 1.10's RTL that form found no step in its first window and
+failed (the release run of the record Release 1.10), since ``ACCEPT_TIME``
+no longer follows the timestamp. The local time's rate is now checked only
+by the bench's ``CYCLE_NS`` case, through meter 200, whose ``LAST`` lies
+220 us short of the sweep window, so an error below that is not seen.
 
 Filter bank select of release 1.4
 ---------------------------------
@@ -945,9 +946,11 @@ Weaknesses found while adding the part, none of them mended:
 * A header far ahead in mid-traffic still loads the local time, and the sweep can set ``FULL`` on the meters
   that it visits before the next header pulls the time back. A single header 2^20 ns or more behind pulls it
   back as well. What this does to the meters follows from the rule and is not tested. What it does to recovery
-  is tested by the ``pull_back`` part (section Local time pulled back under an accepted frame).
-* The local-time check at 7.407 ns (section Local time at 7.407 ns) gives every probe one timestamp over about
-  917.8 us of simulated time, within 2^20 ns by about 130 us. A longer run would start to reload the local time.
+  is tested by the ``pull_back`` and ``stall_pull_back`` parts (sections Local time pulled back under an
+  accepted frame and Local time pulled back by a stall of res_ready).
+* Until release 1.9 the check at 7.407 ns measured the local time with every probe on one timestamp over about
+  917.8 us of simulated time, within 2^20 ns by about 130 us. From release 1.10 it measures the elapsed time
+  (section Elapsed time at 7.407 ns).
 * Verilator stops a run at its first ``$error``, so a failing run shows only its first failed check.
 
 Local time pulled back under an accepted frame

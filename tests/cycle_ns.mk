@@ -1,5 +1,5 @@
-# Local time
-# With clk at 7.407 ns and CYCLE_NS written to 0x768 after clearing, the local time must keep to simulation time
+# Elapsed time
+# With clk at 7.407 ns and CYCLE_NS written to 0x768 after clearing, the elapsed time must keep to simulation time
 # within the register's rounding over the cycles run and one probe spacing. The -bad twin leaves CYCLE_NS at its
 # reset value and passes only where the run reached its verdict and failed.
 .PHONY: check-cycle-ns check-cycle-ns-bad

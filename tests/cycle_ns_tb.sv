@@ -1,4 +1,4 @@
-// Local time of meuse_psfp against simulation time, with clk at the 135 MHz grade's period.
+// Elapsed time of meuse_psfp against simulation time, with clk at the 135 MHz grade's period.
 `timescale 1ns/1ps
 
 module cycle_ns_tb;
@@ -50,10 +50,10 @@ module cycle_ns_tb;
   localparam int  PROBES = 48;            // frames in a window, one recovery function each
   localparam int  STREAMS = PROBES + 1;   // the last one is the tracker
   localparam int  TRACKER = PROBES;
-  localparam real COARSE_NS = 65536.0;    // ACCEPT_TIME unit, local time bits 29:16
-  localparam logic [13:0] FIRST_BOUNDARY = 14'h0100;
+  localparam real COARSE_NS = 65536.0;    // ACCEPT_TIME unit, elapsed time bits 29:16
+  localparam int  SYNC_EDGES = 3;         // the elapsed time counts from the third edge after rst_n rises
+  localparam real LEAD_WINDOW_NS = 5000.0;
   localparam int  SPAN = 14;              // coarse units from the first crossing to the second
-  localparam int  LEAD_NS = 296;          // first timestamp ahead of the first crossing
   localparam real TRACK_NS = 1000.0;
   localparam real GUARD_NS = 2000.0;
   localparam real LIMIT_NS = 2.0e6;
@@ -68,7 +68,7 @@ module cycle_ns_tb;
   localparam logic [3:0][7:0] POLYNOMIAL = {8'h9B, 8'h2F, 8'h1D, 8'h07};
 
   localparam logic [47:0] PROBE_DA = 48'h0200_5E00_0101;
-  localparam logic [31:0] START_TIMESTAMP = {2'b00, FIRST_BOUNDARY, 16'h0000} - LEAD_NS;
+  localparam logic [31:0] START_TIMESTAMP = 32'h0100_0000;
 
   string view = "rtl";
   bit    skip_write = 0;
@@ -99,7 +99,8 @@ module cycle_ns_tb;
   // RESETS
   // Both start inactive and are asserted a few cycles later, so that a two-state simulator also sees the
   // falling edge that the registers behind gated clocks need.
-  bit apb_released = 0;
+  bit  apb_released = 0;
+  real release_ns;
 
   initial begin
     rst_n = 1'b1;
@@ -109,6 +110,7 @@ module cycle_ns_tb;
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    release_ns = $realtime;
   end
 
   initial begin
@@ -245,8 +247,7 @@ module cycle_ns_tb;
   endtask
 
   // HEADERS
-  // Every probe carries the first probe's timestamp, so no launch after the first loads the local time and
-  // it runs free from then on.
+  // Every probe carries one timestamp. Recovery stamps from the elapsed time, which no header loads.
   function automatic logic [255:0] first_beat(input logic [11:0] vid, input logic [15:0] seq);
     logic [255:0] beat;
     logic [7:0]   bytes [32];
@@ -301,13 +302,14 @@ module cycle_ns_tb;
 
   // SAMPLES
   // A sample is the ACCEPT_TIME read back from a stream's recovery entry, at the edge that took the frame's
-  // first beat. Its level counts coarse units from FIRST_BOUNDARY - 1.
+  // first beat. Its level counts coarse units from first_boundary - 1.
   typedef struct {
     real time_ns;
     int  level;
   } sample_t;
 
-  sample_t samples [$];
+  sample_t     samples [$];
+  logic [13:0] first_boundary;
 
   task automatic read_back(input int s);
     logic [31:0] lower;
@@ -319,7 +321,7 @@ module cycle_ns_tb;
     accept_time = upper[30:17];
     if (lower[15:0] !== stream_seq[s])
       fail($sformatf("recovery %0d holds SEQ %0d, frame sent with %0d", s + 1, lower[15:0], stream_seq[s]));
-    samples.push_back('{time_ns: accept_ns[s], level: int'(14'(accept_time - FIRST_BOUNDARY + 14'd1))});
+    samples.push_back('{time_ns: accept_ns[s], level: int'(14'(accept_time - first_boundary + 14'd1))});
     stream_seq[s]++;
   endtask
 
@@ -380,6 +382,10 @@ module cycle_ns_tb;
     logic        error;
     int          polls;
     real         window_ns;
+    real         write_ns;
+    real         elapsed_ns;
+    real         step_ns;
+    real         boundary_ns;
 
     place_streams();
     wait (apb_released);
@@ -393,12 +399,24 @@ module cycle_ns_tb;
     if (error !== 1'b0 || rdata !== BLOCK_ID) fail("the core did not become ready");
 
     if (!skip_write) apb_write(CYCLE_NS_ADDRESS, {20'd0, GRADE_CYCLE_NS});
+    write_ns = $realtime;
     apb_read(CYCLE_NS_ADDRESS, rdata);
     cycle_ns = rdata[11:0];
     if (cycle_ns !== (skip_write ? RESET_CYCLE_NS : GRADE_CYCLE_NS))
       fail($sformatf("CYCLE_NS reads 0x%h", rdata));
 
     load_streams();
+
+    // The first window is centred where the register values put the next step of the elapsed time that
+    // leaves room for it: the reset value until the write's transfer ended, the value read back after. The
+    // write reaches the core some cycles before its transfer ends, well inside the window's 711 ns.
+    step_ns = (skip_write ? RESET_CYCLE_NS : GRADE_CYCLE_NS) / 256.0;
+    elapsed_ns = ((write_ns - release_ns) / CLK_PERIOD - SYNC_EDGES) * RESET_CYCLE_NS / 256.0
+               + ($realtime - write_ns) / CLK_PERIOD * step_ns;
+    first_boundary = 14'($floor((elapsed_ns + LEAD_WINDOW_NS * step_ns / CLK_PERIOD) / COARSE_NS) + 1);
+    boundary_ns = $realtime + (first_boundary * COARSE_NS - elapsed_ns) / step_ns * CLK_PERIOD;
+    window_ns = boundary_ns - PROBES * CLK_PERIOD;
+    if (window_ns > $realtime) #(window_ns - $realtime);
     window();
     first_found = crossing(1, first_below_ns, first_above_ns);
     if (!first_found) fail("the first window holds no crossing");
@@ -416,13 +434,13 @@ module cycle_ns_tb;
   end
 
   // VERDICT
-  // The local time moves SPAN coarse units between the two crossings. It steps by CYCLE_NS at each edge and
+  // The elapsed time moves SPAN coarse units between the two crossings. It steps by CYCLE_NS at each edge and
   // the probes see it every second cycle, so the two crossings together add less than one probe spacing to
   // the register's rounding over the cycles run.
   initial begin
     real spacing_ns;
     real real_ns;
-    real local_ns;
+    real elapsed_ns;
     real error_ns;
     real cycles;
     real bound_ns;
@@ -439,7 +457,7 @@ module cycle_ns_tb;
     if (results != frames_sent) fail($sformatf("%0d results for %0d frames", results, frames_sent));
 
     spacing_ns = 2 * CLK_PERIOD;
-    local_ns = SPAN * COARSE_NS;
+    elapsed_ns = SPAN * COARSE_NS;
     real_ns = 0.0;
     resolution_ns = 0.0;
     if (first_found && second_found) begin
@@ -449,7 +467,7 @@ module cycle_ns_tb;
     end else if (done) begin
       fail("the second crossing was not seen");
     end
-    error_ns = local_ns - real_ns;
+    error_ns = elapsed_ns - real_ns;
     cycles = real_ns / CLK_PERIOD;
     bound_ns = REGISTER_ERROR_NS * cycles + spacing_ns;
 
@@ -457,11 +475,11 @@ module cycle_ns_tb;
       if (resolution_ns > spacing_ns + 0.001)
         fail($sformatf("the second crossing lies outside its window, known to %0.1f ns", resolution_ns));
       if (error_ns > bound_ns || -error_ns > bound_ns)
-        fail($sformatf("local time off by %0.1f ns over %0.0f cycles, bound %0.1f ns", error_ns, cycles, bound_ns));
+        fail($sformatf("elapsed time off by %0.1f ns over %0.0f cycles, bound %0.1f ns", error_ns, cycles, bound_ns));
     end
 
-    $write("RESULT cycle_ns %s view=%s cycle_ns=0x%h cycles=%0.0f real_ns=%0.1f local_ns=%0.1f", failures == 0 ?
-           "PASS" : "FAIL", view, cycle_ns, cycles, real_ns, local_ns);
+    $write("RESULT cycle_ns %s view=%s cycle_ns=0x%h cycles=%0.0f real_ns=%0.1f elapsed_ns=%0.1f", failures == 0 ?
+           "PASS" : "FAIL", view, cycle_ns, cycles, real_ns, elapsed_ns);
     $display(" error_ns=%0.1f error_ppm=%0.1f bound_ns=%0.1f resolution_ns=%0.1f frames=%0d simulated_us=%0.1f",
              error_ns, real_ns > 0.0 ? 1.0e6 * error_ns / real_ns : 0.0, bound_ns, resolution_ns, frames_sent,
              $realtime / 1000.0);
