@@ -456,9 +456,9 @@ the function left:
   * otherwise: dropped as ``ROGUE``, with no change.
 
 Every acceptance stores ``ACCEPT_TIME`` from the elapsed time. Like the local
-time it is a count with 8 fraction bits that ``rst_n`` resets to 0 and that
-advances by ``CYCLE_NS`` every ``clk`` cycle from the release of ``rst_n``, but
-no header loads it, so it never moves back whatever the timestamps, the order
+time it is a ns count with 8 fraction bits, here 30 bits wide, that ``rst_n``
+resets to 0 and that advances by ``CYCLE_NS`` every ``clk`` cycle from the
+release of ``rst_n``, but no header loads it, so it never moves back whatever the timestamps, the order
 of the headers or the length of a ``res_ready`` stall. ``REC_TIMEOUT``
 must exceed the largest skew between the two paths plus one coarse unit and
 the sweep period. A shorter timeout can set ``TAKE_ANY`` while the second copy

@@ -28,6 +28,11 @@ that were planned on cells outside the qualified subset, as in releases 1.8 and 
 * Views in ``views/release_1_10_135`` and ``views/release_1_10_115``: new timing models, abstracts and scan
   descriptions (the grade's chains hold 4,650 flops, the part's 4,588).
 
+Its figures come from two clean clones of commit af66336 with empty build folders (the record Release 1.10):
+``make THREADS=8 signoff`` gave SIGNOFF OPEN for both layouts (30 checks passed each, the goals open, the lock
+not applicable outside the work folder), and CI passed in the other clone in 1,465 s. The own check at
+7.407 ns failed there and was pointed at the elapsed time afterwards (commit 8b3cfa3).
+
 Release 1.9
 -----------
 

@@ -141,6 +141,30 @@ on this layout and is no longer caught, so ``make flow-signoff-bad`` fails and i
 ``signoff/pending``. A second bad input, the flow's slow setup slacks moved by 0.08 ns
 (``make flow-signoff-shift-bad``), is caught.
 
+The release run
+---------------
+
+Two clean clones of commit af66336, each with an empty build folder, side by side: ``.ci/run`` with an empty
+HOME in one and ``make THREADS=8 signoff`` in the other.
+
+.. code-block:: text
+
+   CI rc=0 seconds=1465
+   SIGNOFF OPEN meuse_psfp_135 (not signed off): 30 passed; open: goals; not applicable: lock, levels, faults
+   SIGNOFF OPEN meuse_psfp_115 (not signed off): 30 passed; open: goals; not applicable: lock, levels, faults
+   SIGNOFF make rc=2 seconds=3011
+
+The ``lock`` check has no shared lock to compare with in a clone outside the work folder, and ``record`` passed
+against the committed ``runs/signoff.csv``. make ends with an error because own checks fail: on the grade the
+RC fit, the flow check's nominal bad input (listed above) and ``check-cycle-ns``, on the part the RC fit, the
+stage margins, the cells placed and the routing room, each with the main build's figures. Of the 55 bad inputs
+54 were caught. The final DEFs equal the main build's (md5 5fa3f259... for the grade, 239ae736... for the part).
+
+``check-cycle-ns`` found no step of ``ACCEPT_TIME`` in its first window. Its testbench read the local time's
+rate from ``ACCEPT_TIME``, which now holds the elapsed time. Commit 8b3cfa3 points it at the elapsed time, and
+in the main build it passes (-97.4 ns over 123,883 cycles, bound 107.7 ns) and its bad twin is caught. The
+layouts do not depend on it. ``make power-figures`` and ``make clock-insertion`` ran on the main build.
+
 Not done
 --------
 

@@ -23,7 +23,7 @@ start = "signoff/meuse_psfp_release_1_1_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 115 MHz part is laid out again inside the abstract that the chip holds for release 1.1"
 
-# RELEASE 1.2 TARGETS, KEPT FOR RELEASE 1.8
+# RELEASE 1.2 TARGETS, KEPT FOR RELEASES 1.8 TO 1.10
 # Planned against release 1.1 (677,397 um2, 36.83 mW, +1.095 ns): area from the flops' and gates' weakest drives,
 # shared ties and delay cells for hold; power from a smaller clock tree and sweeps that write back only a change;
 # setup kept at 0.60 ns or more while synthesis and repair spend the rest for area.

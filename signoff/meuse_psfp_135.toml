@@ -22,7 +22,7 @@ start = "signoff/meuse_psfp_release_1_1_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 135 MHz grade lays out the block again inside the abstract that the chip holds for release 1.1"
 
-# GOALS OF RELEASE 1.4, PLANNED BEFORE ITS FIRST LAYOUT AND KEPT FOR RELEASES 1.5, 1.6 AND 1.8
+# GOALS OF RELEASE 1.4, PLANNED BEFORE ITS FIRST LAYOUT AND KEPT FOR RELEASES 1.5, 1.6 AND 1.8 TO 1.10
 # From release 1.3's layout (636,798 um2, 39.63 mW on the workload) and the spare budget of the plan: 45 west and
 # 21 channel clusters take 11,960 um2 from the LEF, and the 45 spare flops about 0.15 mW on the clock at
 # 135 MHz, the spare gates nothing. The bank select in channel F moves 64 muxes and adds a select register
