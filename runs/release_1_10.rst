@@ -165,6 +165,10 @@ rate from ``ACCEPT_TIME``, which now holds the elapsed time. Commit 8b3cfa3 poin
 in the main build it passes (-97.4 ns over 123,883 cycles, bound 107.7 ns) and its bad twin is caught. The
 layouts do not depend on it. ``make power-figures`` and ``make clock-insertion`` ran on the main build.
 
+At commit c5e93f1, after the records of the release run and the own check's change, ``.ci/run`` on a clean
+clone with an empty HOME passed again, in 1,513 s. The layouts and the sign-off configurations' settings did
+not change after af66336, so no sign-off was run again.
+
 Not done
 --------
 

@@ -65,3 +65,4 @@ release_1_9,whole sign-off,38024,4563,691270,1566.24 x 2037.42,56.9,0.312,0.00,0
 release_1_9_final,whole sign-off,38024,4563,691270,1566.24 x 2037.42,56.9,0.312,0.00,0.079,0,0,main build at f12cd7d after the meter run's excess refill case: both grades SIGNOFF OPEN (31 passed) on the unchanged layouts; CI passed in 1331 s on a clean clone
 release_1_10_135,whole sign-off,39800,4601,709628,1566.24 x 2037.42,57.4,0.304,0.00,0.072,0,0,135 MHz grade with recovery on the elapsed time and the clock buffer rule (--record in the main build): SIGNOFF OPEN (30 passed) on the area and power goals; 41.43 mW; hold 3258 buffers; stage margins met; room 0; flow against sign-off met with its nominal bad input no longer caught
 release_1_10_115,whole sign-off,36730,4588,671776,1566.24 x 2037.42,56.3,0.827,0.00,0.050,0,0,115 MHz part with recovery on the elapsed time and the clock buffer rule (--record in the main build): SIGNOFF OPEN (30 passed) on the area goal; 34.38 mW; stage margins 4 escaped; room 4 tracks
+release_1_10,whole sign-off,39800,4601,709628,1566.24 x 2037.42,57.4,0.304,0.00,0.072,0,0,clean clones at af66336: 135 MHz grade and 115 MHz part (36730 cells; 671776 um2; +0.827/+0.050 ns) both SIGNOFF OPEN (30 passed; lock not applicable) on the goals listed; final DEFs equal the main build's; CI passed in 1465 s; at c5e93f1 CI passed in 1513 s
